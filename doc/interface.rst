@@ -1,0 +1,418 @@
+Interface of pktbuf
+===================
+
+The packet buffer takes packets on two AXI4-Stream write ports, stores them as 512-byte pages and
+returns each packet's handle and length to the queue manager. The queue manager reads a packet back
+by sending its handle to one of two read ports, adds and drops references to it, and the pages are
+freed when the last reference is dropped. A small APB block gives control and status on its own
+clock.
+
+Everything here is seen at the pins of ``pktbuf``. Figures are for ``BANKS`` = 4, which gives 512
+pages and handles. At ``BANKS`` = 2 or 3 there are 128 x ``BANKS`` pages, handles are still carried
+in 9 bits, and the handles above the last page are never used.
+
+Ports
+-----
+
+Write ports are on the west edge, read ports on the east edge, queue-manager links on the north
+edge and APB, scan and reset on the south edge. ``clk`` is at the south-west corner. Every output
+is driven from a register.
+
+===========================================  ===  =====  ==============================================
+port                                         dir  width  notes
+===========================================  ===  =====  ==============================================
+``clk``                                      in   1      core clock, 1.35 GHz
+``rst_n``                                    in   1      core reset, asynchronous, active low
+``wr0_tvalid``, ``wr1_tvalid``               in   1
+``wr0_tready``, ``wr1_tready``               out  1
+``wr0_tdata``, ``wr1_tdata``                 in   512    byte 0 in bits 7:0
+``wr0_tkeep``, ``wr1_tkeep``                 in   64     read on the last beat only
+``wr0_tlast``, ``wr1_tlast``                 in   1      last line of a packet
+``wr0_tuser``, ``wr1_tuser``                 in   1      first line of a packet
+``rd0_tvalid``, ``rd1_tvalid``               out  1      no tready, the egress takes every line
+``rd0_tdata``, ``rd1_tdata``                 out  512
+``rd0_tkeep``, ``rd1_tkeep``                 out  64
+``rd0_tlast``, ``rd1_tlast``                 out  1
+``rd0_tuser``, ``rd1_tuser``                 out  1      line had an uncorrectable ECC error
+``rd0_credit``, ``rd1_credit``               in   1      one pulse per free line slot in the egress
+``rd0_credit_ready``, ``rd1_credit_ready``   out  1      low while the core is in reset or initializing
+``qm_hnd0_valid``, ``qm_hnd1_valid``         out  1      packet published by write port 0 or 1
+``qm_hnd0_ready``, ``qm_hnd1_ready``         in   1
+``qm_hnd0_handle``, ``qm_hnd1_handle``       out  9      handle, equal to the packet's first page
+``qm_hnd0_length``, ``qm_hnd1_length``       out  14     bytes, 1 to 9,216
+``qm_req0_valid``, ``qm_req1_valid``         in   1      read request for read port 0 or 1
+``qm_req0_ready``, ``qm_req1_ready``         out  1
+``qm_req0_handle``, ``qm_req1_handle``       in   9
+``qm_raise_valid``                           in   1      add one reference
+``qm_raise_ready``                           out  1
+``qm_raise_handle``                          in   9
+``qm_release_valid``                         in   1      drop one reference
+``qm_release_ready``                         out  1
+``qm_release_handle``                        in   9
+``apb_pclk``                                 in   1      APB clock, 200 MHz, asynchronous to ``clk``
+``apb_presetn``                              in   1      APB reset, asynchronous, active low
+``apb_psel``                                 in   1
+``apb_penable``                              in   1
+``apb_pwrite``                               in   1
+``apb_paddr``                                in   12     byte address
+``apb_pwdata``                               in   32
+``apb_prdata``                               out  32
+``apb_pready``                               out  1
+``apb_pslverr``                              out  1
+``scan_en``                                  in   1      low in functional mode
+``scan_in``                                  in   40     [7:0] the top's chains, [8s+15:8s+8] slice s
+``scan_out``                                 out  40     tied low until the chains are stitched
+===========================================  ===  =====  ==============================================
+
+Links
+-----
+
+Every link except APB is a valid/ready link on ``clk``. A transfer takes place at a rising edge of
+``clk`` at which valid and ready are both high. Once the sender raises valid it must hold valid and
+the payload unchanged until the transfer, and valid must not depend on ready. The buffer follows the
+same rule on the links it drives (``qm_hnd*``). Its readies are registered outputs, and a ready may
+rise or fall in any cycle. The sender must not assume that a ready stays high.
+
+==============  ====================  ==============================================
+link            payload               transfer
+==============  ====================  ==============================================
+``wr*``         tdata, tkeep, tlast,  valid/ready, one line per cycle at most
+                tuser
+``qm_hnd*``     handle, length        valid/ready, driven by the buffer
+``qm_req*``     handle                valid/ready
+``qm_raise``    handle                valid/ready
+``qm_release``  handle                valid/ready
+``rd*``         tdata, tkeep, tlast,  every cycle with tvalid high carries one line,
+                tuser                 there is no ready
+``rd*_credit``  none                  one credit for every ``clk`` edge that samples
+                                      ``rd*_credit`` high while
+                                      ``rd*_credit_ready`` is high
+==============  ====================  ==============================================
+
+Write ports
+-----------
+
+A packet is a run of lines (beats) of 64 bytes, byte 0 of the line in ``tdata[7:0]``. The first line
+has ``tuser`` high and the last has ``tlast`` high, so a one-line packet has both. ``tkeep`` is all
+ones on every line but the last. On the last line it is a contiguous run of ones from bit 0 with at
+least one bit set, and it is read on that line only. The packet length is
+
+    length = 64 x (lines - 1) + (number of ones in the last line's ``tkeep``)
+
+and lies between 1 and 9,216 bytes. A packet holds at most 144 lines.
+
+A write port starts a packet only on a line with ``tuser`` high. Every accepted line that arrives
+while no packet is open and has ``tuser`` low is discarded without being counted. This is the state
+after reset, after a drop, and after a line with ``tlast``, so the rest of a packet cut by a reset is
+discarded. Lines are accepted (``tready`` high) while they are discarded.
+
+Two framing faults drop a packet whole:
+
+- A line with ``tuser`` high that arrives while a packet is open ends the open packet, which is
+  dropped and counted as a framing drop (``FRAMING_COUNT``, ``STATUS`` bit 3). The flagged line
+  starts a new packet.
+- A packet that reaches a 145th line without ``tlast`` is dropped and counted as an oversize drop
+  (``OVERSIZE_COUNT``, ``STATUS`` bit 2). Its 145th line and the lines after it are discarded until
+  a line with ``tuser`` high, which starts a new packet. A packet of exactly 144 lines is stored.
+
+A dropped packet is never published, and its pages return to the allocator once every line already
+written for it has reached its bank. ``FREE_PAGES`` then shows them again.
+
+A write port stalls (``tready`` low) while it has no free page for the next line, while it waits for
+room in the slice that the next line goes to, and while its queue of packets waiting on
+``qm_hnd*`` is full. A packet is never dropped because the buffer is full. It waits for pages.
+
+Publishing handles
+------------------
+
+The handle of a packet is the number of its first page. After the last line of a packet has been
+accepted and every line of it has been written to its bank, the buffer writes the packet's page list,
+sets its reference count to 1 and then raises ``qm_hnd*_valid`` with the handle and the length. A
+handle seen on ``qm_hnd*`` can therefore be read, raised and released at once.
+
+Packets of one write port are published on that port's link in the order in which their last lines
+were accepted. The two links are independent. The time from the last line to publication is not
+fixed. It is about 12 cycles without contention and grows with bank contention and with
+``qm_hnd*_ready`` held low. While a handle waits for ``qm_hnd*_ready`` the write port goes on taking
+lines of later packets until its publish queue is full.
+
+The queue manager owns one reference to every handle that it has taken from ``qm_hnd*``. A handle
+number is used again only after the pages of the earlier packet with that handle have been freed.
+
+Read ports
+----------
+
+A read request (``qm_req0`` or ``qm_req1``) names a handle, and the packet is sent whole on the read
+port of the same number. Requests on one link are served in the order of their transfers. A read
+engine holds the packet it is sending and one more accepted request, and ``qm_req*_ready`` is low
+while both are held. The two read ports are independent.
+
+Every line is sent once, in order, with ``tvalid`` high for one cycle. There is no ready. Lines of
+one packet, and the last line of a packet and the first of the next, can follow in consecutive
+cycles.
+
+==========  ===================================================================================
+signal      value on a line of the read port
+==========  ===================================================================================
+tdata       the line as written. On the last line the bytes outside ``tkeep`` are undefined.
+tkeep       all ones, except on the last line, where it is the contiguous run from bit 0 of
+            length - 64 x (lines - 1) ones (all ones when the length is a multiple of 64)
+tlast       high on the last line of the packet only
+tuser       high when some 64-bit lane of the line had an uncorrectable ECC error
+==========  ===================================================================================
+
+A read of a handle that has no reference left, or was never published, is a queue-manager error.
+The buffer then sends whatever that handle's row describes, and the result is undefined.
+
+Egress credits
+~~~~~~~~~~~~~~
+
+The read port has no ready. Instead the egress gives one credit for every free line slot it has,
+and the buffer sends a line only while it holds a credit for it.
+
+- Every ``clk`` edge that samples ``rd*_credit`` high while ``rd*_credit_ready`` is high adds one
+  credit. A pulse of n cycles gives n credits.
+- Credits sampled while ``rd*_credit_ready`` is low are ignored.
+- The egress must never have more than 63 credits outstanding (given and not yet used by a line).
+- After reset the buffer holds no credit. On every rise of ``rd*_credit_ready`` the egress must give
+  one credit for each free slot it has, because credits given before the fall are lost.
+- On every fall of ``rd*_credit_ready`` the egress must drop any packet whose ``tlast`` it has not
+  seen. No line appears on the read port from the edge at which ``rd*_credit_ready`` falls until
+  it has risen again.
+
+Each line also needs a read credit inside the buffer for the slice that holds it and room in the
+port's realignment buffer. These are internal and do not show at the pins, except as a longer
+latency under contention.
+
+Latency
+~~~~~~~
+
+The issue edge (cycle 0) is the edge at which the read engine loads a line into its issue register.
+The figures below hold without bank contention.
+
+=====================  =============  ===================================================================
+figure                 value          measured
+=====================  =============  ===================================================================
+issue-to-data          9 cycles       from the issue edge to the edge at which the line is on the read
+                       (at most 10)   port (``rd*_tvalid`` high). Internal, the specification's limit.
+credit-to-data         11 cycles      from the edge that samples a ``rd*_credit`` pulse to the edge at
+                                      which the line it released is on the read port, for an engine
+                                      that was waiting only for egress credit
+request-to-first-line  at most 32     from the ``qm_req*`` transfer to the first line, for an idle engine
+                       cycles         that holds enough credits
+=====================  =============  ===================================================================
+
+The credit-to-data figure is the issue-to-data latency plus two cycles of credit input path. It is
+confirmed against the read engine's RTL, which states the same figure, and the testbench asserts it.
+
+Under bank contention a line can reach the read port up to two cycles later than without it (the
+design is sized for three). Lines never leave out of order, so a late line delays the lines behind
+it and leaves a gap of the same length in the port's stream.
+
+To read at full line rate the egress must keep at least 13 credits in circulation. The testbench
+egress uses 32 line slots.
+
+References and freeing
+----------------------
+
+The reference count of a handle is 1 when it is published. Each ``qm_raise`` transfer adds one and
+each ``qm_release`` transfer takes one away. The count is 4 bits wide, so a handle can hold at most
+15 references. Raising a count of 15 or releasing a count of 0 is a queue-manager error. In
+revision A0 the count wraps (15 + 1 gives 0, 0 - 1 gives 15) and nothing else happens. ``STATUS``
+bit 4 is kept for the guard of revision B0 and reads 0.
+
+When a release brings the count to 0, the handle is queued for freeing. Its pages go back to the
+allocator once no read engine is still reading that handle, that is, once every line of every read of
+it that was accepted on ``qm_req*`` has been fetched from its bank. A count that reaches 0 through a
+raise that wraps frees nothing.
+
+Raises, releases and the count set at publication share one update per cycle. The readies
+``qm_raise_ready`` and ``qm_release_ready`` can therefore fall for a cycle while another source is
+served. Updates of one link take effect in the order of their transfers. Of a raise and a release
+that wait for the update together, the raise takes effect first, so a raise never takes effect after
+a release that transferred in the same cycle or later.
+
+The queue manager must hold a reference of its own while it raises, reads or releases a handle. In
+particular it must not release the last reference it holds while a raise or a read request on that
+handle is still waiting to transfer.
+
+Page allocator
+--------------
+
+Write port 0 takes the lowest free page and write port 1 the highest. When exactly one page is free
+and both ports want one, it goes to one port and the next such case goes to the other, starting with
+port 0 after reset. Each write port keeps two pages taken ahead of need, so an idle buffer shows
+``FREE_PAGES`` = 508 (128 x ``BANKS`` - 4), and at most 508 pages can hold packets while both write
+ports are idle.
+
+ECC
+---
+
+Every line is stored with eight Hsiao (72,64) SEC-DED codes, one per 64-bit lane (lane j covers
+``tdata[64j+63:64j]``). A single-bit error in a lane is corrected. A double-bit error, and every other
+syndrome that matches no single bit, is uncorrectable.
+
+``CONTROL`` bits 0 and 1 inject errors into lines as they are written:
+
+==================  ==========================================  ==========================================
+``CONTROL``         stored line                                 seen on the read port, per line read
+==================  ==========================================  ==========================================
+bit 0               bit 0 of lane 0's codeword flipped          data as written, ``tuser`` low,
+(inject_single)                                                 ``CORRECTED_COUNT`` + 1, ``STATUS`` bit 0
+bit 1               bits 0 and 1 of lane 0's codeword flipped   ``tuser`` high, lane 0 (bytes 0 to 7)
+(inject_double)                                                 undefined, other lanes as written,
+                                                                ``UNCORRECTABLE_COUNT`` + 1,
+                                                                ``STATUS`` bit 1
+both                as for bit 1                                as for bit 1
+==================  ==========================================  ==========================================
+
+The injection applies to every line that is written while the bit is set. The counters and status
+bits count lines as they leave the read port, so a packet read twice counts twice. To know which
+lines are affected, change ``CONTROL`` only while the write ports are idle. The change then applies
+to every line accepted after the APB write has completed, and to none accepted before it.
+
+APB registers
+-------------
+
+The registers are 32 bits wide at byte addresses. ``ID`` is held in the APB clock domain. All others
+live in the core domain and are reached through a request and acknowledge handshake between the
+clocks.
+
+=========  =======================  ========  ============================================================
+address    name                     access    content
+=========  =======================  ========  ============================================================
+0x000      ID                       RO        {16'h504B, 8'hA0, 8'(BANKS)}, so 0x504B_A004 at 4 banks
+0x004      CONTROL                  RW        bit 0 inject_single, bit 1 inject_double, other bits read 0
+0x008      STATUS                   RO, W1C   bit 0 corrected line seen, bit 1 uncorrectable line seen,
+                                              bit 2 oversize drop seen, bit 3 framing drop seen, bit 4
+                                              reserved (reads 0), bit 8 core ready, other bits read 0
+0x010      CORRECTED_COUNT          RO        lines sent with a corrected error
+0x014      UNCORRECTABLE_COUNT      RO        lines sent with ``tuser`` high
+0x018      OVERSIZE_COUNT           RO        packets dropped as oversize
+0x01C      FRAMING_COUNT            RO        packets dropped for framing
+0x020      FREE_PAGES               RO        pages free in the allocator (0 to 512)
+=========  =======================  ========  ============================================================
+
+- ``STATUS`` bits 0 to 3 are sticky. They are set by the event and cleared by writing 1 to them.
+  Writing 0 leaves them as they are. Bit 8 is live and shows that the core is out of reset and its
+  initialization has finished.
+- The four counters are 32 bits and saturate at 0xFFFF_FFFF. They are cleared only by a core reset.
+- A write to a read-only register has no effect and completes without error.
+- An address that is not in the table, including every address with ``paddr[1:0]`` nonzero,
+  completes with ``pslverr`` high and has no effect. Reads of such addresses return 0.
+- An access to a core-domain register while the core is in reset completes with ``pslverr`` high,
+  has no effect and reads 0. During the initialization that follows a core reset the core registers
+  are reached as usual, and ``STATUS`` bit 8 reads 0.
+
+``pready`` is high in the first cycle of the access phase for ``ID`` and for the error responses that
+the APB side decides alone (unknown address). For the core registers it stays low while the
+handshake crosses the clocks and rises within 8 ``apb_pclk`` cycles of the start of the access
+phase. ``pslverr`` is valid in the cycle in which ``pready`` is high.
+
+Resets
+------
+
+``rst_n`` and ``apb_presetn`` are asynchronous at the pins and are synchronized inside. Each is held
+inside for at least 16 cycles of its own clock after the pin rises. A pulse of at least two cycles of
+the clock concerned always gives a full reset, however short it is beyond that. A shorter pulse may
+be missed, and then nothing happens.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+Within 6 ``clk`` cycles of the fall of ``rst_n``:
+
+- every ``wr*_tready``, every ``qm_*_ready`` and both ``rd*_credit_ready`` are low, and
+  ``qm_hnd*_valid`` and ``rd*_tvalid`` are low. No port accepts a transfer until the core is ready
+  again.
+- APB accesses to core registers complete with ``pslverr``. An access that is waiting on the
+  handshake when the core enters reset completes with ``pslverr`` and no effect.
+
+The reset has these effects:
+
+- Every stored packet is discarded, handles published before the reset included, and the allocator
+  returns to all pages free. The queue manager must drop every handle that it holds, and every read
+  request and reference update that it has sent.
+- A packet being written is lost. Its remaining lines are discarded after the reset until a line
+  with ``tuser`` high.
+- A packet being read stops. The egress drops it on the fall of ``rd*_credit_ready``.
+- The egress credit counters, ``CONTROL``, ``STATUS`` and the four counters return to 0.
+- The APB clock domain is not reset. ``ID`` stays readable.
+
+After ``rst_n`` rises, the core stays in reset for at least 16 cycles and then clears the reference
+counts of all 512 handles, one row of four counts per cycle for 128 cycles. Only after that do the
+readies and ``rd*_credit_ready`` rise and ``STATUS`` bit 8 read 1. This takes at least 144 and at most
+200 ``clk`` cycles from the rise of ``rst_n``. A transfer offered in the first cycle in which a ready
+is high is accepted.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+An APB reset leaves traffic running. It returns ``CONTROL`` to 0, in the core as well, so error
+injection stops. ``STATUS`` and the counters keep their values. An access in progress when
+``apb_presetn`` falls is abandoned. An access started while the APB side is still in reset waits with
+``pready`` low and completes normally once the APB side has left reset, which is at most 20
+``apb_pclk`` cycles after ``apb_presetn`` rises.
+
+An APB access that starts within 4 ``apb_pclk`` cycles of the core entering or leaving reset can
+complete either way, with ``pslverr`` and no effect or normally.
+
+Requests that meet
+------------------
+
+These are the cases in which two requests reach one page, handle, count, bank or register at the
+same time, with the outcome the testbench must expect.
+
+=============================================  ==================================================================
+case                                           outcome
+=============================================  ==================================================================
+two releases of one handle in consecutive      both count. If the second brings the count to 0, the handle is
+cycles                                         freed once.
+raise then release of one handle in            both count, and the count is unchanged
+consecutive cycles
+release then raise of one handle in            both count. If the release brought the count to 0 the handle is
+consecutive cycles                             already being freed and the raise is a queue-manager error.
+raise and release of one handle in the         the raise takes effect first, so a count of 1 is not freed
+same cycle
+updates of two handles that share a count      both count (handles 4r to 4r + 3 share a row), in consecutive
+row, in one or consecutive cycles              cycles as in one
+release racing a read of the same handle       a release may transfer in the same cycle as the ``qm_req*``
+                                               transfer for that handle or at any time after it. The packet is
+                                               sent whole and freed after its lines are fetched. A release that
+                                               frees the handle before the request transfers is an error.
+two read ports reading one handle              both send the whole packet. The timing of one port relative to
+                                               the other is free. The handle must keep a reference until the
+                                               later of the two requests has transferred.
+one read port reading one handle twice         the packet is sent twice, in request order
+both write ports publishing in one cycle       each link carries its own handle, the handles differ, and both
+                                               counts are set to 1
+publication and a raise or release in one      all take effect, in an order that is free
+cycle
+one free page, both write ports waiting        one port gets the page, the other waits for the next free page.
+                                               Such ties alternate, port 0 first after reset. No page is granted
+                                               twice.
+no free page                                   both write ports stall until pages are freed. Nothing is dropped.
+two read ports, or a read and a write, on      each bank serves one access per cycle. Reads go before writes,
+one bank                                       older reads before newer. Only the latency changes, by at most
+                                               two cycles for a read.
+an APB write of 1 and a core event on one      the event wins and the bit stays set
+``STATUS`` bit in one cycle
+a counter read while the counter counts        the value before or after the event
+a credit pulse in the cycle in which           the credit is ignored
+``rd*_credit_ready`` falls
+an APB reset and a core reset together         each has its own effect as above
+=============================================  ==================================================================
+
+Throughput
+----------
+
+The buffer sustains two line writes and two line reads per cycle, 691 Gb/s per port at 1.35 GHz.
+On a sustained workload of packets of 512 bytes and larger it must reach at least 97% of one line per
+cycle on every port. The testbench prints
+
+    ``FIGURE throughput_pct N``
+
+where N is the lowest of the four ports' line rates over the measured window, in percent of one line
+per cycle. The figure assumes an egress that keeps at least 13 credits in circulation, queue-manager
+readies that stay high, a queue manager that requests each packet soon after it is published and
+releases it once its request has transferred, and a buffer that neither fills nor runs dry.
