@@ -158,3 +158,176 @@ Every flip-flop is swapped for the scan flip-flop of the same drive and threshol
 every stage. After global placement the flip-flops are cut by x into eight strips of equal count, one chain a
 strip, and each strip is walked in 4 um columns, up one column and down the next. All chains are on ``clk``.
 ``scan_en`` drives every SE pin and the banks' clock gates, and repair gives it a buffer tree.
+
+Top
+---
+
+The top ``pktbuf`` is a rectangle of 790.02 x 379.89 um (2.08:1). The four slices stand in its corners with
+their pin edges toward the middle, and the spine runs the whole width between the north and south rows. Rows
+exist only in the spine, so the spine is the top's core, and the two seam channels between the slices carry
+wires only.
+
+Outline
+~~~~~~~
+
+The outline follows from the slice abstract and two choices of our own, the seam channel and the spine height.
+
+==================  ==============  ===========================================================================
+item                value           from
+==================  ==============  ===========================================================================
+slice               389.988 x       the slice abstract
+                    112.32 um
+seam channel        10.044 um       10 um, rounded up so that the east slices start on 0.144 um, the common
+                                    pitch of the M3 and M5 tracks on which the slice pins stand
+die width           790.020 um      two slices and the channel
+spine               155.25 um       575 rows, from the cut at the handle-table macros (below)
+die height          379.89 um       two slices and the spine
+==================  ==============  ===========================================================================
+
+=========  ==================  ===========  ==========================
+instance   origin (um)         orientation  place
+=========  ==================  ===========  ==========================
+u_slice0   0, 267.57           R0           north-west
+u_slice1   400.032, 267.57     R0           north-east
+u_slice2   0, 0                MX           south-west
+u_slice3   400.032, 0          MX           south-east
+=========  ==================  ===========  ==========================
+
+The south slices are mirrored about x, so their pins, like those of the north slices, face the spine. Mirroring
+keeps every pin's x, so bit i of a bus enters all four slices at the same offset from the slice's west edge.
+
+Spine
+~~~~~
+
+The spine follows the data from west to east:
+
+- The write ports enter at the west end. The registers within three gates of a write port (the two-entry skid
+  and ``tready``, 2,316 registers) stand in a band 25 um wide along the west edge.
+- The write engines fill the next 200 um. Each engine's issue register drives the west slices' write pins
+  directly and the east slices' pins through the repeater register, which the placer sets between the engine
+  and the east slices.
+- The handle table's four ``fakeram_256x128`` and the refcount ``fakeregfile_128x64`` stand against the north
+  edge of the spine from x = 60 um, 335 um from the seam. The page allocator, free engine and read engines
+  gather around them.
+- The read returns spread over the east half, between the slices' lanes and the read port registers, which
+  stand in a band 25 um wide along the east edge (1,162 registers).
+- The registers of the queue-manager links (110) and of APB, scan and reset (43) stand in bands of
+  100 x 25 um under the north and over the south seam channel, where their pins are.
+
+The bands hold only the registers that the script finds by tracing three gates from each port; other cells
+may share them. A register in the band leaves its whole budget outside (260 ps, 370 ps or 330 ps) to the wire
+to its pin.
+
+====================  ================  ===========  ==========================================
+macro                 origin (um)       orientation  pins face
+====================  ================  ===========  ==========================================
+g_bank[0].u_high      60.00, 181.44     MY           east, the channel of bank 0
+g_bank[0].u_low       96.72, 181.44     R0           west, the channel of bank 0
+g_bank[1].u_high      117.76, 181.44    MY           east, the channel of bank 1
+g_bank[1].u_low       154.48, 181.44    R0           west, the channel of bank 1
+u_refcount.u_counts   177.20, 231.84    MY           east, toward the refcount logic and the seam
+====================  ================  ===========  ==========================================
+
+The kit macros have all their pins on the west edge. Each handle-table bank is two macros wide with one
+address, so we pair them around a 20 um channel for the bank's command and data registers. The channel rows are
+15.7 um wide after the 2.16 um halos, over the 14 um that tapcell needs. The macros' tops stand 2.16 um below the
+spine edge, which leaves the north slice's M3 pins above them a row of M4 to land on. The refcount regfile (8.36 um)
+is narrower than the 10.8 um pitch of each supply's M7 straps, so the script sets it 1 um west of a strap edge,
+which puts a strap of each supply across it.
+
+Routing cut
+~~~~~~~~~~~
+
+Every line that the spine's buses cross must keep its horizontal tracks under 60% full. We count, in the placed
+design, the nets that have pins on both sides of a vertical line through the spine, and the free tracks of M2,
+M4 and M6 on that line inside the spine. M2 has 7 tracks in each 0.27 um row, M4 a pitch of 0.048 um and M6 of
+0.064 um. The SRAMs block M1 to M4, so over a macro only the strip below it keeps M2 and M4, and M6 runs across.
+The script ``flow/top/cuts.tcl`` prints the table after placement.
+
+==================================  ========  ======  ======  ======  ======  ======
+cut                                 x (um)    wires   M2      M4      M6      full
+==================================  ========  ======  ======  ======  ======  ======
+seam                                395.0     3,303   4,026   3,235   2,426   34.1%
+g_bank[0].u_high                    68.4      1,449   1,848   1,485   2,426   25.2%
+g_bank[0].u_low                     105.1     2,209   1,848   1,485   2,426   38.4%
+g_bank[1].u_high                    126.1     2,342   1,848   1,485   2,426   40.7%
+g_bank[1].u_low                     162.8     2,323   1,848   1,485   2,426   40.3%
+u_refcount.u_counts                 181.4     2,335   3,155   2,535   2,426   28.8%
+==================================  ========  ======  ======  ======  ======  ======
+
+The seam carries the two write buses to the east slices and the four lanes of the west slices' read data,
+about 3,100 wires by the plan, 3,303 with control. The plan's 135 um spine left 49 um of M2 and M4 under the
+macros. In a trial with the macros at x = 30 um, the skid registers' fan-out to the write engines crossed the
+first macro with 3,365 wires, 74.8% of 4,496 tracks. With 155 um the strip under the macros is 69 um, and we
+moved the macros east of the skid logic to x = 60 um, where no cut is over 41%.
+
+Pins
+~~~~
+
+==================================  =====  =====  ========================================  ======
+group                               pins   edge   span (um)                                 layers
+==================================  =====  =====  ========================================  ======
+write ports ``wr0_*``, ``wr1_*``    1,160  west   the spine, y = 112.32 to 267.57           M4, M6
+read ports ``rd0_*``, ``rd1_*``     1,162  east   the spine, y = 112.32 to 267.57           M4, M6
+queue-manager links ``qm_*``        94     north  seam channel, x = 389.99 to 400.03        M5, M7
+APB, scan, ``rst_n``                165    south  seam channel, x = 389.99 to 400.03        M5, M7
+``clk``                             1      south  x = 2.0, at the south-west corner          M7
+==================================  =====  =====  ========================================  ======
+
+The link, APB and scan pins run through the seam channels, 112 um, to the spine. Pins stand at least one track
+apart, and none sits on a supply strap.
+
+Clock entry
+~~~~~~~~~~~
+
+The chip's clock spine ends at the south-west corner, so ``clk`` stands on M7 at x = 2.0 um of the south edge,
+where the first M7 strap pair (from x = 5.4 um) leaves the track free. The clock runs north over ``u_slice2`` on
+M7, which the slices leave to the top, and reaches the spine at y = 112.32 um, where the first buffer can stand.
+From there the trunk runs along the spine to the four slice clock pins, which stand at the middle of each pin
+edge (x = 195.0 um in the slice), and to the spine's register groups.
+
+The longest branch goes to ``u_slice1``, the north-east slice, at (595.03, 267.57) um: 593 um east and 268 um
+north of the pin, 861 um in all, of which 112 um lie over the south-west slice. We estimate it from the
+platform's M7 figures (12.5 ohm and 0.147 fF per um) and the SLVT ``BUFx12f`` at the slow corner:
+
+=====================================  ========  ============================================================
+segment                                delay     from
+=====================================  ========  ============================================================
+pin to spine, 112 um, no buffer        54 ps     BUFx8 port driver 41.9 ps into 19 fF, wire 11.6 ps
+trunk, 749 um in five 150 um stages    256 ps    BUFx12f 26.3 ps into 22 fF and 2.3 fF, wire 25.0 ps a stage
+sum                                    310 ps
+with the 5% late derate                325 ps    against the 330 ps that the plan gives the top
+=====================================  ========  ============================================================
+
+At minimum width that leaves only 5 ps. The trunk therefore takes a rule of double width and spacing: half the
+resistance at about a fifth more capacitance brings the wire share of a stage to about 15 ps and the branch to
+about 280 ps with the derate. The slice adds its own 250 ps at most, which brings the north-east registers to
+about 530 ps, under the 650 ps limit on insertion delay. These are estimates from the platform's figures, to be
+replaced by the tree's own report.
+
+Power grid
+~~~~~~~~~~
+
+==========  ===========  ===========================  ========================================================
+layer       width (um)   pitch a net (um)              joins
+==========  ===========  ===========================  ========================================================
+M1          0.018        0.54, along the rows          spine cells; via stacks up to every M7 strap
+M7          0.544        10.8, VDD at 5.4 + 10.8 k,    the slices' M6 strap pins (cut pitch 0.078 um), the SRAMs'
+                         VSS 5.4 um east of it         M4 supply bars by via stacks, and M8
+M8          1.6          21.6                          M7 and M9
+M9          1.6          41.6                          M8 (cut pitch 0.114 um); the supply pins
+==========  ===========  ===========================  ========================================================
+
+The M7 straps cross the whole die, slices included, so each slice's M6 straps (10.8 um a net) are fed every
+10.8 um along their length. No strap is set on M6 over the SRAMs, which would take the horizontal tracks that
+the buses need there; their M4 bars reach M7 directly. The grid's static drop is not yet analysed. The top's
+share is 2.0% of the supply.
+
+Timing at placement
+~~~~~~~~~~~~~~~~~~~
+
+At the slow corner with ideal clocks, the functional paths reach -4.4 ps after repair, at one end (the handle
+link's ready into a write engine's record counter). The pass-through of the slices' scan chains to the south
+edge misses its functional budget by up to 246 ps: the slices' scan pins stand at the middle of their edges,
+300 to 470 um from the south seam channel, and their own budget and clock-to-output leave the top about
+200 ps. The run record of the top's placement gives the figures.

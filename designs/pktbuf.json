@@ -1,0 +1,87 @@
+{
+  "top": "pktbuf",
+  "files": [
+    "rtl/pktbuf_ecc_pkg.sv",
+    "rtl/pktbuf.sv",
+    "rtl/pktbuf_apb_core.sv",
+    "rtl/pktbuf_apb_regs.sv",
+    "rtl/pktbuf_bank.sv",
+    "rtl/pktbuf_bank_arbiter.sv",
+    "rtl/pktbuf_clock_gate.sv",
+    "rtl/pktbuf_ecc_correct.sv",
+    "rtl/pktbuf_ecc_encode.sv",
+    "rtl/pktbuf_fifo.sv",
+    "rtl/pktbuf_first_one.sv",
+    "rtl/pktbuf_free_engine.sv",
+    "rtl/pktbuf_handle_table.sv",
+    "rtl/pktbuf_last_one.sv",
+    "rtl/pktbuf_page_alloc.sv",
+    "rtl/pktbuf_rd_engine.sv",
+    "rtl/pktbuf_rd_return.sv",
+    "rtl/pktbuf_read_queue.sv",
+    "rtl/pktbuf_refcount.sv",
+    "rtl/pktbuf_reset_sync.sv",
+    "rtl/pktbuf_rf_128x64.sv",
+    "rtl/pktbuf_round_robin.sv",
+    "rtl/pktbuf_skid.sv",
+    "rtl/pktbuf_slice.sv",
+    "rtl/pktbuf_sram_256x128.sv",
+    "rtl/pktbuf_sram_256x64.sv",
+    "rtl/pktbuf_sync.sv",
+    "rtl/pktbuf_wr_engine.sv",
+    "rtl/pktbuf_write_queue.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pktbuf_tb",
+    "files": [],
+    "plusargs": []
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/pktbuf_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "pktbuf_slice",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/pktbuf.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

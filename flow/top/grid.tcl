@@ -1,0 +1,35 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# SPINE RAILS AND TOP MESH
+# M7 straps cross the whole die and land on the slices' M6 supply pins; M8 and
+# M9 form the mesh that the bumps feed. The M7 pitch matches the slices' M6
+# strap pitch. The first pair starts 5.4 um in, so that the clock pin at the
+# south-west corner has a free M7 track.
+define_pdn_grid -name spine -voltage_domains CORE -pins M9
+add_pdn_stripe -grid spine -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
+add_pdn_stripe -grid spine -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid spine -layer M9 -width 1.6 -spacing 19.2 -pitch 41.6 -offset 8.0 -extend_to_boundary
+add_pdn_connect -grid spine -layers {M1 M7}
+add_pdn_connect -grid spine -layers {M7 M8}
+# Default via arrays between M8 and M9 break the cut spacing rule.
+add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
+
+# SLICES
+# The slices bring their own grid up to M6. Default V6 arrays stand 34 nm
+# apart where the deck wants 45, so the cut pitch is set.
+define_pdn_grid -name slices -macro -cells pktbuf_slice -grid_over_boundary
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# MEMORIES
+# The SRAM supply pins are M4 bars across the macro. They join the M7 straps
+# by via stacks, since any strap on M6 would take the horizontal tracks that
+# the buses use over the macros.
+define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeregfile_128x64} -halo 2.16
+add_pdn_connect -grid memories -layers {M4 M7}
+
+pdngen
