@@ -149,7 +149,10 @@ while both are held. The two read ports are independent.
 
 Every line is sent once, in order, with ``tvalid`` high for one cycle. There is no ready. Lines of
 one packet, and the last line of a packet and the first of the next, can follow in consecutive
-cycles.
+cycles. The one exception is a short packet: its last line is issued only after every line of the
+packet before it has won its bank, so without bank contention a packet of four lines or fewer can
+start up to four cycles after the packet before it ends. Packets of five lines or more follow without
+a gap.
 
 ==========  ===================================================================================
 signal      value on a line of the read port
@@ -241,9 +244,9 @@ Page allocator
 
 Write port 0 takes the lowest free page and write port 1 the highest. When exactly one page is free
 and both ports want one, it goes to one port and the next such case goes to the other, starting with
-port 0 after reset. Each write port keeps two pages taken ahead of need, so an idle buffer shows
-``FREE_PAGES`` = 508 (128 x ``BANKS`` - 4), and at most 508 pages can hold packets while both write
-ports are idle.
+port 0 after reset. Each write port keeps two pages taken ahead of need, and the allocator holds one
+more page ready for each port, so an idle buffer shows ``FREE_PAGES`` = 506 (128 x ``BANKS`` - 6), and
+at most 506 pages can hold packets while both write ports are idle.
 
 ECC
 ---
@@ -305,9 +308,10 @@ address    name                     access    content
   are reached as usual, and ``STATUS`` bit 8 reads 0.
 
 ``pready`` is high in the first cycle of the access phase for ``ID`` and for the error responses that
-the APB side decides alone (unknown address). For the core registers it stays low while the
-handshake crosses the clocks and rises within 8 ``apb_pclk`` cycles of the start of the access
-phase. ``pslverr`` is valid in the cycle in which ``pready`` is high.
+the APB side decides alone (unknown address), unless the handshake of an earlier core-register access
+is still returning to idle, which takes up to 3 more ``apb_pclk`` cycles. For the core registers
+``pready`` stays low while the handshake crosses the clocks. Every access completes within 8
+``apb_pclk`` cycles of the start of its access phase. ``pslverr`` is valid in the cycle in which ``pready`` is high.
 
 Resets
 ------

@@ -117,8 +117,9 @@ class ReferenceBuffer:
         self.refill()
 
     def refill(self):
+        # each port holds two pages in its write engine and one more offered by the allocator
         while True:
-            want = [len(self.prefetch[p]) < PREFETCH_PAGES for p in (0, 1)]
+            want = [len(self.prefetch[p]) < PREFETCH_PAGES + 1 for p in (0, 1)]
             if not any(want):
                 return
             picks = self.allocator.grant(*want)
@@ -630,12 +631,12 @@ def check_reference():
     buffer = ReferenceBuffer()
     full = (1 << LINE_BYTES) - 1
 
-    # idle buffer keeps four pages prefetched
-    assert buffer.free_pages() == 508
+    # idle buffer keeps four pages prefetched and two offered
+    assert buffer.free_pages() == 506
 
     # lines before the first flag are discarded
     assert buffer.write_beat(0, 1, full, True, False) is None
-    assert buffer.free_pages() == 508
+    assert buffer.free_pages() == 506
 
     # one-line packet and the length rule
     handle, length = buffer.write_beat(0, 2, 0xFF, True, True)

@@ -1,0 +1,113 @@
+CHECKS_DIR := $(BUILD)/checks
+
+.PHONY: check-floorplan-slice check-floorplan-top check-floorplan-bad
+
+# FLOORPLAN TARGETS
+# Usage: $(call floorplan_check,DEF,TARGETS,PARTITION_LEFS,NAME). The log keeps everything and the
+# CHECK lines are printed.
+floorplan_check = @mkdir -p $(CHECKS_DIR); \
+  DEF=$(1) TARGETS=$(2) PARTITION_LEFS="$(3)" $(PNR_RUN) -log $(CHECKS_DIR)/$(4).log checks/floorplan_check.tcl \
+  > /dev/null; status=$$?; grep -h "^CHECK\|^Error" $(CHECKS_DIR)/$(4).log; \
+  [ $$status -eq 0 ] && grep -q "^CHECK PASS" $(CHECKS_DIR)/$(4).log
+
+TOP_PLACED_DEF ?= $(BUILD)/top/3_place.def
+
+check-floorplan-slice: $(SLICE_PLACED_DEF)
+	$(call floorplan_check,$<,checks/pktbuf_slice.targets.tcl,,floorplan_slice)
+
+check-floorplan-top: $(TOP_PLACED_DEF) $(SLICE_LEF)
+	$(call floorplan_check,$<,checks/pktbuf.targets.tcl,$(SLICE_LEF),floorplan_top)
+
+# The damaged copy must fail on each item that was damaged, and the check as a whole.
+check-floorplan-bad: $(SLICE_PLACED_DEF) tests/cases/floorplan_bad/damage.py
+	@mkdir -p $(CHECKS_DIR)
+	python3 tests/cases/floorplan_bad/damage.py $< $(CHECKS_DIR)/floorplan_bad.def
+	@if DEF=$(CHECKS_DIR)/floorplan_bad.def TARGETS=checks/pktbuf_slice.targets.tcl \
+	  $(PNR_RUN) -log $(CHECKS_DIR)/floorplan_bad.log checks/floorplan_check.tcl > /dev/null; then \
+	  echo "CHECK FAIL floorplan_bad: the damaged layout passed"; exit 1; fi
+	@grep -h "^CHECK" $(CHECKS_DIR)/floorplan_bad.log
+	@for item in halo pins macros chains; do \
+	  grep -q "^CHECK FAIL $$item:" $(CHECKS_DIR)/floorplan_bad.log \
+	  || { echo "CHECK FAIL floorplan_bad: no $$item failure on the damaged layout"; exit 1; }; done
+	@echo "floorplan_bad: the damaged layout fails on halo, pins, macros and chains, as it should"
+
+# FOUR-STATE RESET
+.PHONY: check-xprop check-xprop-bad
+XPROP_FILES := $(RTL_FILES) $(sort $(wildcard rtl/models/*.sv)) checks/xprop_tb.sv
+
+$(CHECKS_DIR)/xprop.f: $(XPROP_FILES)
+	@mkdir -p $(@D)
+	printf '%s\n' $^ > $@
+
+check-xprop: $(CHECKS_DIR)/xprop.f
+	@$(SIM_RUN) -f $< --top xprop_tb > $(CHECKS_DIR)/xprop.log 2>&1; status=$$?; \
+	  grep -h "^CHECK" $(CHECKS_DIR)/xprop.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^CHECK PASS" $(CHECKS_DIR)/xprop.log; then \
+	  grep -q "^CHECK" $(CHECKS_DIR)/xprop.log || tail -5 $(CHECKS_DIR)/xprop.log; exit 1; fi
+
+# With the core reset left floating the run must fail, and name wr0_tready, which only that reset defines.
+check-xprop-bad: $(CHECKS_DIR)/xprop.f
+	@if $(SIM_RUN) -f $< --top xprop_undriven_reset_tb > $(CHECKS_DIR)/xprop_bad.log 2>&1; then \
+	  echo "CHECK FAIL xprop_bad: the run with a floating reset passed"; exit 1; fi
+	@grep -h "^CHECK" $(CHECKS_DIR)/xprop_bad.log
+	@grep -q "^CHECK FAIL xprop: wr0_tready is " $(CHECKS_DIR)/xprop_bad.log \
+	  || { echo "CHECK FAIL xprop_bad: the run did not find wr0_tready unknown"; tail -5 $(CHECKS_DIR)/xprop_bad.log; exit 1; }
+	@echo "xprop_bad: the run with a floating reset fails, as it should"
+
+# SCAN SHIFT
+# The netlist and its chain map are written from the stitched layout, and the kit's cell models are renamed
+# for every threshold under build.
+.PHONY: check-scan-slice check-scan-top check-scan-bad
+SLICE_SCAN_DEF ?= $(SLICE_PLACED_DEF)
+TOP_SCAN_DEF   ?= $(TOP_PLACED_DEF)
+SCAN_SLICE_DIR := $(CHECKS_DIR)/scan_slice
+SCAN_TOP_DIR   := $(CHECKS_DIR)/scan_top
+CELL_MODELS    := $(CHECKS_DIR)/cells.v
+SLICE_MODELS   := rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv
+TOP_MODELS     := $(SLICE_MODELS) rtl/models/fakeregfile_128x64.sv
+
+$(CELL_MODELS): checks/cell_models.py
+	@mkdir -p $(@D)
+	python3 $< $(PLATFORM_DIR)/verilog/stdcell $@
+
+$(SCAN_SLICE_DIR)/netlist.v $(SCAN_SLICE_DIR)/chains.txt &: $(SLICE_SCAN_DEF) checks/scan_netlist.tcl checks/scan_trace.tcl
+	@mkdir -p $(SCAN_SLICE_DIR)
+	@DEF=$< OUT=$(SCAN_SLICE_DIR) $(PNR_RUN) -log $(SCAN_SLICE_DIR)/netlist.log checks/scan_netlist.tcl > /dev/null \
+	  || { tail -5 $(SCAN_SLICE_DIR)/netlist.log; exit 1; }
+	@tail -1 $(SCAN_SLICE_DIR)/netlist.log
+
+$(SCAN_TOP_DIR)/netlist.v $(SCAN_TOP_DIR)/chains.txt &: $(TOP_SCAN_DEF) $(SLICE_LEF) checks/scan_netlist.tcl checks/scan_trace.tcl
+	@mkdir -p $(SCAN_TOP_DIR)
+	@DEF=$< OUT=$(SCAN_TOP_DIR) PARTITION_LEFS=$(SLICE_LEF) $(PNR_RUN) -log $(SCAN_TOP_DIR)/netlist.log \
+	  checks/scan_netlist.tcl > /dev/null || { tail -5 $(SCAN_TOP_DIR)/netlist.log; exit 1; }
+	@tail -1 $(SCAN_TOP_DIR)/netlist.log
+
+# Usage: $(call scan_shift,NETLISTS,MAPS,BENCH_TOP,MODELS,LOG). MAPS holds the simulator's map plusargs.
+# Passes on exit 0 with a CHECK PASS line.
+scan_shift = printf '%s\n' $(CELL_MODELS) $(4) $(1) checks/scan_shift_tb.sv > $(5:.log=.f); \
+  $(SIM_RUN) -f $(5:.log=.f) --top $(3) $(2) > $(5) 2>&1; status=$$?; \
+  grep -h "^CHECK" $(5) | head -40; grep -q "^CHECK" $(5) || tail -5 $(5); \
+  [ $$status -eq 0 ] && grep -q "^CHECK PASS" $(5)
+
+check-scan-slice: $(SCAN_SLICE_DIR)/netlist.v $(SCAN_SLICE_DIR)/chains.txt $(CELL_MODELS) checks/scan_shift_tb.sv
+	@$(call scan_shift,$(SCAN_SLICE_DIR)/netlist.v,+map=$(SCAN_SLICE_DIR)/chains.txt,scan_shift_slice_tb,$(SLICE_MODELS),$(SCAN_SLICE_DIR)/shift.log)
+
+# The top's chains 8 to 39 pass through the slices, whose netlist and chain map come from the slice layout.
+check-scan-top: $(SCAN_TOP_DIR)/netlist.v $(SCAN_TOP_DIR)/chains.txt $(SCAN_SLICE_DIR)/netlist.v $(SCAN_SLICE_DIR)/chains.txt \
+  $(CELL_MODELS) checks/scan_shift_tb.sv
+	@$(call scan_shift,$(SCAN_TOP_DIR)/netlist.v $(SCAN_SLICE_DIR)/netlist.v,+map=$(SCAN_TOP_DIR)/chains.txt \
+	  +partition_map=$(SCAN_SLICE_DIR)/chains.txt,scan_shift_top_tb,$(TOP_MODELS),$(SCAN_TOP_DIR)/shift.log)
+
+# A copy of the netlist with the first scan input tied low must fail on exactly one chain.
+check-scan-bad: $(SCAN_SLICE_DIR)/netlist.v $(SCAN_SLICE_DIR)/chains.txt $(CELL_MODELS) checks/scan_shift_tb.sv
+	@sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $< > $(SCAN_SLICE_DIR)/netlist_cut.v
+	@cmp -s $< $(SCAN_SLICE_DIR)/netlist_cut.v && { echo "CHECK FAIL scan_bad: no scan input to cut"; exit 1; } || true
+	@if $(call scan_shift,$(SCAN_SLICE_DIR)/netlist_cut.v,+map=$(SCAN_SLICE_DIR)/chains.txt,scan_shift_slice_tb,$(SLICE_MODELS),$(SCAN_SLICE_DIR)/shift_cut.log); then \
+	  echo "CHECK FAIL scan_bad: the netlist with a cut chain passed"; exit 1; fi
+	@test "$$(grep -c ' [1-9][0-9]* wrong$$' $(SCAN_SLICE_DIR)/shift_cut.log)" = 1 \
+	  || { echo "CHECK FAIL scan_bad: the cut chain did not fail alone"; exit 1; }
+	@echo "scan_bad: the netlist with a cut chain fails on that chain, as it should"
+
+# CONTINUOUS INTEGRATION
+# The top's checks join once its chains are stitched: check-floorplan-top check-scan-top.
+ci: check-floorplan-slice check-floorplan-bad check-scan-slice check-scan-bad check-xprop check-xprop-bad
