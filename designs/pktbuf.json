@@ -58,8 +58,30 @@
   ],
   "bench": {
     "top": "pktbuf_tb",
-    "files": [],
-    "plusargs": []
+    "files": [
+      "tb/pktbuf_tb_pkg.sv",
+      "tb/pktbuf_tb_source.sv",
+      "tb/pktbuf_tb_publish_sink.sv",
+      "tb/pktbuf_tb_queue_manager.sv",
+      "tb/pktbuf_tb_egress.sv",
+      "tb/pktbuf_tb_read_checker.sv",
+      "tb/pktbuf_tb_apb.sv",
+      "tb/pktbuf_tb.sv"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed_sizes",
+      "+test=backpressure",
+      "+test=multicast",
+      "+test=read_race",
+      "+test=bank_conflict",
+      "+test=ecc",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=exhaustion",
+      "+test=mixed_sizes +seed=2",
+      "+test=backpressure +seed=3"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pktbuf_model.py",

@@ -28,12 +28,52 @@
   },
   "bench": {
     "top": "pktbuf_tb",
-    "files": [],
+    "files": [
+      "rtl/pktbuf.sv",
+      "rtl/pktbuf_apb_core.sv",
+      "rtl/pktbuf_apb_regs.sv",
+      "rtl/pktbuf_fifo.sv",
+      "rtl/pktbuf_first_one.sv",
+      "rtl/pktbuf_free_engine.sv",
+      "rtl/pktbuf_handle_table.sv",
+      "rtl/pktbuf_last_one.sv",
+      "rtl/pktbuf_page_alloc.sv",
+      "rtl/pktbuf_rd_engine.sv",
+      "rtl/pktbuf_rd_return.sv",
+      "rtl/pktbuf_refcount.sv",
+      "rtl/pktbuf_reset_sync.sv",
+      "rtl/pktbuf_rf_128x64.sv",
+      "rtl/pktbuf_round_robin.sv",
+      "rtl/pktbuf_skid.sv",
+      "rtl/pktbuf_sync.sv",
+      "rtl/pktbuf_wr_engine.sv",
+      "tb/pktbuf_tb_pkg.sv",
+      "tb/pktbuf_tb_source.sv",
+      "tb/pktbuf_tb_publish_sink.sv",
+      "tb/pktbuf_tb_queue_manager.sv",
+      "tb/pktbuf_tb_egress.sv",
+      "tb/pktbuf_tb_read_checker.sv",
+      "tb/pktbuf_tb_apb.sv",
+      "tb/pktbuf_tb.sv"
+    ],
     "instance": "dut.u_slice0",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed_sizes",
+      "+test=backpressure",
+      "+test=multicast",
+      "+test=read_race",
+      "+test=bank_conflict",
+      "+test=ecc",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=exhaustion",
+      "+test=mixed_sizes +seed=2",
+      "+test=backpressure +seed=3"
+    ]
   },
-  "spec": null,
-  "model": null,
+  "spec": "doc/plan.rst",
+  "model": "model/pktbuf_model.py",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64"

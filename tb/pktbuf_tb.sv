@@ -1,0 +1,1962 @@
+// Self-checking top-level testbench of the packet buffer.
+module pktbuf_tb;
+  import pktbuf_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // CLOCKS
+  real period_ns;
+  logic clk;
+  logic apb_pclk;
+  int cycle;
+
+  initial begin
+    period_ns = 0.7407;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns * 0.5ns) clk = ~clk;
+  end
+
+  // The APB clock starts with an offset so that its edges drift against clk.
+  initial begin
+    apb_pclk = 1'b0;
+    #1.3ns;
+    forever #2.5ns apb_pclk = ~apb_pclk;
+  end
+
+  initial cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // DESIGN PORTS
+  logic         rst_n;
+  logic         apb_presetn;
+
+  logic         wr0_tvalid;
+  logic         wr0_tready;
+  logic [511:0] wr0_tdata;
+  logic [63:0]  wr0_tkeep;
+  logic         wr0_tlast;
+  logic         wr0_tuser;
+  logic         wr1_tvalid;
+  logic         wr1_tready;
+  logic [511:0] wr1_tdata;
+  logic [63:0]  wr1_tkeep;
+  logic         wr1_tlast;
+  logic         wr1_tuser;
+
+  logic         rd0_tvalid;
+  logic [511:0] rd0_tdata;
+  logic [63:0]  rd0_tkeep;
+  logic         rd0_tlast;
+  logic         rd0_tuser;
+  logic         rd0_credit;
+  logic         rd0_credit_ready;
+  logic         rd1_tvalid;
+  logic [511:0] rd1_tdata;
+  logic [63:0]  rd1_tkeep;
+  logic         rd1_tlast;
+  logic         rd1_tuser;
+  logic         rd1_credit;
+  logic         rd1_credit_ready;
+
+  logic         qm_hnd0_valid;
+  logic         qm_hnd0_ready;
+  logic [8:0]   qm_hnd0_handle;
+  logic [13:0]  qm_hnd0_length;
+  logic         qm_hnd1_valid;
+  logic         qm_hnd1_ready;
+  logic [8:0]   qm_hnd1_handle;
+  logic [13:0]  qm_hnd1_length;
+  logic         qm_req0_valid;
+  logic         qm_req0_ready;
+  logic [8:0]   qm_req0_handle;
+  logic         qm_req1_valid;
+  logic         qm_req1_ready;
+  logic [8:0]   qm_req1_handle;
+  logic         qm_raise_valid;
+  logic         qm_raise_ready;
+  logic [8:0]   qm_raise_handle;
+  logic         qm_release_valid;
+  logic         qm_release_ready;
+  logic [8:0]   qm_release_handle;
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic         scan_en;
+  logic [39:0]  scan_in;
+  logic [39:0]  scan_out;
+
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  pktbuf dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .wr0_tvalid        (wr0_tvalid),
+    .wr1_tvalid        (wr1_tvalid),
+    .wr0_tready        (wr0_tready),
+    .wr1_tready        (wr1_tready),
+    .wr0_tdata         (wr0_tdata),
+    .wr1_tdata         (wr1_tdata),
+    .wr0_tkeep         (wr0_tkeep),
+    .wr1_tkeep         (wr1_tkeep),
+    .wr0_tlast         (wr0_tlast),
+    .wr1_tlast         (wr1_tlast),
+    .wr0_tuser         (wr0_tuser),
+    .wr1_tuser         (wr1_tuser),
+    .rd0_tvalid        (rd0_tvalid),
+    .rd1_tvalid        (rd1_tvalid),
+    .rd0_tdata         (rd0_tdata),
+    .rd1_tdata         (rd1_tdata),
+    .rd0_tkeep         (rd0_tkeep),
+    .rd1_tkeep         (rd1_tkeep),
+    .rd0_tlast         (rd0_tlast),
+    .rd1_tlast         (rd1_tlast),
+    .rd0_tuser         (rd0_tuser),
+    .rd1_tuser         (rd1_tuser),
+    .rd0_credit        (rd0_credit),
+    .rd1_credit        (rd1_credit),
+    .rd0_credit_ready  (rd0_credit_ready),
+    .rd1_credit_ready  (rd1_credit_ready),
+    .qm_hnd0_valid     (qm_hnd0_valid),
+    .qm_hnd1_valid     (qm_hnd1_valid),
+    .qm_hnd0_ready     (qm_hnd0_ready),
+    .qm_hnd1_ready     (qm_hnd1_ready),
+    .qm_hnd0_handle    (qm_hnd0_handle),
+    .qm_hnd1_handle    (qm_hnd1_handle),
+    .qm_hnd0_length    (qm_hnd0_length),
+    .qm_hnd1_length    (qm_hnd1_length),
+    .qm_req0_valid     (qm_req0_valid),
+    .qm_req1_valid     (qm_req1_valid),
+    .qm_req0_ready     (qm_req0_ready),
+    .qm_req1_ready     (qm_req1_ready),
+    .qm_req0_handle    (qm_req0_handle),
+    .qm_req1_handle    (qm_req1_handle),
+    .qm_raise_valid    (qm_raise_valid),
+    .qm_raise_ready    (qm_raise_ready),
+    .qm_raise_handle   (qm_raise_handle),
+    .qm_release_valid  (qm_release_valid),
+    .qm_release_ready  (qm_release_ready),
+    .qm_release_handle (qm_release_handle),
+    .apb_pclk          (apb_pclk),
+    .apb_presetn       (apb_presetn),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // DRIVERS AND MONITORS
+  logic check_outputs;           // X, protocol and line checks, on once the first reset has acted
+  logic check_publish;           // hold rule on qm_hnd, off while the core is in reset
+
+  pktbuf_tb_source #(.PORT(0)) u_source0 (
+    .clk    (clk),
+    .cycle  (cycle),
+    .tvalid (wr0_tvalid),
+    .tready (wr0_tready),
+    .tdata  (wr0_tdata),
+    .tkeep  (wr0_tkeep),
+    .tlast  (wr0_tlast),
+    .tuser  (wr0_tuser)
+  );
+
+  pktbuf_tb_source #(.PORT(1)) u_source1 (
+    .clk    (clk),
+    .cycle  (cycle),
+    .tvalid (wr1_tvalid),
+    .tready (wr1_tready),
+    .tdata  (wr1_tdata),
+    .tkeep  (wr1_tkeep),
+    .tlast  (wr1_tlast),
+    .tuser  (wr1_tuser)
+  );
+
+  pktbuf_tb_publish_sink #(.PORT(0)) u_publish0 (
+    .clk    (clk),
+    .cycle  (cycle),
+    .check  (check_publish),
+    .valid  (qm_hnd0_valid),
+    .ready  (qm_hnd0_ready),
+    .handle (qm_hnd0_handle),
+    .length (qm_hnd0_length)
+  );
+
+  pktbuf_tb_publish_sink #(.PORT(1)) u_publish1 (
+    .clk    (clk),
+    .cycle  (cycle),
+    .check  (check_publish),
+    .valid  (qm_hnd1_valid),
+    .ready  (qm_hnd1_ready),
+    .handle (qm_hnd1_handle),
+    .length (qm_hnd1_length)
+  );
+
+  pktbuf_tb_queue_manager u_qm (
+    .clk            (clk),
+    .cycle          (cycle),
+    .req0_valid     (qm_req0_valid),
+    .req0_ready     (qm_req0_ready),
+    .req0_handle    (qm_req0_handle),
+    .req1_valid     (qm_req1_valid),
+    .req1_ready     (qm_req1_ready),
+    .req1_handle    (qm_req1_handle),
+    .raise_valid    (qm_raise_valid),
+    .raise_ready    (qm_raise_ready),
+    .raise_handle   (qm_raise_handle),
+    .release_valid  (qm_release_valid),
+    .release_ready  (qm_release_ready),
+    .release_handle (qm_release_handle)
+  );
+
+  pktbuf_tb_egress #(.PORT(0)) u_egress0 (
+    .clk          (clk),
+    .cycle        (cycle),
+    .check        (check_outputs),
+    .tvalid       (rd0_tvalid),
+    .tdata        (rd0_tdata),
+    .tkeep        (rd0_tkeep),
+    .tlast        (rd0_tlast),
+    .tuser        (rd0_tuser),
+    .credit       (rd0_credit),
+    .credit_ready (rd0_credit_ready)
+  );
+
+  pktbuf_tb_egress #(.PORT(1)) u_egress1 (
+    .clk          (clk),
+    .cycle        (cycle),
+    .check        (check_outputs),
+    .tvalid       (rd1_tvalid),
+    .tdata        (rd1_tdata),
+    .tkeep        (rd1_tkeep),
+    .tlast        (rd1_tlast),
+    .tuser        (rd1_tuser),
+    .credit       (rd1_credit),
+    .credit_ready (rd1_credit_ready)
+  );
+
+  pktbuf_tb_read_checker #(.PORT(0)) u_order0 (
+    .clk          (clk),
+    .cycle        (cycle),
+    .check        (check_outputs),
+    .tvalid       (rd0_tvalid),
+    .tdata        (rd0_tdata),
+    .tkeep        (rd0_tkeep),
+    .tlast        (rd0_tlast),
+    .credit_ready (rd0_credit_ready)
+  );
+
+  pktbuf_tb_read_checker #(.PORT(1)) u_order1 (
+    .clk          (clk),
+    .cycle        (cycle),
+    .check        (check_outputs),
+    .tvalid       (rd1_tvalid),
+    .tdata        (rd1_tdata),
+    .tkeep        (rd1_tkeep),
+    .tlast        (rd1_tlast),
+    .credit_ready (rd1_credit_ready)
+  );
+
+  pktbuf_tb_apb u_apb (
+    .pclk    (apb_pclk),
+    .presetn (apb_presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // RUN STATE
+  string test_name;
+  int seed;
+  int watchdog_cycles;
+  int next_id;
+  pktbuf_random size_random[2];
+
+  initial begin
+    board = new();
+    check_outputs = 1'b0;
+    check_publish = 1'b0;
+    next_id = 1;
+    seed = 1;
+    watchdog_cycles = 20000;
+    size_random[0] = new(64'd2);
+    size_random[1] = new(64'd3);
+  end
+
+  // CONTROL OUTPUTS
+  // Every control output must be known once a reset has acted; payloads are checked with their valid.
+  always @(posedge clk) begin
+    if (check_outputs) begin
+      if ($isunknown({wr0_tready, wr1_tready, qm_hnd0_valid, qm_hnd1_valid, qm_req0_ready, qm_req1_ready,
+                      qm_raise_ready, qm_release_ready, rd0_credit_ready, rd1_credit_ready, rd0_tvalid, rd1_tvalid}))
+        board.error(cycle, "a control output is unknown");
+    end
+  end
+
+  always @(posedge apb_pclk) begin
+    if (check_outputs && apb_psel && apb_penable) begin
+      if ($isunknown(apb_pready))
+        board.error(cycle, "apb_pready unknown during an access");
+      if (apb_pready === 1'b1 && $isunknown({apb_pslverr, apb_prdata}))
+        board.error(cycle, "apb_pslverr or apb_prdata unknown at the end of an access");
+    end
+  end
+
+  // CORE RESET WATCH
+  // Sampled at the falling edge, where the registered outputs have settled; cycle then holds the
+  // number of the next rising edge, which is the edge that samples these values.
+  bit core_down;
+  int reset_fall_edge;
+  int reset_rise_edge;
+  int ready_edge;
+  int resets_seen;
+
+  initial begin
+    core_down = 1'b1;
+    reset_fall_edge = 0;
+    reset_rise_edge = -1;
+    ready_edge = -1;
+    resets_seen = 0;
+  end
+
+  always @(negedge clk) begin
+    bit any_ready;
+    bit any_valid;
+    int delay;
+    any_ready = wr0_tready === 1'b1 || wr1_tready === 1'b1 || qm_req0_ready === 1'b1 || qm_req1_ready === 1'b1
+                || qm_raise_ready === 1'b1 || qm_release_ready === 1'b1 || rd0_credit_ready === 1'b1 || rd1_credit_ready === 1'b1;
+    any_valid = qm_hnd0_valid === 1'b1 || qm_hnd1_valid === 1'b1 || rd0_tvalid === 1'b1 || rd1_tvalid === 1'b1;
+    if (rst_n === 1'b0 && !core_down) begin
+      core_down = 1'b1;
+      reset_fall_edge = cycle;
+      reset_rise_edge = -1;
+    end
+    if (core_down && rst_n === 1'b1 && reset_rise_edge < 0)
+      reset_rise_edge = cycle;
+    if (core_down && cycle > reset_fall_edge + RESET_REACTION) begin
+      if (any_valid)
+        board.error(cycle, "qm_hnd*_valid or rd*_tvalid high while the core is in reset or initializing");
+      if (any_ready) begin
+        if (reset_rise_edge < 0 || rst_n !== 1'b1) begin
+          board.error(cycle, "a ready is high while rst_n is low");
+        end
+        else begin
+          delay = cycle - 1 - reset_rise_edge;
+          if (delay < READY_MIN - 1 || delay > READY_MAX)
+            board.error(cycle, $sformatf("readies rose %0d cycles after rst_n, expected %0d to %0d", delay, READY_MIN, READY_MAX));
+          $display("core ready %0d cycles after rst_n rose", delay);
+          core_down = 1'b0;
+          ready_edge = cycle;
+          resets_seen++;
+          board.core_ready(cycle);
+          check_outputs = 1'b1;
+          check_publish = 1'b1;
+        end
+      end
+      else if (reset_rise_edge >= 0 && cycle - 1 - reset_rise_edge > READY_MAX) begin
+        board.error(cycle, $sformatf("no ready %0d cycles after rst_n rose", READY_MAX));
+        reset_rise_edge = cycle;
+      end
+    end
+  end
+
+  // QUEUE-MANAGER POLICY
+  // Published handles are requested on a read port and released as the run asks.
+  localparam int RELEASE_NONE = 0;
+  localparam int RELEASE_AT_REQUEST = 1;
+  localparam int RELEASE_AFTER_READ = 2;
+  localparam int PORT_SAME = 0;
+  localparam int PORT_RANDOM = 1;
+  localparam int PORT_ZERO = 2;
+
+  bit auto_read;
+  int read_port_policy;
+  int release_policy;
+  pktbuf_random policy_random;
+
+  initial begin
+    auto_read = 1'b0;
+    read_port_policy = PORT_SAME;
+    release_policy = RELEASE_AFTER_READ;
+    policy_random = new(64'd4);
+  end
+
+  always @(posedge clk) begin
+    pktbuf_packet packet;
+    pktbuf_read read;
+    int port;
+    int index;
+    index = 0;
+    while (!board.in_reset && index < board.published.size()) begin
+      packet = board.published[index];
+      if (packet.release_unread) begin
+        u_qm.release_reference(packet.handle);
+        board.published.delete(index);
+      end
+      else if (auto_read) begin
+        case (read_port_policy)
+          PORT_SAME: port = packet.source_port;
+          PORT_ZERO: port = 0;
+          default: port = policy_random.range(0, 1);
+        endcase
+        u_qm.request(port, packet.handle);
+        board.published.delete(index);
+      end
+      else begin
+        index++;
+      end
+    end
+    if (release_policy == RELEASE_AT_REQUEST) begin
+      while (board.requested.size() > 0) begin
+        read = board.requested.pop_front();
+        u_qm.release_reference(read.handle);
+      end
+    end
+    else begin
+      board.requested.delete();
+    end
+    if (release_policy == RELEASE_AFTER_READ) begin
+      while (board.finished.size() > 0) begin
+        read = board.finished.pop_front();
+        u_qm.release_reference(read.handle);
+      end
+    end
+    else begin
+      board.finished.delete();
+    end
+  end
+
+  // TRAFFIC
+  localparam int SIZES_WORKLOAD = 0;
+  localparam int SIZES_MIXED = 1;
+  localparam int SIZES_SMALL = 2;
+  localparam int SIZES_FIXED = 3;
+
+  bit feeding[2];
+  bit feed_unread;
+  int size_mode;
+  int fixed_length;
+
+  initial begin
+    feeding[0] = 1'b0;
+    feeding[1] = 1'b0;
+    feed_unread = 1'b0;
+    size_mode = SIZES_WORKLOAD;
+    fixed_length = 512;
+  end
+
+  function automatic int pick_length(int port);
+    int pick;
+    pick = size_random[port].range(0, 99);
+    case (size_mode)
+      SIZES_WORKLOAD: begin
+        if (pick < 50)
+          return size_random[port].range(512, 1518);
+        if (pick < 85)
+          return size_random[port].range(1519, 4096);
+        return size_random[port].range(4097, MAX_BYTES);
+      end
+      SIZES_MIXED: begin
+        if (pick < 30)
+          return size_random[port].range(1, 256);
+        if (pick < 70)
+          return size_random[port].range(257, 2048);
+        return size_random[port].range(2049, MAX_BYTES);
+      end
+      SIZES_SMALL:
+        return size_random[port].range(1, 1024);
+      default:
+        return fixed_length;
+    endcase
+  endfunction
+
+  function automatic pktbuf_packet new_packet(int port, int length);
+    pktbuf_packet packet;
+    packet = new(next_id, port, length);
+    next_id++;
+    return packet;
+  endfunction
+
+  function automatic void send(int port, pktbuf_packet packet);
+    if (port == 0)
+      u_source0.send(packet);
+    else
+      u_source1.send(packet);
+  endfunction
+
+  function automatic int queued(int port);
+    return port == 0 ? u_source0.queue.size() : u_source1.queue.size();
+  endfunction
+
+  always @(posedge clk) begin
+    pktbuf_packet packet;
+    for (int port = 0; port < 2; port++)
+      if (feeding[port] && queued(port) < 3) begin
+        packet = new_packet(port, pick_length(port));
+        packet.release_unread = feed_unread;
+        send(port, packet);
+      end
+  end
+
+  function automatic bit sources_idle();
+    return u_source0.idle() && u_source1.idle();
+  endfunction
+
+  function automatic bit traffic_idle();
+    bit unread;
+    unread = 1'b0;
+    foreach (board.published[index])
+      if (auto_read || board.published[index].release_unread)
+        unread = 1'b1;
+    return sources_idle() && board.awaiting_total() == 0 && u_qm.idle() && board.open_reads() == 0 && !unread
+           && (release_policy != RELEASE_AFTER_READ || board.finished.size() == 0)
+           && (release_policy != RELEASE_AT_REQUEST || board.requested.size() == 0);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_core_ready();
+    int start;
+    start = cycle;
+    while (core_down || rst_n !== 1'b1) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail_now("the core never became ready");
+      end
+    end
+  endtask
+
+  task automatic quiesce(int limit);
+    int start;
+    start = cycle;
+    while (!traffic_idle()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        board.error(cycle, $sformatf("traffic did not settle within %0d cycles: sources %0d/%0d lines, %0d awaiting publication, reads open %0d/%0d, qm links %0d/%0d/%0d/%0d, egress credits %0d/%0d",
+                                     limit, u_source0.pending_lines(), u_source1.pending_lines(), board.awaiting_total(), board.reads[0].size(), board.reads[1].size(),
+                                     u_qm.pending(0), u_qm.pending(1), u_qm.pending(2), u_qm.pending(3), u_egress0.outstanding, u_egress1.outstanding));
+        foreach (board.reads[port, index])
+          $display("  open read on rd%0d: handle %0d, %0d lines, %0d sent, requested at cycle %0d", port, board.reads[port][index].handle,
+                   board.reads[port][index].packet.lines, board.reads[port][index].position, board.reads[port][index].request_cycle);
+        return;
+      end
+    end
+    wait_cycles(64);
+  endtask
+
+  task automatic wait_published(int count, int limit);
+    int start;
+    start = cycle;
+    while (board.published_count[0] + board.published_count[1] < count) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        board.error(cycle, $sformatf("only %0d of %0d packets published within %0d cycles",
+                                     board.published_count[0] + board.published_count[1], count, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_reads_done(int limit);
+    int start;
+    start = cycle;
+    while (board.open_reads() > 0 || !u_qm.idle()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        board.error(cycle, $sformatf("reads not finished within %0d cycles (%0d open)", limit, board.open_reads()));
+        return;
+      end
+    end
+  endtask
+
+  // REGISTER ACCESS
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error);
+    u_apb.access(write, address, data, read_data, error);
+    if (u_apb.timed_out)
+      board.error(cycle, $sformatf("APB access to 0x%03h got no pready", address));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_access(1'b0, address, 32'd0, data, error);
+    if (error !== 1'b0)
+      board.error(cycle, $sformatf("APB read of 0x%03h ended with pslverr %b", address, error));
+    if (u_apb.wait_cycles > APB_ACCESS_MAX)
+      board.error(cycle, $sformatf("APB read of 0x%03h took %0d cycles of access phase, limit %0d", address, u_apb.wait_cycles, APB_ACCESS_MAX));
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    apb_access(1'b1, address, data, unused, error);
+    if (error !== 1'b0)
+      board.error(cycle, $sformatf("APB write of 0x%03h ended with pslverr %b", address, error));
+    if (u_apb.wait_cycles > APB_ACCESS_MAX)
+      board.error(cycle, $sformatf("APB write of 0x%03h took %0d cycles of access phase, limit %0d", address, u_apb.wait_cycles, APB_ACCESS_MAX));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected)
+      board.error(cycle, $sformatf("%s reads 0x%08h, expected 0x%08h", name, data, expected));
+  endtask
+
+  task automatic expect_slave_error(input bit write, input logic [11:0] address, input string name);
+    logic [31:0] data;
+    logic error;
+    apb_access(write, address, 32'hFFFF_FFFF, data, error);
+    if (error !== 1'b1)
+      board.error(cycle, $sformatf("%s to 0x%03h ended without pslverr", name, address));
+    if (!write && data !== 32'd0)
+      board.error(cycle, $sformatf("%s of 0x%03h returned 0x%08h, expected 0", name, address, data));
+  endtask
+
+  // Frees can trail the last release by a few cycles, so the count is read again before it fails.
+  task automatic check_free_pages(input string where);
+    logic [31:0] data;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      read_register(ADDR_FREE_PAGES, data);
+      if (data === 32'(board.expected_free_pages()))
+        return;
+      wait_cycles(100);
+    end
+    board.error(cycle, $sformatf("%s: FREE_PAGES reads %0d, expected %0d", where, data, board.expected_free_pages()));
+  endtask
+
+  task automatic check_counters(input string where);
+    logic [31:0] data;
+    int corrected_most;
+    expect_register(ADDR_OVERSIZE, 32'(board.oversize_drops), {where, ": OVERSIZE_COUNT"});
+    expect_register(ADDR_FRAMING, 32'(board.framing_drops), {where, ": FRAMING_COUNT"});
+    expect_register(ADDR_UNCORRECTABLE, 32'(board.uncorrectable_seen), {where, ": UNCORRECTABLE_COUNT"});
+    read_register(ADDR_CORRECTED, data);
+    corrected_most = board.corrected_sure + board.corrected_unsure - board.uncorrectable_unsure;
+    if (int'(data) < board.corrected_sure || int'(data) > corrected_most)
+      board.error(cycle, $sformatf("%s: CORRECTED_COUNT reads %0d, expected %0d to %0d", where, data, board.corrected_sure, corrected_most));
+  endtask
+
+  task automatic set_control(input logic [31:0] value);
+    ecc_kind_t kind;
+    kind = value[1] ? ECC_DOUBLE : value[0] ? ECC_SINGLE : ECC_NONE;
+    if (!sources_idle())
+      board.injection_change_begins(cycle);
+    write_register(ADDR_CONTROL, value);
+    board.injection_change_ends(kind);
+  endtask
+
+  // RESETS
+  task automatic core_reset(input real low_ns);
+    @(posedge clk);
+    #(period_ns * 0.3ns);
+    rst_n = 1'b0;
+    check_publish = 1'b0;
+    board.core_reset(cycle);
+    u_qm.drop_all();
+    #(low_ns * 1ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(input int low_cycles);
+    @(posedge apb_pclk);
+    #1.1ns;
+    apb_presetn = 1'b0;
+    repeat (low_cycles) @(posedge apb_pclk);
+    #0.7ns;
+    apb_presetn = 1'b1;
+  endtask
+
+  // RUN END
+  task automatic finish_run();
+    wait_cycles(8);
+    $display("run %s seed %0d: %0d cycles, %0d packets published, %0d lines read on rd0 and %0d on rd1",
+             test_name, seed, cycle, board.published_count[0] + board.published_count[1], board.lines_read[0], board.lines_read[1]);
+    $display("FIGURE cycles %0d", cycle);
+    if (board.errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %0d errors, first at %s", board.errors, board.first_error);
+      $error("testbench found %0d errors", board.errors);
+    end
+    $finish;
+  endtask
+
+  task automatic fail_now(input string reason);
+    board.error(cycle, reason);
+    $display("BENCH FAIL %s (%0d errors, first at %s)", reason, board.errors, board.first_error);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles)
+      fail_now($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+    if (board.errors >= 50)
+      fail_now("too many errors");
+  end
+
+  // EGRESS SETTINGS
+  function automatic void egress_slots(int port, int capacity, int drain_min, int drain_max);
+    if (port == 0) begin
+      u_egress0.capacity = capacity;
+      u_egress0.drain_min = drain_min;
+      u_egress0.drain_max = drain_max;
+    end
+    else begin
+      u_egress1.capacity = capacity;
+      u_egress1.drain_min = drain_min;
+      u_egress1.drain_max = drain_max;
+    end
+  endfunction
+
+  function automatic void egress_hold(int port, bit hold);
+    if (port == 0)
+      u_egress0.hold_credits = hold;
+    else
+      u_egress1.hold_credits = hold;
+  endfunction
+
+  function automatic int egress_outstanding(int port);
+    return port == 0 ? u_egress0.outstanding : u_egress1.outstanding;
+  endfunction
+
+  function automatic void egress_probe(int port, bit enable, int slack);
+    if (port == 0) begin
+      u_egress0.probe = enable;
+      u_egress0.probe_slack = slack;
+      u_egress0.probe_next = cycle;
+    end
+    else begin
+      u_egress1.probe = enable;
+      u_egress1.probe_slack = slack;
+      u_egress1.probe_next = cycle;
+    end
+  endfunction
+
+  function automatic void normal_settings();
+    for (int port = 0; port < 2; port++) begin
+      egress_slots(port, 32, 1, 1);
+      egress_hold(port, 1'b0);
+      egress_probe(port, 1'b0, 0);
+    end
+    u_publish0.ready_percent = 100;
+    u_publish1.ready_percent = 100;
+    u_publish0.hold_low = 1'b0;
+    u_publish1.hold_low = 1'b0;
+    u_source0.gap_percent = 0;
+    u_source1.gap_percent = 0;
+    u_qm.gap_percent = 0;
+  endfunction
+
+  // Write one packet per length on a port and wait for all of them to be published; the packets
+  // are taken off the published list so that no policy reads them.
+  task automatic write_and_take(input int port, input int lengths[$], ref pktbuf_packet packets[$]);
+    pktbuf_packet packet;
+    pktbuf_packet sent[$];
+    int start;
+    bit reading;
+    reading = auto_read;
+    auto_read = 1'b0;
+    foreach (lengths[index]) begin
+      packet = new_packet(port, lengths[index]);
+      sent.push_back(packet);
+      send(port, packet);
+    end
+    start = cycle;
+    while (sent[$].handle < 0 && cycle - start < 4000)
+      @(posedge clk);
+    if (sent[$].handle < 0)
+      board.error(cycle, $sformatf("packets on write port %0d were not published", port));
+    foreach (sent[index]) begin
+      packets.push_back(sent[index]);
+      foreach (board.published[position])
+        if (board.published[position] == sent[index]) begin
+          board.published.delete(position);
+          break;
+        end
+    end
+    auto_read = reading;
+  endtask
+
+  task automatic release_all(ref pktbuf_packet packets[$]);
+    foreach (packets[index])
+      for (int count = board.reference_count(packets[index].handle); count > 0; count--)
+        if (board.live.exists(packets[index].handle) && board.live[packets[index].handle] == packets[index])
+          u_qm.release_reference(packets[index].handle);
+    packets.delete();
+  endtask
+
+  // Leave the read engine of a port with no egress credit and a packet of `extra` lines still to
+  // send, so that the next credit releases exactly one line.
+  task automatic starve_engine(input int port, input int extra, ref pktbuf_packet held[$]);
+    pktbuf_packet packets[$];
+    int lengths[$];
+    int start;
+    egress_hold(port, 1'b1);
+    wait_cycles(4);
+    if (egress_outstanding(port) + extra == 0)
+      return;
+    lengths.push_back(LINE_BYTES * (egress_outstanding(port) + extra));
+    write_and_take(0, lengths, packets);
+    u_qm.request(port, packets[0].handle);
+    held.push_back(packets[0]);
+    start = cycle;
+    while (egress_outstanding(port) > 0 && cycle - start < 2000)
+      @(posedge clk);
+    if (egress_outstanding(port) > 0)
+      board.error(cycle, $sformatf("rd%0d did not use its %0d credits", port, egress_outstanding(port)));
+    wait_cycles(REQUEST_TO_FIRST_LINE + 10);
+  endtask
+
+  // Probe the credit-to-data latency, one credit at a time, over the rest of a starved packet and
+  // the packets that follow it.
+  task automatic probe_latency(input int port, input int lines, input int slack, input int lengths[$], ref pktbuf_packet held[$]);
+    pktbuf_packet packets[$];
+    starve_engine(port, lines, held);
+    if (lengths.size() > 0) begin
+      write_and_take(1, lengths, packets);
+      foreach (packets[index])
+        u_qm.request(port, packets[index].handle);
+      held = {held, packets};
+      wait_cycles(REQUEST_TO_FIRST_LINE + 10);
+    end
+    egress_probe(port, 1'b1, slack);
+    egress_hold(port, 1'b0);
+    while (board.reads[port].size() > 0)
+      @(posedge clk);
+    egress_probe(port, 1'b0, 0);
+  endtask
+
+  function automatic string percent(real value);
+    return $sformatf("%0.1f", value);
+  endfunction
+
+  // WORKLOAD
+  task automatic run_workload();
+    localparam int WINDOW = 2000;
+    real rate[4];
+    real busy_rate[2];
+    real lowest;
+    real window_start_ns;
+    real window_end_ns;
+    int start;
+    watchdog_cycles = 8000;
+    normal_settings();
+    size_mode = SIZES_WORKLOAD;
+    read_port_policy = PORT_SAME;
+    release_policy = RELEASE_AT_REQUEST;
+    feeding[0] = 1'b1;
+    feeding[1] = 1'b1;
+
+    // read backlog
+    start = cycle;
+    while ((board.published_count[0] < 8 || board.published_count[1] < 8) && cycle - start < 3000)
+      @(posedge clk);
+    auto_read = 1'b1;
+    wait_cycles(300);
+
+    // measured window, also for power
+    u_source0.clear_window();
+    u_source1.clear_window();
+    u_egress0.clear_window();
+    u_egress1.clear_window();
+    u_source0.measuring = 1'b1;
+    u_source1.measuring = 1'b1;
+    u_egress0.measuring = 1'b1;
+    u_egress1.measuring = 1'b1;
+    window_start_ns = $realtime / 1ns;
+    wait_cycles(WINDOW);
+    window_end_ns = $realtime / 1ns;
+    u_source0.measuring = 1'b0;
+    u_source1.measuring = 1'b0;
+    u_egress0.measuring = 1'b0;
+    u_egress1.measuring = 1'b0;
+    $display("FIGURE window_start_ns %0d", int'(window_start_ns));
+    $display("FIGURE window_end_ns %0d", int'(window_end_ns));
+
+    rate[0] = 100.0 * u_source0.transfers / (u_source0.offered_cycles > 0 ? u_source0.offered_cycles : 1);
+    rate[1] = 100.0 * u_source1.transfers / (u_source1.offered_cycles > 0 ? u_source1.offered_cycles : 1);
+    rate[2] = 100.0 * u_egress0.window_lines / WINDOW;
+    rate[3] = 100.0 * u_egress1.window_lines / WINDOW;
+    busy_rate[0] = 100.0 * u_egress0.window_lines / (u_egress0.window_busy > 0 ? u_egress0.window_busy : 1);
+    busy_rate[1] = 100.0 * u_egress1.window_lines / (u_egress1.window_busy > 0 ? u_egress1.window_busy : 1);
+    lowest = rate[0];
+    for (int port = 1; port < 4; port++)
+      if (rate[port] < lowest)
+        lowest = rate[port];
+    $display("workload window of %0d cycles: wr0 %s%%, wr1 %s%%, rd0 %s%%, rd1 %s%% (rd0 %s%%, rd1 %s%% of cycles with a read open)",
+             WINDOW, percent(rate[0]), percent(rate[1]), percent(rate[2]), percent(rate[3]), percent(busy_rate[0]), percent(busy_rate[1]));
+    $display("FIGURE throughput_pct %s", percent($floor(lowest * 10.0) / 10.0));
+    if (lowest < 97.0)
+      board.error(cycle, $sformatf("lowest port line rate %s%% is below 97%%", percent(lowest)));
+
+    // drain
+    feeding[0] = 1'b0;
+    feeding[1] = 1'b0;
+    quiesce(5000);
+    check_free_pages("after the workload");
+    check_counters("after the workload");
+  endtask
+
+  // MIXED SIZES
+  task automatic run_mixed_sizes();
+    int lengths[$] = '{1, 63, 64, 65, 127, 128, 129, 511, 512, 513, 575, 576, 577, 1000, 1500, 2047, 4096, 4097,
+                       9152, 9153, 9215, 9216};
+    pktbuf_packet packet;
+    real rate[4];
+    int start;
+    watchdog_cycles = 16000;
+    normal_settings();
+    u_source0.gap_percent = 15;
+    u_source1.gap_percent = 15;
+    read_port_policy = PORT_RANDOM;
+    release_policy = RELEASE_AFTER_READ;
+    auto_read = 1'b1;
+
+    // every size class
+    foreach (lengths[index]) begin
+      send(0, new_packet(0, lengths[index]));
+      send(1, new_packet(1, lengths[lengths.size() - 1 - index]));
+
+      // oversize, then orphan lines
+      if (lengths[index] == 1500) begin
+        send(0, new_packet(0, MAX_BYTES + 1));
+        packet = new_packet(0, 3 * LINE_BYTES);
+        packet.first_flag = 1'b0;
+        packet.kind = PACKET_ORPHAN;
+        send(0, packet);
+        send(1, new_packet(1, MAX_BYTES + LINE_BYTES));
+      end
+
+      // framing drops
+      if (lengths[index] == 512) begin
+        packet = new_packet(1, 20 * LINE_BYTES);
+        packet.send_lines = 5;
+        packet.kind = PACKET_FRAMING;
+        send(1, packet);
+        packet = new_packet(0, 3 * LINE_BYTES);
+        packet.send_lines = 1;
+        packet.kind = PACKET_FRAMING;
+        send(0, packet);
+      end
+
+      // orphan line after a packet
+      if (lengths[index] == 64) begin
+        packet = new_packet(1, 10);
+        packet.first_flag = 1'b0;
+        packet.kind = PACKET_ORPHAN;
+        send(1, packet);
+      end
+    end
+    for (int count = 0; count < 10; count++) begin
+      size_mode = SIZES_MIXED;
+      send(0, new_packet(0, pick_length(0)));
+      send(1, new_packet(1, pick_length(1)));
+    end
+    quiesce(12000);
+    check_counters("after mixed sizes");
+    if (board.oversize_drops != 2 || board.framing_drops != 2)
+      board.error(cycle, $sformatf("model counted %0d oversize and %0d framing drops, expected 2 and 2", board.oversize_drops, board.framing_drops));
+
+    // sticky bits and clearing
+    expect_register(ADDR_STATUS, 32'h0000_010C, "STATUS after the drops");
+    write_register(ADDR_STATUS, 32'h0000_0000);
+    expect_register(ADDR_STATUS, 32'h0000_010C, "STATUS after writing 0");
+    write_register(ADDR_STATUS, 32'h0000_0004);
+    expect_register(ADDR_STATUS, 32'h0000_0108, "STATUS after clearing bit 2");
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_register(ADDR_STATUS, 32'h0000_0100, "STATUS after clearing all");
+    check_counters("after clearing STATUS");
+    check_free_pages("after mixed sizes");
+
+    // back-to-back 576-byte packets
+    u_source0.gap_percent = 0;
+    u_source1.gap_percent = 0;
+    size_mode = SIZES_FIXED;
+    fixed_length = 576;
+    read_port_policy = PORT_SAME;
+    release_policy = RELEASE_AT_REQUEST;
+    auto_read = 1'b0;
+    feeding[0] = 1'b1;
+    feeding[1] = 1'b1;
+    start = cycle;
+    while ((board.published.size() < 16) && cycle - start < 2000)
+      @(posedge clk);
+    auto_read = 1'b1;
+    wait_cycles(200);
+    u_source0.clear_window();
+    u_source1.clear_window();
+    u_egress0.clear_window();
+    u_egress1.clear_window();
+    u_source0.measuring = 1'b1;
+    u_source1.measuring = 1'b1;
+    u_egress0.measuring = 1'b1;
+    u_egress1.measuring = 1'b1;
+    wait_cycles(900);
+    u_source0.measuring = 1'b0;
+    u_source1.measuring = 1'b0;
+    u_egress0.measuring = 1'b0;
+    u_egress1.measuring = 1'b0;
+    feeding[0] = 1'b0;
+    feeding[1] = 1'b0;
+    rate[0] = 100.0 * u_source0.transfers / (u_source0.offered_cycles > 0 ? u_source0.offered_cycles : 1);
+    rate[1] = 100.0 * u_source1.transfers / (u_source1.offered_cycles > 0 ? u_source1.offered_cycles : 1);
+    rate[2] = 100.0 * u_egress0.window_lines / 900;
+    rate[3] = 100.0 * u_egress1.window_lines / 900;
+    $display("576-byte packets: wr0 %s%%, wr1 %s%%, rd0 %s%%, rd1 %s%%", percent(rate[0]), percent(rate[1]), percent(rate[2]), percent(rate[3]));
+    for (int port = 0; port < 4; port++)
+      if (rate[port] < 97.0)
+        board.error(cycle, $sformatf("576-byte packets: port %0d line rate %s%% is below 97%%", port, percent(rate[port])));
+    quiesce(3000);
+    check_free_pages("after 576-byte packets");
+  endtask
+
+  // BACKPRESSURE
+  task automatic run_backpressure();
+    pktbuf_packet held[$];
+    pktbuf_packet packets[$];
+    int lengths[$];
+    int accepted;
+    watchdog_cycles = 14000;
+    normal_settings();
+    release_policy = RELEASE_NONE;
+    auto_read = 1'b0;
+
+    // latency without contention
+    lengths = '{64, 130, 576};
+    probe_latency(0, 6, 0, lengths, held);
+    lengths = '{200, 64};
+    probe_latency(1, 4, 0, lengths, held);
+    $display("credit-to-data latency: rd0 %0d to %0d cycles over %0d lines, rd1 %0d to %0d cycles over %0d lines",
+             u_egress0.probe_min, u_egress0.probe_max, u_egress0.probe_count, u_egress1.probe_min, u_egress1.probe_max, u_egress1.probe_count);
+    $display("FIGURE credit_to_data_cycles %0d", u_egress0.probe_max > u_egress1.probe_max ? u_egress0.probe_max : u_egress1.probe_max);
+
+    // request to first line
+    wait_cycles(40);
+    board.check_request_latency = 1'b1;
+    foreach (held[index]) begin
+      u_qm.request(index % 2, held[index].handle);
+      wait_reads_done(1000);
+      wait_cycles(8);
+    end
+    board.check_request_latency = 1'b0;
+    release_all(held);
+    quiesce(2000);
+
+    // random backpressure everywhere
+    for (int port = 0; port < 2; port++)
+      egress_slots(port, 2 + port * 2, 1, 8);
+    u_publish0.ready_percent = 40;
+    u_publish1.ready_percent = 60;
+    u_source0.gap_percent = 30;
+    u_source1.gap_percent = 20;
+    u_qm.gap_percent = 30;
+    size_mode = SIZES_SMALL;
+    read_port_policy = PORT_RANDOM;
+    release_policy = RELEASE_AFTER_READ;
+    auto_read = 1'b1;
+    feeding[0] = 1'b1;
+    feeding[1] = 1'b1;
+    wait_cycles(1200);
+
+    // publication held
+    u_publish0.hold_low = 1'b1;
+    u_publish1.hold_low = 1'b1;
+    wait_cycles(400);
+    accepted = u_source0.total_lines + u_source1.total_lines;
+    wait_cycles(100);
+    $display("qm_hnd held low: %0d lines accepted in the last 100 of 500 cycles", u_source0.total_lines + u_source1.total_lines - accepted);
+    u_publish0.hold_low = 1'b0;
+    u_publish1.hold_low = 1'b0;
+    wait_cycles(300);
+
+    // egress credits held
+    egress_hold(0, 1'b1);
+    egress_hold(1, 1'b1);
+    wait_cycles(300);
+    egress_hold(0, 1'b0);
+    egress_hold(1, 1'b0);
+    size_mode = SIZES_MIXED;
+    wait_cycles(800);
+
+    feeding[0] = 1'b0;
+    feeding[1] = 1'b0;
+    normal_settings();
+    quiesce(8000);
+    check_free_pages("after backpressure");
+    check_counters("after backpressure");
+  endtask
+
+  // MULTICAST
+  task automatic run_multicast();
+    pktbuf_packet row[$];
+    pktbuf_packet long_packet[$];
+    int lengths[$];
+    int handle[4];
+    int multicast;
+    watchdog_cycles = 12000;
+    normal_settings();
+    release_policy = RELEASE_NONE;
+    auto_read = 1'b0;
+
+    // one count row, one long packet
+    lengths = '{64, 300, 512, 100};
+    write_and_take(0, lengths, row);
+    lengths = '{MAX_BYTES};
+    write_and_take(1, lengths, long_packet);
+    foreach (row[index]) begin
+      handle[index] = row[index].handle;
+      if (handle[index] != index)
+        board.error(cycle, $sformatf("packet %0d of write port 0 after reset got handle %0d, expected %0d (lowest free page)", index, handle[index], index));
+    end
+    multicast = long_packet[0].handle;
+    if (multicast != PAGES - 1)
+      board.error(cycle, $sformatf("first packet of write port 1 after reset got handle %0d, expected %0d (highest free page)", multicast, PAGES - 1));
+    if ((handle[0] >> 2) != (handle[3] >> 2))
+      board.error(cycle, "the four row packets do not share a count row");
+    quiesce(1000);
+    check_free_pages("after writing the multicast packets");
+
+    // fifteen references, raised back to back
+    for (int count = 1; count < MAX_REFERENCES; count++)
+      u_qm.raise(multicast);
+    for (int round = 0; round < 3; round++)
+      for (int index = 0; index < 4; index++)
+        u_qm.raise(handle[index]);
+    while (!u_qm.idle())
+      @(posedge clk);
+    if (board.reference_count(multicast) != MAX_REFERENCES)
+      board.error(cycle, "model does not hold fifteen references");
+
+    // reads while referenced
+    for (int count = 0; count < 3; count++) begin
+      u_qm.request(0, multicast);
+      u_qm.request(1, multicast);
+    end
+    for (int index = 0; index < 4; index++)
+      u_qm.request(index % 2, handle[index]);
+
+    // raises and releases together
+    for (int index = 0; index < 4; index++) begin
+      u_qm.raise(handle[index]);
+      u_qm.release_reference(handle[3 - index]);
+    end
+    u_qm.raise(handle[1]);
+    u_qm.release_reference(handle[1]);
+    u_qm.raise(handle[2]);
+    u_qm.release_reference(handle[2]);
+
+    // fourteen releases during reads
+    for (int count = 1; count < MAX_REFERENCES; count++)
+      u_qm.release_reference(multicast);
+    while (!u_qm.idle())
+      @(posedge clk);
+    wait_reads_done(4000);
+    check_free_pages("with one reference left on each packet");
+
+    // A raise of a full count wraps to 0 in this revision and frees nothing; the next raise and
+    // release then free the packet.
+    for (int count = 1; count < MAX_REFERENCES; count++)
+      u_qm.raise(multicast);
+    u_qm.raise(multicast);
+    while (!u_qm.idle())
+      @(posedge clk);
+    if (board.reference_count(multicast) != 0)
+      board.error(cycle, "model does not show the count wrapped to 0");
+    wait_cycles(40);
+    check_free_pages("after a raise that wrapped the count");
+    u_qm.raise(multicast);
+    while (!u_qm.idle())
+      @(posedge clk);
+    wait_cycles(4);
+
+    // last releases
+    u_qm.release_reference(multicast);
+    for (int index = 0; index < 4; index++)
+      for (int count = board.reference_count(handle[index]); count > 0; count--)
+        u_qm.release_reference(handle[index]);
+    quiesce(2000);
+    check_free_pages("after the last releases");
+    if (board.live.num() != 0)
+      board.error(cycle, "model still holds packets");
+
+    // allocator filled again
+    exhaust_and_check();
+  endtask
+
+  // Fill the buffer with one-page packets until both write ports stall, check the count, then read
+  // everything back and free it.
+  task automatic exhaust_and_check();
+    logic [31:0] free_pages;
+    int last_count;
+    int quiet;
+    normal_settings();
+    auto_read = 1'b0;
+    release_policy = RELEASE_NONE;
+    size_mode = SIZES_FIXED;
+    fixed_length = LINE_BYTES;
+    feeding[0] = 1'b1;
+    feeding[1] = 1'b1;
+    quiet = 0;
+    last_count = 0;
+    while (quiet < 150) begin
+      @(posedge clk);
+      if (board.live.num() != last_count) begin
+        last_count = board.live.num();
+        quiet = 0;
+      end
+      else begin
+        quiet++;
+      end
+    end
+    feeding[0] = 1'b0;
+    feeding[1] = 1'b0;
+    if (board.live_pages != PAGES)
+      board.error(cycle, $sformatf("buffer stalled with %0d pages in packets, expected all %0d", board.live_pages, PAGES));
+    if (!wr0_tvalid || !wr1_tvalid)
+      board.error(cycle, "a write port is not waiting while the buffer is full");
+    read_register(ADDR_FREE_PAGES, free_pages);
+    if (free_pages !== 32'd0)
+      board.error(cycle, $sformatf("FREE_PAGES reads %0d with every page in a packet", free_pages));
+    $display("buffer full: %0d packets, %0d on write port 0", board.live.num(), board.published_count[0]);
+
+    read_port_policy = PORT_RANDOM;
+    release_policy = RELEASE_AFTER_READ;
+    auto_read = 1'b1;
+    quiesce(8000);
+    check_free_pages("after reading the full buffer back");
+  endtask
+
+  // READ RACE
+  task automatic run_read_race();
+    pktbuf_packet race[$];
+    pktbuf_packet packets[$];
+    int lengths[$];
+    int offsets[4] = '{0, 1, 3, 7};
+    int port;
+    watchdog_cycles = 14000;
+    normal_settings();
+    release_policy = RELEASE_NONE;
+    auto_read = 1'b0;
+    lengths = '{MAX_BYTES, 4096, 600, 64, 2048};
+    write_and_take(0, lengths, race);
+    lengths = '{1500, 9000, 128, 3000, 700};
+    write_and_take(1, lengths, race);
+
+    // Slow egress so that each read lasts long, and writes of packets that are released unread so
+    // that a page freed early is written over at once.
+    for (int index = 0; index < 2; index++)
+      egress_slots(index, 2, 3, 8);
+    size_mode = SIZES_MIXED;
+    feed_unread = 1'b1;
+    feeding[0] = 1'b1;
+    feeding[1] = 1'b1;
+
+    foreach (race[index]) begin
+      port = index % 2;
+      while (board.reads[port].size() > 0 || u_qm.pending(port) > 0 || u_qm.pending(3) > 0)
+        @(posedge clk);
+      u_qm.request(port, race[index].handle);
+      if (offsets[index % 4] == 0) begin
+        u_qm.release_reference(race[index].handle);
+      end
+      else begin
+        while (board.reads[port].size() == 0)
+          @(posedge clk);
+        wait_cycles(offsets[index % 4] - 1);
+        u_qm.release_reference(race[index].handle);
+      end
+      while (u_qm.pending(3) > 0 || qm_release_valid)
+        @(posedge clk);
+    end
+
+    // one handle read three times
+    lengths = '{2000, 900};
+    write_and_take(0, lengths, packets);
+    u_qm.request(0, packets[0].handle);
+    u_qm.request(1, packets[0].handle);
+    u_qm.request(1, packets[1].handle);
+    u_qm.request(1, packets[1].handle);
+    while (u_qm.pending(0) > 0 || u_qm.pending(1) > 0 || qm_req0_valid || qm_req1_valid)
+      @(posedge clk);
+    u_qm.release_reference(packets[0].handle);
+    u_qm.release_reference(packets[1].handle);
+    wait_reads_done(6000);
+
+    feeding[0] = 1'b0;
+    feeding[1] = 1'b0;
+    quiesce(6000);
+    feed_unread = 1'b0;
+    normal_settings();
+    check_free_pages("after the races");
+    $display("releases that freed a handle before its read sent a line, cycles after the request: %s", number_list(board.race_offsets));
+    if (board.race_offsets.size() < 4)
+      board.error(cycle, $sformatf("only %0d releases raced a read", board.race_offsets.size()));
+  endtask
+
+  // Credits on consecutive edges from one or both egresses, starting on the same edge.
+  function automatic void start_burst(bit port0, bit port1, int count);
+    if (port0) begin
+      u_egress0.burst_edges.delete();
+      u_egress0.burst_latencies.delete();
+      u_egress0.burst_left = count;
+    end
+    if (port1) begin
+      u_egress1.burst_edges.delete();
+      u_egress1.burst_latencies.delete();
+      u_egress1.burst_left = count;
+    end
+  endfunction
+
+  function automatic void continue_burst(bit port0, bit port1, int count);
+    if (port0)
+      u_egress0.burst_left = count;
+    if (port1)
+      u_egress1.burst_left = count;
+  endfunction
+
+  // BANK CONFLICT
+  task automatic run_bank_conflict();
+    pktbuf_packet single[$];
+    pktbuf_packet page[$];
+    pktbuf_packet held[$];
+    int lengths[$];
+    pktbuf_packet eleven[$];
+    pktbuf_packet by_handle[int];
+    int first[2][$];
+    int second[2][$];
+    int alone[2][$];
+    int together[2][$];
+    int credits;
+    int most_late;
+    int slack;
+    int pairs[$];
+    localparam int SPARE_CREDITS = 4;
+    watchdog_cycles = 14000;
+    most_late = 0;
+    normal_settings();
+    release_policy = RELEASE_NONE;
+    auto_read = 1'b0;
+
+    // Port 0 after reset takes pages in rising order: 11-line packets on pages 0 to 7, then one-line
+    // packets on pages 8 to 31. Port 1 takes one-page packets from the top.
+    lengths = '{704, 704, 704, 704};
+    write_and_take(0, lengths, eleven);
+    lengths.delete();
+    for (int count = 0; count < 24; count++)
+      lengths.push_back(LINE_BYTES);
+    write_and_take(0, lengths, single);
+    lengths.delete();
+    for (int count = 0; count < 16; count++)
+      lengths.push_back(512);
+    write_and_take(1, lengths, page);
+    foreach (eleven[index]) begin
+      by_handle[eleven[index].handle] = eleven[index];
+      if (eleven[index].handle != 2 * index)
+        board.error(cycle, $sformatf("11-line packet %0d got handle %0d, expected page %0d", index, eleven[index].handle, 2 * index));
+    end
+    foreach (single[index]) begin
+      by_handle[single[index].handle] = single[index];
+      if (single[index].handle != 8 + index)
+        board.error(cycle, $sformatf("one-line packet %0d got handle %0d, expected page %0d", index, single[index].handle, 8 + index));
+    end
+
+    // A read that loses its bank twice. Both engines end a packet on one bank in one cycle, so one
+    // of them waits, and both start the next packet on that bank in the next cycle, behind the
+    // waiting read. The last line of an 11-line packet on pages p and p + 1 is line 2 of page p + 1,
+    // in slice (p + 3) mod 4 and bank 2 of it, where line 0 of page p + 3 + 4n lies too. The
+    // second packets are one-page packets from the top pages, and in the last two rounds one-line
+    // packets.
+    foreach (page[index])
+      by_handle[page[index].handle] = page[index];
+    first[0] = '{0, 2, 0, 8};
+    second[0] = '{511, 509, 19, 16};
+    first[1] = '{4, 6, 4, 12};
+    second[1] = '{507, 505, 23, 20};
+    for (int round = 0; round < 4; round++) begin
+      credits = by_handle[first[0][round]].lines + by_handle[second[0][round]].lines;
+
+      // Each port alone first, for the latency without contention. One credit starts the first
+      // packet, the second request follows so that the engine fetches its row during the first
+      // packet, and the other credits come on consecutive edges with a few to spare, so that the
+      // engine can run on into the second packet without waiting.
+      for (int port = 0; port < 2; port++) begin
+        starve_engine(port, 0, held);
+        u_qm.request(port, first[port][round]);
+        wait_cycles(REQUEST_TO_FIRST_LINE + 20);
+        start_burst(port == 0, port == 1, 1);
+        wait_cycles(10);
+        u_qm.request(port, second[port][round]);
+        wait_cycles(REQUEST_TO_FIRST_LINE + 20);
+        continue_burst(port == 0, port == 1, credits - 1 + SPARE_CREDITS);
+        wait_reads_done(500);
+      end
+      alone[0] = u_egress0.burst_latencies;
+      alone[1] = u_egress1.burst_latencies;
+
+      // both ports together
+      starve_engine(0, 0, held);
+      starve_engine(1, 0, held);
+      for (int port = 0; port < 2; port++)
+        u_qm.request(port, first[port][round]);
+      wait_cycles(REQUEST_TO_FIRST_LINE + 20);
+      start_burst(1'b1, 1'b1, 1);
+      wait_cycles(10);
+      for (int port = 0; port < 2; port++)
+        u_qm.request(port, second[port][round]);
+      wait_cycles(REQUEST_TO_FIRST_LINE + 20);
+      continue_burst(1'b1, 1'b1, credits - 1 + SPARE_CREDITS);
+      wait_reads_done(500);
+      together[0] = u_egress0.burst_latencies;
+      together[1] = u_egress1.burst_latencies;
+      $display("handles %0d, %0d on rd0 and %0d, %0d on rd1: latencies alone %s and %s, together %s and %s",
+               first[0][round], second[0][round], first[1][round], second[1][round], number_list(alone[0]), number_list(alone[1]),
+               number_list(together[0]), number_list(together[1]));
+      for (int port = 0; port < 2; port++) begin
+        if (alone[port].size() != credits || together[port].size() != credits) begin
+          board.error(cycle, $sformatf("rd%0d bursts of %0d credits gave %0d and %0d lines", port, credits, alone[port].size(), together[port].size()));
+        end
+        else begin
+          for (int line = 0; line < credits; line++) begin
+            slack = line >= by_handle[first[port][round]].lines && by_handle[second[port][round]].lines <= SHORT_PACKET_LINES ? SHORT_PACKET_DELAY : 0;
+            if (alone[port][line] < CREDIT_TO_DATA || alone[port][line] > CREDIT_TO_DATA + slack)
+              board.error(cycle, $sformatf("rd%0d line %0d of a burst (handles %0d then %0d) took %0d cycles from its credit without contention, expected %0d%s",
+                                           port, line, first[port][round], second[port][round], alone[port][line], CREDIT_TO_DATA,
+                                           slack > 0 ? $sformatf(" to %0d", CREDIT_TO_DATA + slack) : ""));
+            if (together[port][line] > alone[port][line] + CONTENTION_DELAY)
+              board.error(cycle, $sformatf("rd%0d line %0d of a burst took %0d cycles under contention against %0d alone, limit %0d more",
+                                           port, line, together[port][line], alone[port][line], CONTENTION_DELAY));
+            if (together[port][line] - alone[port][line] > most_late)
+              most_late = together[port][line] - alone[port][line];
+          end
+        end
+      end
+    end
+    $display("most cycles a line lost to bank contention: %0d", most_late);
+
+    // back-to-back packets on one port
+    pairs = '{8, 16, 8, 9, 10, 14, 10, 11, 0, 2, 4, 6};
+    for (int pair = 0; pair < pairs.size(); pair += 2) begin
+      credits = by_handle[pairs[pair]].lines + by_handle[pairs[pair + 1]].lines;
+      starve_engine(0, 0, held);
+      u_qm.request(0, pairs[pair]);
+      u_qm.request(0, pairs[pair + 1]);
+      wait_cycles(REQUEST_TO_FIRST_LINE + 40);
+      start_burst(1'b1, 1'b0, credits);
+      wait_reads_done(500);
+      $display("packets %0d then %0d on rd0: latencies %s", pairs[pair], pairs[pair + 1], number_list(u_egress0.burst_latencies));
+      foreach (u_egress0.burst_latencies[line]) begin
+        slack = line >= by_handle[pairs[pair]].lines && by_handle[pairs[pair + 1]].lines <= SHORT_PACKET_LINES ? SHORT_PACKET_DELAY : 0;
+        if (u_egress0.burst_latencies[line] < CREDIT_TO_DATA || u_egress0.burst_latencies[line] > CREDIT_TO_DATA + slack)
+          board.error(cycle, $sformatf("rd0 packets %0d then %0d back to back: line %0d took %0d cycles from its credit, expected %0d%s",
+                                       pairs[pair], pairs[pair + 1], line, u_egress0.burst_latencies[line], CREDIT_TO_DATA,
+                                       slack > 0 ? $sformatf(" to %0d", CREDIT_TO_DATA + slack) : ""));
+      end
+    end
+    release_all(eleven);
+
+    egress_hold(0, 1'b0);
+    egress_hold(1, 1'b0);
+    release_all(held);
+
+    // Packets that end and start in one slice (line 7 of page p and line 0 of page p - 1), read on
+    // both ports in full flow with writes going on.
+    size_mode = SIZES_SMALL;
+    feed_unread = 1'b1;
+    feeding[0] = 1'b1;
+    feeding[1] = 1'b1;
+    for (int repeat_count = 0; repeat_count < 3; repeat_count++)
+      for (int index = 0; index < 16; index++) begin
+        u_qm.request(0, page[index].handle);
+        u_qm.request(1, page[(index + 5 + repeat_count) % 16].handle);
+        u_qm.request(repeat_count % 2, single[(index * 2) % 24].handle);
+        u_qm.request(1 - repeat_count % 2, single[(index * 2 + 8) % 24].handle);
+      end
+    wait_reads_done(6000);
+
+    // latency under contention
+    release_policy = RELEASE_NONE;
+    u_egress0.clear_probe();
+    starve_engine(0, 0, held);
+    for (int index = 0; index < 16; index++)
+      u_qm.request(1, page[index].handle);
+    for (int index = 0; index < 12; index++)
+      u_qm.request(0, single[(index * 4) % 24].handle);
+    wait_cycles(REQUEST_TO_FIRST_LINE + 10);
+    egress_probe(0, 1'b1, CONTENTION_DELAY);
+    egress_hold(0, 1'b0);
+    wait_reads_done(4000);
+    egress_probe(0, 1'b0, 0);
+    $display("credit-to-data under contention: rd0 %0d to %0d cycles over %0d lines", u_egress0.probe_min, u_egress0.probe_max, u_egress0.probe_count);
+
+    feeding[0] = 1'b0;
+    feeding[1] = 1'b0;
+    release_all(held);
+    release_all(single);
+    release_all(page);
+    quiesce(6000);
+    feed_unread = 1'b0;
+    check_free_pages("after the bank conflicts");
+  endtask
+
+  // ECC
+  task automatic run_ecc();
+    pktbuf_packet clean[$];
+    pktbuf_packet single[$];
+    pktbuf_packet double[$];
+    pktbuf_packet both[$];
+    pktbuf_packet after[$];
+    int lengths[$];
+    logic [31:0] status;
+    watchdog_cycles = 10000;
+    normal_settings();
+    release_policy = RELEASE_NONE;
+    auto_read = 1'b0;
+
+    // Register map. ID and unused addresses answer in the first access-phase cycle, or up to three
+    // cycles later right after a core-register access, whose handshake is still returning to idle.
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    if (u_apb.wait_cycles != 1)
+      board.error(cycle, $sformatf("ID read took %0d cycles of access phase, expected 1", u_apb.wait_cycles));
+    expect_slave_error(1'b0, 12'h00C, "read of an unused address");
+    if (u_apb.wait_cycles != 1)
+      board.error(cycle, $sformatf("unused address after ID took %0d cycles of access phase, expected 1", u_apb.wait_cycles));
+    expect_register(ADDR_CONTROL, 32'd0, "CONTROL after reset");
+    expect_register(ADDR_STATUS, 32'h0000_0100, "STATUS after reset");
+    expect_slave_error(1'b0, 12'h00C, "read of an unused address");
+    if (u_apb.wait_cycles > 1 + APB_IDLE_RETURN)
+      board.error(cycle, $sformatf("unused address after STATUS took %0d cycles of access phase, limit %0d", u_apb.wait_cycles, 1 + APB_IDLE_RETURN));
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    if (u_apb.wait_cycles > 1 + APB_IDLE_RETURN)
+      board.error(cycle, $sformatf("ID after an unused address took %0d cycles of access phase, limit %0d", u_apb.wait_cycles, 1 + APB_IDLE_RETURN));
+    expect_slave_error(1'b0, 12'h024, "read of an unused address");
+    expect_slave_error(1'b0, 12'h006, "read of an unaligned address");
+    expect_slave_error(1'b1, 12'hFFC, "write to an unused address");
+    expect_slave_error(1'b1, 12'h005, "write to an unaligned address");
+    write_register(ADDR_FREE_PAGES, 32'd7);
+    write_register(ADDR_ID, 32'd0);
+    write_register(ADDR_CORRECTED, 32'd5);
+    expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+    check_free_pages("after a write to FREE_PAGES");
+    check_counters("after writes to the counters");
+    set_control(32'hFFFF_FFFC);
+    expect_register(ADDR_CONTROL, 32'd0, "CONTROL after writing the unused bits");
+
+    // packets per injection setting
+    lengths = '{640, 64, 1000};
+    write_and_take(0, lengths, clean);
+    set_control(32'd1);
+    expect_register(ADDR_CONTROL, 32'd1, "CONTROL");
+    lengths = '{576, 100, 1280};
+    write_and_take(0, lengths, single);
+    lengths = '{200};
+    write_and_take(1, lengths, single);
+    set_control(32'd2);
+    expect_register(ADDR_CONTROL, 32'd2, "CONTROL");
+    lengths = '{512, 70};
+    write_and_take(1, lengths, double);
+    lengths = '{1500};
+    write_and_take(0, lengths, double);
+    set_control(32'd3);
+    lengths = '{300, 64};
+    write_and_take(0, lengths, both);
+    set_control(32'd0);
+    lengths = '{800, 64};
+    write_and_take(1, lengths, after);
+
+    // nothing counted before reads
+    check_counters("before any read");
+    expect_register(ADDR_STATUS, 32'h0000_0100, "STATUS before any read");
+
+    // corrected lines
+    foreach (single[index])
+      u_qm.request(index % 2, single[index].handle);
+    u_qm.request(1, single[0].handle);
+    foreach (clean[index])
+      u_qm.request(index % 2, clean[index].handle);
+    wait_reads_done(3000);
+    check_counters("after reading corrected lines");
+    expect_register(ADDR_STATUS, 32'h0000_0101, "STATUS after corrected lines");
+    write_register(ADDR_STATUS, 32'h0000_0001);
+    expect_register(ADDR_STATUS, 32'h0000_0100, "STATUS after clearing bit 0");
+
+    // uncorrectable lines
+    foreach (double[index])
+      u_qm.request(index % 2, double[index].handle);
+    foreach (both[index])
+      u_qm.request(1 - index % 2, both[index].handle);
+    foreach (after[index])
+      u_qm.request(index % 2, after[index].handle);
+    wait_reads_done(3000);
+    check_counters("after reading uncorrectable lines");
+    read_register(ADDR_STATUS, status);
+    if (status !== 32'h0000_0102)
+      board.error(cycle, $sformatf("STATUS reads 0x%08h after uncorrectable lines, expected 0x00000102", status));
+    write_register(ADDR_STATUS, 32'h0000_0003);
+    expect_register(ADDR_STATUS, 32'h0000_0100, "STATUS after clearing bits 0 and 1");
+    $display("ecc: %0d corrected and %0d uncorrectable lines read", board.corrected_sure, board.uncorrectable_seen);
+    if (board.corrected_sure == 0 || board.uncorrectable_seen == 0)
+      board.error(cycle, "the run read no corrected or no uncorrectable line");
+
+    release_all(clean);
+    release_all(single);
+    release_all(double);
+    release_all(both);
+    release_all(after);
+    quiesce(2000);
+    check_free_pages("after the ECC run");
+  endtask
+
+  // CORE RESET
+  task automatic run_core_reset();
+    pktbuf_packet packets[$];
+    int lengths[$];
+    int start;
+    logic [31:0] data;
+    logic error;
+    int status_phase;
+    watchdog_cycles = 14000;
+    normal_settings();
+    egress_slots(0, 32, 1, 4);
+    egress_slots(1, 32, 1, 4);
+    u_source0.gap_percent = 5;
+    size_mode = SIZES_MIXED;
+    read_port_policy = PORT_RANDOM;
+    release_policy = RELEASE_AFTER_READ;
+    auto_read = 1'b1;
+    feeding[0] = 1'b1;
+    feeding[1] = 1'b1;
+    wait_cycles(500);
+
+    // long reset mid-packet
+    start = cycle;
+    while (!(u_source0.active && u_source0.line > 2 && u_source0.line + 4 < u_source0.current.send_lines) && cycle - start < 2000)
+      @(posedge clk);
+    @(posedge clk);
+    #(period_ns * 0.3ns);
+    rst_n = 1'b0;
+    check_publish = 1'b0;
+    board.core_reset(cycle);
+    u_qm.drop_all();
+    wait_cycles(40);
+    apb_access(1'b0, ADDR_FREE_PAGES, 32'd0, data, error);
+    if (error !== 1'b1 || data !== 32'd0)
+      board.error(cycle, $sformatf("read of FREE_PAGES during core reset gave 0x%08h, pslverr %b; expected 0 with pslverr", data, error));
+    apb_access(1'b1, ADDR_CONTROL, 32'd3, data, error);
+    if (error !== 1'b1)
+      board.error(cycle, "write of CONTROL during core reset ended without pslverr");
+    expect_register(ADDR_ID, ID_VALUE, "ID during core reset");
+    @(posedge clk);
+    #(period_ns * 0.6ns);
+    rst_n = 1'b1;
+    wait_core_ready();
+
+    // first cycles after the readies rise
+    read_register(ADDR_STATUS, data);
+    if (data !== 32'h0000_0100)
+      board.error(cycle, $sformatf("STATUS reads 0x%08h right after the core became ready, expected 0x00000100", data));
+    expect_register(ADDR_CONTROL, 32'd0, "CONTROL after core reset");
+    wait_cycles(600);
+
+    // Two-cycle pulse. Write port 1 holds the first line of a packet through it, so that the line
+    // is offered in the first cycle with tready high.
+    u_source1.pause = 1'b1;
+    start = cycle;
+    while (u_source1.active && cycle - start < 2000)
+      @(posedge clk);
+    wait_cycles(20);
+    @(posedge clk);
+    #(period_ns * 0.3ns);
+    rst_n = 1'b0;
+    check_publish = 1'b0;
+    board.core_reset(cycle);
+    u_qm.drop_all();
+    #(period_ns * 2ns);
+    rst_n = 1'b1;
+    u_source1.pause = 1'b0;
+    wait_core_ready();
+    wait_cycles(600);
+
+    // reset with the egress idle
+    feeding[0] = 1'b0;
+    feeding[1] = 1'b0;
+    quiesce(6000);
+    // STATUS through the reset: pslverr while the core is in reset, then bit 8 low while it
+    // initializes, then high once the readies have risen
+    core_reset(period_ns * 20.0);
+    status_phase = 0;
+    while (status_phase < 2) begin
+      apb_access(1'b0, ADDR_STATUS, 32'd0, data, error);
+      if (error === 1'b1) begin
+        if (status_phase != 0 || data !== 32'd0)
+          board.error(cycle, $sformatf("STATUS read ended with pslverr and 0x%08h after the core had answered", data));
+      end
+      else if (data === 32'h0000_0000 && (core_down || cycle - ready_edge < 80)) begin
+        status_phase = 1;
+      end
+      else if (data === 32'h0000_0100 && !core_down) begin
+        status_phase = 2;
+      end
+      else begin
+        board.error(cycle, $sformatf("STATUS reads 0x%08h %s the readies rose", data, core_down ? "before" : "after"));
+        status_phase = 2;
+      end
+    end
+    wait_core_ready();
+    wait_cycles(20);
+    check_free_pages("after a core reset");
+    check_counters("after a core reset");
+    expect_register(ADDR_STATUS, 32'h0000_0100, "STATUS after a core reset");
+    auto_read = 1'b0;
+    release_policy = RELEASE_NONE;
+    lengths = '{64, 1000, 4000};
+    write_and_take(0, lengths, packets);
+    foreach (packets[index])
+      u_qm.request(index % 2, packets[index].handle);
+    wait_reads_done(2000);
+    release_all(packets);
+    quiesce(2000);
+    check_free_pages("after reading past a core reset");
+    if (resets_seen != 4)
+      board.error(cycle, $sformatf("saw %0d core resets end, expected 4", resets_seen));
+  endtask
+
+  // APB RESET
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    logic error;
+    int reset_start;
+    int lines_before;
+    watchdog_cycles = 12000;
+    normal_settings();
+    size_mode = SIZES_MIXED;
+    read_port_policy = PORT_RANDOM;
+    release_policy = RELEASE_AT_REQUEST;
+    auto_read = 1'b1;
+    feeding[0] = 1'b1;
+    feeding[1] = 1'b1;
+    wait_cycles(300);
+
+    // double errors armed
+    set_control(32'd2);
+    wait_cycles(400);
+
+    // APB reset during an access
+    lines_before = board.lines_read[0] + board.lines_read[1] + u_source0.total_lines + u_source1.total_lines;
+    fork
+      apb_access(1'b0, ADDR_FREE_PAGES, 32'd0, data, error);
+      begin
+        @(posedge apb_pclk);
+        @(posedge apb_pclk);
+        board.injection_change_begins(cycle);
+        reset_start = cycle;
+        apb_reset(3);
+      end
+    join
+    if (!u_apb.abandoned)
+      board.error(cycle, "the access in progress was not cut short by the APB reset");
+
+    // access during APB reset
+    apb_access(1'b0, ADDR_CONTROL, 32'd0, data, error);
+    if (error !== 1'b0 || data !== 32'd0)
+      board.error(cycle, $sformatf("CONTROL reads 0x%08h with pslverr %b after an APB reset, expected 0 without", data, error));
+    if (u_apb.wait_cycles > 30)
+      board.error(cycle, $sformatf("first access after the APB reset took %0d cycles", u_apb.wait_cycles));
+    while (cycle < reset_start + 32)
+      @(posedge clk);
+    board.injection_change_ends(ECC_NONE);
+    expect_register(ADDR_ID, ID_VALUE, "ID after an APB reset");
+    read_register(ADDR_STATUS, data);
+    if (data[8] !== 1'b1 || data[1] !== 1'b1)
+      board.error(cycle, $sformatf("STATUS reads 0x%08h after an APB reset, expected bits 1 and 8 kept", data));
+    if (board.lines_read[0] + board.lines_read[1] + u_source0.total_lines + u_source1.total_lines == lines_before)
+      board.error(cycle, "traffic stopped during the APB reset");
+
+    // later lines clean
+    wait_cycles(1000);
+    feeding[0] = 1'b0;
+    feeding[1] = 1'b0;
+    quiesce(6000);
+    check_counters("after the APB reset");
+    check_free_pages("after the APB reset");
+    $display("apb reset: %0d uncorrectable lines read, %0d of them around the changes", board.uncorrectable_seen, board.uncorrectable_unsure);
+  endtask
+
+  // EXHAUSTION
+  task automatic run_exhaustion();
+    pktbuf_packet held[$];
+    logic [31:0] free_pages;
+    int last_port;
+    int count;
+    int expected_handle;
+    int low_handle;
+    int high_handle;
+    int index;
+    int start;
+    int quiet;
+    int last_count;
+    watchdog_cycles = 12000;
+    normal_settings();
+    auto_read = 1'b0;
+    release_policy = RELEASE_NONE;
+    size_mode = SIZES_FIXED;
+    fixed_length = LINE_BYTES;
+
+    // fill the buffer
+    feeding[0] = 1'b1;
+    feeding[1] = 1'b1;
+    quiet = 0;
+    last_count = 0;
+    while (quiet < 150) begin
+      @(posedge clk);
+      if (board.live.num() != last_count) begin
+        last_count = board.live.num();
+        quiet = 0;
+      end
+      else begin
+        quiet++;
+      end
+    end
+    if (board.live_pages != PAGES)
+      board.error(cycle, $sformatf("buffer stalled with %0d pages in packets, expected %0d", board.live_pages, PAGES));
+    if (!wr0_tvalid || !wr1_tvalid)
+      board.error(cycle, "a write port is not waiting while the buffer is full");
+    read_register(ADDR_FREE_PAGES, free_pages);
+    if (free_pages !== 32'd0)
+      board.error(cycle, $sformatf("FREE_PAGES reads %0d with the buffer full", free_pages));
+    while (board.published.size() > 0)
+      held.push_back(board.published.pop_front());
+
+    // one free page at a time
+    last_port = -1;
+    for (int round = 0; round < 12; round++) begin
+      index = (round * 37) % held.size();
+      expected_handle = held[index].handle;
+      held.delete(index);
+      count = board.published_count[0] + board.published_count[1];
+      u_qm.release_reference(expected_handle);
+      start = cycle;
+      while (board.published_count[0] + board.published_count[1] == count && cycle - start < 300)
+        @(posedge clk);
+      wait_cycles(40);
+      if (board.published_count[0] + board.published_count[1] != count + 1) begin
+        board.error(cycle, $sformatf("one freed page gave %0d publications, expected 1",
+                                     board.published_count[0] + board.published_count[1] - count));
+      end
+      else begin
+        held.push_back(board.published.pop_front());
+        if (held[$].handle != expected_handle)
+          board.error(cycle, $sformatf("the only free page was %0d but handle %0d was published", expected_handle, held[$].handle));
+        if (held[$].source_port == last_port)
+          board.error(cycle, $sformatf("write port %0d got the single free page twice in a row", last_port));
+        last_port = held[$].source_port;
+      end
+    end
+
+    // two free pages at once
+    count = board.published_count[0] + board.published_count[1];
+    low_handle = held[3].handle < held[200].handle ? held[3].handle : held[200].handle;
+    high_handle = held[3].handle < held[200].handle ? held[200].handle : held[3].handle;
+    u_qm.release_reference(held[3].handle);
+    u_qm.release_reference(held[200].handle);
+    held.delete(200);
+    held.delete(3);
+    wait_cycles(200);
+    if (board.published_count[0] + board.published_count[1] != count + 2) begin
+      board.error(cycle, "two freed pages did not give two publications");
+    end
+    else begin
+      foreach (board.published[position])
+        if (board.published[position].handle != (board.published[position].source_port == 0 ? low_handle : high_handle))
+          board.error(cycle, $sformatf("write port %0d got page %0d of the free pages %0d and %0d", board.published[position].source_port,
+                                       board.published[position].handle, low_handle, high_handle));
+    end
+
+    // read back and free
+    feeding[0] = 1'b0;
+    feeding[1] = 1'b0;
+    read_port_policy = PORT_RANDOM;
+    release_policy = RELEASE_AFTER_READ;
+    auto_read = 1'b1;
+    foreach (held[index])
+      if (board.live.exists(held[index].handle) && board.live[held[index].handle] == held[index])
+        board.published.push_back(held[index]);
+    held.delete();
+    quiesce(9000);
+    check_free_pages("after the exhaustion");
+  endtask
+
+  // MAIN
+  // The design's own assertions hold only once a reset has acted, so they are off from time 0
+  // until the first reset has been applied and released.
+  initial begin
+    $assertoff;
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    size_random[0] = new(64'(seed) * 64'd7 + 64'd1);
+    size_random[1] = new(64'(seed) * 64'd7 + 64'd2);
+    policy_random = new(64'(seed) * 64'd7 + 64'd3);
+    u_source0.seed(seed);
+    u_source1.seed(seed);
+    u_publish0.seed(seed);
+    u_publish1.seed(seed);
+    u_qm.seed(seed);
+    u_egress0.seed(seed);
+    u_egress1.seed(seed);
+    $display("run %s seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
+
+    // first reset of both domains
+    #20ns;
+    apb_presetn = 1'b1;
+    wait_cycles(20);
+    #(period_ns * 0.3ns);
+    rst_n = 1'b1;
+    $asserton;
+    wait_core_ready();
+
+    case (test_name)
+      "workload": run_workload();
+      "mixed_sizes": run_mixed_sizes();
+      "backpressure": run_backpressure();
+      "multicast": run_multicast();
+      "read_race": run_read_race();
+      "bank_conflict": run_bank_conflict();
+      "ecc": run_ecc();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "exhaustion": run_exhaustion();
+      default: fail_now($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,493 @@
+// Types, line contents and the packet-level reference model of the testbench.
+package pktbuf_tb_pkg;
+
+  // SIZES
+  localparam int LINE_BYTES = 64;
+  localparam int PAGE_LINES = 8;
+  localparam int PAGES = 512;
+  localparam int MAX_LINES = 144;
+  localparam int MAX_BYTES = 9216;
+  localparam int MAX_REFERENCES = 15;
+  localparam int PAGES_AHEAD = 6;             // two taken by each write port and one held for it
+  localparam int IDLE_FREE_PAGES = PAGES - PAGES_AHEAD;
+
+  // REGISTERS
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_CORRECTED = 12'h010;
+  localparam logic [11:0] ADDR_UNCORRECTABLE = 12'h014;
+  localparam logic [11:0] ADDR_OVERSIZE = 12'h018;
+  localparam logic [11:0] ADDR_FRAMING = 12'h01C;
+  localparam logic [11:0] ADDR_FREE_PAGES = 12'h020;
+  localparam logic [31:0] ID_VALUE = 32'h504B_A004;
+  localparam int APB_ACCESS_MAX = 8;          // access-phase cycles
+  localparam int APB_IDLE_RETURN = 3;
+
+  // LATENCY
+  localparam int CREDIT_TO_DATA = 11;
+  localparam int CONTENTION_DELAY = 2;        // the most a read can lose to bank contention in A0
+  localparam int REQUEST_TO_FIRST_LINE = 32;
+  localparam int SHORT_PACKET_LINES = 4;      // a packet this short may start late after another
+  localparam int SHORT_PACKET_DELAY = 4;
+  localparam int RESET_REACTION = 6;          // cycles from the fall of rst_n to quiet ports
+  localparam int READY_MIN = 144;             // cycles from the rise of rst_n to the readies
+  localparam int READY_MAX = 200;
+
+  typedef enum int {
+    PACKET_GOOD,
+    PACKET_OVERSIZE,
+    PACKET_FRAMING,
+    PACKET_ORPHAN
+  } packet_kind_t;
+
+  typedef enum int {
+    ECC_NONE,
+    ECC_SINGLE,
+    ECC_DOUBLE,
+    ECC_UNSURE
+  } ecc_kind_t;
+
+  // RANDOM NUMBERS
+  // Every driver owns a generator seeded from the run's seed, so a run repeats in any simulator
+  // whatever order the simulator picks for processes woken by one edge.
+  class pktbuf_random;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed * 64'h9E37_79B9_7F4A_7C15 + 64'h6A09_E667_F3BC_C909;
+      void'(next());
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      return 32'((state * 64'h2545_F491_4F6C_DD1D) >> 32);
+    endfunction
+
+    function int range(int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(next() % 32'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(next() % 100) < percent;
+    endfunction
+  endclass
+
+  // LINE CONTENTS
+  function automatic logic [31:0] mix(logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h7FEB_352D;
+    x = x ^ (x >> 15);
+    x = x * 32'h846C_A68B;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  // Lane 1 carries the line number and packet number in clear, because lane 0 is undefined on a
+  // line with an uncorrectable error.
+  function automatic logic [511:0] line_data(int id, int line);
+    logic [511:0] data;
+    for (int word = 0; word < 16; word++)
+      data[32*word +: 32] = mix(32'(id) * 32'h9E37_79B1 + 32'(line) * 32'h85EB_CA77 + 32'(word));
+    data[79:64] = 16'(line);
+    data[95:80] = 16'(id);
+    return data;
+  endfunction
+
+  function automatic logic [63:0] tail_keep(int length);
+    int bytes;
+    bytes = length - LINE_BYTES * ((length - 1) / LINE_BYTES);
+    if (bytes == LINE_BYTES)
+      return '1;
+    return (64'd1 << bytes) - 64'd1;
+  endfunction
+
+  function automatic logic [511:0] keep_mask(logic [63:0] keep);
+    logic [511:0] mask;
+    for (int index = 0; index < 64; index++)
+      mask[8*index +: 8] = {8{keep[index]}};
+    return mask;
+  endfunction
+
+  function automatic string number_list(int values[$]);
+    string text;
+    text = "";
+    foreach (values[index])
+      text = {text, index == 0 ? "" : " ", $sformatf("%0d", values[index])};
+    return text;
+  endfunction
+
+  // PACKET
+  class pktbuf_packet;
+    int id;
+    int source_port;
+    int length;
+    int lines;                 // lines of the whole packet, from its length
+    int send_lines;            // lines put on the write port
+    bit first_flag;            // line 0 carries tuser
+    packet_kind_t kind;
+    ecc_kind_t ecc[];
+    int first_cycle;
+    int handle;
+    bit release_unread;        // background traffic, freed as soon as it is published
+
+    function new(int id, int source_port, int length);
+      this.id = id;
+      this.source_port = source_port;
+      this.length = length;
+      lines = (length + LINE_BYTES - 1) / LINE_BYTES;
+      send_lines = lines;
+      first_flag = 1'b1;
+      kind = lines > MAX_LINES ? PACKET_OVERSIZE : PACKET_GOOD;
+      ecc = new[lines];
+      foreach (ecc[line])
+        ecc[line] = ECC_NONE;
+      first_cycle = -1;
+      handle = -1;
+      release_unread = 1'b0;
+    endfunction
+
+    function int pages();
+      return (lines + PAGE_LINES - 1) / PAGE_LINES;
+    endfunction
+
+    function logic [63:0] keep(int line);
+      if (line == lines - 1)
+        return tail_keep(length);
+      return '1;
+    endfunction
+
+    function bit last(int line);
+      return line == lines - 1;
+    endfunction
+
+    function bit user(int line);
+      return line == 0 && first_flag;
+    endfunction
+  endclass
+
+  class pktbuf_read;
+    pktbuf_packet packet;
+    int handle;
+    int request_cycle;
+    int position;
+
+    function new(pktbuf_packet packet, int handle, int request_cycle);
+      this.packet = packet;
+      this.handle = handle;
+      this.request_cycle = request_cycle;
+      position = 0;
+    endfunction
+  endclass
+
+  typedef struct {
+    pktbuf_packet packet;
+    int line;
+    int cycle;
+  } accepted_line_t;
+
+  // REFERENCE MODEL
+  class pktbuf_scoreboard;
+    int errors;
+    string first_error;
+    int error_limit;
+
+    // write side
+    pktbuf_packet awaiting[2][$];
+    pktbuf_packet published[$];
+    int published_count[2];
+    int ready_cycle;
+    bit in_reset;
+
+    // buffer contents
+    pktbuf_packet live[int];
+    int references[int];
+    int live_pages;
+    int freed_handles;
+
+    // read side
+    pktbuf_read reads[2][$];
+    pktbuf_read requested[$];
+    pktbuf_read finished[$];
+    int lines_read[2];
+    int last_handle[2];        // line most recently checked on each read port
+    int last_position[2];
+    int packets_read[2];
+    bit check_request_latency;
+    int race_offsets[$];
+
+    // expected registers
+    int oversize_drops;
+    int framing_drops;
+    int corrected_sure;
+    int corrected_unsure;
+    int uncorrectable_seen;
+    int uncorrectable_unsure;
+
+    // injection state
+    ecc_kind_t inject;
+    accepted_line_t recent[$];
+    int unsure_window;
+
+    function new();
+      errors = 0;
+      first_error = "";
+      error_limit = 20;
+      ready_cycle = 0;
+      in_reset = 1'b1;
+      live_pages = 0;
+      freed_handles = 0;
+      check_request_latency = 1'b0;
+      inject = ECC_NONE;
+      unsure_window = 64;
+      clear_counts();
+      for (int port = 0; port < 2; port++) begin
+        published_count[port] = 0;
+        lines_read[port] = 0;
+        packets_read[port] = 0;
+        last_handle[port] = -1;
+        last_position[port] = -1;
+      end
+    endfunction
+
+    function void clear_counts();
+      oversize_drops = 0;
+      framing_drops = 0;
+      corrected_sure = 0;
+      corrected_unsure = 0;
+      uncorrectable_seen = 0;
+      uncorrectable_unsure = 0;
+    endfunction
+
+    function void error(int cycle, string text);
+      errors++;
+      if (first_error == "")
+        first_error = $sformatf("cycle %0d: %s", cycle, text);
+      if (errors <= error_limit)
+        $display("ERROR cycle %0d: %s", cycle, text);
+    endfunction
+
+    // write side
+    function void line_accepted(pktbuf_packet packet, int line, int cycle);
+      accepted_line_t entry;
+      if (line == 0)
+        packet.first_cycle = cycle;
+      packet.ecc[line] = inject;
+      entry.packet = packet;
+      entry.line = line;
+      entry.cycle = cycle;
+      recent.push_back(entry);
+      while (recent.size() > 0 && recent[0].cycle < cycle - unsure_window)
+        void'(recent.pop_front());
+    endfunction
+
+    // Lines accepted shortly before a change of the injection state may still be on their way to a
+    // bank, so they and every line up to the end of the change are marked unsure.
+    function void injection_change_begins(int cycle);
+      foreach (recent[index])
+        if (recent[index].cycle >= cycle - unsure_window)
+          recent[index].packet.ecc[recent[index].line] = ECC_UNSURE;
+      inject = ECC_UNSURE;
+    endfunction
+
+    function void injection_change_ends(ecc_kind_t kind);
+      inject = kind;
+    endfunction
+
+    function void packet_sent(pktbuf_packet packet, int cycle);
+      if (in_reset || packet.first_cycle < ready_cycle)
+        return;
+      case (packet.kind)
+        PACKET_GOOD:
+          awaiting[packet.source_port].push_back(packet);
+        PACKET_OVERSIZE:
+          oversize_drops++;
+        PACKET_FRAMING:
+          framing_drops++;
+        default: ;
+      endcase
+    endfunction
+
+    function void publish(int port, int handle, int length, int cycle);
+      pktbuf_packet packet;
+      if (in_reset)
+        return;
+      if (awaiting[port].size() == 0) begin
+        error(cycle, $sformatf("qm_hnd%0d published handle %0d, length %0d, with no packet waiting", port, handle, length));
+        return;
+      end
+      packet = awaiting[port].pop_front();
+      if (length != packet.length)
+        error(cycle, $sformatf("qm_hnd%0d length %0d, expected %0d (packet %0d)", port, length, packet.length, packet.id));
+      if (handle >= PAGES)
+        error(cycle, $sformatf("qm_hnd%0d handle %0d out of range", port, handle));
+      if (live.exists(handle))
+        error(cycle, $sformatf("qm_hnd%0d handle %0d published while packet %0d still holds it", port, handle, live[handle].id));
+      packet.handle = handle;
+      live[handle] = packet;
+      references[handle] = 1;
+      live_pages += packet.pages();
+      published.push_back(packet);
+      published_count[port]++;
+    endfunction
+
+    function int awaiting_total();
+      return awaiting[0].size() + awaiting[1].size();
+    endfunction
+
+    // queue manager
+    function void request(int port, int handle, int cycle);
+      pktbuf_read read;
+      if (in_reset)
+        return;
+      if (!live.exists(handle)) begin
+        error(cycle, $sformatf("testbench requested handle %0d that holds no reference", handle));
+        return;
+      end
+      read = new(live[handle], handle, cycle);
+      reads[port].push_back(read);
+      requested.push_back(read);
+    endfunction
+
+    function void raise(int handle, int cycle);
+      if (in_reset)
+        return;
+      if (!live.exists(handle)) begin
+        error(cycle, $sformatf("testbench raised handle %0d that holds no reference", handle));
+        return;
+      end
+      references[handle] = (references[handle] + 1) % (MAX_REFERENCES + 1);
+    endfunction
+
+    function void release_reference(int handle, int cycle);
+      if (in_reset)
+        return;
+      if (!live.exists(handle)) begin
+        error(cycle, $sformatf("testbench released handle %0d that holds no reference", handle));
+        return;
+      end
+      references[handle]--;
+      if (references[handle] == 0) begin
+        for (int port = 0; port < 2; port++)
+          for (int index = 0; index < reads[port].size(); index++)
+            if (reads[port][index].handle == handle && reads[port][index].packet == live[handle] && reads[port][index].position == 0)
+              race_offsets.push_back(cycle - reads[port][index].request_cycle);
+        live_pages -= live[handle].pages();
+        live.delete(handle);
+        references.delete(handle);
+        freed_handles++;
+      end
+    endfunction
+
+    function int reference_count(int handle);
+      if (!references.exists(handle))
+        return 0;
+      return references[handle];
+    endfunction
+
+    // read side
+    function void read_line(int port, logic [511:0] data, logic [63:0] keep, logic last, logic user, int cycle);
+      pktbuf_read read;
+      pktbuf_packet packet;
+      int line;
+      logic [511:0] expected;
+      logic [511:0] mask;
+      ecc_kind_t kind;
+      if (reads[port].size() == 0) begin
+        error(cycle, $sformatf("rd%0d line (lane 1 %h) with no read request open", port, data[95:64]));
+        return;
+      end
+      read = reads[port][0];
+      packet = read.packet;
+      line = read.position;
+      if (line == 0) begin
+        if (check_request_latency && cycle - read.request_cycle > REQUEST_TO_FIRST_LINE + 1)
+          error(cycle, $sformatf("rd%0d first line of handle %0d came %0d cycles after its request, limit %0d",
+                                 port, read.handle, cycle - read.request_cycle - 1, REQUEST_TO_FIRST_LINE));
+      end
+      expected = line_data(packet.id, line);
+      mask = keep_mask(packet.keep(line));
+      kind = packet.ecc[line];
+      if (keep !== packet.keep(line))
+        error(cycle, $sformatf("rd%0d handle %0d line %0d tkeep %h, expected %h", port, read.handle, line, keep, packet.keep(line)));
+      if (last !== packet.last(line))
+        error(cycle, $sformatf("rd%0d handle %0d line %0d of %0d tlast %b", port, read.handle, line, packet.lines, last));
+      if (user === 1'b1 || kind == ECC_DOUBLE)
+        mask[63:0] = '0;
+      if ((data & mask) !== (expected & mask))
+        error(cycle, $sformatf("rd%0d handle %0d line %0d data differs (packet %0d expected, lane 1 shows packet %0d line %0d)",
+                               port, read.handle, line, packet.id, data[95:80], data[79:64]));
+      case (kind)
+        ECC_NONE, ECC_SINGLE:
+          if (user !== 1'b0)
+            error(cycle, $sformatf("rd%0d handle %0d line %0d tuser %b, expected 0", port, read.handle, line, user));
+        ECC_DOUBLE:
+          if (user !== 1'b1)
+            error(cycle, $sformatf("rd%0d handle %0d line %0d tuser %b, expected 1 (double error injected)", port, read.handle, line, user));
+        default: ;
+      endcase
+      if (kind == ECC_SINGLE)
+        corrected_sure++;
+      if (kind == ECC_UNSURE) begin
+        corrected_unsure++;
+        if (user === 1'b1)
+          uncorrectable_unsure++;
+      end
+      if (user === 1'b1)
+        uncorrectable_seen++;
+      lines_read[port]++;
+      last_handle[port] = read.handle;
+      last_position[port] = line;
+      read.position++;
+      if (read.position == packet.lines) begin
+        void'(reads[port].pop_front());
+        packets_read[port]++;
+        if (!in_reset)
+          finished.push_back(read);
+      end
+    endfunction
+
+    function int open_reads();
+      return reads[0].size() + reads[1].size();
+    endfunction
+
+    // The egress drops the packet it is receiving, and the queue manager has already dropped every
+    // request, when credit_ready falls.
+    function void egress_flush(int port);
+      reads[port].delete();
+    endfunction
+
+    // resets
+    function void core_reset(int cycle);
+      in_reset = 1'b1;
+      for (int port = 0; port < 2; port++)
+        awaiting[port].delete();
+      published.delete();
+      requested.delete();
+      finished.delete();
+      live.delete();
+      references.delete();
+      live_pages = 0;
+      clear_counts();
+      inject = ECC_NONE;
+    endfunction
+
+    function void core_ready(int cycle);
+      in_reset = 1'b0;
+      ready_cycle = cycle;
+    endfunction
+
+    function int expected_free_pages();
+      return IDLE_FREE_PAGES - live_pages;
+    endfunction
+  endclass
+
+  pktbuf_scoreboard board;
+
+endpackage

@@ -1,0 +1,144 @@
+// Queue-manager requests: read requests on both read ports, raises and releases.
+module pktbuf_tb_queue_manager (
+  input  logic       clk,
+  input  int         cycle,
+  output logic       req0_valid,
+  input  logic       req0_ready,
+  output logic [8:0] req0_handle,
+  output logic       req1_valid,
+  input  logic       req1_ready,
+  output logic [8:0] req1_handle,
+  output logic       raise_valid,
+  input  logic       raise_ready,
+  output logic [8:0] raise_handle,
+  output logic       release_valid,
+  input  logic       release_ready,
+  output logic [8:0] release_handle
+);
+  import pktbuf_tb_pkg::*;
+
+  localparam int REQUEST0 = 0;
+  localparam int REQUEST1 = 1;
+  localparam int RAISE = 2;
+  localparam int RELEASE = 3;
+
+  int queue[4][$];
+  int gap_percent;
+  bit dropped;
+  pktbuf_random random;
+
+  initial begin
+    req0_valid = 1'b0;
+    req1_valid = 1'b0;
+    raise_valid = 1'b0;
+    release_valid = 1'b0;
+    req0_handle = '0;
+    req1_handle = '0;
+    raise_handle = '0;
+    release_handle = '0;
+    gap_percent = 0;
+    dropped = 1'b0;
+    random = new(64'd0);
+  end
+
+  function void seed(int value);
+    random = new(64'(value) * 64'd1000 + 64'd31);
+  endfunction
+
+  function void request(int port, int handle);
+    queue[port].push_back(handle);
+  endfunction
+
+  function void raise(int handle);
+    queue[RAISE].push_back(handle);
+  endfunction
+
+  function void release_reference(int handle);
+    queue[RELEASE].push_back(handle);
+  endfunction
+
+  function bit idle();
+    for (int link = 0; link < 4; link++)
+      if (queue[link].size() > 0)
+        return 1'b0;
+    return !req0_valid && !req1_valid && !raise_valid && !release_valid;
+  endfunction
+
+  function int pending(int link);
+    return queue[link].size();
+  endfunction
+
+  // A core reset makes the queue manager forget every handle, so valid drops without a transfer,
+  // and a transfer that the buffer still takes before its reset acts is not reported.
+  function void drop_all();
+    for (int link = 0; link < 4; link++)
+      queue[link].delete();
+    dropped = 1'b1;
+  endfunction
+
+  task automatic step();
+    bit valid[4];
+    bit ready[4];
+    bit send[4];
+    valid[REQUEST0] = req0_valid;
+    valid[REQUEST1] = req1_valid;
+    valid[RAISE] = raise_valid;
+    valid[RELEASE] = release_valid;
+    ready[REQUEST0] = req0_ready === 1'b1;
+    ready[REQUEST1] = req1_ready === 1'b1;
+    ready[RAISE] = raise_ready === 1'b1;
+    ready[RELEASE] = release_ready === 1'b1;
+
+    // Transfers at this edge reach the reference model in link order, which puts a raise before a
+    // release of the same cycle, as the buffer does.
+    if (valid[REQUEST0] && ready[REQUEST0])
+      board.request(0, int'(req0_handle), cycle);
+    if (valid[REQUEST1] && ready[REQUEST1])
+      board.request(1, int'(req1_handle), cycle);
+    if (valid[RAISE] && ready[RAISE])
+      board.raise(int'(raise_handle), cycle);
+    if (valid[RELEASE] && ready[RELEASE])
+      board.release_reference(int'(release_handle), cycle);
+    for (int link = 0; link < 4; link++)
+      if (valid[link] && ready[link])
+        void'(queue[link].pop_front());
+
+    // next payloads
+    for (int link = 0; link < 4; link++)
+      send[link] = (!valid[link] || ready[link]) && queue[link].size() > 0 && !random.chance(gap_percent);
+    if (!valid[REQUEST0] || ready[REQUEST0]) begin
+      req0_valid <= send[REQUEST0];
+      if (send[REQUEST0])
+        req0_handle <= 9'(queue[REQUEST0][0]);
+    end
+    if (!valid[REQUEST1] || ready[REQUEST1]) begin
+      req1_valid <= send[REQUEST1];
+      if (send[REQUEST1])
+        req1_handle <= 9'(queue[REQUEST1][0]);
+    end
+    if (!valid[RAISE] || ready[RAISE]) begin
+      raise_valid <= send[RAISE];
+      if (send[RAISE])
+        raise_handle <= 9'(queue[RAISE][0]);
+    end
+    if (!valid[RELEASE] || ready[RELEASE]) begin
+      release_valid <= send[RELEASE];
+      if (send[RELEASE])
+        release_handle <= 9'(queue[RELEASE][0]);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (dropped) begin
+      req0_valid <= 1'b0;
+      req1_valid <= 1'b0;
+      raise_valid <= 1'b0;
+      release_valid <= 1'b0;
+      dropped = 1'b0;
+    end
+    else begin
+      step();
+    end
+  end
+
+endmodule
