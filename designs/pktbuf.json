@@ -1,6 +1,7 @@
 {
   "top": "pktbuf",
   "files": [
+    "rtl/pktbuf_config_pkg.sv",
     "rtl/pktbuf_ecc_pkg.sv",
     "rtl/pktbuf.sv",
     "rtl/pktbuf_apb_core.sv",

@@ -29,6 +29,7 @@
   "bench": {
     "top": "pktbuf_tb",
     "files": [
+      "rtl/pktbuf_config_pkg.sv",
       "rtl/pktbuf.sv",
       "rtl/pktbuf_apb_core.sv",
       "rtl/pktbuf_apb_regs.sv",

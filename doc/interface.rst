@@ -16,7 +16,9 @@ Ports
 
 Write ports are on the west edge, read ports on the east edge, queue-manager links on the north
 edge and APB, scan and reset on the south edge. ``clk`` is at the south-west corner. Every output
-is driven from a register.
+is driven from a register. A slice's scan chain passes through one register on ``clk`` between
+``scan_in`` and the slice and one between the slice and ``scan_out``, so at the pins it is two
+flip-flops longer than inside the slice.
 
 ===========================================  ===  =====  ==============================================
 port                                         dir  width  notes

@@ -1,6 +1,6 @@
 // Packet buffer top: four slices around a spine of write, read, page and control units.
 module pktbuf #(
-  parameter int BANKS = 4
+  parameter int BANKS = pktbuf_config_pkg::BANKS
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -149,6 +149,10 @@ module pktbuf #(
   logic                    inject_single;
   logic                    inject_double;
 
+  logic [3:0][7:0]         scan_in_stage;           // [slice][chain]
+  logic [3:0][7:0]         slice_scan_out;
+  logic [3:0][7:0]         scan_out_stage;
+
   // EAST WRITE REPEATER
   // One register stage in the middle of the spine carries the write buses to slices 1 and 3. Their commits
   // come back one cycle later than the west slices', which the write engines' three credits cover.
@@ -202,10 +206,10 @@ module pktbuf #(
   end
 
   // SLICES
+  // A hardened block takes no parameter override, so the slices are built at their default size. Keep BANKS
+  // at the configuration package's value, which the slice default must equal.
   // North-west
-  pktbuf_slice #(
-    .BANKS (BANKS)
-  ) u_slice0 (
+  pktbuf_slice u_slice0 (
     .clk               (clk),
     .rst_n             (core_reset_n_q),
     .wr0_valid         (slice_wr_valid[0][0]),
@@ -237,14 +241,12 @@ module pktbuf #(
     .inject_single     (inject_single),
     .inject_double     (inject_double),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[15:8]),
-    .scan_out          (scan_out[15:8])
+    .scan_in           (scan_in_stage[0]),
+    .scan_out          (slice_scan_out[0])
   );
 
   // North-east
-  pktbuf_slice #(
-    .BANKS (BANKS)
-  ) u_slice1 (
+  pktbuf_slice u_slice1 (
     .clk               (clk),
     .rst_n             (core_reset_n_q),
     .wr0_valid         (slice_wr_valid[1][0]),
@@ -276,14 +278,12 @@ module pktbuf #(
     .inject_single     (inject_single),
     .inject_double     (inject_double),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[23:16]),
-    .scan_out          (scan_out[23:16])
+    .scan_in           (scan_in_stage[1]),
+    .scan_out          (slice_scan_out[1])
   );
 
   // South-west
-  pktbuf_slice #(
-    .BANKS (BANKS)
-  ) u_slice2 (
+  pktbuf_slice u_slice2 (
     .clk               (clk),
     .rst_n             (core_reset_n_q),
     .wr0_valid         (slice_wr_valid[2][0]),
@@ -315,14 +315,12 @@ module pktbuf #(
     .inject_single     (inject_single),
     .inject_double     (inject_double),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[31:24]),
-    .scan_out          (scan_out[31:24])
+    .scan_in           (scan_in_stage[2]),
+    .scan_out          (slice_scan_out[2])
   );
 
   // South-east
-  pktbuf_slice #(
-    .BANKS (BANKS)
-  ) u_slice3 (
+  pktbuf_slice u_slice3 (
     .clk               (clk),
     .rst_n             (core_reset_n_q),
     .wr0_valid         (slice_wr_valid[3][0]),
@@ -354,11 +352,20 @@ module pktbuf #(
     .inject_single     (inject_single),
     .inject_double     (inject_double),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[39:32]),
-    .scan_out          (scan_out[39:32])
+    .scan_in           (scan_in_stage[3]),
+    .scan_out          (slice_scan_out[3])
   );
 
-  // The top's own chains are stitched after placement.
+  // SCAN STAGES
+  // Each slice chain is one flop longer at each end. The south-edge pins are too far from the slices for the
+  // scan budget, so every slice chain is registered on its way in and on its way out. These plain registers
+  // stay out of the top's own chains, which are stitched after placement and tied low until then.
+  always_ff @(posedge clk) begin
+    scan_in_stage <= scan_in[39:8];
+    scan_out_stage <= slice_scan_out;
+  end
+
+  assign scan_out[39:8] = scan_out_stage;
   assign scan_out[7:0] = '0;
 
   // PAGE ALLOCATOR
@@ -402,10 +409,12 @@ module pktbuf #(
   logic [1:0][8:0]   drop_handle;
   logic [1:0]        oversize_drop;
   logic [1:0]        framing_drop;
+  logic [1:0]        hnd_valid;
+  logic [1:0]        hnd_ready;
+  logic [1:0][8:0]   hnd_handle;
+  logic [1:0][13:0]  hnd_length;
 
-  pktbuf_wr_engine #(
-    .PORT (0)
-  ) u_wr_engine0 (
+  pktbuf_wr_engine u_wr_engine0 (
     .clk            (clk),
     .rst_n          (top_reset_n),
     .core_ready     (core_ready),
@@ -431,10 +440,10 @@ module pktbuf #(
     .init_valid     (count_init_valid[0]),
     .init_ready     (count_init_ready[0]),
     .init_handle    (count_init_handle[0]),
-    .hnd_valid      (qm_hnd0_valid),
-    .hnd_ready      (qm_hnd0_ready),
-    .hnd_handle     (qm_hnd0_handle),
-    .hnd_length     (qm_hnd0_length),
+    .hnd_valid      (hnd_valid[0]),
+    .hnd_ready      (hnd_ready[0]),
+    .hnd_handle     (hnd_handle[0]),
+    .hnd_length     (hnd_length[0]),
     .drop_valid     (drop_valid[0]),
     .drop_ready     (drop_ready[0]),
     .drop_handle    (drop_handle[0]),
@@ -442,9 +451,7 @@ module pktbuf #(
     .framing_drop   (framing_drop[0])
   );
 
-  pktbuf_wr_engine #(
-    .PORT (1)
-  ) u_wr_engine1 (
+  pktbuf_wr_engine u_wr_engine1 (
     .clk            (clk),
     .rst_n          (top_reset_n),
     .core_ready     (core_ready),
@@ -470,16 +477,67 @@ module pktbuf #(
     .init_valid     (count_init_valid[1]),
     .init_ready     (count_init_ready[1]),
     .init_handle    (count_init_handle[1]),
-    .hnd_valid      (qm_hnd1_valid),
-    .hnd_ready      (qm_hnd1_ready),
-    .hnd_handle     (qm_hnd1_handle),
-    .hnd_length     (qm_hnd1_length),
+    .hnd_valid      (hnd_valid[1]),
+    .hnd_ready      (hnd_ready[1]),
+    .hnd_handle     (hnd_handle[1]),
+    .hnd_length     (hnd_length[1]),
     .drop_valid     (drop_valid[1]),
     .drop_ready     (drop_ready[1]),
     .drop_handle    (drop_handle[1]),
     .oversize_drop  (oversize_drop[1]),
     .framing_drop   (framing_drop[1])
   );
+
+  // PUBLISH STAGE
+  // The queue manager's ready arrives late from the north edge, so it reaches only the pin registers, which it
+  // holds or advances, and never the write engines. They take the skid entry's state as their ready instead. A
+  // handle goes from an engine straight to the pins when these are free, and into the skid entry when they hold.
+  logic [1:0]       publish_valid;
+  logic [1:0]       publish_ready;
+  logic [1:0][8:0]  publish_handle;
+  logic [1:0][13:0] publish_length;
+  logic [1:0]       publish_open;            // pin registers take a handle at this edge
+  logic [1:0]       skid_valid;
+  logic [1:0][8:0]  skid_handle;
+  logic [1:0][13:0] skid_length;
+  logic [1:0]       hnd_push;
+
+  assign publish_ready = {qm_hnd1_ready, qm_hnd0_ready};
+  assign publish_open = ~publish_valid | publish_ready;
+  assign hnd_ready = ~skid_valid;
+  assign hnd_push = hnd_valid & hnd_ready;
+
+  always_ff @(posedge clk) begin
+    if (!top_reset_n) begin
+      publish_valid <= '0;
+      skid_valid <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        publish_valid[p] <= !publish_open[p] || skid_valid[p] || hnd_push[p];
+        skid_valid[p] <= !publish_open[p] && (skid_valid[p] || hnd_push[p]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (hnd_push[p]) begin
+        skid_handle[p] <= hnd_handle[p];
+        skid_length[p] <= hnd_length[p];
+      end
+      if (publish_open[p]) begin
+        publish_handle[p] <= skid_valid[p] ? skid_handle[p] : hnd_handle[p];
+        publish_length[p] <= skid_valid[p] ? skid_length[p] : hnd_length[p];
+      end
+    end
+  end
+
+  assign qm_hnd0_valid = publish_valid[0];
+  assign qm_hnd1_valid = publish_valid[1];
+  assign qm_hnd0_handle = publish_handle[0];
+  assign qm_hnd1_handle = publish_handle[1];
+  assign qm_hnd0_length = publish_length[0];
+  assign qm_hnd1_length = publish_length[1];
 
   // HANDLE TABLE
   logic [1:0]        row_rd_req_valid;

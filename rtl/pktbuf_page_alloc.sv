@@ -108,9 +108,26 @@ module pktbuf_page_alloc #(
     .last (high_bit)
   );
 
+  // SINGLE PAGE TEST
+  // With both picks in one word they are the same page exactly when that word holds one free page. A tree of
+  // pairs finds that from the word itself, beside the two priority searches, so the grant decision does not
+  // wait for their results. Node n has children 2n+1 and 2n+2, and nodes 31 to 62 are the bits of the word.
+  logic [62:0] node_any;
+  logic [62:0] node_several;
+  logic        single_page;
+
+  assign node_any[62:31] = low_bits;
+  assign node_several[62:31] = '0;
+
+  for (genvar n = 0; n < 31; n++) begin : g_pair
+    assign node_any[n] = node_any[2*n+1] || node_any[2*n+2];
+    assign node_several[n] = node_several[2*n+1] || node_several[2*n+2] || (node_any[2*n+1] && node_any[2*n+2]);
+  end
+
+  assign single_page = node_any[0] && !node_several[0];
+
   // GRANT DECISION
-  // Both picks are the same page exactly when they share the word and the bit. The decision is
-  // registered, so the bitmap update of the next cycle starts from flops.
+  // The decision is registered, so the bitmap update of the next cycle starts from flops.
   logic             same_pick;
   logic             last_to_port1;   // the next single last page goes to port 1
   logic             take0;
@@ -120,7 +137,7 @@ module pktbuf_page_alloc #(
   logic [31:0]      low_bit_pick;
   logic [31:0]      high_bit_pick;
 
-  assign same_pick = (low_word_q == high_word_q) && (low_bit == high_bit);
+  assign same_pick = (low_word_q == high_word_q) && single_page;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

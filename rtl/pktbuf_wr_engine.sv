@@ -1,7 +1,5 @@
 // Write engine: stores one ingress packet stream into pages across the four slices.
-module pktbuf_wr_engine #(
-  parameter int PORT = 0
-) (
+module pktbuf_wr_engine (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         core_ready,
