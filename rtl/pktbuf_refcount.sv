@@ -195,6 +195,8 @@ module pktbuf_refcount (
     end
   end
 
+  // The mask is decoded nibble by nibble instead of written through a variable part-select, because a
+  // netlist write-out turns that select into a negative offset that simulators read differently.
   always_comb begin
     write_enable = update_valid;
     write_row = update_handle[8:2];
@@ -202,8 +204,8 @@ module pktbuf_refcount (
     write_mask = '0;
     for (int n = 0; n < 4; n++) begin
       write_data[4*n +: 4] = update_bypass ? forward_next : nibble_next[n];
+      write_mask[4*n +: 4] = {4{update_handle[1:0] == 2'(n)}};
     end
-    write_mask[4*update_handle[1:0] +: 4] = 4'hf;
     if (clearing) begin
       write_enable = 1'b1;
       write_row = clear_row;
