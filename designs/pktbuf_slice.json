@@ -1,6 +1,7 @@
 {
   "top": "pktbuf_slice",
   "files": [
+    "rtl/pktbuf_config_pkg.sv",
     "rtl/pktbuf_ecc_pkg.sv",
     "rtl/pktbuf_slice.sv",
     "rtl/pktbuf_bank_arbiter.sv",
@@ -29,7 +30,6 @@
   "bench": {
     "top": "pktbuf_tb",
     "files": [
-      "rtl/pktbuf_config_pkg.sv",
       "rtl/pktbuf.sv",
       "rtl/pktbuf_apb_core.sv",
       "rtl/pktbuf_apb_regs.sv",

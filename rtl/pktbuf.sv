@@ -206,8 +206,8 @@ module pktbuf #(
   end
 
   // SLICES
-  // A hardened block takes no parameter override, so the slices are built at their default size. Keep BANKS
-  // at the configuration package's value, which the slice default must equal.
+  // A hardened block takes no parameter override, so the slices take their size from the configuration
+  // package, as the top does.
   // North-west
   pktbuf_slice u_slice0 (
     .clk               (clk),

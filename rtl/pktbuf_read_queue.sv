@@ -25,14 +25,12 @@ module pktbuf_read_queue #(
   logic [DEPTH-1:0]             slot_stays;
   logic [DEPTH-1:0]             slot_shifts;
   logic [DEPTH-1:0]             slot_loads;
-  logic [DEPTH:0]               kept_valid;
+  logic [DEPTH-1:0]             kept_valid;
 
   // NEXT ORDER
   // Reads keep their arrival order. A granted candidate moves every waiting read down one slot, and a
   // new read goes to the lowest slot left free, so a read that finds the slots empty is the candidate at
   // once and the slot register is also the pin register.
-  assign kept_valid[DEPTH] = 1'b0;
-
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       kept_valid[slot] = grant ? ((slot + 1 < DEPTH) ? slot_valid[slot + 1] : 1'b0) : slot_valid[slot];

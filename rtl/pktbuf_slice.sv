@@ -1,6 +1,6 @@
 // One slice of the packet buffer: write and read queues, the bank arbiter and BANKS banks.
 module pktbuf_slice #(
-  parameter int BANKS = 4
+  parameter int BANKS = pktbuf_config_pkg::BANKS
 ) (
   input  logic         clk,
   input  logic         rst_n,
