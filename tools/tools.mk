@@ -9,6 +9,8 @@ SYNTH_RUN    := $(SYNTH) $(SYNTH_SCRIPT)
 # PLACE AND ROUTE
 PNR     := laypnr
 PNR_RUN := $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+PNR_OPTIONS := tools/pnr_options.tcl
+export PNR_OPTIONS
 
 # SIMULATION
 SIM     := poppy
