@@ -15,29 +15,38 @@ The top places the north slices R0 and the south slices MX, so that the pin edge
 Macro row
 ~~~~~~~~~
 
-A bank holds four ``fakeram_256x128`` (16.72 x 84.0 um) and one ``fakeram_256x64`` (16.72 x 42.0 um). The two
-check macros of a half of the slice are stacked in one column, so the row has 18 columns of 16.72 um, 300.96 um
-in all. The columns are, from west to east:
+A bank holds four ``fakeram_256x128`` (16.72 x 84.0 um) and one ``fakeram_256x64`` (16.72 x 42.0 um). The check
+macros are stacked two to a column, so the row has 18 columns of 16.72 um, 300.96 um in all. The row is ordered by
+data bits, not by bank: data macro m of every bank holds bits 128m to 128m+127 of the line, and those bits enter
+and leave on the pins below it. The columns are, from west to east:
 
 =========  ===========================================================
 columns    contents
 =========  ===========================================================
-0 to 3     bank 0, data macros 0 to 3
-4          check macros, bank 0 below and bank 1 above
-5 to 8     bank 1, data macros 0 to 3
-9 to 12    bank 2, data macros 0 to 3
-13         check macros, bank 2 below and bank 3 above
-14 to 17   bank 3, data macros 0 to 3
+0 to 3     data macro 0 of banks 0 to 3 (bits 0 to 127)
+4 to 7     data macro 1 of banks 0 to 3 (bits 128 to 255)
+8          check macros, bank 0 below and bank 1 above
+9          check macros, bank 2 below and bank 3 above
+10 to 13   data macro 2 of banks 0 to 3 (bits 256 to 383)
+14 to 17   data macro 3 of banks 0 to 3 (bits 384 to 511)
 =========  ===========================================================
 
+A write line then reaches only the four macros above its own pins, and a read line comes back from them, so no
+data bus crosses the slice. Only each bank's command (row, enable, write) and clock spread along the whole row,
+and the check bits, which every lane reaches, travel to and from the middle. The first layout had each bank's
+five macros side by side, banks 0 and 1 in the west half; every bit then had to reach all four banks, about
+2,300 wires crossed the middle, and the slice did not route (see Routing cut).
+
 The kit macros have all their pins on the west edge (M4). We mirror the even columns (MY), so that the columns
-form nine pairs whose pin edges face a shared channel, and pairs stand back to back. Each bank's five macros are
-contiguous, and the banks stand in order along the row. The script finds the macros by their instance names
-(``g_bank[b].u_bank.g_data_macro[m]`` and ``g_bank[b].u_bank.u_check_sram``), so the assignment follows the RTL.
+form nine pairs whose pin edges face a shared channel, and pairs stand back to back. The script finds the macros
+by their instance names (``g_bank[b].u_bank.g_data_macro[m]`` and ``g_bank[b].u_bank.u_check_sram``), so the
+assignment follows the RTL.
 
 The macros' M4 pins lie on the M4 track grid (0.048 um) when the macro origin is a multiple of 0.048 um, and the
 rows are 0.27 um high, so the row's bottom edge is a multiple of 2.16 um. Mirrored columns round their x up to the
-site grid (0.054 um) and the others round down, so that no two columns overlap.
+site grid (0.054 um) and the others round down. Macro obstructions are wide metal, which needs 0.072 um of space
+on M4, so back-to-back columns keep at least two sites apart and a stacked check macro stands 0.192 um above the
+one below it. Abutted, they left six router violations, all at macro edges.
 
 Channel width
 ~~~~~~~~~~~~~
@@ -96,21 +105,26 @@ derived again from the synthesis at RTL freeze.
 Routing cut
 ~~~~~~~~~~~
 
-Every bank reads all 576 bits of each write queue head and returns a full line to both read ports, so about
-2,200 wires cross the middle of the slice from west to east: the two write heads (2 x 576) and the two read lanes
-of the far pair of banks (2 x 512). Their horizontal tracks are M2, M4 and M6 in the band and M6 over the macros
-(the macros block M1 to M4 only). At the middle cut that is about 2,800 tracks after the supply straps. The placed slice
-routes globally with the usage below, which we take as the check of the height.
+Bit i of all four buses enters at the same x, and the four macros that store it stand right above, so the write
+and read data run mostly up and down. What still crosses the slice is small: each bank's command (8 row bits,
+enable and write) and clock reach its four data macros along the whole row, and the 64 check bits of each bank
+run between the lanes and the check macros in the middle. The routed slice uses the tracks below (global route
+after the clock tree).
 
 =====  =========  ==========
 layer  usage      overflow
 =====  =========  ==========
-M2     32.8%      0
-M3     44.5%      0
-M4     48.0%      0
-M5     32.4%      0
-M6     59.8%      0
+M2     14.7%      0
+M3     30.7%      0
+M4     29.0%      0
+M5     16.8%      0
+M6     24.4%      0
 =====  =========  ==========
+
+With the macros ordered by bank, every bit had to reach all four banks. About 2,300 wires then crossed the
+middle against about 2,600 tracks, M6 over the macros was 60% full on average and up to 140% at the middle, and
+the router gave up with 26,726 violations. A slice 9 um taller still left 5,631. The run records give the
+figures.
 
 Pins
 ~~~~
@@ -121,7 +135,7 @@ The slice has 2,135 signal pins, all on the south edge, on M3 and M5 in turn, wh
 - The four 512-bit buses are interleaved bit by bit (``wr0_data[i]``, ``wr1_data[i]``, ``rd0_out_data[i]``,
   ``rd1_out_data[i]``), bits 0 to 255 west of the middle and 256 to 511 east of it. The port registers, queue
   entries and return multiplexer of a bit then sit together above its pins, and bits 128m to 128m+127 enter
-  under data macro m of the bank with the same order.
+  under the four data macros m, one of each bank.
 - Valid, index, tag, commit and grant pins, ``rst_n``, the injection controls and the scan pins stand in the
   middle, where the arbiter is, write side to the west of ``clk`` and read side to the east.
 - ``clk`` is on M5 at the middle of the edge (x = 195.0 um), where the top's tree delivers it.
@@ -158,6 +172,44 @@ Every flip-flop is swapped for the scan flip-flop of the same drive and threshol
 every stage. After global placement the flip-flops are cut by x into eight strips of equal count, one chain a
 strip, and each strip is walked in 4 um columns, up one column and down the next. All chains are on ``clk``.
 ``scan_en`` drives every SE pin and the banks' clock gates, and repair gives it a buffer tree.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge and reaches 14,933 registers and the 20 macros. Each bank's clock
+gate (``pktbuf_clock_gate``) drives its five macros and about 1,680 registers of its read pipeline; the other
+8,200 registers, the queues, arbiter and port registers, are on the free clock. The tree builder balances the
+gated branches against the free ones and sizes the gates up (ICGx5p33DC and ICGx8DC).
+
+- The tree has 620 SLVT buffers (BUFx4 to BUFx16f), 531 of them leaves, and six to eight levels. The farthest
+  registers sit about 300 um from the pin, at the north corners. LVT buffers gave a mean insertion of 255 ps at
+  SS before routing, over the 250 ps that the slice is given, and SLVT buffers 232 ps.
+- The macros hang on the register tree of their bank. Each has a leaf buffer of its own, under branches that
+  also drive register leaves, so the macros are balanced with the registers and no separate macro tree forms.
+- The tree's wires are estimated on M5 and routed on M4 to M6. The upper levels take double spacing.
+- Skew is bounded at 30 ps in the tree builder, so that it does not trade skew for slack.
+
+Measured on the routed slice with extracted wires. Register arrival is taken midway between early and late,
+with the 5% derates, as sign-off takes it. The SS and FF rows include the BUFx8 that drives ``clk`` in the
+slice's constraints; the timing views, which the top reads, leave that driver out (200 ps at SS).
+
+===========  ================  ============  =========  ===================  ===================
+corner       mean insertion    range         skew       macros               largest clock slew
+===========  ================  ============  =========  ===================  ===================
+SS           208 ps            190 to 222    33 ps      194 to 216 ps        38 ps
+TT (view)    156 ps            142 to 168    27 ps      143 to 164 ps        30 ps
+FF           137 ps            124 to 148    24 ps      123 to 144 ps        27 ps
+===========  ================  ============  =========  ===================  ===================
+
+The targets are a skew of 60 ps in the slice, an insertion of 250 ps inside the slice (330 ps of the 650 ps
+limit go to the top) and a clock slew under 60 ps at TT.
+
+Hold is repaired 5 ps past zero at both corners after the tree and on global routes, because the top's flat
+timing reads hold inside a block 4 to 6 ps worse than the block alone. On the extracted routed wires the repair
+aims at 9 ps, since sign-off's extraction reads the worst hold 4 to 5 ps lower than the flow's, and sign-off
+then finds 4.0 ps. The macros need 50 ps of hold at their inputs, and their input registers stand next to them,
+so most of the 5,423 hold cells sit in the channels. Sign-off measured a mean insertion of 208 ps at SS, a skew
+of 32 ps, a clock slew of 29.5 ps at TT and port registers within 11 ps of the mean arrival.
 
 Top
 ---

@@ -4,3 +4,11 @@ slice_place_h112,slice,place,41.9,0.0,12.6,0,,9688,59600,2026-12-20
 top_place_scan_in_repair,top,place,-199.1,-5171.6,-16.5,,,,,2026-12-20
 top_place_scan_apart,top,place,-232.6,-8694.6,0.8,,,13104,91267,2026-12-20
 top_place_rtl_0600,top,place,-246.3,-8460.1,-0.2,,,13266,89942,2026-12-20
+slice_route_bank_order,slice,route,-248.8,,5.1,18,26726,,,2026-12-20
+slice_route_taller,slice,route,-163.4,,5.1,0,5631,,,2026-12-20
+slice_cts,slice,cts,2.8,0.0,5.1,,,10116,64170,2026-12-20
+slice_route_bit_order,slice,route,56.5,0.0,-2.8,0,0,10134,64463,2026-12-20
+slice_eco,slice,eco,56.5,0.0,5.2,0,0,10136,64496,2026-12-20
+slice_signoff_first,slice,signoff,52.2,0.0,1.4,0,0,10136,64496,2026-12-20
+slice_final,slice,finish,46.4,0.0,9.1,0,0,10156,64841,2026-12-20
+slice_signoff_check,slice,signoff,50.1,0.0,4.0,0,0,10156,64841,2026-12-20

@@ -1,4 +1,4 @@
-read_db $::env(RESULTS)/3_place.odb
+read_db $::env(RESULTS)/6_final.odb
 file mkdir $::env(RESULTS)/abstract
 
 # The slice keeps M1 to M6, so the abstract blocks them over the whole outline and the top routes over it on M7.

@@ -15,8 +15,11 @@ initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $w
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # MACRO ROW
-# Eighteen columns in nine mirrored pairs. Banks 0 and 1 fill the west half and banks 2 and 3 the east half,
-# each bank four data columns, with the two check macros of a half stacked in the column between its banks.
+# Eighteen columns in nine mirrored pairs, ordered by data bits rather than by bank. Data macro m of every bank
+# holds bits 128m to 128m+127, whose pins stand below it, so the four macros m of banks 0 to 3 stand side by side:
+# m = 0 in columns 0 to 3, m = 1 in 4 to 7, m = 2 in 10 to 13 and m = 3 in 14 to 17. The check macros, which every
+# lane of a bank reaches, are stacked two to a column in columns 8 and 9, in the middle. A line then goes only to
+# the macros above its own pins. Ordered by bank, about 2,300 wires crossed the middle and the slice did not route.
 # Even columns are mirrored so that their pins face the channel shared with the odd column to their east.
 set macro_width 16.72
 set pair_pitch [expr {$width / 9}]
@@ -28,13 +31,11 @@ foreach inst [$block getInsts] {
     if {![regexp {^g_bank\[(\d)\]\.u_bank\.(?:g_data_macro\[(\d)\]|(u_check_sram))} $name -> bank data check]} {
         error "unexpected macro $name"
     }
-    set half [expr {$bank / 2}]
-    set odd [expr {$bank % 2}]
     if {$check ne ""} {
-        set column [expr {9 * $half + 4}]
-        set level $odd
+        set column [expr {8 + $bank / 2}]
+        set level [expr {$bank % 2}]
     } else {
-        set column [expr {9 * $half + 5 * $odd + $data}]
+        set column [expr {4 * $data + $bank + ($data >= 2 ? 2 : 0)}]
         set level 0
     }
     lappend macros [list $inst $column $level]
@@ -42,21 +43,27 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != 20} { error "expected 20 macros, found [llength $macros]" }
 
 # The macros' M4 pins sit on the M4 track grid when their origin is a multiple of 0.048 um, and rows
-# are 0.27 um, so the row starts on a multiple of 2.16 um, as high as the outline allows.
-set row_bottom [expr {floor(($height - 84.0) / 2.16) * 2.16}]
+# are 0.27 um, so the row starts on a multiple of 2.16 um, as high as the outline allows. A stacked macro
+# stands 0.192 um above the one below it, because the router cannot reach the pins next to an abutment
+# without breaking the wide-metal spacing of M4 (0.072 um) to the other macro.
+set stack_gap 0.192
+set row_bottom [expr {floor(($height - 84.0 - $stack_gap) / 2.16) * 2.16}]
 
-# Mirrored columns round up to the site grid and the others round down, so that neighbours never overlap.
+# Mirrored columns round up to the site grid and the others round down. Back-to-back columns keep at least
+# two sites apart for the same M4 spacing, except at the outline.
 foreach macro $macros {
     lassign $macro inst column level
     set pair [expr {$column / 2}]
     if {$column % 2 == 0} {
-        set x [expr {ceil($pair * $pair_pitch / $site_width - 1e-6) * $site_width}]
+        set left [expr {$pair * $pair_pitch + ($pair > 0 ? $site_width : 0)}]
+        set x [expr {ceil($left / $site_width - 1e-6) * $site_width}]
         set orientation MY
     } else {
-        set x [expr {floor((($pair + 1) * $pair_pitch - $macro_width) / $site_width + 1e-6) * $site_width}]
+        set right [expr {($pair + 1) * $pair_pitch - ($pair < 8 ? $site_width : 0)}]
+        set x [expr {floor(($right - $macro_width) / $site_width + 1e-6) * $site_width}]
         set orientation R0
     }
-    set y [expr {$row_bottom + 42.0 * $level}]
+    set y [expr {$row_bottom + (42.0 + $stack_gap) * $level}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
     dict set column_x $column $x
