@@ -28,17 +28,18 @@ LIBS_SLOW_CELLS := $(call corner_libs,SS)
 LIBS_FAST_CELLS := $(call corner_libs,FF)
 LIBS_SLOW       := $(LIBS_SLOW_CELLS) $(MACRO_LIBS)
 LIBS_FAST       := $(LIBS_FAST_CELLS) $(MACRO_LIBS)
+LIBS_TYPICAL    := $(call corner_libs,TT) $(MACRO_LIBS)
 
 # Weak cells as the platform bars them, flip-flops without a scan twin, and scan flops, which come in after
 # the floorplan.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_* SDF* DHL* DLL*
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SLOW LIBS_FAST DONT_USE
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS LIBS_SLOW LIBS_FAST LIBS_TYPICAL DONT_USE
 
 # RTL
 # The package goes first, since other files import it.
-RTL_FILES := rtl/pktbuf_ecc_pkg.sv $(filter-out rtl/pktbuf_ecc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SLICE_RTL_FILES := $(addprefix rtl/,pktbuf_ecc_pkg.sv pktbuf_slice.sv pktbuf_bank_arbiter.sv \
+RTL_FILES := rtl/pktbuf_config_pkg.sv rtl/pktbuf_ecc_pkg.sv $(filter-out rtl/pktbuf_config_pkg.sv rtl/pktbuf_ecc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SLICE_RTL_FILES := $(addprefix rtl/,pktbuf_config_pkg.sv pktbuf_ecc_pkg.sv pktbuf_slice.sv pktbuf_bank_arbiter.sv \
   pktbuf_write_queue.sv pktbuf_read_queue.sv pktbuf_bank.sv pktbuf_ecc_encode.sv pktbuf_ecc_correct.sv \
   pktbuf_sram_256x128.sv pktbuf_sram_256x64.sv pktbuf_clock_gate.sv)
 SLICE_SDC := constraints/pktbuf_slice.sdc
@@ -76,7 +77,8 @@ $(SLICE_NETLIST): $(SLICE_DIR)/synth.sum $(SLICE_DIR)/rtl.f
 
 # SLICE LAYOUT STAGES
 SLICE_FLOW := flow/slice
-COMMON_TCL := $(wildcard flow/common/*.tcl)
+# The netlist writer serves the equivalence check alone, so editing it must not redo the layout stages.
+COMMON_TCL := $(filter-out flow/common/write_netlist.tcl,$(wildcard flow/common/*.tcl))
 slice_env  := RESULTS=$(SLICE_DIR) NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) SIGNOFF_MODE=layout \
   SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT)
 slice_pnr   = @mkdir -p $(SLICE_DIR)/logs $(SLICE_DIR)/reports; \
@@ -105,22 +107,70 @@ SLICE_PLACED_DEF := $(SLICE_DIR)/3_place.def
 $(SLICE_DIR)/3_place.png: $(SLICE_DIR)/3_place.def $(SLICE_FLOW)/picture.tcl
 	DEF=$< IMAGE=$@ $(OPENROAD_RUN) -log $(SLICE_DIR)/logs/picture.log $(SLICE_FLOW)/picture.tcl > /dev/null
 
+# SLICE CLOCK TREE, ROUTING AND FINISH
+.PHONY: cts-slice route-slice eco-slice finish-slice gds-slice
+cts-slice: $(SLICE_DIR)/4_cts.odb
+route-slice: $(SLICE_DIR)/5_route.odb
+eco-slice: $(SLICE_DIR)/5_eco.odb
+finish-slice: $(SLICE_DIR)/6_final.odb
+
+SLICE_STAGE_TCL := $(addprefix $(SLICE_FLOW)/,corners.tcl clock_report.tcl) $(PNR_OPTIONS)
+
+$(eval $(call stage_sum,$(SLICE_DIR)/cts.sum,$(SLICE_DIR)/3_place.def $(SLICE_SDC) $(SLICE_FLOW)/cts.tcl $(SLICE_STAGE_TCL) $(COMMON_TCL)))
+$(SLICE_DIR)/4_cts.odb $(SLICE_DIR)/4_cts.def &: $(SLICE_DIR)/cts.sum
+	$(call slice_pnr,cts)
+
+$(eval $(call stage_sum,$(SLICE_DIR)/route.sum,$(SLICE_DIR)/4_cts.def $(SLICE_SDC) $(SLICE_FLOW)/route.tcl $(SLICE_STAGE_TCL) $(COMMON_TCL)))
+$(SLICE_DIR)/5_route.odb $(SLICE_DIR)/5_route.def &: $(SLICE_DIR)/route.sum
+	$(call slice_pnr,route)
+
+# Repair on the extracted wires of the routed database, with an incremental route.
+$(eval $(call stage_sum,$(SLICE_DIR)/eco.sum,$(SLICE_DIR)/5_route.def $(SLICE_SDC) $(SLICE_FLOW)/eco.tcl $(SLICE_STAGE_TCL) $(COMMON_TCL)))
+$(SLICE_DIR)/5_eco.odb $(SLICE_DIR)/5_eco.def &: $(SLICE_DIR)/eco.sum
+	$(call slice_pnr,eco)
+
+$(eval $(call stage_sum,$(SLICE_DIR)/finish.sum,$(SLICE_DIR)/5_eco.def $(SLICE_SDC) $(SLICE_FLOW)/finish.tcl $(SLICE_STAGE_TCL) $(COMMON_TCL)))
+$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef &: $(SLICE_DIR)/finish.sum
+	$(call slice_pnr,finish)
+
+SLICE_FINAL_DEF := $(SLICE_DIR)/6_final.def
+
+# SLICE GDS
+# The cells' GDS replaces their LEF views. The SRAMs have no GDS in the kit and stay empty cells.
+PYTHON_EXE ?= python3
+SLICE_GDS  := $(SLICE_DIR)/pktbuf_slice.gds
+CELL_GDS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds-slice: $(SLICE_GDS)
+
+$(SLICE_GDS): $(SLICE_FINAL_DEF) flow/common/merge_gds.py
+	$(PYTHON_EXE) flow/common/merge_gds.py --def $< --top pktbuf_slice --out $@ \
+	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	  > $(SLICE_DIR)/logs/gds.log 2>&1 || { tail -20 $(SLICE_DIR)/logs/gds.log; exit 1; }
+	tail -3 $(SLICE_DIR)/logs/gds.log
+
 # SLICE ABSTRACT
+# The LEF and the timing views come from the routed database, one corner a session.
 SLICE_ABSTRACT_DIR := $(SLICE_DIR)/abstract
 SLICE_LEF          := $(SLICE_ABSTRACT_DIR)/pktbuf_slice.lef
 SLICE_LIB_SLOW     := $(SLICE_ABSTRACT_DIR)/pktbuf_slice_slow.lib
 SLICE_LIB_FAST     := $(SLICE_ABSTRACT_DIR)/pktbuf_slice_fast.lib
-abstract-slice: $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
+SLICE_LIB_TYPICAL  := $(SLICE_ABSTRACT_DIR)/pktbuf_slice_typical.lib
+abstract-slice: $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(SLICE_LIB_TYPICAL)
 
-$(eval $(call stage_sum,$(SLICE_DIR)/abstract.sum,$(SLICE_DIR)/3_place.def $(SLICE_SDC) $(SLICE_FLOW)/abstract.tcl $(SLICE_FLOW)/timing_view.tcl $(COMMON_TCL)))
+$(eval $(call stage_sum,$(SLICE_DIR)/abstract.sum,$(SLICE_FINAL_DEF) $(SLICE_SDC) $(SLICE_FLOW)/abstract.tcl $(SLICE_FLOW)/timing_view.tcl $(SLICE_FLOW)/clock_report.tcl $(COMMON_TCL)))
 $(SLICE_LEF): $(SLICE_DIR)/abstract.sum
 	$(call slice_pnr,abstract)
+
+slice_view = @mkdir -p $(SLICE_ABSTRACT_DIR) $(SLICE_DIR)/logs; \
+  CORNER=$(1) SDC_NO_DRIVERS=1 $(slice_env) $(PNR_RUN) -log $(SLICE_DIR)/logs/timing_view_$(1).log \
+  $(SLICE_FLOW)/timing_view.tcl > /dev/null || { tail -20 $(SLICE_DIR)/logs/timing_view_$(1).log; exit 1; }; \
+  grep -h "^FIGURE" $(SLICE_DIR)/logs/timing_view_$(1).log || true
 $(SLICE_LIB_SLOW): $(SLICE_DIR)/abstract.sum
-	@mkdir -p $(SLICE_ABSTRACT_DIR) $(SLICE_DIR)/logs
-	CORNER=slow SDC_NO_DRIVERS=1 $(slice_env) $(PNR_RUN) -log $(SLICE_DIR)/logs/timing_view_slow.log $(SLICE_FLOW)/timing_view.tcl > /dev/null
+	$(call slice_view,slow)
 $(SLICE_LIB_FAST): $(SLICE_DIR)/abstract.sum
-	@mkdir -p $(SLICE_ABSTRACT_DIR) $(SLICE_DIR)/logs
-	CORNER=fast SDC_NO_DRIVERS=1 $(slice_env) $(PNR_RUN) -log $(SLICE_DIR)/logs/timing_view_fast.log $(SLICE_FLOW)/timing_view.tcl > /dev/null
+	$(call slice_view,fast)
+$(SLICE_LIB_TYPICAL): $(SLICE_DIR)/abstract.sum
+	$(call slice_view,typical)
 
 # SLICE EARLY SIGN-OFF
 .PHONY: early-slice ci
@@ -128,10 +178,36 @@ early-slice: $(SLICE_PLACED_DEF)
 	$(SIGNOFF) run signoff/pktbuf_slice.toml --early $(SLICE_PLACED_DEF) --out $(BUILD)/signoff/pktbuf_slice.early
 
 # OTHER LEVELS AND MODELS
+# Each level adds the logs that flow-gate reads.
+FLOW_GATE_LOGS := $(SLICE_DIR)/logs
 -include flow/top/rules.mk
 -include model/model.mk
+include checks/checks.mk
+include tools/equiv.mk
 
-all: abstract-slice place-slice
+all: place-slice gds-slice abstract-slice
 
-# Other levels add their own prerequisites to ci.
-ci: place-slice abstract-slice early-slice
+# CONTINUOUS INTEGRATION
+# .ci/run calls these one by one. The function checks run the testbench and its mutants at each level;
+# the flow steps build each level as far as the flow goes; flow-gate holds the flow's reports to the
+# pending list.
+.PHONY: function-slice function-top flow-slice flow-top flow-gate
+function-slice:
+	$(SIGNOFF) run signoff/pktbuf_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/pktbuf_slice.function
+function-top:
+	$(SIGNOFF) run signoff/pktbuf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/pktbuf.function
+
+flow-slice: gds-slice abstract-slice
+flow-top: place-top
+
+flow-gate:
+	python3 checks/flow_gate.py --pending signoff/pending $(FLOW_GATE_LOGS)
+
+# A finish log with a hold miss and two router violations must fail the gate on both.
+.PHONY: flow-gate-bad
+flow-gate-bad:
+	@if python3 checks/flow_gate.py --pending signoff/pending tests/cases/flow_gate_bad/slice/logs \
+	  > $(BUILD)/flow_gate_bad.log; then echo "GATE FAIL flow_gate_bad: the bad log passed"; exit 1; fi
+	@grep -q "final_hold_wns_fast_ps = -3" $(BUILD)/flow_gate_bad.log
+	@grep -q "router_violations = 2" $(BUILD)/flow_gate_bad.log
+	@echo "flow_gate_bad: the bad log fails on its hold miss and its router violations, as it should"

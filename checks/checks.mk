@@ -110,4 +110,3 @@ check-scan-bad: $(SCAN_SLICE_DIR)/netlist.v $(SCAN_SLICE_DIR)/chains.txt $(CELL_
 
 # CONTINUOUS INTEGRATION
 # The top's checks join once its chains are stitched: check-floorplan-top check-scan-top.
-ci: check-floorplan-slice check-floorplan-bad check-scan-slice check-scan-bad check-xprop check-xprop-bad
