@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and worked concrete cases
 through it. R1 to R12 are their findings. C1 to C5 were found later by reading the plan against the
-same cases, and M1 comes from the throughput model. The specification carries every fix. A run
+same cases, M1 comes from the throughput model, and D1 from routing the slice. The specification carries every fix. A run
 name in the last column is a testbench run. Otherwise the column names the flow step or report that
 shows the case.
 
@@ -140,3 +140,12 @@ shows the case.
      - Fixed. Three read queue entries and read credits per port and slice give 100% in the
        throughput model.
      - workload, throughput model
+   * - D1
+     - The plan puts each bank's five macros together. Every data bit of the write queues and the
+       return multiplexer then reaches all four banks across the row, about 2,300 wires against
+       about 2,600 tracks at the middle of the slice, and the slice does not route.
+     - high
+     - The macro row is ordered by data bits (data macro m of banks 0 to 3 side by side, check
+       macros in the middle), so each bit group stays above its own pins. Global-route usage fell
+       from 44.3% to 22.7% and detailed routing ends clean.
+     - slice route run

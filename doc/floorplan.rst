@@ -53,14 +53,14 @@ Channel width
 
 A channel serves two macros. Its contents, per channel:
 
-=====================================================  ======  ===========
-item                                                   count   area (um2)
-=====================================================  ======  ===========
-pin registers (2 x (128 wd + 128 rd + 8 addr + ce + we))  532     194
-hold buffers, about five a macro input (BUFx2, 0.073)    1,380    101
-taps (two a row piece)                                    622     18
-total                                                            313
-=====================================================  ======  ===========
+=========================================================  ======  ==========
+item                                                       count   area (um2)
+=========================================================  ======  ==========
+pin registers (2 x (128 wd + 128 rd + 8 addr + ce + we))   532     194
+hold buffers, about five a macro input (BUFx2, 0.073)      1,380   101
+taps (two a row piece)                                     622     18
+total                                                              313
+=========================================================  ======  ==========
 
 At 55% these cells need 569 um2, which over the 84 um macro height is 6.8 um of rows. With a halo of 0.972 um
 (18 sites) on each pin edge this gives 8.7 um. The width of the slice then follows from the macro row:
@@ -146,13 +146,13 @@ Power grid
 The slice's grid has rails on M1 and M2 along the rows, M5 straps and M6 straps. The M6 straps are the supply
 pins, and the top reaches them from its M7 straps.
 
-=====  ===========  ============  ==========================================
-layer  width (um)   pitch (um)    reason
-=====  ===========  ============  ==========================================
-M1/M2  0.018        0.54 (rows)   cell rails
-M5     0.12         5.4 per pair  every 7.9 um channel row gets both nets
-M6     0.288        10.8 per pair M6 carries the crossbar over the macros
-=====  ===========  ============  ==========================================
+=====  ===========  =============  ==========================================
+layer  width (um)   pitch (um)     reason
+=====  ===========  =============  ==========================================
+M1/M2  0.018        0.54 (rows)    cell rails
+M5     0.12         5.4 per pair   every 7.9 um channel row gets both nets
+M6     0.288        10.8 per pair  M6 carries the crossbar over the macros
+=====  ===========  =============  ==========================================
 
 The macros bring their supplies as M4 bars across their width every 0.768 um, which the M5 straps cross and
 join. The limit for the slice's static drop is 1% of the supply, its share of the 3% per rail.

@@ -318,8 +318,14 @@ edge needs 11,000 um², or 28 um over 390 um. With the macro row (84 um), its ha
 of pin access, the slice is 84 + 2 + 28 + 6 = 120 um high. Utilization is counted as cell area over
 the core area left after macros and halos, and starts at 55%.
 
-Each bank's encode, decode and pipeline lie in the band below its macros. The port registers, write
-queues, arbiter and return multiplexer lie along the pin edge. The slice signal pins (about 2,100)
+The row is ordered by data bits, not by bank: data macro m of banks 0 to 3 stand side by side above
+the pins and pipeline of bits 128m to 128m + 127, and the four check macros stand in the middle. A
+row ordered by bank made every data bit reach all four banks, and the slice did not route (26,726
+router violations, 5,631 even with a slice 9 um taller). Each bank's encode, decode and pipeline
+therefore spread along the row below the macros that hold their bits. The port registers, write
+queues, arbiter and return multiplexer lie along the pin edge. The built outline is 389.988 x
+112.32 um, the height following from 55% utilization of the synthesized cells (51,517, fewer than
+the estimate above). The slice signal pins (about 2,100)
 stand on the spine-facing long edge on M3 and M5. The write input pins take the west part of that
 edge and the read output pins the east part, so the same slice brings its read lanes close to the
 seam in the west half and close to the read ports in the east half.
