@@ -108,5 +108,92 @@ check-scan-bad: $(SCAN_SLICE_DIR)/netlist.v $(SCAN_SLICE_DIR)/chains.txt $(CELL_
 	  || { echo "CHECK FAIL scan_bad: the cut chain did not fail alone"; exit 1; }
 	@echo "scan_bad: the netlist with a cut chain fails on that chain, as it should"
 
+# FLAT TIMING
+# Both levels' final netlists and parasitics in one timing run, one corner a session. The inputs are not
+# prerequisites, so that the check never starts a layout stage. A missing file fails it.
+.PHONY: flat-timing flat-timing-bad
+FLAT_DIR           := $(BUILD)/flat
+FLAT_SDC           := constraints/pktbuf.sdc
+FLAT_TOP_NETLIST   ?= $(BUILD)/top/6_final.v
+FLAT_TOP_SPEF      ?= $(BUILD)/top/6_final.spef
+FLAT_SLICE_NETLIST ?= $(SLICE_DIR)/6_final.v
+FLAT_SLICE_SPEF    ?= $(SLICE_DIR)/6_final.spef
+
+# Usage: $(call flat_timing,CORNER,FOLDER,TOP_SPEF,SLICE_SPEF). Passes on exit 0 with the closing CHECK PASS line.
+flat_timing = mkdir -p $(2); \
+  CORNER=$(1) REPORTS=$(2)/$(1) SIGNOFF_MODE=func FLAT_SDC=$(FLAT_SDC) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+  FLAT_TOP_SPEF=$(3) FLAT_SLICE_SPEF=$(4) \
+  $(PNR_RUN) -log $(2)/$(1).log checks/flat_timing.tcl > /dev/null; status=$$?; \
+  grep -h "^INPUT\|^FIGURE\|^PATH\|^CHECK\|^Error" $(2)/$(1).log; \
+  [ $$status -eq 0 ] && grep -q "^CHECK PASS flat timing" $(2)/$(1).log
+
+flat-timing:
+	@$(call flat_timing,slow,$(FLAT_DIR),$(FLAT_TOP_SPEF),$(FLAT_SLICE_SPEF)); slow=$$?; \
+	  $(call flat_timing,fast,$(FLAT_DIR),$(FLAT_TOP_SPEF),$(FLAT_SLICE_SPEF)); fast=$$?; \
+	  [ $$slow -eq 0 ] && [ $$fast -eq 0 ]
+
+# Two bad inputs at the slow corner. The slice's parasitics with every capacitance ten times its value must
+# fail on the clock, and a top without parasitics must fail on its inputs.
+FLAT_BAD_DIR := $(FLAT_DIR)/bad
+
+flat-timing-bad:
+	@mkdir -p $(FLAT_BAD_DIR)/heavy $(FLAT_BAD_DIR)/missing
+	@sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 10 PF/' $(FLAT_SLICE_SPEF) > $(FLAT_BAD_DIR)/heavy.spef
+	@cmp -s $(FLAT_SLICE_SPEF) $(FLAT_BAD_DIR)/heavy.spef && { echo "CHECK FAIL flat_timing_bad: no capacitance unit to change"; exit 1; } || true
+	@if { $(call flat_timing,slow,$(FLAT_BAD_DIR)/heavy,$(FLAT_TOP_SPEF),$(FLAT_BAD_DIR)/heavy.spef); } > /dev/null; then \
+	  echo "CHECK FAIL flat_timing_bad: the heavy slice parasitics passed"; exit 1; fi
+	@grep -h "^CHECK FAIL" $(FLAT_BAD_DIR)/heavy/slow.log
+	@for item in insertion "slice skew"; do \
+	  grep -q "^CHECK FAIL $$item slow" $(FLAT_BAD_DIR)/heavy/slow.log \
+	  || { echo "CHECK FAIL flat_timing_bad: no $$item failure with the heavy slice parasitics"; exit 1; }; done
+	@if { $(call flat_timing,slow,$(FLAT_BAD_DIR)/missing,$(FLAT_BAD_DIR)/missing/none.spef,$(FLAT_SLICE_SPEF)); } > /dev/null; then \
+	  echo "CHECK FAIL flat_timing_bad: the run without the top's parasitics passed"; exit 1; fi
+	@grep -h "^CHECK FAIL" $(FLAT_BAD_DIR)/missing/slow.log
+	@grep -q "^CHECK FAIL inputs: cannot read top_spef" $(FLAT_BAD_DIR)/missing/slow.log \
+	  || { echo "CHECK FAIL flat_timing_bad: the missing top parasitics were not named"; exit 1; }
+	@echo "flat_timing_bad: heavy slice parasitics fail on the clock, and missing top parasitics on the inputs, as they should"
+
+# SPECIFICATION TARGETS
+# The specification's targets that sign-off does not judge, from the layouts, the netlists, the bench's figures
+# and the flat timing run, which must have run first.
+.PHONY: targets targets-bad
+TARGETS_DIR                 := $(BUILD)/targets
+TARGETS_SLICE_FLOORPLAN_DEF ?= $(SLICE_DIR)/1_floorplan.def
+TARGETS_SLICE_DEF           ?= $(SLICE_DIR)/6_final.def
+TARGETS_SLICE_NETLIST       ?= $(FLAT_SLICE_NETLIST)
+TARGETS_TOP_NETLIST         ?= $(FLAT_TOP_NETLIST)
+TARGETS_FUNCTION_REPORT     ?= $(BUILD)/signoff/pktbuf.function/report.json
+TARGETS_FLAT_LOG            ?= $(FLAT_DIR)/slow.log
+
+# Usage: $(call target_check,FUNCTION_REPORT,FLAT_LOG,LOG). Passes on exit 0 with the closing CHECK PASS line.
+target_check = mkdir -p $(TARGETS_DIR); \
+  python3 checks/targets.py --lefs $(CELL_LEFS) $(MACRO_LEFS) --slice-floorplan-def $(TARGETS_SLICE_FLOORPLAN_DEF) \
+  --slice-final-def $(TARGETS_SLICE_DEF) --slice-netlist $(TARGETS_SLICE_NETLIST) --top-netlist $(TARGETS_TOP_NETLIST) \
+  --function-report $(1) --flat-log $(2) > $(3) 2>&1; status=$$?; cat $(3); \
+  [ $$status -eq 0 ] && grep -q "^CHECK PASS targets" $(3)
+
+targets:
+	@$(call target_check,$(TARGETS_FUNCTION_REPORT),$(TARGETS_FLAT_LOG),$(TARGETS_DIR)/targets.log)
+
+# A bench report whose credit-to-data figure is two cycles longer must fail on the read latency, and a flat
+# timing log without the hierarchy's skew must fail on that missing figure.
+TARGETS_BAD_DIR := $(TARGETS_DIR)/bad
+
+targets-bad:
+	@mkdir -p $(TARGETS_BAD_DIR)
+	@sed -E 's/("bench_(max_)?credit_to_data_cycles": )([0-9.]+)/\1 13.0/' $(TARGETS_FUNCTION_REPORT) > $(TARGETS_BAD_DIR)/report.json
+	@grep -v "^FIGURE flat_clock_skew_ps" $(TARGETS_FLAT_LOG) > $(TARGETS_BAD_DIR)/slow.log
+	@cmp -s $(TARGETS_FUNCTION_REPORT) $(TARGETS_BAD_DIR)/report.json && { echo "CHECK FAIL targets_bad: no latency figure to change"; exit 1; } || true
+	@if { $(call target_check,$(TARGETS_BAD_DIR)/report.json,$(TARGETS_BAD_DIR)/slow.log,$(TARGETS_BAD_DIR)/targets.log); } > /dev/null; then \
+	  echo "CHECK FAIL targets_bad: the bad inputs passed"; exit 1; fi
+	@grep -h "^CHECK FAIL" $(TARGETS_BAD_DIR)/targets.log
+	@grep -q "^CHECK FAIL read latency: 11 cycles" $(TARGETS_BAD_DIR)/targets.log \
+	  || { echo "CHECK FAIL targets_bad: the long read latency was not caught"; exit 1; }
+	@grep -q "^CHECK FAIL clock skew hierarchy: no flat_clock_skew_ps" $(TARGETS_BAD_DIR)/targets.log \
+	  || { echo "CHECK FAIL targets_bad: the missing skew figure was not caught"; exit 1; }
+	@echo "targets_bad: the long read latency and the missing skew figure fail, as they should"
+
 # CONTINUOUS INTEGRATION
 # The top's checks join once its chains are stitched: check-floorplan-top check-scan-top.
+# Flat timing and the targets join once the top is routed: flat-timing flat-timing-bad targets targets-bad.

@@ -422,7 +422,7 @@ proc run_chains {} {
         set master_name [[$inst getMaster] getName]
         if {[string match SDF* $master_name]} {
             dict set flops [$inst getName] 0
-        } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+        } elseif {[regexp {^(DFF|DHL|DLL)} $master_name] && ![string match *scan_*_stage* [$inst getName]]} {
             lappend plain [clean [$inst getName]]
         }
     }
@@ -438,12 +438,14 @@ proc run_chains {} {
             fail chains "chain $k [clean [dict get $chain error]]"
             continue
         }
+        # A partition's chain passes one plain stage register on each side of the partition.
+        set stages [dict get $chain stages]
         if {$k < $scan_chains} {
-            if {[llength [dict get $chain partitions]] > 0 || [llength $members] == 0} {
+            if {[llength [dict get $chain partitions]] > 0 || [llength $members] == 0 || [llength $stages] > 0} {
                 fail chains "chain $k should run through own flops alone"
             }
-        } elseif {[llength [dict get $chain partitions]] != 1 || [llength $members] > 0} {
-            fail chains "port $k should pass through exactly one partition chain"
+        } elseif {[llength [dict get $chain partitions]] != 1 || [llength $members] > 0 || [llength $stages] != 2} {
+            fail chains "port $k should pass one stage register, one partition chain and one stage register"
         }
         set domains {}
         foreach inst $members {

@@ -26,7 +26,8 @@ for {set k 0} {$k < $ports} {incr k} {
         lassign $item inst index
         string cat [[$inst getMaster] getName] " " $index
     }]
-    puts $map [string trim "$k [llength [dict get $chain flops]] [dict get $chain inversions] [join $partitions]"]
+    set length [expr {[llength [dict get $chain flops]] + [llength [dict get $chain stages]]}]
+    puts $map [string trim "$k $length [dict get $chain inversions] [join $partitions]"]
 }
 close $map
 puts "wrote $::env(OUT)/netlist.v and $ports chains in $::env(OUT)/chains.txt"

@@ -24,6 +24,9 @@ proc scan_reached {net} {
             set pin [[$iterm getMTerm] getName]
             if {[string match SDF* [$master getName]] && $pin eq "SI"} {
                 lappend reached [list flop $inst $parity]
+            } elseif {[string match DFF* [$master getName]] && $pin eq "D"
+                      && [string match *scan_*_stage* [$inst getName]]} {
+                lappend reached [list stage $inst $parity]
             } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
                 lappend reached [list partition $inst $index $parity]
             } elseif {$pin eq "A" && [set kind [scan_repeater_kind [$master getName]]] ne ""} {
@@ -46,7 +49,7 @@ proc scan_reached {net} {
 # inversions from port to port modulo 2, and an error text that is empty for a complete chain. SDFH cells
 # give QN only, so every flop inverts.
 proc scan_walk_chain {block k} {
-    set chain [dict create flops {} partitions {} inversions 0 error ""]
+    set chain [dict create flops {} stages {} partitions {} inversions 0 error ""]
     set port [$block findBTerm "scan_in\[$k\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         dict set chain error "scan_in\[$k\] is missing or unconnected"
@@ -68,7 +71,8 @@ proc scan_walk_chain {block k} {
         set item [lindex $reached 0]
         dict set chain inversions [expr {[dict get $chain inversions] ^ [lindex $item end]}]
         switch [lindex $item 0] {
-            flop {
+            flop -
+            stage {
                 set inst [lindex $item 1]
                 set name [$inst getName]
                 if {[dict exists $visited $name]} {
@@ -76,7 +80,7 @@ proc scan_walk_chain {block k} {
                     return $chain
                 }
                 dict set visited $name 1
-                dict lappend chain flops $inst
+                dict lappend chain [expr {[lindex $item 0] eq "flop" ? "flops" : "stages"}] $inst
                 dict set chain inversions [expr {[dict get $chain inversions] ^ 1}]
                 set net [[$inst findITerm QN] getNet]
                 set last $name
