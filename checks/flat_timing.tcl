@@ -82,24 +82,43 @@ foreach slice $slices {
 }
 
 # CONSTRAINTS
+# The port budgets count from the mean clock arrival at the top's own registers, as in the top's sign-off,
+# where a slice is a macro. The slices' clock inputs are cut while the constraints are read, so that their
+# registers stay out of that mean, which they would move about 15 ps later at SS.
+set slice_clock_inputs {}
+foreach slice $slices {
+    set net [get_nets -quiet $slice/clk]
+    set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+    set leaves [lmap pin $loads { expr {[get_property $pin is_hierarchical] ? [continue] : $pin} }]
+    if {[llength $leaves] == 0} {
+        fail inputs "no clock input inside $slice"
+        finish
+    }
+    lappend slice_clock_inputs {*}$leaves
+}
+set_disable_timing $slice_clock_inputs
 set ::clock_tree_built 1
 read_sdc [dict get $inputs sdc]
+unset_disable_timing $slice_clock_inputs
 set_propagated_clock [all_clocks]
 
 # A port load set after a SPEF is timed wrongly until the SPEF is read again.
 read_spef [dict get $inputs top_spef]
 
 # The top's constraints derate only the SRAMs that the top holds. The slice's check memories get the
-# margin that the slice's own constraints give them.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+# margin that the slice's own constraints give them. An empty list would derate the whole design.
+set check_memories [get_lib_cells -quiet */fakeram_256x64]
+if {[llength $check_memories]} {
+    set_timing_derate -early -cell_delay 0.90 $check_memories
+    set_timing_derate -late -cell_delay -cell_check 1.10 $check_memories
+}
 
 # ANNOTATION
 # A net with loads and no parasitics would time as an ideal wire. Tie cells drive constants and need none.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set bare {}
 set unknown {}
-foreach line [lrange [split $annotation \n] 1 end] {
+foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
     set driver [get_pins -quiet $name]
