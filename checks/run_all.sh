@@ -7,14 +7,18 @@ export TMPDIR=/tmp
 mkdir -p build/ci
 
 # STEPS
-# Each step is a make target. A step that fails is reported and the rest still run, so one landing shows
+# Each step is a make target. The function checks share nothing with the layout flow, so they run in a
+# lane of their own beside it. A step that fails is reported and the rest still run, so one landing shows
 # every failure; the script fails if any step failed.
-steps=(
+function_steps=(
   function-slice
   function-top
   model-throughput
   check-xprop
   check-xprop-bad
+  flow-gate-bad
+)
+layout_steps=(
   flow-slice
   early-slice
   check-floorplan-slice
@@ -29,28 +33,34 @@ steps=(
   check-scan-top
   equiv-top
   flow-gate
-  flow-gate-bad
 )
 
-passed=0
-failed=0
-failed_steps=()
-for step in "${steps[@]}"; do
-  start=$(date +%s)
-  if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
-    passed=$((passed + 1))
-    result=PASS
-  else
-    failed=$((failed + 1))
-    failed_steps+=("$step")
-    result=FAIL
-  fi
-  printf '%-24s %s  %5d s\n' "$step" "$result" $(( $(date +%s) - start ))
-  if [ "$result" = FAIL ]; then
-    tail -n 25 "build/ci/$step.log" | sed 's/^/    /'
-  fi
-done
+run_lane() {
+  local lane=$1
+  shift
+  for step in "$@"; do
+    local start result
+    start=$(date +%s)
+    if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
+      result=PASS
+    else
+      result=FAIL
+    fi
+    printf '%-24s %s  %5d s\n' "$step" "$result" $(( $(date +%s) - start )) >> "build/ci/$lane.results"
+    if [ "$result" = FAIL ]; then
+      tail -n 25 "build/ci/$step.log" | sed 's/^/    /' >> "build/ci/$lane.results"
+    fi
+  done
+}
 
-echo "failed steps: ${failed_steps[*]:-none}"
+rm -f build/ci/*.results
+run_lane function "${function_steps[@]}" &
+run_lane layout "${layout_steps[@]}"
+wait
+
+# SUMMARY
+cat build/ci/function.results build/ci/layout.results
+passed=$(grep -c '^[a-z-]* *PASS ' build/ci/function.results build/ci/layout.results | awk -F: '{sum += $2} END {print sum}')
+failed=$(grep -c '^[a-z-]* *FAIL ' build/ci/function.results build/ci/layout.results | awk -F: '{sum += $2} END {print sum}')
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq $(( ${#function_steps[@]} + ${#layout_steps[@]} )) ]
