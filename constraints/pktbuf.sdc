@@ -77,15 +77,21 @@ port_budget $clk_outside $link_budget $link_inputs $link_outputs
 port_budget $pclk_outside $apb_budget [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}] [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # SCAN
-port_budget $clk_outside $scan_budget [get_ports {scan_en scan_in*}] [get_ports scan_out*]
+# The last of the top's own chains (port 7) runs through the APB registers, so its ports are timed on pclk.
+set core_scan_inputs {scan_en}
+set core_scan_outputs {}
+for {set k 0} {$k < 40} {incr k} {
+    if {$k == 7} continue
+    lappend core_scan_inputs "scan_in\[$k\]"
+    lappend core_scan_outputs "scan_out\[$k\]"
+}
+port_budget $clk_outside $scan_budget [get_ports $core_scan_inputs] [get_ports $core_scan_outputs]
+port_budget $pclk_outside [expr {0.3 * $pclk_period}] [get_ports {scan_in[7]}] [get_ports {scan_out[7]}]
 if {$mode eq "layout"} {
-    # Synthesis and the first repair leave out setup through the scan ports.
-    # The free scan_en is timed at the core clock in no sign-off mode, and the
-    # pass-through of the slices' chains to the south edge cannot meet its
-    # functional budget. A path that misses by far would slow the whole clock
-    # in synthesis. The layout flow repairs the chains' ports in a pass of its own.
-    set_false_path -setup -from [get_ports {scan_en scan_in*}]
-    set_false_path -setup -to [get_ports scan_out*]
+    # The layout flow leaves scan_en free but times no setup from it. It is
+    # constant in both sign-off modes, and at the core clock its tree to every
+    # scan flop would take the repair's effort from the functional paths.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # RESETS

@@ -263,8 +263,9 @@ The spine follows the data from west to east:
   gather around them.
 - The read returns spread over the east half, between the slices' lanes and the read port registers, which
   stand in a band 25 um wide along the east edge (1,162 registers).
-- The registers of the queue-manager links (110) and of APB, scan and reset (43) stand in bands of
-  100 x 25 um under the north and over the south seam channel, where their pins are.
+- The registers of the queue-manager links (110) and of APB, scan and reset (107, with the 64 stage
+  registers of the slices' scan chains) stand in bands of 100 x 25 um under the north and over the south seam
+  channel, where their pins are.
 
 The bands hold only the registers that the script finds by tracing three gates from each port; other cells
 may share them. A register in the band leaves its whole budget outside (260 ps, 370 ps or 330 ps) to the wire
@@ -329,33 +330,63 @@ APB, scan, ``rst_n``                165    south  seam channel, x = 389.99 to 40
 The link, APB and scan pins run through the seam channels, 112 um, to the spine. Pins stand at least one track
 apart, and none sits on a supply strap.
 
-Clock entry
-~~~~~~~~~~~
+Clock tree
+~~~~~~~~~~
 
 The chip's clock spine ends at the south-west corner, so ``clk`` stands on M7 at x = 2.0 um of the south edge,
 where the first M7 strap pair (from x = 5.4 um) leaves the track free. The clock runs north over ``u_slice2`` on
-M7, which the slices leave to the top, and reaches the spine at y = 112.32 um, where the first buffer can stand.
-From there the trunk runs along the spine to the four slice clock pins, which stand at the middle of each pin
-edge (x = 195.0 um in the slice), and to the spine's register groups.
+M7, which the slices leave to the top, and reaches the spine at y = 112.32 um, where the first buffer stands.
+``flow/top/cts.tcl`` builds the tree in three parts, finding every sink by query:
 
-The longest branch goes to ``u_slice1``, the north-east slice, at (595.03, 267.57) um: 593 um east and 268 um
-north of the pin, 861 um in all, of which 112 um lie over the south-west slice. We estimate it from the
-platform's M7 figures (12.5 ohm and 0.147 fF per um) and the SLVT ``BUFx12f`` at the slow corner:
+- The trunk runs from that first buffer along the middle of the spine to the hub, the point between the four
+  slice clock pins (395.0, 189.9 um), in six SLVT ``BUFx16f`` at most 100 um apart. From the hub every slice
+  pin is 278 um away, so the four slices are clocked alike.
+- Each slice pin has a branch of its own from the hub, four SLVT ``BUFx12f``, the last one in the spine row
+  at the pin.
+- The top's registers are cut by x into six clusters of equal count (about 3,160 each), which follow the data
+  from the write port band to the read port band. Each cluster has a tap at its centroid, reached from the hub
+  by a branch of its own, and the tree builder makes the tree below each tap (SLVT buffers, 30 ps of skew,
+  45 ps of slew). The APB clock has a small tree of its own.
 
-=====================================  ========  ============================================================
-segment                                delay     from
-=====================================  ========  ============================================================
-pin to spine, 112 um, no buffer        54 ps     BUFx8 port driver 41.9 ps into 19 fF, wire 11.6 ps
-trunk, 749 um in five 150 um stages    256 ps    BUFx12f 26.3 ps into 22 fF and 2.3 fF, wire 25.0 ps a stage
-sum                                    310 ps
-with the 5% late derate                325 ps    against the 330 ps that the plan gives the top
-=====================================  ========  ============================================================
+Trunk and branches take a rule of double width and spacing, on M5 to M7. The SRAMs are left out of the tree
+builder, which would clock them well before the registers around them. Each SRAM gets a leaf buffer of its
+own beside its clock pins, fed from the net that feeds the leaf buffer of the nearest register.
 
-At minimum width that leaves only 5 ps. The trunk therefore takes a rule of double width and spacing: half the
-resistance at about a fifth more capacitance brings the wire share of a stage to about 15 ps and the branch to
-about 280 ps with the derate. The slice adds its own 250 ps at most, which brings the north-east registers to
-about 530 ps, under the 650 ps limit on insertion delay. These are estimates from the platform's figures, to be
-replaced by the tree's own report.
+The slices are balanced against their own insertion delay, which their timing view gives as clock tree
+paths: 181 to 224 ps at the slow corner and 121 to 151 ps at the fast one, at the slew of the pin. Each
+branch is then padded at the hub with SLVT ``BUFx4`` until its registers are clocked with the latest branch,
+the slices' registers counted at their pin plus the view's insertion. One round of 23 pads brought the
+branches within 16 ps of each other. At the tree stage (estimated wires):
+
+=========================================  ==================  ==================
+figure                                     slow                fast
+=========================================  ==================  ==================
+slice clock pins                           309 to 310 ps       215 to 216 ps
+slice registers (pin plus view)            490 to 534 ps       334 to 366 ps
+top registers (mean, min to max)           495, 487 to 507 ps  335, 329 to 344 ps
+SRAM clock pins                            493 to 507 ps       333 to 344 ps
+skew across both levels                    47 ps               37 ps
+longest insertion                          534 ps              366 ps
+clock slew at the top's registers          49 ps
+=========================================  ==================  ==================
+
+The trunk to a slice pin takes 310 ps against the plan's 330 ps, and the longest insertion 534 ps against the
+limit of 650 ps. The top's registers wait about 200 ps for the slices, so that both levels are clocked
+together. SLVT cells stay a small share of the top's cells.
+
+Scan
+~~~~
+
+The top's own 18,930 flip-flops are swapped for scan flip-flops after the floorplan, and stitched by place
+after global placement into eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, one clock a chain. The
+core clock's 18,873 flops form chains 0 to 6 (2,696 or 2,697 each), and the APB clock's 57 form chain 7, whose
+ports the SDC times on ``pclk``. Each chain takes a strip of the spine by x and runs through it as a U, out
+along the south half and back along the north half, and it is opened beside the flop nearest the scan pins in
+the south seam channel, so that both of its ends stand near them. No chain ends on a synchronizer's first stage.
+``scan_en`` reaches every scan flop through a buffer tree from the port.
+
+The 64 stage registers (``scan_in_stage``, ``scan_out_stage``) stay plain flip-flops. They belong to the
+slices' chains, one before and one after each slice, and stand in the control band over the south seam channel.
 
 Power grid
 ~~~~~~~~~~
@@ -367,13 +398,21 @@ M1          0.018        0.54, along the rows          spine cells; via stacks u
 M7          0.544        10.8, VDD at 5.4 + 10.8 k,    the slices' M6 strap pins (cut pitch 0.078 um), the SRAMs'
                          VSS 5.4 um east of it         M4 supply bars by via stacks, and M8
 M8          1.6          21.6                          M7 and M9
-M9          1.6          41.6                          M8 (cut pitch 0.114 um); the supply pins
+M9          1.6          8.0, VSS at 1.2 + 8 k,        M8 (cut pitch 0.114 um); the bumps
+                         VDD 4 um east of it
 ==========  ===========  ===========================  ========================================================
 
 The M7 straps cross the whole die, slices included, so each slice's M6 straps (10.8 um a net) are fed every
 10.8 um along their length. No strap is set on M6 over the SRAMs, which would take the horizontal tracks that
-the buses need there; their M4 bars reach M7 directly. The grid's static drop is not yet analysed. The top's
-share is 2.0% of the supply.
+the buses need there; their M4 bars reach M7 directly. The via arrays from M1 and from the SRAM bars up to M7
+take a cut pitch of 0.34 x 0.08 um, and those from M6 to M7 one of 0.078 um, since the default V6 arrays
+stand 34 nm apart where the rules want 45.
+
+The die is fed from bumps on a 50 um grid over its whole area, VDD and VSS in a checkerboard, 64 of each, with
+16 um pads. M9 is thin, so its straps stand 8 um apart for each net, and every pad lands on two straps of its
+own net. ``signoff/pktbuf.toml`` gives those two points under each pad as the supply's sources, rather than
+every strap. The slices' own power counts at the top from their own sign-off run. The grid's static drop has
+not been analysed yet. The top's share is 2.0% of the supply.
 
 Timing at placement
 ~~~~~~~~~~~~~~~~~~~

@@ -116,6 +116,13 @@ foreach name [concat $table_macros $refcount_macros] {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
+# SCAN FLOPS
+# The stage registers on the slices' chains stay plain flops, since they belong to those chains.
+source flow/top/scan.tcl
+lassign [scan_swap_own_flops $block [$block findNet scan_en] {scan_in_stage* scan_out_stage*}] swapped kept
+puts "FIGURE scan_flops $swapped"
+puts "FIGURE plain_stage_flops $kept"
+
 # PORT REGISTERS
 # The registers within three gates of a top port stand in a band along that
 # port's pin edge, so that the whole budget outside a register is wire to the
@@ -156,7 +163,7 @@ port_band $block read_ports [list [expr {$die_width - $band}] $spine_bottom $die
 port_band $block link_ports [list [expr {$seam_x - 2 * $band}] [expr {$spine_top - $band}] [expr {$seam_x + 2 * $band}] $spine_top] \
     [port_registers [get_ports qm_*]]
 port_band $block control_ports [list [expr {$seam_x - 2 * $band}] $spine_bottom [expr {$seam_x + 2 * $band}] [expr {$spine_bottom + $band}]] \
-    [port_registers [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr scan_* rst_n}]]
+    [port_registers [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr scan_in* scan_out* rst_n}]]
 
 # TAPS
 tapcell -distance 25 \

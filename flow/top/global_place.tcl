@@ -14,6 +14,12 @@ set_routing_layers -signal M2-M7
 # instead of smearing them over the whole spine.
 global_placement -timing_driven -routability_driven -density 0.5
 
+# SCAN CHAINS
+# Chains are stitched on the placed flops, and the detailed placement that follows sees their wires.
+source flow/top/scan.tcl
+set block [ord::get_db_block]
+puts "FIGURE scan_chain_lengths [scan_stitch_chains $block 8 4.0]"
+
 # OUTPUTS
 write_db $::env(TOP_DIR)/2_global_place.odb
 write_def $::env(TOP_DIR)/2_global_place.def

@@ -8,15 +8,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M7 straps cross the whole die and land on the slices' M6 supply pins; M8 and
 # M9 form the mesh that the bumps feed. The M7 pitch matches the slices' M6
 # strap pitch. The first pair starts 5.4 um in, so that the clock pin at the
-# south-west corner has a free M7 track.
+# south-west corner has a free M7 track. M9 is thin, so its straps stand 8 um
+# apart for each net, and every 16 um bump pad lands on two of its own net.
 define_pdn_grid -name spine -voltage_domains CORE -pins M9
 add_pdn_stripe -grid spine -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
 add_pdn_stripe -grid spine -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0 -extend_to_boundary
-add_pdn_stripe -grid spine -layer M9 -width 1.6 -spacing 19.2 -pitch 41.6 -offset 8.0 -extend_to_boundary
-add_pdn_connect -grid spine -layers {M1 M7}
+add_pdn_stripe -grid spine -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 1.2 -extend_to_boundary
+# Default V6 arrays stand 34 nm apart where the deck wants 45, and default
+# arrays between M8 and M9 break the cut spacing rule, so both get a pitch.
+add_pdn_connect -grid spine -layers {M1 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid spine -layers {M7 M8}
-# Default via arrays between M8 and M9 break the cut spacing rule.
 add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
@@ -30,6 +32,6 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 # by via stacks, since any strap on M6 would take the horizontal tracks that
 # the buses use over the macros.
 define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeregfile_128x64} -halo 2.16
-add_pdn_connect -grid memories -layers {M4 M7}
+add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch {0.34 0.08}
 
 pdngen

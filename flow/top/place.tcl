@@ -17,18 +17,10 @@ repair_design
 detailed_placement
 
 # SETUP REPAIR
-# The flow's SDC leaves the scan ports out of setup repair.
+# The repair sizes cells down for area at its end, which left BUFx2 strings on long bus wires 80 ps short in
+# one run. The spine has room to spare, so no cell is sized down.
 estimate_parasitics -placement
-repair_timing -setup
-detailed_placement
-
-# SCAN PORT REPAIR
-# The chains' pass-through ports come back for a pass that only adds and
-# widens cells, so that the paths met in the first pass keep their slack.
-unset_path_exceptions -setup -from [get_ports scan_in*]
-unset_path_exceptions -setup -to [get_ports scan_out*]
-estimate_parasitics -placement
-repair_timing -setup -skip_size_down -skip_vt_swap -skip_buffer_removal -skip_remap -skip_pin_swap
+repair_timing -setup -skip_size_down
 detailed_placement
 check_placement
 
@@ -43,11 +35,13 @@ puts "FIGURE setup_wns_ps [format %.1f [sta::worst_slack -max]]"
 puts "FIGURE setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
 puts "FIGURE hold_wns_ps [format %.1f [sta::worst_slack -min]]"
 
-# FIGURES WITHOUT THE SCAN PORTS
-set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]
-puts "FIGURE setup_wns_without_scan_ports_ps [format %.1f [sta::worst_slack -max]]"
-puts "FIGURE setup_tns_without_scan_ports_ps [format %.1f [sta::total_negative_slack -max]]"
+# FUNCTIONAL MODE
+# The functional mode holds scan_en low, and times every port with its budget, the scan ports included.
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -digits 1 > $reports/place_setup_func.rpt
+puts "FIGURE func_setup_wns_ps [format %.1f [sta::worst_slack -max]]"
+puts "FIGURE func_setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
+unset_case_analysis [get_ports scan_en]
 
 # CUT TABLE
 source flow/top/cuts.tcl

@@ -5,7 +5,7 @@ TOP_SDC       := constraints/pktbuf.sdc
 TOP_NETLIST   := $(TOP_DIR)/synth.v
 TOP_TCL       := $(TOP_FLOW)/libraries.tcl $(COMMON_TCL)
 
-.PHONY: synth-top floorplan-top place-top picture-top early-top
+.PHONY: synth-top floorplan-top place-top picture-top early-top cts-top route-top finish-top report-top gds-top picture-routed-top
 
 # TOP SYNTHESIS
 # The slices stay black boxes: their slow Liberty view takes the place of the
@@ -24,9 +24,18 @@ $(TOP_NETLIST): $(TOP_DIR)/synth.sum $(TOP_DIR)/rtl.f
 	  dont_use="$(DONT_USE)" out=$@ reports=$(TOP_DIR)/reports/synth > $(TOP_DIR)/logs/synth.log 2>&1
 	grep -E "^Cells|cells|Chip area" $(TOP_DIR)/reports/synth/results.rpt | head -5
 
+# SLICE ABSTRACT FOR THE TOP
+# The slice's abstract covers its pins with its obstructions. The top reads a copy in which each pin is open,
+# on its own layer and, where the routed slice has no metal, on the layer above.
+TOP_SLICE_LEF := $(TOP_DIR)/pktbuf_slice.lef
+
+$(TOP_SLICE_LEF): $(SLICE_LEF) $(SLICE_FINAL_DEF) $(TOP_FLOW)/open_pins.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(TOP_FLOW)/open_pins.py --lef $(SLICE_LEF) --def $(SLICE_FINAL_DEF) --out $@
+
 # TOP LAYOUT STAGES
 top_env := SIGNOFF_MODE=layout TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-  SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
+  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST)
 top_pnr  = @mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports; \
   $(top_env) $(PNR_RUN) -log $(TOP_DIR)/logs/$(1).log $(TOP_FLOW)/$(1).tcl > /dev/null \
   || { tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; }; grep -h "^FIGURE" $(TOP_DIR)/logs/$(1).log || true
@@ -35,17 +44,63 @@ floorplan-top: $(TOP_DIR)/1_floorplan.odb
 place-top: $(TOP_DIR)/3_place.odb picture-top
 picture-top: $(TOP_DIR)/3_place.png
 
-$(eval $(call stage_sum,$(TOP_DIR)/floorplan.sum,$(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/grid.tcl $(TOP_FLOW)/pins.tcl $(TOP_TCL)))
+$(eval $(call stage_sum,$(TOP_DIR)/floorplan.sum,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/grid.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan.tcl $(TOP_TCL)))
 $(TOP_DIR)/1_floorplan.odb $(TOP_DIR)/1_floorplan.def &: $(TOP_DIR)/floorplan.sum
 	$(call top_pnr,floorplan)
 
-$(eval $(call stage_sum,$(TOP_DIR)/global_place.sum,$(TOP_DIR)/1_floorplan.def $(TOP_SDC) $(TOP_FLOW)/global_place.tcl $(TOP_TCL)))
+$(eval $(call stage_sum,$(TOP_DIR)/global_place.sum,$(TOP_DIR)/1_floorplan.def $(TOP_SDC) $(TOP_FLOW)/global_place.tcl $(TOP_FLOW)/scan.tcl $(TOP_TCL)))
 $(TOP_DIR)/2_global_place.odb $(TOP_DIR)/2_global_place.def &: $(TOP_DIR)/global_place.sum
 	$(call top_pnr,global_place)
 
 $(eval $(call stage_sum,$(TOP_DIR)/place.sum,$(TOP_DIR)/2_global_place.def $(TOP_SDC) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/cuts.tcl $(TOP_TCL)))
 $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(TOP_DIR)/place.sum
 	$(call top_pnr,place)
+
+# TOP CLOCK TREE
+cts-top: $(TOP_DIR)/4_cts.odb
+
+$(eval $(call stage_sum,$(TOP_DIR)/cts.sum,$(TOP_DIR)/3_place.def $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_report.tcl $(PNR_OPTIONS) $(TOP_TCL)))
+$(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def &: $(TOP_DIR)/cts.sum
+	$(call top_pnr,cts)
+
+# TOP ROUTING AND FINISH
+route-top: $(TOP_DIR)/5_route.odb
+finish-top: $(TOP_DIR)/6_final.odb picture-routed-top
+
+$(eval $(call stage_sum,$(TOP_DIR)/route.sum,$(TOP_DIR)/4_cts.def $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_FLOW)/route.tcl $(TOP_FLOW)/clock_report.tcl $(PNR_OPTIONS) $(TOP_TCL)))
+$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/route.sum
+	$(call top_pnr,route)
+
+$(eval $(call stage_sum,$(TOP_DIR)/finish.sum,$(TOP_DIR)/5_route.def $(TOP_SDC) $(TOP_FLOW)/finish.tcl $(TOP_TCL)))
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/finish.sum
+	$(call top_pnr,finish)
+
+# Timing on extracted wires, at both corners.
+report-top: $(TOP_DIR)/6_final.spef
+
+$(eval $(call stage_sum,$(TOP_DIR)/report.sum,$(TOP_DIR)/6_final.def $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_FLOW)/report.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_TCL)))
+$(TOP_DIR)/6_final.spef: $(TOP_DIR)/report.sum
+	$(call top_pnr,report)
+
+TOP_FINAL_DEF := $(TOP_DIR)/6_final.def
+
+# TOP GDS
+# The slice's own GDS and the cells' layouts replace their LEF views. The SRAMs and the regfile have no layout
+# in the kit and stay empty cells.
+TOP_GDS := $(TOP_DIR)/pktbuf.gds
+gds-top: $(TOP_GDS)
+
+$(TOP_GDS): $(TOP_FINAL_DEF) $(SLICE_GDS) flow/common/merge_gds.py
+	$(PYTHON_EXE) flow/common/merge_gds.py --def $< --top pktbuf --out $@ \
+	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_SLICE_LEF) \
+	  --gds $(CELL_GDS) $(SLICE_GDS) --empty fake > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	tail -3 $(TOP_DIR)/logs/gds.log
+
+# TOP PICTURES
+picture-routed-top: $(TOP_DIR)/6_final.png
+
+$(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.def $(TOP_FLOW)/picture.tcl
+	$(top_env) PICTURE_DEF=$< PICTURE=$@ ROUTED=1 $(OPENROAD_RUN) -log $(TOP_DIR)/logs/picture_routed.log $(TOP_FLOW)/picture.tcl > /dev/null
 
 $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.def $(TOP_FLOW)/picture.tcl
 	$(top_env) PICTURE_DEF=$< PICTURE=$@ $(OPENROAD_RUN) -log $(TOP_DIR)/logs/picture.log $(TOP_FLOW)/picture.tcl > /dev/null
@@ -55,4 +110,4 @@ early-top: $(TOP_DIR)/3_place.def
 	$(SIGNOFF) run signoff/pktbuf.toml --early $< --out $(BUILD)/signoff/pktbuf.early
 
 # CONTINUOUS INTEGRATION
-ci: place-top early-top
+FLOW_GATE_LOGS += $(TOP_DIR)/logs

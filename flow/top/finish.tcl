@@ -1,0 +1,24 @@
+set_thread_count 8
+
+# DESIGN
+source flow/top/libraries.tcl
+read_db $::env(TOP_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source flow/common/rc.tcl
+
+# FILL
+# Plain fillers only, since decap cells placed after routing can break spacing to the wires. Each gap takes
+# the filler of its neighbours' threshold voltage.
+set fillers [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+filler_placement $fillers
+global_connect
+check_placement
+
+# OUTPUTS
+# Extraction, in the report stage, drops the router's patches, so the outputs are written here.
+write_db $::env(TOP_DIR)/6_final.odb
+write_def $::env(TOP_DIR)/6_final.def
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $::env(TOP_DIR)/6_final.v
+report_design_area

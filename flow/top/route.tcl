@@ -1,0 +1,77 @@
+set_thread_count 8
+
+# DESIGN
+source flow/top/libraries.tcl
+read_db $::env(TOP_DIR)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source flow/common/rc.tcl
+set_dont_use $::env(DONT_USE)
+source $::env(PNR_OPTIONS)
+source flow/top/clock_report.tcl
+set reports $::env(TOP_DIR)/reports
+
+# ROUTING LAYERS
+# Signals take M2 to M7, and M7 runs over the slices, which keep to M6. The clock trunk takes M5 to M7, since
+# it crosses the south-west slice on M7 and the tree's estimates assumed the upper layers.
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# GLOBAL ROUTE
+global_route -verbose -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    puts "FIGURE groute_setup_wns_${corner}_ps [format %.1f [sta::worst_slack -max -corner $corner]]"
+    puts "FIGURE groute_hold_wns_${corner}_ps [format %.1f [sta::worst_slack -min -corner $corner]]"
+}
+
+# REPAIR ON GLOBAL ROUTES
+# Hold keeps the 5 ps margin of the tree stage. Moved and new cells are routed again incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_size_down
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 5 {*}$hold_repair_options
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+check_placement
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $reports/groute_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/groute_hold.rpt
+foreach corner {slow fast} {
+    clock_figures groute $corner $::env(SLICE_LIB_[string toupper $corner])
+    puts "FIGURE groute_repaired_setup_wns_${corner}_ps [format %.1f [sta::worst_slack -max -corner $corner]]"
+    puts "FIGURE groute_repaired_setup_tns_${corner}_ps [format %.1f [sta::total_negative_slack -max -corner $corner]]"
+    puts "FIGURE groute_repaired_hold_wns_${corner}_ps [format %.1f [sta::worst_slack -min -corner $corner]]"
+}
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so the check counts nothing and no diode goes in.
+puts "FIGURE antenna_violations [check_antennas -report_file $reports/antenna.rpt]"
+
+# DETAILED ROUTE
+# The slices' pins stand 0.18 um apart on M3 and M5, under the slices' M4 and M6 obstructions. Vias inside a
+# pin are kept to the cells' M1 and M2 pins, so that a slice pin is entered on its own layer from the spine.
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M2 -verbose 1
+proc router_violations {report} {
+    if {![file exists $report]} { return 0 }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    return $count
+}
+puts "FIGURE router_violations_first_call [router_violations $reports/route_drc.rpt]"
+
+# The router stops a call once its rounds gain little. A second call goes on from the wires left.
+if {[router_violations $reports/route_drc.rpt] > 0} {
+    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+        -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M2 -verbose 1
+}
+puts "FIGURE router_violations [router_violations $reports/route_drc.rpt]"
+
+# OUTPUTS
+write_db $::env(TOP_DIR)/5_route.odb
+write_def $::env(TOP_DIR)/5_route.def
