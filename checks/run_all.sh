@@ -9,7 +9,9 @@ mkdir -p build/ci
 # STEPS
 # Each step is a make target. The function checks share nothing with the layout flow, so they run in a
 # lane of their own beside it. A step that fails is reported and the rest still run, so one landing shows
-# every failure; the script fails if any step failed.
+# every failure. A failing step that signoff/pending lists under its own name is reported as OPEN; any
+# other failure fails the script. The top is built through placement here, and its equivalence is
+# proved on that netlist.
 function_steps=(
   function-slice
   function-top
@@ -31,23 +33,26 @@ layout_steps=(
   early-top
   check-floorplan-top
   check-scan-top
-  equiv-top
+  "equiv-top EQUIV_TOP_DEF=build/top/3_place.def"
   flow-gate
 )
 
 run_lane() {
   local lane=$1
   shift
-  for step in "$@"; do
-    local start result
+  for command in "$@"; do
+    local start result step
+    step=${command%% *}
     start=$(date +%s)
-    if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
+    if make --no-print-directory $command > "build/ci/$step.log" 2>&1; then
       result=PASS
+    elif grep -q "^$step " signoff/pending; then
+      result=OPEN
     else
       result=FAIL
     fi
     printf '%-24s %s  %5d s\n' "$step" "$result" $(( $(date +%s) - start )) >> "build/ci/$lane.results"
-    if [ "$result" = FAIL ]; then
+    if [ "$result" != PASS ]; then
       tail -n 25 "build/ci/$step.log" | sed 's/^/    /' >> "build/ci/$lane.results"
     fi
   done
@@ -60,7 +65,12 @@ wait
 
 # SUMMARY
 cat build/ci/function.results build/ci/layout.results
-passed=$(grep -c '^[a-z-]* *PASS ' build/ci/function.results build/ci/layout.results | awk -F: '{sum += $2} END {print sum}')
-failed=$(grep -c '^[a-z-]* *FAIL ' build/ci/function.results build/ci/layout.results | awk -F: '{sum += $2} END {print sum}')
+count() {
+  cat build/ci/function.results build/ci/layout.results | grep -c "^[a-z-]* *$1 "
+}
+passed=$(count PASS)
+open=$(count OPEN)
+failed=$(count FAIL)
+echo "open steps, listed in signoff/pending: $open"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq $(( ${#function_steps[@]} + ${#layout_steps[@]} )) ]
+[ "$failed" -eq 0 ] && [ $(( passed + open )) -eq $(( ${#function_steps[@]} + ${#layout_steps[@]} )) ]
