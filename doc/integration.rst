@@ -26,8 +26,10 @@ clocked with the same latency from the chip's clock spine, within the chip's ske
 =========================================  ====================================================
 figure                                     value
 =========================================  ====================================================
-mean clock latency, ``clk`` pin to port    taken from the block's clock tree report once the
-registers                                  tree is built, expected under the 330 ps top budget
+clock latency, ``clk`` pin to registers    491 to 535 ps at the slow corner and at most 366 ps at
+                                           the fast one, for the registers of both levels, from the
+                                           top's clock-tree stage with estimated wires. The routed
+                                           figure will replace it.
 insertion delay, ``clk`` pin to any flop   at most 650 ps
 =========================================  ====================================================
 
