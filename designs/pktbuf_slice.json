@@ -69,7 +69,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=exhaustion",
-      "+test=mixed_sizes +seed=2",
+      "+test=contention",
       "+test=backpressure +seed=3"
     ]
   },

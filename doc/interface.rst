@@ -337,8 +337,12 @@ Within 6 ``clk`` cycles of the fall of ``rst_n``:
 The reset has these effects:
 
 - Every stored packet is discarded, handles published before the reset included, and the allocator
-  returns to all pages free. The queue manager must drop every handle that it holds, and every read
-  request and reference update that it has sent.
+  returns to all pages free. The queue manager must drop every handle that it holds. A read request
+  or reference update that it was offering when the reset began may stay valid, as the link rule
+  requires, and is accepted once the readies rise. Because every count was cleared, such a release
+  wraps the count to 15 in revision A0 and frees nothing, and such a raise gives a count of 1 that
+  the next publication of that handle overwrites. A held read request reads whatever the handle's row
+  then holds, so the queue manager must discard the lines it returns.
 - A packet being written is lost. Its remaining lines are discarded after the reset until a line
   with ``tuser`` high.
 - A packet being read stops. The egress drops it on the fall of ``rd*_credit_ready``.

@@ -637,6 +637,55 @@ module pktbuf_tb;
       board.error(cycle, $sformatf("%s of 0x%03h returned 0x%08h, expected 0", name, address, data));
   endtask
 
+  // Accesses with no idle cycle between them. Each step gives the value a read must return and
+  // whether the access ends with pslverr.
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    bit error;
+  } register_step_t;
+
+  function automatic register_step_t register_step(bit write, logic [11:0] address, logic [31:0] data, bit error = 1'b0);
+    register_step_t step;
+    step.write = write;
+    step.address = address;
+    step.data = data;
+    step.error = error;
+    return step;
+  endfunction
+
+  task automatic check_chain(input register_step_t steps[$], input string where);
+    bit write[$];
+    logic [11:0] address[$];
+    logic [31:0] data[$];
+    logic [31:0] read_data[$];
+    logic error[$];
+    int waits[$];
+    int limit;
+    foreach (steps[index]) begin
+      write.push_back(steps[index].write);
+      address.push_back(steps[index].address);
+      data.push_back(steps[index].data);
+    end
+    u_apb.access_chain(write, address, data, read_data, error, waits);
+    if (read_data.size() != steps.size()) begin
+      board.error(cycle, $sformatf("%s: %0d of %0d back-to-back accesses completed", where, read_data.size(), steps.size()));
+      return;
+    end
+    foreach (steps[index]) begin
+      if (error[index] !== steps[index].error)
+        board.error(cycle, $sformatf("%s: access %0d to 0x%03h ended with pslverr %b", where, index, steps[index].address, error[index]));
+      if (!steps[index].write && read_data[index] !== steps[index].data)
+        board.error(cycle, $sformatf("%s: read %0d of 0x%03h returned 0x%08h, expected 0x%08h", where, index, steps[index].address,
+                                     read_data[index], steps[index].data));
+      limit = (steps[index].address == ADDR_ID || steps[index].error) ? 1 + APB_IDLE_RETURN : APB_ACCESS_MAX;
+      if (waits[index] > limit)
+        board.error(cycle, $sformatf("%s: access %0d to 0x%03h took %0d cycles of access phase, limit %0d", where, index,
+                                     steps[index].address, waits[index], limit));
+    end
+  endtask
+
   // Frees can trail the last release by a few cycles, so the count is read again before it fails.
   task automatic check_free_pages(input string where);
     logic [31:0] data;
@@ -966,6 +1015,27 @@ module pktbuf_tb;
         send(0, packet);
       end
 
+      // Drops after a pause, so that every line of the broken packet has reached its bank and its
+      // pages go back as soon as the drop is seen.
+      if (lengths[index] == 4096) begin
+        packet = new_packet(0, 12 * LINE_BYTES);
+        packet.send_lines = 10;
+        packet.kind = PACKET_FRAMING;
+        packet.pause_line = packet.send_lines;
+        packet.pause_cycles = 60;
+        send(0, packet);
+        packet = new_packet(1, 2 * LINE_BYTES);
+        packet.send_lines = 1;
+        packet.kind = PACKET_FRAMING;
+        packet.pause_line = packet.send_lines;
+        packet.pause_cycles = 60;
+        send(1, packet);
+        packet = new_packet(1, MAX_BYTES + 2 * LINE_BYTES);
+        packet.pause_line = MAX_LINES;
+        packet.pause_cycles = 60;
+        send(1, packet);
+      end
+
       // orphan line after a packet
       if (lengths[index] == 64) begin
         packet = new_packet(1, 10);
@@ -981,8 +1051,8 @@ module pktbuf_tb;
     end
     quiesce(12000);
     check_counters("after mixed sizes");
-    if (board.oversize_drops != 2 || board.framing_drops != 2)
-      board.error(cycle, $sformatf("model counted %0d oversize and %0d framing drops, expected 2 and 2", board.oversize_drops, board.framing_drops));
+    if (board.oversize_drops != 3 || board.framing_drops != 4)
+      board.error(cycle, $sformatf("model counted %0d oversize and %0d framing drops, expected 3 and 4", board.oversize_drops, board.framing_drops));
 
     // sticky bits and clearing
     expect_register(ADDR_STATUS, 32'h0000_010C, "STATUS after the drops");
@@ -994,6 +1064,30 @@ module pktbuf_tb;
     expect_register(ADDR_STATUS, 32'h0000_0100, "STATUS after clearing all");
     check_counters("after clearing STATUS");
     check_free_pages("after mixed sizes");
+
+    // Drops queued behind publications that qm_hnd holds, so that a drop leaves the queue in the
+    // cycle after the publication ahead of it.
+    u_publish0.hold_low = 1'b1;
+    u_publish1.hold_low = 1'b1;
+    for (int port = 0; port < 2; port++) begin
+      send(port, new_packet(port, 300 + port));
+      packet = new_packet(port, 10 * LINE_BYTES);
+      packet.send_lines = 4;
+      packet.kind = PACKET_FRAMING;
+      send(port, packet);
+      send(port, new_packet(port, 700));
+      packet = new_packet(port, 2 * LINE_BYTES);
+      packet.send_lines = 1;
+      packet.kind = PACKET_FRAMING;
+      send(port, packet);
+      send(port, new_packet(port, 1300 - port));
+    end
+    wait_cycles(300);
+    u_publish0.hold_low = 1'b0;
+    u_publish1.hold_low = 1'b0;
+    quiesce(3000);
+    check_counters("after drops behind held publications");
+    check_free_pages("after drops behind held publications");
 
     // back-to-back 576-byte packets
     u_source0.gap_percent = 0;
@@ -1206,9 +1300,116 @@ module pktbuf_tb;
     if (board.live.num() != 0)
       board.error(cycle, "model still holds packets");
 
+    // updates that meet in the count pipeline
+    check_update_races();
+
     // allocator filled again
     exhaust_and_check();
   endtask
+
+  // Raises and releases on one handle in consecutive cycles, and on two handles of one count row, with
+  // counts that change bit 0 on every update. Every count stays at 1 or more until the last releases.
+  task automatic check_update_races();
+    pktbuf_packet packets[$];
+    int lengths[$];
+    int single;
+    int pair[2];
+    int left[2];
+    normal_settings();
+    auto_read = 1'b0;
+    release_policy = RELEASE_NONE;
+    for (int count = 0; count < 8; count++)
+      lengths.push_back(LINE_BYTES * (count + 1));
+    write_and_take(0, lengths, packets);
+    pair[0] = -1;
+    foreach (packets[first])
+      for (int second = first + 1; second < packets.size(); second++)
+        if (pair[0] < 0 && (packets[first].handle >> 2) == (packets[second].handle >> 2)) begin
+          pair[0] = packets[first].handle;
+          pair[1] = packets[second].handle;
+        end
+    single = packets[$].handle;
+    if (pair[0] < 0 || single == pair[0] || single == pair[1]) begin
+      board.error(cycle, $sformatf("no two packets of one count row among handles %0d to %0d", packets[0].handle, packets[$].handle));
+      release_all(packets);
+      quiesce(2000);
+      return;
+    end
+    check_free_pages("before the update races");
+
+    // one handle, raise and release links together
+    for (int count = 0; count < 8; count++)
+      u_qm.raise(single);
+    wait_updates();
+    for (int count = 0; count < 6; count++) begin
+      u_qm.raise(single);
+      u_qm.release_reference(single);
+    end
+    u_qm.release_reference(single);
+    wait_updates();
+
+    // one handle, releases back to back
+    for (int count = 0; count < 3; count++)
+      u_qm.release_reference(single);
+    wait_updates();
+    for (int count = 0; count < 5; count++)
+      u_qm.raise(single);
+    wait_updates();
+    for (int count = 0; count < 9; count++)
+      u_qm.release_reference(single);
+    wait_updates();
+    check_free_pages("after back-to-back updates of one handle");
+
+    // two handles of one row
+    for (int count = 0; count < 6; count++) begin
+      u_qm.raise(pair[0]);
+      u_qm.raise(pair[1]);
+    end
+    wait_updates();
+    for (int count = 0; count < 5; count++) begin
+      u_qm.raise(pair[count % 2]);
+      u_qm.release_reference(pair[1 - count % 2]);
+      u_qm.release_reference(pair[count % 2]);
+    end
+    wait_updates();
+    check_free_pages("after updates of two handles of one row");
+
+    // contents intact
+    foreach (packets[index])
+      u_qm.request(index % 2, packets[index].handle);
+    wait_reads_done(3000);
+
+    // all but the last reference, back to back, then the last ones
+    left[0] = board.reference_count(pair[0]) - 1;
+    left[1] = board.reference_count(pair[1]) - 1;
+    while (left[0] > 0 || left[1] > 0)
+      for (int index = 0; index < 2; index++)
+        if (left[index] > 0) begin
+          u_qm.release_reference(pair[index]);
+          left[index]--;
+        end
+    for (int count = board.reference_count(single); count > 1; count--)
+      u_qm.release_reference(single);
+    wait_updates();
+    check_free_pages("with one reference left on each raced handle");
+    u_qm.release_reference(pair[1]);
+    u_qm.release_reference(pair[0]);
+    u_qm.release_reference(single);
+    wait_updates();
+    check_free_pages("after the last releases of the raced handles");
+    wait_cycles(200);
+    check_free_pages("200 cycles after the last releases of the raced handles");
+    release_all(packets);
+    quiesce(2000);
+    check_free_pages("after the update races");
+  endtask
+
+  task automatic wait_updates();
+    while (!u_qm.idle())
+      @(posedge clk);
+    wait_cycles(8);
+  endtask
+
 
   // Fill the buffer with one-page packets until both write ports stall, check the count, then read
   // everything back and free it.
@@ -1534,7 +1735,8 @@ module pktbuf_tb;
     pktbuf_packet after[$];
     int lengths[$];
     logic [31:0] status;
-    watchdog_cycles = 10000;
+    register_step_t steps[$];
+    watchdog_cycles = 20000;
     normal_settings();
     release_policy = RELEASE_NONE;
     auto_read = 1'b0;
@@ -1567,6 +1769,34 @@ module pktbuf_tb;
     check_counters("after writes to the counters");
     set_control(32'hFFFF_FFFC);
     expect_register(ADDR_CONTROL, 32'd0, "CONTROL after writing the unused bits");
+
+    // back-to-back accesses
+    // Neighbouring reads return different values, so a response left over from the access before
+    // shows.
+    steps.push_back(register_step(1'b0, ADDR_FREE_PAGES, 32'(board.expected_free_pages())));
+    steps.push_back(register_step(1'b0, ADDR_STATUS, 32'h0000_0100));
+    steps.push_back(register_step(1'b0, ADDR_CONTROL, 32'd0));
+    steps.push_back(register_step(1'b0, ADDR_FREE_PAGES, 32'(board.expected_free_pages())));
+    steps.push_back(register_step(1'b0, ADDR_ID, ID_VALUE));
+    steps.push_back(register_step(1'b0, ADDR_STATUS, 32'h0000_0100));
+    steps.push_back(register_step(1'b1, ADDR_CONTROL, 32'd1));
+    steps.push_back(register_step(1'b0, ADDR_CONTROL, 32'd1));
+    steps.push_back(register_step(1'b0, ADDR_FREE_PAGES, 32'(board.expected_free_pages())));
+    steps.push_back(register_step(1'b1, ADDR_CONTROL, 32'd2));
+    steps.push_back(register_step(1'b0, 12'h00C, 32'd0, 1'b1));
+    steps.push_back(register_step(1'b0, ADDR_CONTROL, 32'd2));
+    steps.push_back(register_step(1'b0, ADDR_OVERSIZE, 32'd0));
+    steps.push_back(register_step(1'b0, ADDR_STATUS, 32'h0000_0100));
+    steps.push_back(register_step(1'b1, ADDR_STATUS, 32'h0000_000F));
+    steps.push_back(register_step(1'b1, ADDR_CONTROL, 32'd0));
+    steps.push_back(register_step(1'b0, ADDR_FREE_PAGES, 32'(board.expected_free_pages())));
+    steps.push_back(register_step(1'b0, ADDR_UNCORRECTABLE, 32'd0));
+    steps.push_back(register_step(1'b0, ADDR_ID, ID_VALUE));
+    steps.push_back(register_step(1'b0, ADDR_CORRECTED, 32'd0));
+    steps.push_back(register_step(1'b0, ADDR_STATUS, 32'h0000_0100));
+    steps.push_back(register_step(1'b0, ADDR_FRAMING, 32'd0));
+    steps.push_back(register_step(1'b0, ADDR_FREE_PAGES, 32'(board.expected_free_pages())));
+    check_chain(steps, "register map");
 
     // packets per injection setting
     lengths = '{640, 64, 1000};
@@ -1631,6 +1861,110 @@ module pktbuf_tb;
     release_all(after);
     quiesce(2000);
     check_free_pages("after the ECC run");
+
+    // STATUS bit 0 cleared as corrected lines leave
+    check_status_race();
+  endtask
+
+  // A write of 1 to STATUS bit 0 while single corrected lines leave rd0 at swept times. The write takes
+  // effect at some core cycle inside the access, and an event in that same cycle wins. A line that left
+  // well before the access began must be cleared by it, and one that left after it completed must show.
+  task automatic check_status_race();
+    localparam int EARLY_MARGIN = 8;
+    pktbuf_packet held[$];
+    pktbuf_packet packets[$];
+    int lengths[$];
+    logic [31:0] status;
+    int cleared;
+    int kept;
+    int first_kept;
+    int last_cleared;
+    int access_start;
+    int access_end;
+    int departure;
+    int base;
+    normal_settings();
+    auto_read = 1'b0;
+    release_policy = RELEASE_NONE;
+    starve_engine(0, 0, held);
+    set_control(32'd1);
+    lengths = '{MAX_LINES * LINE_BYTES};
+    write_and_take(0, lengths, packets);
+    set_control(32'd0);
+    u_qm.request(0, packets[0].handle);
+    wait_cycles(REQUEST_TO_FIRST_LINE + 10);
+    send_single_line(departure);
+    cleared = 0;
+    kept = 0;
+    first_kept = -1;
+    last_cleared = -1;
+
+    for (int delay = 16; delay < 52; delay++) begin
+      expect_register(ADDR_STATUS, 32'h0000_0101, "STATUS before a clear of bit 0");
+      @(posedge clk);
+      base = cycle;
+      access_start = -1;
+      fork
+        begin
+          while (cycle < base + delay)
+            @(posedge clk);
+          send_single_line(departure);
+        end
+        begin
+          wait_cycles(30);
+          fork
+            write_register(ADDR_STATUS, 32'h0000_0001);
+            begin
+              @(posedge apb_pclk);
+              access_start = cycle;
+            end
+          join
+          access_end = cycle;
+        end
+      join
+      wait_cycles(20);
+      read_register(ADDR_STATUS, status);
+      if (status[0] !== 1'b1 && departure > access_end)
+        board.error(cycle, $sformatf("STATUS bit 0 cleared by a write that completed at cycle %0d before the line left at %0d", access_end, departure));
+      if (status[0] !== 1'b0 && departure < access_start - EARLY_MARGIN)
+        board.error(cycle, $sformatf("STATUS bit 0 still set after a write that began at cycle %0d, line left at %0d", access_start, departure));
+      if (status[0] === 1'b1) begin
+        kept++;
+        if (first_kept < 0)
+          first_kept = departure - access_start;
+      end
+      else begin
+        cleared++;
+        last_cleared = departure - access_start;
+        send_single_line(departure);
+      end
+    end
+    $display("STATUS race: bit 0 cleared %0d times, kept %0d times; kept first with the line %0d cycles after the access began, cleared last at %0d",
+             cleared, kept, first_kept, last_cleared);
+    if (cleared == 0 || kept == 0)
+      board.error(cycle, "the sweep of corrected lines did not cross the clear of STATUS bit 0");
+
+    egress_hold(0, 1'b0);
+    wait_reads_done(3000);
+    check_counters("after the STATUS race");
+    release_all(held);
+    release_all(packets);
+    quiesce(2000);
+    check_free_pages("after the STATUS race");
+  endtask
+
+  // One egress credit to rd0, and the cycle at which the line it releases leaves.
+  task automatic send_single_line(output int departure);
+    int lines;
+    int start;
+    lines = board.lines_read[0];
+    start = cycle;
+    start_burst(1'b1, 1'b0, 1);
+    while (board.lines_read[0] == lines && cycle - start < 100)
+      @(posedge clk);
+    departure = cycle;
+    if (board.lines_read[0] == lines)
+      board.error(cycle, "rd0 sent no line for a single credit");
   endtask
 
   // CORE RESET
@@ -1641,7 +1975,9 @@ module pktbuf_tb;
     logic [31:0] data;
     logic error;
     int status_phase;
-    watchdog_cycles = 14000;
+    int completions;
+    bit completed;
+    watchdog_cycles = 20000;
     normal_settings();
     egress_slots(0, 32, 1, 4);
     egress_slots(1, 32, 1, 4);
@@ -1743,8 +2079,120 @@ module pktbuf_tb;
     release_all(packets);
     quiesce(2000);
     check_free_pages("after reading past a core reset");
-    if (resets_seen != 4)
-      board.error(cycle, $sformatf("saw %0d core resets end, expected 4", resets_seen));
+
+    // a release held on its link through a reset
+    check_stale_release();
+
+    // APB accesses waiting on the handshake as the core enters reset
+    completions = 0;
+    for (int trial = 0; trial < 10; trial++) begin
+      reset_during_access(trial % 2 == 1, 3 * trial, completed);
+      completions += completed;
+    end
+    $display("accesses met by a core reset: %0d ended with pslverr, %0d completed", 10 - completions, completions);
+    if (resets_seen != 15)
+      board.error(cycle, $sformatf("saw %0d core resets end, expected 15", resets_seen));
+  endtask
+
+  // Reset with the release of a handle offered on its link and not taken. The link rule keeps it there,
+  // so the buffer takes it once the core is ready, from a count that the reset cleared. The count wraps
+  // and frees nothing, and the packets written after the reset, one of them on the same page, are kept
+  // whole.
+  task automatic check_stale_release();
+    pktbuf_packet packets[$];
+    int lengths[$];
+    int handle;
+    int start;
+    bit reused;
+    normal_settings();
+    auto_read = 1'b0;
+    release_policy = RELEASE_NONE;
+    lengths = '{3 * LINE_BYTES};
+    write_and_take(0, lengths, packets);
+    handle = packets[0].handle;
+    packets.delete();
+
+    @(posedge clk);
+    #(period_ns * 0.3ns);
+    rst_n = 1'b0;
+    check_publish = 1'b0;
+    board.core_reset(cycle);
+    u_qm.drop_all();
+    wait_cycles(RESET_REACTION + 2);
+    #(period_ns * 0.3ns);
+    u_qm.hold_release(handle);
+    wait_cycles(20);
+    #(period_ns * 0.3ns);
+    rst_n = 1'b1;
+    wait_core_ready();
+    start = cycle;
+    while (u_qm.stale && cycle - start < 20)
+      @(posedge clk);
+    if (u_qm.stale)
+      board.error(cycle, $sformatf("release of handle %0d held through the reset not taken 20 cycles after the core became ready", handle));
+    wait_cycles(40);
+    check_free_pages("after a release held through a reset");
+
+    // Write port 0 starts again from page 0, so one of these packets takes the page of the handle.
+    lengths.delete();
+    for (int count = 0; count <= handle + 3 && count < 64; count++)
+      lengths.push_back(LINE_BYTES * (1 + count % PAGE_LINES));
+    write_and_take(0, lengths, packets);
+    reused = 1'b0;
+    foreach (packets[index])
+      if (packets[index].handle == handle)
+        reused = 1'b1;
+    if (!reused)
+      board.error(cycle, $sformatf("no packet after the reset was written on page %0d", handle));
+    foreach (packets[index])
+      u_qm.request(index % 2, packets[index].handle);
+    wait_reads_done(3000);
+    check_free_pages("with the page of the held release in use again");
+    release_all(packets);
+    quiesce(2000);
+    check_free_pages("after releasing the packets written over the held release");
+  endtask
+
+  // An access that is waiting on the handshake when the core enters reset ends with pslverr and no
+  // effect, or completes normally when it started just before the reset. A write that completes takes
+  // effect before the reset clears it.
+  task automatic reset_during_access(input bit write, input int delay, output bit completed);
+    logic [31:0] data;
+    logic error;
+    logic [31:0] free_pages;
+    string name;
+    free_pages = 32'(board.expected_free_pages());
+    name = write ? "write of CONTROL" : "read of FREE_PAGES";
+    fork
+      apb_access(write, write ? ADDR_CONTROL : ADDR_FREE_PAGES, 32'd3, data, error);
+      begin
+        @(posedge apb_pclk);
+        #(period_ns * (delay + 0.3) * 1ns);
+        rst_n = 1'b0;
+        check_publish = 1'b0;
+        board.core_reset(cycle);
+        u_qm.drop_all();
+      end
+    join
+    if (u_apb.wait_cycles > APB_ACCESS_MAX)
+      board.error(cycle, $sformatf("%s met by a core reset took %0d cycles of access phase, limit %0d", name, u_apb.wait_cycles, APB_ACCESS_MAX));
+    completed = error !== 1'b1;
+    if (error === 1'b1) begin
+      if (!write && data !== 32'd0)
+        board.error(cycle, $sformatf("%s ended with pslverr and returned 0x%08h", name, data));
+    end
+    else begin
+      if (error !== 1'b0)
+        board.error(cycle, $sformatf("%s met by a core reset ended with pslverr %b", name, error));
+      if (!write && data !== free_pages)
+        board.error(cycle, $sformatf("%s met by a core reset returned %0d, expected %0d", name, data, free_pages));
+    end
+    wait_cycles(12);
+    #(period_ns * 0.3ns);
+    rst_n = 1'b1;
+    wait_core_ready();
+    expect_register(ADDR_CONTROL, 32'd0, {"CONTROL after a reset that met a ", name});
+    expect_register(ADDR_STATUS, 32'h0000_0100, {"STATUS after a reset that met a ", name});
   endtask
 
   // APB RESET
@@ -1910,6 +2358,226 @@ module pktbuf_tb;
     held.delete();
     quiesce(9000);
     check_free_pages("after the exhaustion");
+
+    // allocation order from known free pages
+    check_allocation_order();
+  endtask
+
+  // With every page in a packet or taken ahead by a write port, the free pages are exactly the ones
+  // released. A port first uses the three pages it took ahead, then port 1 gets the free pages from the
+  // top down and port 0 from the bottom up. The released pages put the highest free page of a word at
+  // bit 31, 30 or 29 with lower pages free in the same word, in several words.
+  task automatic check_allocation_order();
+    localparam int LOW_PAGES = 3;
+    int wanted[$] = '{479, 471, 460, 413, 412, 319, 318, 297, 191, 183, 160, 93, 87, 70, 31, 23, 5, 2, 1};
+    pktbuf_packet fill[$];
+    pktbuf_packet by_page[int];
+    pktbuf_packet packets[$];
+    int lengths[$];
+    int released[$];
+    int expected;
+    int port1_packets;
+    int port0_packets;
+    normal_settings();
+    auto_read = 1'b0;
+    release_policy = RELEASE_NONE;
+
+    // every free page into a one-line packet
+    for (int count = 0; count < IDLE_FREE_PAGES; count++)
+      lengths.push_back(LINE_BYTES);
+    write_and_take(0, lengths, fill);
+    quiesce(2000);
+    check_free_pages("with the buffer filled by write port 0");
+    foreach (fill[index])
+      by_page[fill[index].handle] = fill[index];
+
+    // release the chosen pages
+    foreach (wanted[index])
+      if (by_page.exists(wanted[index])) begin
+        released.push_back(wanted[index]);
+        u_qm.release_reference(wanted[index]);
+        by_page.delete(wanted[index]);
+      end
+    quiesce(2000);
+    check_free_pages("with the chosen pages released");
+    released.rsort();
+    $display("allocation order: free pages %s", number_list(released));
+
+    // port 1 down to word 2, one packet at a time, leaving the lowest pages to port 0
+    port1_packets = released.size() - LOW_PAGES;
+    for (int index = 0; index < port1_packets; index++) begin
+      packets.delete();
+      lengths = '{LINE_BYTES};
+      write_and_take(1, lengths, packets);
+      fill.push_back(packets[0]);
+      expected = index < 3 ? -1 : released[index - 3];
+      if (expected >= 0 && packets[0].handle != expected)
+        board.error(cycle, $sformatf("write port 1 packet %0d after the releases got page %0d, expected %0d (highest free)", index, packets[0].handle, expected));
+      if (expected < 0 && packets[0].handle inside {released})
+        board.error(cycle, $sformatf("write port 1 packet %0d used freed page %0d before its three pages taken ahead", index, packets[0].handle));
+    end
+
+    // port 0 from the bottom, after port 1 has taken three more ahead
+    port0_packets = 3 + LOW_PAGES;
+    released = released[port1_packets:$];
+    released.sort();
+    for (int index = 0; index < port0_packets; index++) begin
+      packets.delete();
+      lengths = '{LINE_BYTES};
+      write_and_take(0, lengths, packets);
+      fill.push_back(packets[0]);
+      expected = index < 3 ? -1 : released[index - 3];
+      if (expected >= 0 && packets[0].handle != expected)
+        board.error(cycle, $sformatf("write port 0 packet %0d after the releases got page %0d, expected %0d (lowest free)", index, packets[0].handle, expected));
+      if (expected < 0 && packets[0].handle inside {released})
+        board.error(cycle, $sformatf("write port 0 packet %0d used freed page %0d before its three pages taken ahead", index, packets[0].handle));
+    end
+    quiesce(2000);
+    expect_register(ADDR_FREE_PAGES, 32'd0, "FREE_PAGES with every released page taken again");
+
+    // read back and free
+    foreach (fill[index])
+      if (board.live.exists(fill[index].handle) && board.live[fill[index].handle] == fill[index])
+        board.published.push_back(fill[index]);
+    read_port_policy = PORT_RANDOM;
+    release_policy = RELEASE_AFTER_READ;
+    auto_read = 1'b1;
+    quiesce(9000);
+    check_free_pages("after the allocation order");
+  endtask
+
+  // CONTENTION
+  // Lines of one continuous read stream per port, and the cycles of its first and last line.
+  bit stream_watch;
+  int stream_first[2];
+  int stream_last[2];
+  int stream_lines[2];
+
+  initial stream_watch = 1'b0;
+
+  always @(posedge clk) begin
+    if (stream_watch) begin
+      if (rd0_tvalid === 1'b1) begin
+        if (stream_lines[0] == 0)
+          stream_first[0] = cycle;
+        stream_last[0] = cycle;
+        stream_lines[0]++;
+      end
+      if (rd1_tvalid === 1'b1) begin
+        if (stream_lines[1] == 0)
+          stream_first[1] = cycle;
+        stream_last[1] = cycle;
+        stream_lines[1]++;
+      end
+    end
+  end
+
+  // Both read ports read the same 19-line packets, starting on the same edge, so every line meets the
+  // other port's copy on its bank. A 19-line packet on pages p to p + 2 ends with line 2 of page p + 2,
+  // in slice p mod 4, on the bank where the next packet starts when that one begins on a page equal to
+  // p modulo 4. Each port then has two lines in a row on one bank at every such packet boundary, and one
+  // of the four reads loses twice. The lines behind it wait in the realignment buffers. One group of
+  // packets for each slice.
+  task automatic run_contention();
+    localparam int GROUP = 4;
+    pktbuf_packet chain[4][$];
+    pktbuf_packet long_packets[$];
+    pktbuf_packet spacers[$];
+    pktbuf_packet packets[$];
+    pktbuf_packet written[$];
+    pktbuf_packet held[$];
+    int lengths[$];
+    int page;
+    watchdog_cycles = 16000;
+    normal_settings();
+    egress_hold(0, 1'b1);
+    egress_hold(1, 1'b1);
+    release_policy = RELEASE_NONE;
+    auto_read = 1'b0;
+
+    // 19-line packets on pages 4n + s to 4n + s + 2 with one-page packets between them
+    page = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (slice > 0) begin
+        lengths = '{LINE_BYTES};
+        packets.delete();
+        write_and_take(0, lengths, packets);
+        spacers.push_back(packets[0]);
+        page++;
+      end
+      for (int index = 0; index < GROUP; index++) begin
+        lengths = '{19 * LINE_BYTES - 4 * (GROUP * slice + index), PAGE_LINES * LINE_BYTES - index};
+        packets.delete();
+        write_and_take(0, lengths, packets);
+        chain[slice].push_back(packets[0]);
+        long_packets.push_back(packets[0]);
+        spacers.push_back(packets[1]);
+        if (packets[0].handle != page || packets[1].handle != page + 3)
+          board.error(cycle, $sformatf("packets of write port 0 after reset got handles %0d and %0d, expected %0d and %0d (lowest free pages)",
+                                       packets[0].handle, packets[1].handle, page, page + 3));
+        page += 4;
+      end
+    end
+
+    // The egresses have held their credits since reset, so both engines start on the first credit.
+    for (int slice = 0; slice < 4; slice++)
+      for (int round = 0; round < 2; round++)
+        foreach (chain[slice][index]) begin
+          u_qm.request(0, chain[slice][index].handle);
+          u_qm.request(1, chain[slice][index].handle);
+        end
+    wait_cycles(REQUEST_TO_FIRST_LINE + 20);
+    stream_lines = '{0, 0};
+    stream_watch = 1'b1;
+    egress_hold(0, 1'b0);
+    egress_hold(1, 1'b0);
+    wait_reads_done(4000);
+    stream_watch = 1'b0;
+
+    // Issue runs at one line per cycle, and a line leaves at most two cycles later than it would
+    // without contention, so each stream has at most that many idle cycles in all.
+    for (int port = 0; port < 2; port++) begin
+      $display("rd%0d stream under contention: %0d lines in %0d cycles", port, stream_lines[port], stream_last[port] - stream_first[port] + 1);
+      if (stream_last[port] - stream_first[port] + 1 - stream_lines[port] > CONTENTION_DELAY)
+        board.error(cycle, $sformatf("rd%0d stream of %0d lines took %0d cycles, more than %0d over one line per cycle", port,
+                                     stream_lines[port], stream_last[port] - stream_first[port] + 1, CONTENTION_DELAY));
+    end
+
+    // the same reads with both write ports writing
+    starve_engine(0, 0, held);
+    starve_engine(1, 0, held);
+    foreach (chain[slice, index]) begin
+      u_qm.request(0, chain[slice][index].handle);
+      u_qm.request(1, chain[slice][index].handle);
+    end
+    wait_cycles(REQUEST_TO_FIRST_LINE + 20);
+    for (int index = 0; index < 8; index++) begin
+      written.push_back(new_packet(0, 19 * LINE_BYTES));
+      send(0, written[$]);
+      written.push_back(new_packet(1, 9 * LINE_BYTES + index));
+      send(1, written[$]);
+    end
+    egress_hold(0, 1'b0);
+    egress_hold(1, 1'b0);
+    wait_reads_done(4000);
+    while (!sources_idle() || board.awaiting_total() > 0)
+      @(posedge clk);
+    foreach (written[index]) begin
+      foreach (board.published[position])
+        if (board.published[position] == written[index]) begin
+          board.published.delete(position);
+          break;
+        end
+      u_qm.request(index % 2, written[index].handle);
+    end
+    wait_reads_done(4000);
+
+    release_all(long_packets);
+    release_all(spacers);
+    release_all(held);
+    release_all(written);
+    quiesce(4000);
+    check_free_pages("after the contention run");
   endtask
 
   // MAIN
@@ -1941,6 +2609,10 @@ module pktbuf_tb;
     #(period_ns * 0.3ns);
     rst_n = 1'b1;
     $asserton;
+    if (test_name == "contention") begin
+      egress_hold(0, 1'b1);
+      egress_hold(1, 1'b1);
+    end
     wait_core_ready();
 
     case (test_name)
@@ -1954,6 +2626,7 @@ module pktbuf_tb;
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "exhaustion": run_exhaustion();
+      "contention": run_contention();
       default: fail_now($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -35,11 +35,45 @@ module pktbuf_tb_apb (
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
                         output logic [31:0] read_data, output logic error);
     @(posedge pclk);
+    setup(write, address, data);
+    complete(read_data, error);
+    psel <= 1'b0;
+    penable <= 1'b0;
+  endtask
+
+  // Accesses with no idle cycle between them: psel stays high and the next setup phase follows the
+  // cycle in which pready was high.
+  task automatic access_chain(input bit write[$], input logic [11:0] address[$], input logic [31:0] data[$],
+                              output logic [31:0] read_data[$], output logic error[$], output int waits[$]);
+    logic [31:0] value;
+    logic flag;
+    read_data.delete();
+    error.delete();
+    waits.delete();
+    @(posedge pclk);
+    foreach (address[index]) begin
+      setup(write[index], address[index], data[index]);
+      complete(value, flag);
+      read_data.push_back(value);
+      error.push_back(flag);
+      waits.push_back(wait_cycles);
+      if (abandoned || timed_out)
+        break;
+    end
+    psel <= 1'b0;
+    penable <= 1'b0;
+  endtask
+
+  // PHASES
+  task automatic setup(input bit write, input logic [11:0] address, input logic [31:0] data);
     psel <= 1'b1;
     penable <= 1'b0;
     pwrite <= write;
     paddr <= address;
     pwdata <= data;
+  endtask
+
+  task automatic complete(output logic [31:0] read_data, output logic error);
     @(posedge pclk);
     penable <= 1'b1;
     wait_cycles = 0;
@@ -53,8 +87,6 @@ module pktbuf_tb_apb (
     timed_out = !abandoned && pready !== 1'b1;
     read_data = prdata;
     error = pslverr;
-    psel <= 1'b0;
-    penable <= 1'b0;
     accesses++;
   endtask
 

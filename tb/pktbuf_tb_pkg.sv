@@ -136,6 +136,8 @@ package pktbuf_tb_pkg;
     int first_cycle;
     int handle;
     bit release_unread;        // background traffic, freed as soon as it is published
+    int pause_line;            // the write port idles before this line, send_lines for after the last
+    int pause_cycles;
 
     function new(int id, int source_port, int length);
       this.id = id;
@@ -151,6 +153,8 @@ package pktbuf_tb_pkg;
       first_cycle = -1;
       handle = -1;
       release_unread = 1'b0;
+      pause_line = -1;
+      pause_cycles = 0;
     endfunction
 
     function int pages();
@@ -383,6 +387,17 @@ package pktbuf_tb_pkg;
         references.delete(handle);
         freed_handles++;
       end
+    endfunction
+
+    // A release held across a core reset reaches a count that the reset cleared, so it wraps and frees
+    // nothing. It must transfer before the handle is published again.
+    function void stale_release(int handle, int cycle);
+      if (in_reset) begin
+        error(cycle, $sformatf("stale release of handle %0d transferred while the core was in reset", handle));
+        return;
+      end
+      if (live.exists(handle))
+        error(cycle, $sformatf("stale release of handle %0d transferred after the handle was published again", handle));
     endfunction
 
     function int reference_count(int handle);

@@ -25,6 +25,7 @@ module pktbuf_tb_queue_manager (
   int queue[4][$];
   int gap_percent;
   bit dropped;
+  bit stale;                     // the release on the link was offered before a core reset
   pktbuf_random random;
 
   initial begin
@@ -38,6 +39,7 @@ module pktbuf_tb_queue_manager (
     release_handle = '0;
     gap_percent = 0;
     dropped = 1'b0;
+    stale = 1'b0;
     random = new(64'd0);
   end
 
@@ -61,7 +63,7 @@ module pktbuf_tb_queue_manager (
     for (int link = 0; link < 4; link++)
       if (queue[link].size() > 0)
         return 1'b0;
-    return !req0_valid && !req1_valid && !raise_valid && !release_valid;
+    return !req0_valid && !req1_valid && !raise_valid && !release_valid && !stale;
   endfunction
 
   function int pending(int link);
@@ -74,6 +76,13 @@ module pktbuf_tb_queue_manager (
     for (int link = 0; link < 4; link++)
       queue[link].delete();
     dropped = 1'b1;
+  endfunction
+
+  // A release offered while the core is in reset stays on the link until the buffer takes it.
+  function void hold_release(int handle);
+    release_valid <= 1'b1;
+    release_handle <= 9'(handle);
+    stale = 1'b1;
   endfunction
 
   task automatic step();
@@ -97,11 +106,15 @@ module pktbuf_tb_queue_manager (
       board.request(1, int'(req1_handle), cycle);
     if (valid[RAISE] && ready[RAISE])
       board.raise(int'(raise_handle), cycle);
-    if (valid[RELEASE] && ready[RELEASE])
+    if (valid[RELEASE] && ready[RELEASE] && stale)
+      board.stale_release(int'(release_handle), cycle);
+    else if (valid[RELEASE] && ready[RELEASE])
       board.release_reference(int'(release_handle), cycle);
     for (int link = 0; link < 4; link++)
-      if (valid[link] && ready[link])
+      if (valid[link] && ready[link] && !(link == RELEASE && stale))
         void'(queue[link].pop_front());
+    if (valid[RELEASE] && ready[RELEASE])
+      stale = 1'b0;
 
     // next payloads
     for (int link = 0; link < 4; link++)

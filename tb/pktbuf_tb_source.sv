@@ -20,6 +20,7 @@ module pktbuf_tb_source #(
   int line;
   int gap_percent;
   bit pause;
+  int idle_left;                 // cycles of a packet's own pause still to run
 
   // throughput window
   bit measuring;
@@ -38,6 +39,7 @@ module pktbuf_tb_source #(
     line = 0;
     gap_percent = 0;
     pause = 1'b0;
+    idle_left = 0;
     measuring = 1'b0;
     offered_cycles = 0;
     transfers = 0;
@@ -54,7 +56,7 @@ module pktbuf_tb_source #(
   endfunction
 
   function bit idle();
-    return queue.size() == 0 && !active && !tvalid;
+    return queue.size() == 0 && !active && !tvalid && idle_left == 0;
   endfunction
 
   function int pending_lines();
@@ -83,14 +85,22 @@ module pktbuf_tb_source #(
       if (line == current.send_lines - 1) begin
         board.packet_sent(current, cycle);
         active = 1'b0;
+        if (current.pause_line == current.send_lines)
+          idle_left = current.pause_cycles;
       end
       else begin
         line++;
+        if (line == current.pause_line)
+          idle_left = current.pause_cycles;
       end
     end
 
     // next line, unless one is still held
-    if (!tvalid || tready) begin
+    if ((!tvalid || tready) && idle_left > 0) begin
+      idle_left--;
+      tvalid <= 1'b0;
+    end
+    else if (!tvalid || tready) begin
       if (!active && queue.size() > 0 && !pause) begin
         current = queue.pop_front();
         active = 1'b1;
