@@ -519,3 +519,21 @@ constant set false         counterexample                                       
                            while writing the model and is kept out as a
                            queue-manager error.
 =========================  ======================================================  ===============
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen. From here on an RTL change needs a reason from a report, a review
+or a failing test, and is recorded with that reason. The outlines were fixed at the freeze and stand
+in the sign-off configurations as a goal on the die area:
+
+================  ===========================  ============
+level             die and core (um)            area (um2)
+================  ===========================  ============
+``pktbuf_slice``  389.988 x 112.32             43,803
+``pktbuf``        790.02 x 379.89              300,121
+================  ===========================  ============
+
+The slice outline follows from its 51,517 synthesized cells at 55% utilization and its macro row.
+The top's follows from two slices side by side across the seam and a 155 um spine between the north
+and south rows, which keeps the worst handle-table cut at 46.5% of the tracks.

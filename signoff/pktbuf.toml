@@ -113,3 +113,9 @@ sources.VSS = [
     ["M9", 713.2, 65.0], ["M9", 721.2, 65.0], ["M9", 713.2, 165.0], ["M9", 721.2, 165.0], ["M9", 713.2, 265.0], ["M9", 721.2, 265.0], ["M9", 713.2, 365.0], ["M9", 721.2, 365.0],
     ["M9", 769.2, 15.0], ["M9", 777.2, 15.0], ["M9", 769.2, 115.0], ["M9", 777.2, 115.0], ["M9", 769.2, 215.0], ["M9", 777.2, 215.0], ["M9", 769.2, 315.0], ["M9", 777.2, 315.0],
 ]
+
+# RTL FREEZE
+# The outline fixed at RTL freeze: 790.02 x 379.89 um.
+[[goal]]
+figure = "die_area_um2"
+max = 300121
