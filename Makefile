@@ -193,9 +193,9 @@ all: place-slice gds-slice abstract-slice
 # pending list.
 .PHONY: function-slice function-top flow-slice flow-top flow-gate
 function-slice:
-	$(SIGNOFF) run signoff/pktbuf_slice.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/pktbuf_slice.function
+	$(SIGNOFF) run signoff/pktbuf_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/pktbuf_slice.function
 function-top:
-	$(SIGNOFF) run signoff/pktbuf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/pktbuf.function
+	$(SIGNOFF) run signoff/pktbuf.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/pktbuf.function
 
 flow-slice: gds-slice abstract-slice
 flow-top: place-top

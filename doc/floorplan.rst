@@ -363,11 +363,11 @@ figure                                     slow                fast
 =========================================  ==================  ==================
 slice clock pins                           309 to 310 ps       215 to 216 ps
 slice registers (pin plus view)            490 to 534 ps       334 to 366 ps
-top registers (mean, min to max)           495, 487 to 507 ps  335, 329 to 344 ps
-SRAM clock pins                            493 to 507 ps       333 to 344 ps
-skew across both levels                    47 ps               37 ps
+top registers (mean, min to max)           502, 487 to 522 ps  340, 328 to 358 ps
+SRAM clock pins                            505 to 520 ps       343 to 351 ps
+skew across both levels                    47 ps               38 ps
 longest insertion                          534 ps              366 ps
-clock slew at the top's registers          49 ps
+clock slew at the top's registers          50 ps
 =========================================  ==================  ==================
 
 The trunk to a slice pin takes 310 ps against the plan's 330 ps, and the longest insertion 534 ps against the
@@ -414,11 +414,31 @@ own net. ``signoff/pktbuf.toml`` gives those two points under each pad as the su
 every strap. The slices' own power counts at the top from their own sign-off run. The grid's static drop has
 not been analysed yet. The top's share is 2.0% of the supply.
 
-Timing at placement
-~~~~~~~~~~~~~~~~~~~
+Routing
+~~~~~~~
 
-At the slow corner with ideal clocks, the functional paths reach -4.4 ps after repair, at one end (the handle
-link's ready into a write engine's record counter). The pass-through of the slices' scan chains to the south
-edge misses its functional budget by up to 246 ps: the slices' scan pins stand at the middle of their edges,
-300 to 470 um from the south seam channel, and their own budget and clock-to-output leave the top about
-200 ps. The run record of the top's placement gives the figures.
+Signals take M2 to M7, and M7 also runs over the slices, which keep to M6. The trunk and its branches keep to
+M5 to M7, since the trunk crosses the south-west slice on M7. Global routing ends without overflow, with 18 to
+19% of the tracks used and the tightest gcell beside the north edge over the handle table.
+
+The slice's abstract covers each of M1 to M6 with one obstruction over its whole outline, pins included, so
+the top reads a copy of it (``flow/top/open_pins.py``). The copy clips the obstructions to the outline and cuts
+each pin out of its own layer, with one spacing around it and open to the edge. Because the router lands a via
+on most pins, the copy also opens the layer above each pin by a via pad and a spacing, wherever the routed
+slice has no wire or via of its own there. Every opening holds no metal of the slice but the pin's own, so the
+copy describes the same layout, and the top's sign-off configuration names it as the slice's LEF.
+
+Detailed routing does not close yet. The violations left stand where the wires turn into the slices' pins,
+which are 0.18 um apart along each edge, and where the seam channels' pins enter the spine. The run record of
+the top's routing gives the counts.
+
+Timing
+~~~~~~
+
+Timing is taken at the slow corner for setup and at the fast one for hold, with 5% derates, 10% on the SRAMs
+and 22 ps of setup uncertainty, in the functional mode with the scan ports. After placement (ideal clocks) the
+worst setup slack is +22.4 ps. With the tree and estimated wires it is +0.3 ps, and hold is +5.4 ps at the fast
+corner after repair with a 5 ps margin. On global routes, setup falls to about -32 ps, because the long buses
+to the slices and the east repeater registers are slower on their routed layers than the estimates, and the
+clock spread at the top's registers grows from 35 ps to 55 ps. The routed layout has not been extracted, since
+extraction refuses a layout with shorts.

@@ -12,3 +12,12 @@ slice_eco,slice,eco,56.5,0.0,5.2,0,0,10136,64496,2026-12-20
 slice_signoff_first,slice,signoff,52.2,0.0,1.4,0,0,10136,64496,2026-12-20
 slice_final,slice,finish,46.4,0.0,9.1,0,0,10156,64841,2026-12-20
 slice_signoff_check,slice,signoff,50.1,0.0,4.0,0,0,10156,64841,2026-12-20
+top_place_scan,top,place,-5.2,-20.0,-6.3,,,,,2026-12-20
+top_cts_first,top,cts,-158.2,-1890.7,5.5,,,,,2026-12-20
+top_cts_sram_leaf,top,cts,-4.2,-4.2,5.7,,,,,2026-12-20
+top_route_abstract,top,route,,,,0,,,,2026-12-20
+top_route_standin,top,route,-127.4,-11552.2,5.4,0,12256,,,2026-12-20
+top_place_rtl_0710,top,place,-82.6,-579.5,-6.1,,,,,2026-12-20
+top_route_pins_open,top,route,-168.5,-7309.1,5.2,0,10149,,,2026-12-20
+top_route_edge_rows,top,route,-161.6,-62927.4,5.3,0,15425,14536,91367,2026-12-20
+top_route_above_pins,top,route,-170.5,-106578.4,2.2,0,16318,,,2026-12-20

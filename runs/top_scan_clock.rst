@@ -29,9 +29,9 @@ Two placements of the 07:10 netlist ended 110 ps apart:
 =====================================  ============  ============
 figure                                 first         last
 =====================================  ============  ============
-functional setup WNS (slow, ideal)     -82.6 ps      +31.6 ps
+functional setup WNS (slow, ideal)     -82.6 ps      +22.4 ps
 functional setup TNS                   -579.5 ps     0
-hold WNS (ideal clocks)                -6.1 ps       -6.5 ps
+hold WNS (ideal clocks)                -6.1 ps       -7.6 ps
 =====================================  ============  ============
 
 In the first, the repair had reached -13.1 ps and then sized 28,773 cells down for area at its end, which left
@@ -40,7 +40,8 @@ strings of ``BUFx2`` on the wires from the write engines to the east repeater re
     u_wr_engine1.slice_wr_data[422] -> wr_east_data_q[934]   -82.6 ps, nine BUFx2 of 55 to 94 ps
 
 The repair now sizes no cell down (the spine is 12.7% full). The target for placement, -37 ps in the
-functional mode at the slow corner with the scan ports, is met with 31.6 ps to spare.
+functional mode at the slow corner with the scan ports, is met. The last placement ends at +22.4 ps, and the
+two before it at +28.2 and +31.6 ps.
 
 Clock tree
 ----------
@@ -60,13 +61,13 @@ leaves the branches within 16 ps.
 =====================================  ==============  ==============  ==============
 figure (tree stage, estimated wires)   first try       SRAM on leaf    final
 =====================================  ==============  ==============  ==============
-setup WNS, slow                        -158.2 ps       -4.2 ps         +1.2 ps
+setup WNS, slow                        -158.2 ps       -4.2 ps         +0.3 ps
 setup TNS, slow                        -1,890.7 ps     -4.2 ps         0
 hold WNS, fast (after repair)          +5.5 ps         +5.7 ps         +5.4 ps
-top register skew, slow                39.8 ps         47.1 ps         20.0 ps
-skew across both levels, slow / fast   43.7 / 39.8 ps  47.1 / 40.5 ps  47.2 / 36.5 ps
+top register skew, slow                39.8 ps         47.1 ps         34.8 ps
+skew across both levels, slow / fast   43.7 / 39.8 ps  47.1 / 40.5 ps  47.0 / 38.2 ps
 longest insertion, slow / fast         532 / 365 ps    533 / 366 ps    534 / 366 ps
-clock slew at registers, slow          89 ps           120 ps          49 ps
+clock slew at registers, slow          89 ps           120 ps          50 ps
 =====================================  ==============  ==============  ==============
 
 The trunk reaches the slice pins in 310 ps at the slow corner, the plan's split being 330 ps, and the slices'
