@@ -66,7 +66,7 @@ wait
 # SUMMARY
 cat build/ci/function.results build/ci/layout.results
 count() {
-  cat build/ci/function.results build/ci/layout.results | grep -c "^[a-z-]* *$1 "
+  cat build/ci/function.results build/ci/layout.results | grep -c "^[a-z][a-z-]* \+$1 "
 }
 passed=$(count PASS)
 open=$(count OPEN)
