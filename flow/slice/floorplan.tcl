@@ -9,10 +9,19 @@ source flow/common/rc.tcl
 set block [ord::get_db_block]
 
 # OUTLINE
+# The core leaves a strip of eight rows along the south edge to the pins. The pins run across it, and the slice
+# keeps M4 and M6 out of it, so that the top can turn its wires into the pins there: with the core reaching the
+# pin edge, the top's vias onto pins 0.18 um apart met the slice's obstruction and each other.
 set width $::env(SLICE_WIDTH)
 set height $::env(SLICE_HEIGHT)
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
+set pin_strip 2.16
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $pin_strip $width $height] -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+# The blockage stops 0.108 um short of the core, where the vias of the lowest rail stand.
+foreach layer {M4 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        0 0 [ord::microns_to_dbu $width] [ord::microns_to_dbu [expr {$pin_strip - 0.108}]]
+}
 
 # MACRO ROW
 # Eighteen columns in nine mirrored pairs, ordered by data bits rather than by bank. Data macro m of every bank

@@ -1,4 +1,4 @@
-# Pins stand on the south edge, which faces the spine. The four 512-bit buses are interleaved bit by bit
+# Pins stand on the south edge, which faces the spine, and cross the pin strip below the core. The four 512-bit buses are interleaved bit by bit
 # (wr0_data, wr1_data, rd0_out_data, rd1_out_data), bits 0 to 255 west of the middle and 256 to 511 east of it,
 # so bit i enters and leaves under its own macro column of the bank with the same order. Control, reset and
 # scan pins crowd the middle around clk. Pins alternate between M3 and M5 and keep clear of the M5 straps.
@@ -60,6 +60,11 @@ proc free_track {x layer straps} {
     return $x
 }
 
+# Each pin crosses the pin strip below the core, so that the top can reach it anywhere along it.
+proc pin_size {layer} {
+    return [list [dict get {M3 0.018 M5 0.024} $layer] $::pin_strip]
+}
+
 set middle [expr {$width / 2}]
 set gap 0.4
 set side 0
@@ -69,8 +74,10 @@ foreach {pins low high} [list $west 0.0 [expr {$middle - $gap}] $east [expr {$mi
     for {set k 0} {$k < $count} {incr k} {
         set layer [expr {($k + $side) % 2 ? "M5" : "M3"}]
         set x [free_track [expr {$low + ($k + 0.5) * $spacing}] $layer $straps]
-        place_pin -pin_name [lindex $pins $k] -layer $layer -location [list $x 0] -force_to_die_boundary
+        place_pin -pin_name [lindex $pins $k] -layer $layer -location [list $x 0] -force_to_die_boundary \
+            -pin_size [pin_size $layer]
     }
     incr side
 }
-place_pin -pin_name clk -layer M5 -location [list [free_track $middle M5 $straps] 0] -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location [list [free_track $middle M5 $straps] 0] -force_to_die_boundary \
+    -pin_size [pin_size M5]

@@ -133,10 +133,9 @@ assign_ndr -ndr clock_trunk -net clk
 detailed_placement
 
 # CLUSTER TREES
-# The APB clock has a tree of its own from its pin.
+# The APB clock has a tree of its own from its pin. The leaves aim at 45 ps of slew at the slow corner, which
+# keeps the clock pins under the 60 ps that sign-off allows at the typical one.
 set tree_buffers [lmap size {BUFx4 BUFx8 BUFx12f BUFx16f} {string cat $size _ASAP7_75t_SL}]
-# The leaves aim at 45 ps of slew at the slow corner, which keeps the clock pins under the 60 ps that sign-off
-# allows at the typical one.
 clock_tree_synthesis -clk_nets [concat $tap_nets apb_pclk] -root_buf $branch_cell -buf_list $tree_buffers \
     -max_skew 30 -max_slew 45
 report_cts -out_file $reports/cts.rpt
@@ -160,7 +159,9 @@ dict for {name iterms} $memories {
             set distance $gap
         }
     }
-    set leaf [[lindex [lmap iterm [[$best getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+    foreach iterm [[$best getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+    }
     set net [clock_buffer clock_memory_$index [[$leaf getMaster] getName] \
         [microns [$box xCenter]] [microns [$box yCenter]] [[$leaf findITerm A] getNet]]
     foreach iterm $iterms { $iterm connect $net }

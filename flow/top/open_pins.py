@@ -4,21 +4,23 @@ import re
 import klayout.db as db
 
 # ARGUMENTS
-parser = argparse.ArgumentParser(description="Copy a block's abstract with each pin left open in the obstruction of its layer.")
+parser = argparse.ArgumentParser(description="Copy a block's abstract with its pins and its pin strip left open in the obstructions.")
 parser.add_argument("--lef", required=True, help="the block's abstract")
+parser.add_argument("--def", dest="def_file", required=True, help="the block's routed DEF")
 parser.add_argument("--out", required=True, help="the copy to write")
-parser.add_argument("--def", dest="def_file", help="the block's routed DEF; pins are then also opened on the layer above, where it has no metal")
 args = parser.parse_args()
 
 # The abstract covers each routing layer with one obstruction that also covers the pins and reaches 23 nm past
 # the outline, so the router finds no way into the pins. The copy clips the obstruction to the outline and cuts
-# out each pin with a layer's spacing around it. A pin on the outline is opened to the edge, so that it is
-# entered from outside on its own layer. The region opened holds no metal of the block but the pin's own.
-# The router also lands a via on the pin, so with the block's routed DEF the layer above is opened over each pin
-# as well, less the block's own wires and vias there with a spacing around them.
+# out each pin with a layer's spacing around it, open to the edge. Below the core, the block leaves a strip
+# along its pin edge that its pins cross and that holds no cells and no M4 or M6 of its own. The copy opens that
+# strip on M3 to M6 as well, less the block's own wires and vias there (read from its routed DEF, regular and
+# special nets) with twice a layer's spacing around them, and less 0.108 um under the core. The region opened
+# holds no metal of the block but its pins, so the copy describes the same layout.
 SPACING = {"M1": 0.018, "M2": 0.018, "M3": 0.018, "M4": 0.024, "M5": 0.024, "M6": 0.032}
 WIDTH = {"M1": 0.018, "M2": 0.018, "M3": 0.018, "M4": 0.024, "M5": 0.024, "M6": 0.032}
-ABOVE = {"M1": "M2", "M2": "M3", "M3": "M4", "M4": "M5", "M5": "M6"}
+STRIP_LAYERS = ("M3", "M4", "M5", "M6")
+CORE_MARGIN = 0.108
 VIA_PAD = 0.05
 DBU = 1000
 
@@ -32,6 +34,7 @@ def box(x0, y0, x1, y1):
 
 # PINS
 openings = {}
+pins = 0
 for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.S | re.M):
     layer = None
     for line in pin.group(2).splitlines():
@@ -46,56 +49,66 @@ for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.S | re.M):
             if y0 <= 0:
                 y0 = -1.0
             openings.setdefault(layer, db.Region()).insert(box(x0 - space, y0 - space, x1 + space, y1 + space))
+            pins += 1
+if pins == 0:
+    raise SystemExit("no pin shapes found in the abstract")
 
-# LAYER ABOVE
-# Only the block's metal near its pins matters, so wires and vias more than a micron from the outline's pin
-# edge are skipped.
-if args.def_file:
-    metal = {}
-    reach = 1.0
-    units = 1000
-    in_nets = False
-    for line in open(args.def_file):
-        if line.startswith("UNITS DISTANCE MICRONS"):
-            units = int(line.split()[3])
-        elif line.startswith("NETS "):
-            in_nets = True
-        elif line.startswith("END NETS"):
-            break
-        elif in_nets:
-            step = re.search(r"(?:ROUTED|NEW) (M\d)\b(.*)", line)
-            if not step:
-                continue
-            layer, rest = step.groups()
-            rest, _, patch = rest.partition("RECT")
-            points = []
-            for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", rest):
-                last = points[-1] if points else (0, 0)
-                points.append((last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units))
-            if not points or min(y for _, y in points) > reach:
-                continue
-            half = WIDTH.get(layer, 0.02) / 2
-            xs = [x for x, _ in points]
-            ys = [y for _, y in points]
-            metal.setdefault(layer, db.Region()).insert(box(min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half))
-            offsets = [int(value) / units for value in re.findall(r"-?\d+", patch)]
-            if len(offsets) == 4:
-                x, y = points[0]
-                metal[layer].insert(box(x + offsets[0], y + offsets[1], x + offsets[2], y + offsets[3]))
-            via = re.search(r"[Vv][Ii][Aa](\d)_?(\d)", rest.split(")")[-1])
-            if via:
-                x, y = points[-1]
-                for number in via.groups():
-                    metal.setdefault(f"M{number}", db.Region()).insert(box(x - VIA_PAD, y - VIA_PAD, x + VIA_PAD, y + VIA_PAD))
-    for layer in [layer for layer in ABOVE if layer in openings]:
-        above = ABOVE[layer]
-        space = SPACING[above]
-        blocked = metal.get(above, db.Region()).sized(round(space * DBU))
-        over_pins = db.Region()
-        for pin in openings[layer].each():
-            corners = pin.bbox()
-            over_pins.insert(db.Box(corners.left, corners.bottom, corners.right, corners.top + round(space * DBU)))
-        openings.setdefault(above, db.Region()).insert(over_pins - blocked)
+# THE BLOCK'S METAL BESIDE THE PIN EDGE
+# The core's lowest row gives the strip's height. Wires and vias more than a micron above it are skipped.
+core_bottom = None
+metal = {}
+units = None
+section = None
+for line in open(args.def_file):
+    if line.startswith("UNITS DISTANCE MICRONS"):
+        units = int(line.split()[3])
+    elif line.startswith("ROW "):
+        y = int(line.split()[4]) / units
+        core_bottom = y if core_bottom is None else min(core_bottom, y)
+    elif line.startswith(("NETS ", "SPECIALNETS ")):
+        section = line.split()[0]
+    elif line.startswith(("END NETS", "END SPECIALNETS")):
+        section = None
+    elif section:
+        step = re.search(r"(?:ROUTED|FIXED|COVER|NEW) (M\d)\b(.*)", line)
+        if not step:
+            continue
+        layer, rest = step.groups()
+        half = WIDTH.get(layer, 0.02) / 2
+        if section == "SPECIALNETS":
+            stated = re.match(r"\s*(\d+)", rest)
+            if stated:
+                half = max(half, int(stated.group(1)) / units / 2)
+        rest, _, patch = rest.partition("RECT")
+        points = []
+        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", rest):
+            last = points[-1] if points else (0, 0)
+            points.append((last[0] if x == "*" else int(x) / units, last[1] if y == "*" else int(y) / units))
+        if not points:
+            raise SystemExit(f"unparsed wire in the DEF: {line.strip()}")
+        if min(y for _, y in points) > (core_bottom if core_bottom is not None else 0) + 1.0:
+            continue
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        metal.setdefault(layer, db.Region()).insert(box(min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half))
+        offsets = [int(value) / units for value in re.findall(r"-?\d+", patch)]
+        if len(offsets) == 4:
+            x, y = points[0]
+            metal[layer].insert(box(x + offsets[0], y + offsets[1], x + offsets[2], y + offsets[3]))
+        via = re.search(r"[Vv][Ii][Aa](\d)_?(\d)", rest.split(")")[-1])
+        if via:
+            x, y = points[-1]
+            for number in via.groups():
+                metal.setdefault(f"M{number}", db.Region()).insert(box(x - VIA_PAD, y - VIA_PAD, x + VIA_PAD, y + VIA_PAD))
+if units is None or core_bottom is None:
+    raise SystemExit("the DEF has no units or no rows")
+
+# PIN STRIP
+strip_top = core_bottom - CORE_MARGIN
+if strip_top > 0:
+    for layer in STRIP_LAYERS:
+        blocked = metal.get(layer, db.Region()).sized(round(2 * SPACING[layer] * DBU))
+        openings.setdefault(layer, db.Region()).insert(db.Region(box(0, -1.0, width, strip_top)) - blocked)
 
 # OBSTRUCTIONS
 start = text.index("\n  OBS\n") + 1
@@ -120,4 +133,4 @@ lines += kept
 
 with open(args.out, "w") as out:
     out.write(text[:start] + "\n".join(lines) + "\n" + text[end:])
-print(f"{sum(len(region) for region in openings.values())} pin openings, {sum(1 for line in lines if 'RECT' in line)} obstruction rectangles")
+print(f"{pins} pins opened, pin strip {max(strip_top, 0):.3f} um high, {sum(1 for line in lines if 'RECT' in line)} obstruction rectangles")

@@ -27,8 +27,9 @@ foreach corner {slow fast} {
 
 # REPAIR ON GLOBAL ROUTES
 # Hold keeps the 5 ps margin of the tree stage. Moved and new cells are routed again incrementally.
+# Design rules are not repaired again here: on these estimates repair_design buffered the long buses for slew
+# and took the worst slack from -94 to -519 ps, which the timing repair then had to win back.
 global_route -start_incremental
-repair_design
 repair_timing -setup -skip_size_down
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 {*}$hold_repair_options
@@ -52,25 +53,14 @@ foreach corner {slow fast} {
 puts "FIGURE antenna_violations [check_antennas -report_file $reports/antenna.rpt]"
 
 # DETAILED ROUTE
-# The slices' pins stand 0.18 um apart on M3 and M5, under the slices' M4 and M6 obstructions. Vias inside a
-# pin are kept to the cells' M1 and M2 pins, so that a slice pin is entered on its own layer from the spine.
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M2 -verbose 1
-proc router_violations {report} {
-    if {![file exists $report]} { return 0 }
-    set file [open $report]
-    set count [regexp -all -line {^\s*violation type} [read $file]]
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+    set file [open $reports/route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
     close $file
-    return $count
 }
-puts "FIGURE router_violations_first_call [router_violations $reports/route_drc.rpt]"
-
-# The router stops a call once its rounds gain little. A second call goes on from the wires left.
-if {[router_violations $reports/route_drc.rpt] > 0} {
-    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-        -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M2 -verbose 1
-}
-puts "FIGURE router_violations [router_violations $reports/route_drc.rpt]"
+puts "FIGURE router_violations $violations"
 
 # OUTPUTS
 write_db $::env(TOP_DIR)/5_route.odb

@@ -3,7 +3,8 @@ TOP_DIR       := $(BUILD)/top
 TOP_FLOW      := flow/top
 TOP_SDC       := constraints/pktbuf.sdc
 TOP_NETLIST   := $(TOP_DIR)/synth.v
-TOP_TCL       := $(TOP_FLOW)/libraries.tcl $(COMMON_TCL)
+# Every stage's database holds the slice abstract that the floorplan read, so every stage follows it.
+TOP_TCL       := $(TOP_FLOW)/libraries.tcl $(COMMON_TCL) $(TOP_DIR)/pktbuf_slice.lef
 
 .PHONY: synth-top floorplan-top place-top picture-top early-top cts-top route-top finish-top report-top gds-top picture-routed-top
 
@@ -44,7 +45,7 @@ floorplan-top: $(TOP_DIR)/1_floorplan.odb
 place-top: $(TOP_DIR)/3_place.odb picture-top
 picture-top: $(TOP_DIR)/3_place.png
 
-$(eval $(call stage_sum,$(TOP_DIR)/floorplan.sum,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/grid.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan.tcl $(TOP_TCL)))
+$(eval $(call stage_sum,$(TOP_DIR)/floorplan.sum,$(TOP_NETLIST) $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/grid.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan.tcl $(TOP_TCL)))
 $(TOP_DIR)/1_floorplan.odb $(TOP_DIR)/1_floorplan.def &: $(TOP_DIR)/floorplan.sum
 	$(call top_pnr,floorplan)
 
@@ -71,7 +72,7 @@ $(eval $(call stage_sum,$(TOP_DIR)/route.sum,$(TOP_DIR)/4_cts.def $(TOP_SDC) $(S
 $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/route.sum
 	$(call top_pnr,route)
 
-$(eval $(call stage_sum,$(TOP_DIR)/finish.sum,$(TOP_DIR)/5_route.def $(TOP_SDC) $(TOP_FLOW)/finish.tcl $(TOP_TCL)))
+$(eval $(call stage_sum,$(TOP_DIR)/finish.sum,$(TOP_DIR)/5_route.def $(TOP_SDC) $(TOP_FLOW)/finish.tcl checks/flow_figures.tcl $(TOP_TCL)))
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/finish.sum
 	$(call top_pnr,finish)
 
@@ -86,14 +87,15 @@ TOP_FINAL_DEF := $(TOP_DIR)/6_final.def
 
 # TOP GDS
 # The slice's own GDS and the cells' layouts replace their LEF views. The SRAMs and the regfile have no layout
-# in the kit and stay empty cells.
+# in the kit and stay empty cells. The slice's GDS comes first, so that the cells it holds are taken from it
+# once and not copied a second time under another name.
 TOP_GDS := $(TOP_DIR)/pktbuf.gds
 gds-top: $(TOP_GDS)
 
 $(TOP_GDS): $(TOP_FINAL_DEF) $(SLICE_GDS) flow/common/merge_gds.py
 	$(PYTHON_EXE) flow/common/merge_gds.py --def $< --top pktbuf --out $@ \
 	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(TOP_SLICE_LEF) \
-	  --gds $(CELL_GDS) $(SLICE_GDS) --empty fake > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	  --gds $(SLICE_GDS) $(CELL_GDS) --empty fake > $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
 	tail -3 $(TOP_DIR)/logs/gds.log
 
 # TOP PICTURES
