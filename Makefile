@@ -129,7 +129,7 @@ $(eval $(call stage_sum,$(SLICE_DIR)/eco.sum,$(SLICE_DIR)/5_route.def $(SLICE_SD
 $(SLICE_DIR)/5_eco.odb $(SLICE_DIR)/5_eco.def &: $(SLICE_DIR)/eco.sum
 	$(call slice_pnr,eco)
 
-$(eval $(call stage_sum,$(SLICE_DIR)/finish.sum,$(SLICE_DIR)/5_eco.def $(SLICE_SDC) $(SLICE_FLOW)/finish.tcl $(SLICE_STAGE_TCL) $(COMMON_TCL)))
+$(eval $(call stage_sum,$(SLICE_DIR)/finish.sum,$(SLICE_DIR)/5_eco.def $(SLICE_SDC) $(SLICE_FLOW)/finish.tcl checks/flow_figures.tcl $(SLICE_STAGE_TCL) $(COMMON_TCL)))
 $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.spef &: $(SLICE_DIR)/finish.sum
 	$(call slice_pnr,finish)
 
@@ -185,12 +185,28 @@ FLOW_GATE_LOGS := $(SLICE_DIR)/logs
 include checks/checks.mk
 include tools/equiv.mk
 
-all: place-slice gds-slice abstract-slice
+all: flow-slice flow-top
+
+# SIGN-OFF
+# Every level from the committed files to GDS, the whole sign-off of each level, slice first, and our own checks
+# on the final layouts. Every step runs, and the target fails if any of them failed. SIGNOFF_RECORD=--record
+# renews runs/signoff.csv.
+.PHONY: signoff final-checks
+SIGNOFF_RECORD ?=
+FINAL_CHECKS   := check-scan-slice check-scan-top equiv-slice equiv-top flat-timing targets flow-gate
+
+signoff: flow-slice flow-top
+	@status=0; \
+	$(SIGNOFF) run signoff/pktbuf_slice.toml $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/pktbuf.toml $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) --no-print-directory -k final-checks TARGETS_FUNCTION_REPORT=$(BUILD)/signoff/pktbuf/report.json || status=1; \
+	exit $$status
+
+final-checks: $(FINAL_CHECKS)
 
 # CONTINUOUS INTEGRATION
 # .ci/run calls these one by one. The function checks run the testbench and its mutants at each level;
-# the flow steps build each level as far as the flow goes; flow-gate holds the flow's reports to the
-# pending list.
+# the flow steps build each level to GDS; flow-gate holds the flow's reports to the pending list.
 .PHONY: function-slice function-top flow-slice flow-top flow-gate
 function-slice:
 	$(SIGNOFF) run signoff/pktbuf_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/pktbuf_slice.function
@@ -198,7 +214,7 @@ function-top:
 	$(SIGNOFF) run signoff/pktbuf.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/pktbuf.function
 
 flow-slice: gds-slice abstract-slice
-flow-top: place-top
+flow-top: gds-top report-top
 
 flow-gate:
 	python3 checks/flow_gate.py --pending signoff/pending $(FLOW_GATE_LOGS)
@@ -211,3 +227,21 @@ flow-gate-bad:
 	@grep -q "final_hold_wns_fast_ps = -3" $(BUILD)/flow_gate_bad.log
 	@grep -q "router_violations = 2" $(BUILD)/flow_gate_bad.log
 	@echo "flow_gate_bad: the bad log fails on its hold miss and its router violations, as it should"
+
+# A copy of the routed slice with a port left without its delay, an exception on a port that does not exist, a
+# net without wires, a tap cell without its ground and two overlapping macros must fail the gate on each.
+FIGURES_BAD_DIR := $(BUILD)/checks/flow_figures_bad/slice
+
+.PHONY: flow-figures-bad
+flow-figures-bad: $(SLICE_DIR)/6_final.odb tests/cases/flow_figures_bad/damage.tcl checks/flow_figures.tcl
+	@mkdir -p $(FIGURES_BAD_DIR)/logs $(FIGURES_BAD_DIR)/reports
+	@$(slice_env) REPORTS=$(FIGURES_BAD_DIR)/reports $(PNR_RUN) -log $(FIGURES_BAD_DIR)/logs/finish.log \
+	  tests/cases/flow_figures_bad/damage.tcl > /dev/null || { tail -5 $(FIGURES_BAD_DIR)/logs/finish.log; exit 1; }
+	@if python3 checks/flow_gate.py --pending signoff/pending $(FIGURES_BAD_DIR)/logs > $(FIGURES_BAD_DIR)/gate.log; then \
+	  echo "GATE FAIL flow_figures_bad: the damaged slice passed"; exit 1; fi
+	@grep "^GATE FAIL" $(FIGURES_BAD_DIR)/gate.log | grep -v "printed no final"
+	@for item in "unconstrained_endpoints = " "unrouted_nets = 1" "unconnected_supply_pins = 1" "illegal_macros = 2" \
+	  "constraint matches nothing: .*no_such_port"; do \
+	  grep -q "^GATE FAIL pktbuf_slice: .*$$item" $(FIGURES_BAD_DIR)/gate.log \
+	  || { echo "GATE FAIL flow_figures_bad: nothing caught for $$item"; exit 1; }; done
+	@echo "flow_figures_bad: the damaged slice fails the gate on each of its five faults, as it should"

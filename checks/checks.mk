@@ -55,11 +55,11 @@ check-xprop-bad: $(CHECKS_DIR)/xprop.f
 	@echo "xprop_bad: the run with a floating reset fails, as it should"
 
 # SCAN SHIFT
-# The netlist and its chain map are written from the stitched layout, and the kit's cell models are renamed
+# The netlist and its chain map are written from the routed layout, and the kit's cell models are renamed
 # for every threshold under build.
 .PHONY: check-scan-slice check-scan-top check-scan-bad
-SLICE_SCAN_DEF ?= $(SLICE_PLACED_DEF)
-TOP_SCAN_DEF   ?= $(TOP_PLACED_DEF)
+SLICE_SCAN_DEF ?= $(SLICE_FINAL_DEF)
+TOP_SCAN_DEF   ?= $(TOP_FINAL_DEF)
 SCAN_SLICE_DIR := $(CHECKS_DIR)/scan_slice
 SCAN_TOP_DIR   := $(CHECKS_DIR)/scan_top
 CELL_MODELS    := $(CHECKS_DIR)/cells.v
@@ -193,7 +193,3 @@ targets-bad:
 	@grep -q "^CHECK FAIL clock skew hierarchy: no flat_clock_skew_ps" $(TARGETS_BAD_DIR)/targets.log \
 	  || { echo "CHECK FAIL targets_bad: the missing skew figure was not caught"; exit 1; }
 	@echo "targets_bad: the long read latency and the missing skew figure fail, as they should"
-
-# CONTINUOUS INTEGRATION
-# The top's checks join once its chains are stitched: check-floorplan-top check-scan-top.
-# Flat timing and the targets join once the top is routed: flat-timing flat-timing-bad targets targets-bad.

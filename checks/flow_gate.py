@@ -10,6 +10,8 @@ import sys
 # The last stage that ran decides. Each names the figures it must print and the pending check that
 # covers a miss of each.
 STAGES = [
+    ("report", {"final_setup_wns_slow_ps": "slack", "final_hold_wns_fast_ps": "slack",
+                "final_hold_wns_slow_ps": "slack", "final_setup_wns_fast_ps": "slack"}),
     ("finish", {"final_setup_wns_slow_ps": "slack", "final_hold_wns_fast_ps": "slack",
                 "final_hold_wns_slow_ps": "slack", "final_setup_wns_fast_ps": "slack"}),
     ("route", {"routed_setup_wns_slow_ps": "slack", "routed_hold_wns_fast_ps": "slack",
@@ -20,7 +22,14 @@ STAGES = [
 # Counts that must be zero wherever a stage prints them.
 COUNTS = {"router_violations": "routing", "eco_router_violations": "routing",
           "antenna_violations": "antenna", "unrouted_nets": "routing",
-          "unconnected_supply_pins": "grid", "illegal_macros": "macros"}
+          "unconnected_supply_pins": "grid", "illegal_macros": "macros",
+          "unconstrained_endpoints": "constraints"}
+
+# The last stage must print each of these.
+LAST_STAGE_COUNTS = ("unconstrained_endpoints", "unrouted_nets", "unconnected_supply_pins", "illegal_macros")
+
+# A constraint that matches nothing, as the timer reports it while reading the constraints.
+EMPTY_CONSTRAINT = re.compile(r"^\[WARNING STA-\d+\] (.* not found\.|.* does nothing: .*)$")
 
 LEVELS = {"slice": "pktbuf_slice", "top": "pktbuf"}
 
@@ -75,6 +84,11 @@ def main():
             continue
         name, needed = stage
         figures = read_figures(folder / f"{name}.log")
+        if name in ("report", "finish"):
+            for figure in LAST_STAGE_COUNTS:
+                if not any(figure in read_figures(log) for log in folder.glob("*.log")):
+                    print(f"GATE FAIL {design}: no stage printed {figure}")
+                    failures += 1
         for figure, check in needed.items():
             if figure not in figures:
                 print(f"GATE FAIL {design}: {name} stage printed no {figure}")
@@ -84,9 +98,18 @@ def main():
                 failures += 1
             else:
                 print(f"gate {design}: {figure} = {figures[figure]}")
+        # Where a repair stage routed again, its count replaces the route stage's.
+        superseded = set()
+        if any("eco_router_violations" in read_figures(log) for log in folder.glob("*.log")):
+            superseded.add("router_violations")
         for log in sorted(folder.glob("*.log")):
+            for line in log.read_text(errors="replace").splitlines():
+                if EMPTY_CONSTRAINT.match(line) and not listed(pending, design, "constraints"):
+                    print(f"GATE FAIL {design}: {log.name} constraint matches nothing: {line}")
+                    failures += 1
             for figure, value in read_figures(log).items():
-                if figure in COUNTS and value > 0 and not listed(pending, design, COUNTS[figure]):
+                if figure in COUNTS and figure not in superseded and value > 0 \
+                        and not listed(pending, design, COUNTS[figure]):
                     print(f"GATE FAIL {design}: {log.name} {figure} = {value:g} and "
                           f"{design}:{COUNTS[figure]} is not pending")
                     failures += 1

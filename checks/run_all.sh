@@ -8,10 +8,10 @@ mkdir -p build/ci
 
 # STEPS
 # Each step is a make target. The function checks share nothing with the layout flow, so they run in a
-# lane of their own beside it. A step that fails is reported and the rest still run, so one landing shows
-# every failure. A failing step that signoff/pending lists under its own name is reported as OPEN; any
-# other failure fails the script. The top is built through placement here, and its equivalence is
-# proved on that netlist.
+# lane of their own beside it. The last steps read both lanes' results and run once both have ended. A step
+# that fails is reported and the rest still run, so one landing shows every failure. A failing step that
+# signoff/pending lists under its own name is reported as OPEN; any other failure fails the script. Both
+# levels are built to GDS here, and equivalence and scan shift are checked on the routed netlists.
 function_steps=(
   function-slice
   function-top
@@ -25,6 +25,7 @@ layout_steps=(
   early-slice
   check-floorplan-slice
   check-floorplan-bad
+  flow-figures-bad
   check-scan-slice
   check-scan-bad
   equiv-slice
@@ -33,7 +34,13 @@ layout_steps=(
   early-top
   check-floorplan-top
   check-scan-top
-  "equiv-top EQUIV_TOP_DEF=build/top/3_place.def"
+  flat-timing
+  flat-timing-bad
+  equiv-top
+)
+final_steps=(
+  targets
+  targets-bad
   flow-gate
 )
 
@@ -62,15 +69,17 @@ rm -f build/ci/*.results
 run_lane function "${function_steps[@]}" &
 run_lane layout "${layout_steps[@]}"
 wait
+run_lane final "${final_steps[@]}"
 
 # SUMMARY
-cat build/ci/function.results build/ci/layout.results
+results="build/ci/function.results build/ci/layout.results build/ci/final.results"
+cat $results
 count() {
-  cat build/ci/function.results build/ci/layout.results | grep -c "^[a-z][a-z-]* \+$1 "
+  cat $results | grep -c "^[a-z][a-z-]* \+$1 "
 }
 passed=$(count PASS)
 open=$(count OPEN)
 failed=$(count FAIL)
 echo "open steps, listed in signoff/pending: $open"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ $(( passed + open )) -eq $(( ${#function_steps[@]} + ${#layout_steps[@]} )) ]
+[ "$failed" -eq 0 ] && [ $(( passed + open )) -eq $(( ${#function_steps[@]} + ${#layout_steps[@]} + ${#final_steps[@]} )) ]

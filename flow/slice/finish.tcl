@@ -14,6 +14,8 @@ set fillers [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_A
 filler_placement $fillers
 global_connect
 check_placement
+source checks/flow_figures.tcl
+flow_figures $reports
 
 # SAVE
 # Database, DEF and netlist are written before extraction, which drops the router's patches.
@@ -22,10 +24,13 @@ write_def $::env(RESULTS)/6_final.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $::env(RESULTS)/6_final.v
 
 # TIMING ON EXTRACTED WIRES
+# The SPEF is read for each corner, since a single read leaves the fast corner's hold a few ps off.
 source flow/slice/clock_report.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS)/6_final.spef
-read_spef $::env(RESULTS)/6_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS)/6_final.spef
+}
 foreach corner {slow fast} {
     report_checks -path_delay max -corner $corner -group_path_count 20 -digits 1 -fields {slew cap fanout} > $reports/final_setup_$corner.rpt
     report_checks -path_delay min -corner $corner -group_path_count 20 -digits 1 > $reports/final_hold_$corner.rpt

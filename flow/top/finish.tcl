@@ -2,7 +2,7 @@ set_thread_count 8
 
 # DESIGN
 source flow/top/libraries.tcl
-read_db $::env(TOP_DIR)/5_route.odb
+read_db $::env(TOP_DIR)/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -15,6 +15,8 @@ set fillers [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_A
 filler_placement $fillers
 global_connect
 check_placement
+source checks/flow_figures.tcl
+flow_figures $::env(TOP_DIR)/reports
 
 # OUTPUTS
 # Extraction, in the report stage, drops the router's patches, so the outputs are written here.

@@ -6,7 +6,7 @@ TOP_NETLIST   := $(TOP_DIR)/synth.v
 # Every stage's database holds the slice abstract that the floorplan read, so every stage follows it.
 TOP_TCL       := $(TOP_FLOW)/libraries.tcl $(COMMON_TCL) $(TOP_DIR)/pktbuf_slice.lef
 
-.PHONY: synth-top floorplan-top place-top picture-top early-top cts-top route-top finish-top report-top gds-top picture-routed-top
+.PHONY: synth-top floorplan-top place-top picture-top early-top cts-top route-top eco-top finish-top report-top gds-top picture-routed-top
 
 # TOP SYNTHESIS
 # The slices stay black boxes: their slow Liberty view takes the place of the
@@ -72,7 +72,14 @@ $(eval $(call stage_sum,$(TOP_DIR)/route.sum,$(TOP_DIR)/4_cts.def $(TOP_SDC) $(S
 $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/route.sum
 	$(call top_pnr,route)
 
-$(eval $(call stage_sum,$(TOP_DIR)/finish.sum,$(TOP_DIR)/5_route.def $(TOP_SDC) $(TOP_FLOW)/finish.tcl checks/flow_figures.tcl $(TOP_TCL)))
+# The router's last violations are routed again, and setup and hold repaired on the extracted wires.
+eco-top: $(TOP_DIR)/5_eco.odb
+
+$(eval $(call stage_sum,$(TOP_DIR)/eco.sum,$(TOP_DIR)/5_route.def $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_report.tcl $(PNR_OPTIONS) $(TOP_TCL)))
+$(TOP_DIR)/5_eco.odb $(TOP_DIR)/5_eco.def &: $(TOP_DIR)/eco.sum
+	$(call top_pnr,eco)
+
+$(eval $(call stage_sum,$(TOP_DIR)/finish.sum,$(TOP_DIR)/5_eco.def $(TOP_SDC) $(TOP_FLOW)/finish.tcl checks/flow_figures.tcl $(TOP_TCL)))
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/finish.sum
 	$(call top_pnr,finish)
 
