@@ -396,6 +396,8 @@ two read ports reading one handle              both send the whole packet. The t
 one read port reading one handle twice         the packet is sent twice, in request order
 both write ports publishing in one cycle       each link carries its own handle, the handles differ, and both
                                                counts are set to 1
+lines of both write ports for one bank of      both are written, one after the other. Which port goes first is
+one slice in one cycle                         free, so the ports' publications may come in either order.
 publication and a raise or release in one      all take effect, in an order that is free
 cycle
 one free page, both write ports waiting        one port gets the page, the other waits for the next free page.

@@ -2572,12 +2572,125 @@ module pktbuf_tb;
     end
     wait_reads_done(4000);
 
+    // tie order, with a model of the bank arbitration
+    check_read_order(held);
+
     release_all(long_packets);
     release_all(spacers);
     release_all(held);
     release_all(written);
     quiesce(4000);
     check_free_pages("after the contention run");
+  endtask
+
+  // Write a packet on port 0 until one lands on a page of the given residue modulo 4 (any for -1). The
+  // packets that miss are kept until the end of the run.
+  task automatic write_on_residue(input int length, input int residue, output pktbuf_packet packet,
+                                  ref pktbuf_packet spare[$]);
+    pktbuf_packet packets[$];
+    int lengths[$];
+    lengths = '{length};
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      packets.delete();
+      write_and_take(0, lengths, packets);
+      packet = packets[0];
+      if (residue < 0 || packet.handle % SLICES == residue)
+        return;
+      spare.push_back(packet);
+    end
+    board.error(cycle, $sformatf("no packet of %0d bytes landed on a page of residue %0d modulo 4", length, residue));
+  endtask
+
+  // READ ORDER
+  // Both read ports read the same one-page packets and get their credits on the same edges, so every line
+  // meets the other port's copy on its bank. Most steps release one line on each port, a plain tie. A
+  // 3-line packet X and a packet Y on a page two above it modulo 4 put the last line of X and the first of Y
+  // on one bank, and a step of two credits there makes one read lose twice. Each such pair is read twice,
+  // and line 4 of Y passes that slice's turn on in between, so each port is once the one whose second read
+  // waits behind its first.
+  task automatic check_read_order(ref pktbuf_packet held[$]);
+    localparam int STEP_GAP = REQUEST_TO_FIRST_LINE + 16;
+    pktbuf_arbiter_model model;
+    pktbuf_packet spare[$];
+    pktbuf_packet order[$];
+    pktbuf_packet tie_packet;
+    pktbuf_packet first[2];
+    pktbuf_packet second[2];
+    int steps[$];
+    int slice[$];
+    int bank[$];
+    int step_slice[2][$];
+    int step_bank[2][$];
+    int measured[2][$];
+    int line;
+    int start;
+    string expected;
+    model = new();
+
+    // packets and pages
+    write_on_residue(PAGE_LINES * LINE_BYTES, -1, tie_packet, spare);
+    order.push_back(tie_packet);
+    for (int count = 0; count < PAGE_LINES; count++)
+      steps.push_back(1);
+    for (int pair = 0; pair < 2; pair++) begin
+      write_on_residue(3 * LINE_BYTES, pair == 0 ? -1 : (first[0].handle + 1) % SLICES, first[pair], spare);
+      write_on_residue(PAGE_LINES * LINE_BYTES, (first[pair].handle + 2) % SLICES, second[pair], spare);
+      for (int round = 0; round < 2; round++) begin
+        order.push_back(first[pair]);
+        order.push_back(second[pair]);
+        steps = {steps, 1, 1, 2, 1, 1, 1, 1, 1, 1, 1};
+      end
+    end
+    foreach (order[index])
+      for (int position = 0; position < order[index].lines; position++) begin
+        slice.push_back(line_slice(order[index].handle, position));
+        bank.push_back(line_bank(order[index].handle, position));
+      end
+
+    // both engines wait for credits with every request taken
+    starve_engine(0, 0, held);
+    starve_engine(1, 0, held);
+    foreach (order[index]) begin
+      u_qm.request(0, order[index].handle);
+      u_qm.request(1, order[index].handle);
+    end
+    wait_cycles(REQUEST_TO_FIRST_LINE + 20);
+
+    line = 0;
+    foreach (steps[index]) begin
+      for (int port = 0; port < 2; port++) begin
+        step_slice[port].delete();
+        step_bank[port].delete();
+        for (int offset = 0; offset < steps[index]; offset++) begin
+          step_slice[port].push_back(slice[line + offset]);
+          step_bank[port].push_back(bank[line + offset]);
+        end
+      end
+      start_burst(1'b1, 1'b1, steps[index]);
+      start = cycle;
+      while ((u_egress0.burst_latencies.size() < steps[index] || u_egress1.burst_latencies.size() < steps[index])
+             && cycle - start < 200)
+        @(posedge clk);
+      measured[0] = u_egress0.burst_latencies;
+      measured[1] = u_egress1.burst_latencies;
+      if (!model.match(step_slice, step_bank, measured, expected))
+        board.error(cycle, $sformatf("read order: step %0d (slices %s, banks %s) gave latencies rd0 %s, rd1 %s, expected %s",
+                                     index, number_list(step_slice[0]), number_list(step_bank[0]),
+                                     number_list(measured[0]), number_list(measured[1]), expected));
+      line += steps[index];
+      wait_cycles(STEP_GAP);
+    end
+    wait_reads_done(1000);
+
+    // the steps must have reached every case
+    $display("read order: ties per slice %0d %0d %0d %0d, ties of a read queued behind its own port rd0 %0d, rd1 %0d",
+             model.ties[0], model.ties[1], model.ties[2], model.ties[3], model.queued_ties[0], model.queued_ties[1]);
+    foreach (model.ties[index])
+      if (model.ties[index] < 2)
+        board.error(cycle, $sformatf("read order: slice %0d had %0d ties, too few to see the turn pass", index, model.ties[index]));
+    if (model.queued_ties[0] == 0 || model.queued_ties[1] == 0)
+      board.error(cycle, "read order: no tie of a read queued behind its own port on each port");
+    held = {held, spare, tie_packet, first[0], second[0], first[1], second[1]};
   endtask
 
   // MAIN

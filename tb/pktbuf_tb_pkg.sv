@@ -4,6 +4,7 @@ package pktbuf_tb_pkg;
   // SIZES
   localparam int LINE_BYTES = 64;
   localparam int PAGE_LINES = 8;
+  localparam int SLICES = 4;
   localparam int PAGES = 512;
   localparam int MAX_LINES = 144;
   localparam int MAX_BYTES = 9216;
@@ -123,6 +124,15 @@ package pktbuf_tb_pkg;
     return text;
   endfunction
 
+  function automatic bit same_numbers(int first[$], int second[$]);
+    if (first.size() != second.size())
+      return 1'b0;
+    foreach (first[index])
+      if (first[index] != second[index])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // PACKET
   class pktbuf_packet;
     int id;
@@ -173,6 +183,145 @@ package pktbuf_tb_pkg;
 
     function bit user(int line);
       return line == 0 && first_flag;
+    endfunction
+  endclass
+
+  // Slice and bank of line k of page p, at four banks.
+  function automatic int line_slice(int page, int line);
+    return (page + line) % SLICES;
+  endfunction
+
+  function automatic int line_bank(int page, int line);
+    return 2 * (page % 2) + (line % PAGE_LINES) / 4;
+  endfunction
+
+  // BANK ARBITRATION
+  // Reads of both read ports released by credits on consecutive edges, line j of a port reaching its slice
+  // j cycles after the first. Each bank serves one read a cycle and the older read first. A tie goes to the
+  // port whose turn it is in that slice, and the turn passes to the other port. The turn after reset is not
+  // specified, so it stays unknown in a slice until that slice's first tie has been seen.
+  class pktbuf_arbiter_model;
+    int turn[SLICES];          // port that wins the next tie, -1 while unknown
+    int ties[SLICES];
+    int queued_ties[2];        // ties won or lost by a read that had waited behind one of its own port
+
+    function new();
+      foreach (turn[slice]) begin
+        turn[slice] = -1;
+        ties[slice] = 0;
+      end
+      queued_ties = '{0, 0};
+    endfunction
+
+    // Latency of every line from the edge of its credit, for one choice of the turns.
+    function void predict(input int slice[2][$], input int bank[2][$], input int turn_in[SLICES],
+                          output int latency[2][$], output int turn_out[SLICES], output int tie_count[SLICES],
+                          output int queued[2]);
+      int waiting[SLICES][2][$];
+      bit behind[2][$];
+      int delay[2][$];
+      int left;
+      int head[2];
+      bit present[2];
+      int age[2];
+      int winner;
+      int departure;
+      turn_out = turn_in;
+      queued = '{0, 0};
+      left = 0;
+      foreach (tie_count[index])
+        tie_count[index] = 0;
+      for (int port = 0; port < 2; port++) begin
+        left += slice[port].size();
+        foreach (slice[port][line]) begin
+          delay[port].push_back(-1);
+          behind[port].push_back(1'b0);
+        end
+      end
+
+      for (int step = 0; step < 64 && left > 0; step++) begin
+        // arrivals
+        for (int port = 0; port < 2; port++)
+          if (step < slice[port].size()) begin
+            behind[port][step] = waiting[slice[port][step]][port].size() > 0;
+            waiting[slice[port][step]][port].push_back(step);
+          end
+
+        // one grant per bank, and per port and slice
+        for (int index = 0; index < SLICES; index++) begin
+          for (int port = 0; port < 2; port++) begin
+            present[port] = waiting[index][port].size() > 0;
+            head[port] = present[port] ? waiting[index][port][0] : 0;
+            age[port] = present[port] ? (step - head[port] > 3 ? 3 : step - head[port]) : 0;
+          end
+          winner = -1;
+          if (present[0] && present[1] && bank[0][head[0]] == bank[1][head[1]]) begin
+            if (age[0] != age[1]) begin
+              winner = age[0] > age[1] ? 0 : 1;
+            end
+            else begin
+              winner = turn_out[index] < 0 ? 0 : turn_out[index];
+              turn_out[index] = 1 - winner;
+              tie_count[index]++;
+              for (int port = 0; port < 2; port++)
+                if (behind[port][head[port]])
+                  queued[port]++;
+            end
+          end
+          for (int port = 0; port < 2; port++)
+            if (present[port] && (winner < 0 || winner == port)) begin
+              delay[port][head[port]] = step - head[port];
+              void'(waiting[index][port].pop_front());
+              left--;
+            end
+        end
+      end
+
+      // lines leave each port in order, one a cycle
+      for (int port = 0; port < 2; port++) begin
+        latency[port].delete();
+        departure = -1;
+        foreach (delay[port][line]) begin
+          if (departure < line + CREDIT_TO_DATA + delay[port][line])
+            departure = line + CREDIT_TO_DATA + delay[port][line];
+          latency[port].push_back(departure - line);
+          departure++;
+        end
+      end
+    endfunction
+
+    // Accept the measured latencies when some choice of the unknown turns explains them, and learn the turns
+    // that a tie settled.
+    function bit match(input int slice[2][$], input int bank[2][$], input int measured[2][$], output string expected);
+      int unknown[$];
+      int trial[SLICES];
+      int latency[2][$];
+      int turn_out[SLICES];
+      int tie_count[SLICES];
+      int queued[2];
+      expected = "";
+      foreach (turn[index])
+        if (turn[index] < 0)
+          unknown.push_back(index);
+      for (int choice = 0; choice < (1 << unknown.size()); choice++) begin
+        trial = turn;
+        foreach (unknown[index])
+          trial[unknown[index]] = (choice >> index) & 1;
+        predict(slice, bank, trial, latency, turn_out, tie_count, queued);
+        if (choice == 0)
+          expected = $sformatf("rd0 %s, rd1 %s", number_list(latency[0]), number_list(latency[1]));
+        if (same_numbers(latency[0], measured[0]) && same_numbers(latency[1], measured[1])) begin
+          foreach (turn[index])
+            if (turn[index] >= 0 || tie_count[index] > 0)
+              turn[index] = turn_out[index];
+          foreach (ties[index])
+            ties[index] += tie_count[index];
+          queued_ties[0] += queued[0];
+          queued_ties[1] += queued[1];
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
   endclass
 
