@@ -28,10 +28,15 @@ define_pdn_grid -name slices -macro -cells pktbuf_slice -grid_over_boundary
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # MEMORIES
-# The SRAM supply pins are M4 bars across the macro. They join the M7 straps
-# by via stacks, since any strap on M6 would take the horizontal tracks that
-# the buses use over the macros.
+# The SRAM supply pins are M4 bars across the macro, every 0.768 um. M5 straps over each macro pick them up, and
+# M6 straps every 10.8 um take them to the M7 straps. Via stacks from every bar straight to M7 left an M6 pad at
+# each bar under each M7 strap, about a fifth of the M6 tracks over the macros, and the router could not close
+# the buses that cross the handle table there.
 define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeregfile_128x64} -halo 2.16
-add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch {0.34 0.08}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
