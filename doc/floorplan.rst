@@ -87,20 +87,23 @@ At 55% the rows must cover 16,430 um2, and:
 - we round up to 416 rows (112.32 um), with the macro row from 28.08 to 112.08 um and a band of 100 rows
   (27.0 um) under it.
 
+The outline keeps that height. The lowest eight rows (2.16 um) later became the pin strip (see Pins), so the
+core starts 2.16 um above the pin edge and the band under the macro row holds 96 rows.
+
 ==========================================  ===========
 figure                                      value
 ==========================================  ===========
-core                                        43,804 um2
+outline                                     43,804 um2
+core                                        42,961 um2
 macros                                      25,281 um2
-rows after macros and halos                 16,579 um2
+rows after macros and halos                 15,678 um2
 standard cells after the scan swap          9,039 um2
-taps (6,688 x TAPCELL_ASAP7_75t_L)          195 um2
-starting utilization                        54.5%
+starting utilization                        57.7%
 ==========================================  ===========
 
 The plan's first cut was 390 x 120 um for about 70,000 cells. The slice synthesizes to about three quarters of
-that, so we kept the width, which the macro row sets, and took the height from the 55% rule. The height is to be
-derived again from the synthesis at RTL freeze.
+that, so we kept the width, which the macro row sets, and took the height from the 55% rule. After placement,
+with the repair buffers, the floorplan check reads 61.6% (59,190 cells, 9,655 um2), inside the 50 to 65% target.
 
 Routing cut
 ~~~~~~~~~~~
@@ -140,11 +143,18 @@ The slice has 2,135 signal pins, all on the south edge, on M3 and M5 in turn, wh
   middle, where the arbiter is, write side to the west of ``clk`` and read side to the east.
 - ``clk`` is on M5 at the middle of the edge (x = 195.0 um), where the top's tree delivers it.
 
+Each pin is 2.16 um long and crosses a pin strip between the edge and the core. The strip holds no rows, and a
+routing blockage keeps the slice's own M4 and M6 out of it up to 0.108 um below the core, where the vias of the
+lowest rail stand. The top can then enter a pin anywhere along it, from M4 or M6 between the pins. With the core
+reaching the pin edge, the top's vias onto pins 0.18 um apart met the slice's M6 obstruction and each other,
+and about 9,900 router violations stood along the pin edges.
+
 Power grid
 ~~~~~~~~~~
 
 The slice's grid has rails on M1 and M2 along the rows, M5 straps and M6 straps. The M6 straps are the supply
-pins, and the top reaches them from its M7 straps.
+pins, and the top reaches them from its M7 straps. The first M6 strap stands 2.7 um above the pin edge, 0.54 um
+into the core, where the top's supply sources expect it.
 
 =====  ===========  =============  ==========================================
 layer  width (um)   pitch (um)     reason
@@ -312,7 +322,9 @@ The seam carries the two write buses to the east slices and the four lanes of th
 about 3,100 wires by the plan, 3,303 with control. The plan's 135 um spine left 49 um of M2 and M4 under the
 macros. In a trial with the macros at x = 30 um, the skid registers' fan-out to the write engines crossed the
 first macro with 3,365 wires, 74.8% of 4,496 tracks. With 155 um the strip under the macros is 69 um, and we
-moved the macros east of the skid logic to x = 60 um, where no cut is over 41%.
+moved the macros east of the skid logic to x = 60 um, where no cut is over 41%. The table is from the first
+placement. With the scan flops and the later RTL the cuts stand at 25 to 46% (the seam at 34.5%, the east
+macro of bank 1 the fullest), and global routing ends without overflow.
 
 Pins
 ~~~~
@@ -355,24 +367,24 @@ own beside its clock pins, fed from the net that feeds the leaf buffer of the ne
 The slices are balanced against their own insertion delay, which their timing view gives as clock tree
 paths: 181 to 224 ps at the slow corner and 121 to 151 ps at the fast one, at the slew of the pin. Each
 branch is then padded at the hub with SLVT ``BUFx4`` until its registers are clocked with the latest branch,
-the slices' registers counted at their pin plus the view's insertion. One round of 23 pads brought the
-branches within 16 ps of each other. At the tree stage (estimated wires):
+the slices' registers counted at their pin plus the view's insertion. One round of 22 pads brought the
+branches within 20 ps of each other. At the tree stage (estimated wires):
 
 =========================================  ==================  ==================
 figure                                     slow                fast
 =========================================  ==================  ==================
 slice clock pins                           309 to 310 ps       215 to 216 ps
 slice registers (pin plus view)            490 to 534 ps       334 to 366 ps
-top registers (mean, min to max)           502, 487 to 522 ps  340, 328 to 358 ps
-SRAM clock pins                            505 to 520 ps       343 to 351 ps
-skew across both levels                    47 ps               38 ps
+top registers (mean, min to max)           498, 490 to 513 ps  338, 330 to 349 ps
+SRAM clock pins                            505 to 513 ps       342 to 347 ps
+skew across both levels                    44 ps               36 ps
 longest insertion                          534 ps              366 ps
-clock slew at the top's registers          50 ps
+clock slew at the top's registers          53 ps
 =========================================  ==================  ==================
 
 The trunk to a slice pin takes 310 ps against the plan's 330 ps, and the longest insertion 534 ps against the
 limit of 650 ps. The top's registers wait about 200 ps for the slices, so that both levels are clocked
-together. SLVT cells stay a small share of the top's cells.
+together. After routing, 14.9% of the top's 95,429 cells are SLVT, under the 35% limit.
 
 Scan
 ~~~~
@@ -424,21 +436,22 @@ M5 to M7, since the trunk crosses the south-west slice on M7. Global routing end
 The slice's abstract covers each of M1 to M6 with one obstruction over its whole outline, pins included, so
 the top reads a copy of it (``flow/top/open_pins.py``). The copy clips the obstructions to the outline and cuts
 each pin out of its own layer, with one spacing around it and open to the edge. Because the router lands a via
-on most pins, the copy also opens the layer above each pin by a via pad and a spacing, wherever the routed
-slice has no wire or via of its own there. Every opening holds no metal of the slice but the pin's own, so the
+on most pins, the copy also opens the layer above each pin, two spacings of that layer wider than the pin's
+own opening, wherever the routed slice has no wire or via of its own there. Every opening holds no metal of the slice but the pin's own, so the
 copy describes the same layout, and the top's sign-off configuration names it as the slice's LEF.
 
-Detailed routing does not close yet. The violations left stand where the wires turn into the slices' pins,
-which are 0.18 um apart along each edge, and where the seam channels' pins enter the spine. The run record of
-the top's routing gives the counts.
+Detailed routing does not close yet. Of 10,102 violations left, 9,892 stand within a micron of the slice pin
+edges, where the top's wires turn into neighbouring pins 0.18 um apart, and 210 elsewhere. The pin edge needs
+more room on the slice's side, as the run record of the top's routing explains.
 
 Timing
 ~~~~~~
 
 Timing is taken at the slow corner for setup and at the fast one for hold, with 5% derates, 10% on the SRAMs
 and 22 ps of setup uncertainty, in the functional mode with the scan ports. After placement (ideal clocks) the
-worst setup slack is +22.4 ps. With the tree and estimated wires it is +0.3 ps, and hold is +5.4 ps at the fast
-corner after repair with a 5 ps margin. On global routes, setup falls to about -32 ps, because the long buses
-to the slices and the east repeater registers are slower on their routed layers than the estimates, and the
-clock spread at the top's registers grows from 35 ps to 55 ps. The routed layout has not been extracted, since
-extraction refuses a layout with shorts.
+worst setup slack is +2.5 ps. With the tree and estimated wires it is 0.0 ps, and hold is +5.6 ps at the fast
+corner after repair with a 5 ps margin. On global routes setup falls to -46.5 ps after repair (TNS
+-1,604 ps), because the long buses to the slices and the east repeater registers are slower on their routed
+layers than the estimates, and the clock spread at the top's registers grows from 24 ps to 39 ps (61 ps
+across both levels, within the 120 ps limit). The routed layout has not been extracted, since extraction
+refuses a layout with shorts.
