@@ -1,5 +1,7 @@
 include = "signoff/pktbuf.limits.toml"
 design = "designs/pktbuf.json"
+# The top's GDS holds the four slices flat, about 5.2 million instances, so every tool gets three times its time.
+patience = 3
 
 [vars]
 slice_views = "build/slice/abstract"
@@ -31,8 +33,8 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
-# The top is laid out with a copy of the slice's abstract whose obstructions leave each pin open
-# (flow/top/open_pins.py), so the layout is checked against that copy.
+# The top is laid out with a copy of the slice's abstract whose obstructions leave each pin and the pin strip
+# open (flow/top/open_pins.py), so the layout is checked against that copy.
 [[macro]]
 name = "pktbuf_slice"
 lef = "build/top/pktbuf_slice.lef"

@@ -57,5 +57,8 @@ print(f"{len(used)} masters, {len(empty)} without layout: {', '.join(empty)}")
 # WRITE
 saving = db.SaveLayoutOptions()
 saving.format = "GDS2"
+# No time stamps, so that the same layout gives the same file and the sign-off of the top finds the slice's
+# GDS unchanged.
+saving.gds2_write_timestamps = False
 layout.write(args.out, saving)
 print(f"wrote {args.out}: {args.top}, {top.child_instances()} instances, dbu {layout.dbu} um")
