@@ -3,12 +3,35 @@ proc flow_figures {reports} {
     set block [ord::get_db_block]
 
     # UNCONSTRAINED ENDPOINTS
+    # The timer also lists input ports that drive nothing, and pins that have a setup check but no hold check
+    # (the reset synchronizers' first stages). Only endpoints without any setup check are counted.
     check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.rpt
     set file [open $reports/unconstrained.rpt]
-    set text [read $file]
+    set listed [lmap line [split [read $file] "\n"] { expr {[string match "  *" $line] ? [string trim $line] : [continue]} }]
     close $file
     set unconstrained 0
-    regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> unconstrained
+    set unloaded 0
+    foreach name $listed {
+        set port [get_ports -quiet $name]
+        if {$port ne ""} {
+            if {[get_property $port direction] eq "input"
+                && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+                incr unloaded
+                continue
+            }
+            report_checks -to $port -path_delay max -format end > $reports/endpoint.rpt
+        } else {
+            report_checks -to [get_pins $name] -path_delay max -format end > $reports/endpoint.rpt
+        }
+        set file [open $reports/endpoint.rpt]
+        set paths [read $file]
+        close $file
+        if {![regexp {\(MET\)|\(VIOLATED\)} $paths]} {
+            incr unconstrained
+            if {$unconstrained <= 10} { puts "unconstrained endpoint $name" }
+        }
+    }
+    puts "FIGURE unloaded_input_ports $unloaded"
     puts "FIGURE unconstrained_endpoints $unconstrained"
 
     # UNROUTED NETS
@@ -37,8 +60,9 @@ proc flow_figures {reports} {
     puts "FIGURE unconnected_supply_pins $unconnected"
 
     # MACROS
-    # A macro is illegal when it is unplaced, leaves the core or overlaps another macro.
-    set core [$block getCoreArea]
+    # A macro is illegal when it is unplaced, leaves the die or overlaps another macro. Hardened blocks stand
+    # outside the core at the top, so the die is the bound.
+    set core [$block getDieArea]
     set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
     set illegal {}
     foreach macro $macros {
