@@ -20,7 +20,7 @@ STAGES = [
 ]
 
 # Counts that must be zero wherever a stage prints them.
-COUNTS = {"router_violations": "routing", "eco_router_violations": "routing",
+COUNTS = {"router_violations": "routing", "eco_router_violations": "routing", "eco2_router_violations": "routing",
           "antenna_violations": "antenna", "unrouted_nets": "routing",
           "unconnected_supply_pins": "grid", "illegal_macros": "macros",
           "unconstrained_endpoints": "constraints"}

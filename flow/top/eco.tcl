@@ -62,8 +62,10 @@ if {$violations == 0} {
         puts "FIGURE routed_hold_wns_${corner}_ps [format %.1f [sta::worst_slack -min -corner $corner]]"
     }
 
+    # Setup keeps 20 ps in hand. After the last repair the routed layout read 8.3 ps worse than the repair's
+    # own estimate, and flat timing across both levels read the write ports' enables another 9 ps worse.
     global_route -start_incremental
-    repair_timing -setup -skip_size_down
+    repair_timing -setup -skip_size_down -setup_margin 20
     unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
     repair_timing -hold -hold_margin 5 {*}$hold_repair_options
     set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]

@@ -1,0 +1,52 @@
+set_thread_count 8
+
+# DESIGN
+source flow/top/libraries.tcl
+read_db $::env(TOP_DIR)/5_eco.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source flow/common/rc.tcl
+set_dont_use $::env(DONT_USE)
+source $::env(PNR_OPTIONS)
+set reports $::env(TOP_DIR)/reports
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# EXTRACTED WIRES
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(TOP_DIR)/5_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(TOP_DIR)/5_eco.spef
+}
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 -fields {slew cap fanout} > $reports/eco_setup.rpt
+foreach corner {slow fast} {
+    puts "FIGURE eco_setup_wns_${corner}_ps [format %.1f [sta::worst_slack -max -corner $corner]]"
+    puts "FIGURE eco_setup_tns_${corner}_ps [format %.1f [sta::total_negative_slack -max -corner $corner]]"
+    puts "FIGURE eco_hold_wns_${corner}_ps [format %.1f [sta::worst_slack -min -corner $corner]]"
+}
+
+# LAST REPAIR
+# The first repair leaves a few endpoints that its route moved. They are repaired on their own with a small
+# margin, so that few cells change and the route around them stays.
+global_route -start_incremental
+repair_timing -setup -skip_size_down -setup_margin 10
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 5 {*}$hold_repair_options
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_eco2.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/eco2_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set violations 0
+if {[file exists $reports/eco2_drc.rpt]} {
+    set file [open $reports/eco2_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+puts "FIGURE eco2_router_violations $violations"
+
+# SAVE
+write_db $::env(TOP_DIR)/5_eco2.odb
+write_def $::env(TOP_DIR)/5_eco2.def
