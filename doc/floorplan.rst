@@ -407,18 +407,22 @@ Power grid
 layer       width (um)   pitch a net (um)              joins
 ==========  ===========  ===========================  ========================================================
 M1          0.018        0.54, along the rows          spine cells; via stacks up to every M7 strap
-M7          0.544        10.8, VDD at 5.4 + 10.8 k,    the slices' M6 strap pins (cut pitch 0.078 um), the SRAMs'
-                         VSS 5.4 um east of it         M4 supply bars by via stacks, and M8
+M5 (SRAM)   0.12         5.4 a pair, over the SRAMs    the SRAMs' M4 supply bars
+M6 (SRAM)   0.288        10.8 a pair, over the SRAMs   the SRAMs' M5 straps
+M7          0.544        10.8, VDD at 5.4 + 10.8 k,    the slices' M6 strap pins and the SRAMs' M6 straps (cut
+                         VSS 5.4 um east of it         pitch 0.078 um), and M8
 M8          1.6          21.6                          M7 and M9
 M9          1.6          8.0, VSS at 1.2 + 8 k,        M8 (cut pitch 0.114 um); the bumps
                          VDD 4 um east of it
 ==========  ===========  ===========================  ========================================================
 
 The M7 straps cross the whole die, slices included, so each slice's M6 straps (10.8 um a net) are fed every
-10.8 um along their length. No strap is set on M6 over the SRAMs, which would take the horizontal tracks that
-the buses need there; their M4 bars reach M7 directly. The via arrays from M1 and from the SRAM bars up to M7
-take a cut pitch of 0.34 x 0.08 um, and those from M6 to M7 one of 0.078 um, since the default V6 arrays
-stand 34 nm apart where the rules want 45.
+10.8 um along their length. Over the SRAMs, M6 is the top's only horizontal layer. Their M4 bars (every
+0.768 um) first reached M7 by a via stack at each bar under each strap, whose M6 pads took about a fifth of those
+tracks, and the router could not close the buses over the handle table. The SRAMs now have M5 and M6 straps of
+their own, as in the slice, which take about 5% of M6 there. The via arrays from M1 up to M7 take a cut pitch of
+0.34 x 0.08 um, and those from M6 to M7 one of 0.078 um, since the default V6 arrays stand 34 nm apart where the
+rules want 45.
 
 The die is fed from bumps on a 50 um grid over its whole area, VDD and VSS in a checkerboard, 64 of each, with
 16 um pads. M9 is thin, so its straps stand 8 um apart for each net, and every pad lands on two straps of its

@@ -21,3 +21,14 @@ top_place_rtl_0710,top,place,-82.6,-579.5,-6.1,,,,,2026-12-20
 top_route_pins_open,top,route,-168.5,-7309.1,5.2,0,10149,,,2026-12-20
 top_route_edge_rows,top,route,-161.6,-62927.4,5.3,0,15425,14536,91367,2026-12-20
 top_route_above_pins,top,route,-170.5,-106578.4,2.2,0,16318,,,2026-12-20
+top_route_no_design_repair,top,route,-31.8,-695.4,5.0,0,17660,,,2026-12-20
+top_route_final,top,route,-46.5,-1603.6,5.1,0,10102,15985,95429,2026-12-20
+slice_place_pin_strip,slice,place,22.7,0.0,12.8,,,,,2026-12-20
+slice_final_pin_strip,slice,finish,38.6,0.0,9.1,0,0,10078,63908,2026-12-20
+slice_signoff_pin_strip,slice,signoff,52.9,0.0,0.5,0,0,10078,63908,2026-12-20
+top_route_pin_strip,top,route,-185.7,-108918.9,5.4,0,39,,,2026-12-20
+top_eco_pin_strip,top,eco,-176.0,-95108.8,-24.6,0,446,,,2026-12-20
+top_route_sram_straps,top,route,-17.3,-33.8,5.6,0,0,,,2026-12-20
+top_eco_no_margin,top,finish,-7.1,-9.6,4.5,0,0,,,2026-12-20
+top_eco_margin_20,top,finish,-24.4,-26.4,4.5,0,0,,,2026-12-20
+top_eco_two_rounds,top,finish,10.0,0.0,5.2,0,0,,93962,2026-12-20

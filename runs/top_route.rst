@@ -2,9 +2,9 @@ Top routing into the slice pins
 ===============================
 
 The top routes on M2 to M7 over the placed spine and the tree of the top's clock record, with the slices as
-blocks by their routed abstract. Global routing ends without overflow in every run below (18 to 19% of the
-tracks used, the tightest gcell at 117% beside the north edge over the handle table). Detailed routing does not
-close, and most of what is left stands where the wires enter the slices' pins.
+blocks by their routed abstract. Global routing ends without overflow in every run below. The first runs did not
+close detailed routing where the wires enter the slices' pins. A pin strip in the slice cured that, and a lighter
+SRAM grid then cured the congestion over the handle table.
 
 Slice pins shut in
 ------------------
@@ -35,39 +35,116 @@ time::
     slice edges: M6 short 4,144, M5 spacing 1,060, M6 end of line 902, V6 and V5 cut spacing 805
 
 Neither a rule that keeps vias inside pins to M1 and M2, nor four rows kept free of cells along the edges,
-changed that count. The routed slice has almost no M6 within 0.14 um of its pin edge (one wire, from x = 216.9
-to 240.1 um), so the copy now also opens the layer above each pin, less the slice's own wires and vias there
-read from its routed DEF.
+changed that count, and both were taken out again. The routed slice has almost no M6 within 0.14 um of its pin
+edge (one wire, from x = 216.9 to 240.1 um), so the copy now also opens the layer above each pin, less the
+slice's own wires and vias there, read from its routed DEF. With an opening one spacing wider than the pin's,
+the vias' pads still broke the wide-metal spacing to the obstruction beside them (6,587 of 9,029 violations at
+the edges in the router's report halfway through one run)::
+
+    violation type: Fixed Spacing
+        srcs: net:net15235 net:
+        bbox = (0.1840, 267.5840) - (0.2290, 267.6160) on Layer M6
+
+Openings two spacings wider did not close it either (see Pin strip).
+
+Repair on global routes
+-----------------------
+
+Setup reads worse at global route than on the tree stage's estimates. In the early runs the repair on global
+routes made it worse still: ``repair_design`` buffered the long buses for slew on the routed estimates and took
+the worst slack from -94.2 to -519.2 ps, the timing repair won most of it back (-6.7 ps), and the incremental
+route then left -170.5 ps. Without ``repair_design`` at that stage the same tree ended at -31.8 ps, so the route
+stage now repairs only timing.
+
+Pin strip
+---------
+
+Openings above the pins did not help: with them 9,892 of 10,102 violations stood within a micron of the pin
+edges, between the top's own wires on M5 to M7 that turn into neighbouring pins 0.18 um apart::
+
+    slice edges: M6 spacing 4,021, M6 end of line 2,035 and 411, M5 spacing 930, M6 short 691,
+                 V6 cut spacing 489, M7 end of line 464, V5 cut spacing 378
+
+The slice now leaves a strip of eight rows (2.16 um) between its pin edge and its core. Each pin crosses the
+strip, and a routing blockage keeps the slice's own M4 and M6 out of it. The top's copy of the abstract opens
+the strip on M3 to M6, less the slice's metal there with two spacings around it. The top can enter a pin
+anywhere along its 2.16 um. The slice itself still routes clean (setup +38.6 ps, hold +9.1 ps at FF in its
+flow), and its utilization after placement is 61.6% of the smaller core.
+
+With the strip the top's detailed route ended with 39 violations, all in the spine, and none at the slice
+edges. The ECO stage routed the 70 nets named in the router's report again, which left none, so the layout
+could be extracted for the first time.
+
+Wires over the handle table
+---------------------------
+
+That first routed layout read -176.0 ps of setup (TNS -95,109 ps) and -24.6 ps of hold at FF. The worst paths
+ran from the write engines' skid buffers to cells strewn along the top of the handle table's channels, and their
+nets were far longer than the distance between their cells. A net from x = 140.6 um to 56.1 um at y = 255 um
+took 228 um of wire, down to y = 184 um and back, round the macros. The timer said as much::
+
+    [INFO EST-0332] In places all signal layers along x or y are closed. Estimates and repairs lead wires
+    round these.
+
+The repair on extracted wires added 2,610 buffers and 886 hold buffers and reached -141.2 ps, and the route
+after it stopped with 446 violations::
+
+    [WARNING DRT-9910] 446 violations are left after 6 rounds; this call does not close the route.
+    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (772 to 829 in 16 passes). Cure: fewer wires
+    over blocks (most over u_handle_table.g_bank[0].u_low.u_macro): move or turn them so that buses go round,
+    widen the channels, or thin out the supply straps that cross them.
+
+Over the macros the top has only M5 to M7, and M6 is its only horizontal layer there. The SRAM grid joined each
+of the macros' M4 supply bars (every 0.768 um) to each M7 strap above it by a via stack, which left an M6 pad
+every 0.768 um under every M7 strap, about a fifth of the M6 tracks over the macros. The plan places the macros
+against the spine's north edge, so we kept them there and changed the grid. The macros now have M5 straps of
+their own, which pick up the bars, and M6 straps every 10.8 um, which reach the M7 straps, as in the slice.
+
+In the next run, global routing after repair read -17.3 ps (TNS -34 ps) against -185.7 ps, and the detailed
+route ended with no violation. On the extracted layout setup was -7.1 ps and hold -25.4 ps at FF.
+
+Repair on the routed layout
+---------------------------
+
+The ECO stage repairs setup and hold on the extracted wires and routes incrementally. Without a margin its
+repair reached +1.2 ps, and the extraction after its route read -7.1 ps again (TNS -9.6 ps, three endpoints),
+with +4.5 ps of hold at FF. The worst path ran from a write engine's slice valid register into slice 0's write
+pins. With 20 ps in hand the repair added 1,475 buffers and reached +21.2 ps, but its route moved three read
+return paths from slice 0 to -24.4 ps (TNS -26.4 ps)::
+
+    u_slice0/rd1_out_data[139] (pktbuf_slice)            383.6   726.6
+    rebuffer82610/Y (BUFx3_ASAP7_75t_R)                  106.3   832.9
+    load_slew44115/Y (BUFx3_ASAP7_75t_R)                 148.6   981.5
+    ...
+    u_rd_return1.return_data[139]$_DFF_P_/D                     1177.9     -24.4 ps
+
+A second round on the new extraction, with 10 ps in hand, resized 21 cells and added 8 hold buffers, and its
+route again ended clean. The final extraction reads +10.0 ps of setup at SS and +5.2 ps of hold at FF, with no
+router violation. The flat timing of both levels reads the write ports' enables lower, at -2.7 ps
+(``runs/flat_timing.rst``).
 
 Results
 -------
 
-======================================  ==============  ==============  ==============  ==============
-figure                                  stand-in        pins open       edge rows free  above pins open
-======================================  ==============  ==============  ==============  ==============
-setup WNS at global route, slow         -127.4 ps       -168.5 ps       -161.6 ps       see below
-setup TNS at global route, slow         -11,552 ps      -7,309 ps       -62,927 ps
-hold WNS at global route, fast          +5.4 ps         +5.2 ps         +5.3 ps
-global route overflow                   0               0               0
-router violations                       12,256          10,149          15,425
-of them at the slice pin edges          6,960           6,959           6,963
-======================================  ==============  ==============  ==============  ==============
+==================================  ==========  ==========  ==========  ==========  ==========
+figure                              pins open   edge rows   above pins  pin strip   SRAM
+                                                free        wider                   straps
+==================================  ==========  ==========  ==========  ==========  ==========
+setup WNS at global route, slow     -168.5 ps   -161.6 ps   -46.5 ps    -185.7 ps   -17.3 ps
+setup TNS at global route, slow     -7,309 ps   -62,927 ps  -1,604 ps   -108,919    -34 ps
+hold WNS at global route, fast      +5.2 ps     +5.3 ps     +5.1 ps     +5.4 ps     +5.6 ps
+global route overflow               0           0           0           0           0
+router violations                   10,149      15,425      10,102      39          0
+of them at the slice pin edges      6,959       6,963       9,892       0           0
+setup WNS, extracted, slow                                              -176.0 ps   -7.1 ps
+hold WNS, extracted, fast                                               -24.6 ps    -25.4 ps
+router violations after the ECO                                         446         0
+final setup WNS, slow                                                               +10.0 ps
+final hold WNS, fast                                                                +5.2 ps
+==================================  ==========  ==========  ==========  ==========  ==========
 
-The stand-in was the same opened copy in a scratch run of the same flow, before the vias inside pins were
-limited. The run with free edge rows also limited vias inside pins and called the router twice. Its spine
-violations grew from about 3,200 to 8,500, most of them where the seam channels' pins enter the spine (x = 350
-to 450 um at both edges), so the free rows were taken out again.
+Global-route figures are after the repair on global routes. The run with free edge rows called the router twice
+and limited vias inside pins; its spine violations grew from about 3,200 to 8,500, most of them where the seam
+channels' pins enter the spine, so the free rows were taken out again.
 
-Setup at global route
----------------------
-
-Setup reads 130 to 170 ps worse at global route than on the tree stage's estimates, where it met within 2 ps.
-The worst paths are long buses whose repair buffers each take 40 to 90 ps once the wires have layers, and the
-clock spread at the top's registers grows from 24 ps to 55 to 70 ps::
-
-    wr_east_data_q[548] -> u_slice3/wr1_data[36]     -160.2 ps, 16 buffers after the register
-    u_wr_engine0.line_count[0] -> record_wait[0][6]  -168.5 ps, launch clock 599 ps, capture 466 ps
-
-Not done: the routed layout has not been extracted (extraction refuses a layout with shorts, RCX-0577), so
-there is no timing on extracted wires and no sign-off slack run. The slow wires at global route, the clock
-spread after routing and the pin entry into the slices are open.
+The last column's final figures are those of the two-round ECO.

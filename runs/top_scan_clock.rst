@@ -29,9 +29,9 @@ Two placements of the 07:10 netlist ended 110 ps apart:
 =====================================  ============  ============
 figure                                 first         last
 =====================================  ============  ============
-functional setup WNS (slow, ideal)     -82.6 ps      +22.4 ps
+functional setup WNS (slow, ideal)     -82.6 ps      +17.2 ps
 functional setup TNS                   -579.5 ps     0
-hold WNS (ideal clocks)                -6.1 ps       -7.6 ps
+hold WNS (ideal clocks)                -6.1 ps       -4.0 ps
 =====================================  ============  ============
 
 In the first, the repair had reached -13.1 ps and then sized 28,773 cells down for area at its end, which left
@@ -40,8 +40,8 @@ strings of ``BUFx2`` on the wires from the write engines to the east repeater re
     u_wr_engine1.slice_wr_data[422] -> wr_east_data_q[934]   -82.6 ps, nine BUFx2 of 55 to 94 ps
 
 The repair now sizes no cell down (the spine is 12.7% full). The target for placement, -37 ps in the
-functional mode at the slow corner with the scan ports, is met. The last placement ends at +22.4 ps, and the
-two before it at +28.2 and +31.6 ps.
+functional mode at the slow corner with the scan ports, is met. The last placement, with the slice's pin strip and the
+lighter SRAM grid, ends at +17.2 ps, and earlier ones at +28.2, +31.6, +22.4 and +2.5 ps.
 
 Clock tree
 ----------
@@ -55,23 +55,23 @@ and the leaves aim at 45 ps.
 The branches are then padded at the hub until their registers are clocked together, the slices' registers
 counted at their pin plus the insertion of their slow view (181 to 224 ps). The first padding took 14 ps a pad
 and rounded to the nearest count, and one round overshot by 100 ps; the next round padded every branch in turn
-and took the whole tree to 614 ps. A pad gives about 20 ps, and counts now round down. One round of 23 pads
-leaves the branches within 16 ps.
+and took the whole tree to 614 ps. A pad gives about 20 ps, and counts now round down. One round of 21 pads
+leaves the branches within 20 ps.
 
 =====================================  ==============  ==============  ==============
 figure (tree stage, estimated wires)   first try       SRAM on leaf    final
 =====================================  ==============  ==============  ==============
-setup WNS, slow                        -158.2 ps       -4.2 ps         +0.3 ps
-setup TNS, slow                        -1,890.7 ps     -4.2 ps         0
+setup WNS, slow                        -158.2 ps       -4.2 ps         -1.1 ps
+setup TNS, slow                        -1,890.7 ps     -4.2 ps         -1.1 ps
 hold WNS, fast (after repair)          +5.5 ps         +5.7 ps         +5.4 ps
-top register skew, slow                39.8 ps         47.1 ps         34.8 ps
-skew across both levels, slow / fast   43.7 / 39.8 ps  47.1 / 40.5 ps  47.0 / 38.2 ps
-longest insertion, slow / fast         532 / 365 ps    533 / 366 ps    534 / 366 ps
-clock slew at registers, slow          89 ps           120 ps          50 ps
+top register skew, slow                39.8 ps         47.1 ps         21.6 ps
+skew across both levels, slow / fast   43.7 / 39.8 ps  47.1 / 40.5 ps  43.9 / 34.9 ps
+longest insertion, slow / fast         532 / 365 ps    533 / 366 ps    540 / 371 ps
+clock slew at registers, slow          89 ps           120 ps          47 ps
 =====================================  ==============  ==============  ==============
 
-The trunk reaches the slice pins in 310 ps at the slow corner, the plan's split being 330 ps, and the slices'
-registers land at 491 to 535 ps, under the 650 ps limit.
+The trunk reaches the slice pins in 316 ps at the slow corner, the plan's split being 330 ps, and the slices'
+registers land at 497 to 540 ps, under the 650 ps limit.
 
-Not checked: the skew and insertion figures rest on the slice's timing view and on estimated wires; the
-project's flat-timing script has not been run on the top's tree.
+These figures rest on the slice's timing view and on estimated wires. The routed tree, timed flat across both
+levels, is in ``runs/flat_timing.rst``.
