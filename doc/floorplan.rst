@@ -434,28 +434,26 @@ Routing
 ~~~~~~~
 
 Signals take M2 to M7, and M7 also runs over the slices, which keep to M6. The trunk and its branches keep to
-M5 to M7, since the trunk crosses the south-west slice on M7. Global routing ends without overflow, with 18 to
-19% of the tracks used and the tightest gcell beside the north edge over the handle table.
+M5 to M7, since the trunk crosses the south-west slice on M7.
 
 The slice's abstract covers each of M1 to M6 with one obstruction over its whole outline, pins included, so
-the top reads a copy of it (``flow/top/open_pins.py``). The copy clips the obstructions to the outline and cuts
-each pin out of its own layer, with one spacing around it and open to the edge. Because the router lands a via
-on most pins, the copy also opens the layer above each pin, two spacings of that layer wider than the pin's
-own opening, wherever the routed slice has no wire or via of its own there. Every opening holds no metal of the slice but the pin's own, so the
-copy describes the same layout, and the top's sign-off configuration names it as the slice's LEF.
+the top reads a copy of it (``flow/top/open_pins.py``). The copy clips the obstructions to the outline, cuts
+each pin out of its own layer with one spacing around it, and opens the slice's pin strip on M3 to M6, less the
+slice's own metal there with two spacings around it. The opened region holds no metal of the slice but its pins,
+so the copy describes the same layout, and the top's sign-off configuration names it as the slice's LEF.
 
-Detailed routing does not close yet. Of 10,102 violations left, 9,892 stand within a micron of the slice pin
-edges, where the top's wires turn into neighbouring pins 0.18 um apart, and 210 elsewhere. The pin edge needs
-more room on the slice's side, as the run record of the top's routing explains.
+With the pin strip the top's wires reach the pins without a violation. Over the handle table, M6 is the only
+horizontal layer, and the SRAMs' own M5 and M6 straps leave it free enough for the buses that cross there (see
+Power grid). Global routing ends without overflow, and detailed routing, and the two ECO rounds after it, end
+with no violation. The run record of the top's routing gives the counts of each step.
 
 Timing
 ~~~~~~
 
 Timing is taken at the slow corner for setup and at the fast one for hold, with 5% derates, 10% on the SRAMs
 and 22 ps of setup uncertainty, in the functional mode with the scan ports. After placement (ideal clocks) the
-worst setup slack is +2.5 ps. With the tree and estimated wires it is 0.0 ps, and hold is +5.6 ps at the fast
-corner after repair with a 5 ps margin. On global routes setup falls to -46.5 ps after repair (TNS
--1,604 ps), because the long buses to the slices and the east repeater registers are slower on their routed
-layers than the estimates, and the clock spread at the top's registers grows from 24 ps to 39 ps (61 ps
-across both levels, within the 120 ps limit). The routed layout has not been extracted, since extraction
-refuses a layout with shorts.
+worst setup slack is +17.2 ps. With the tree and estimated wires it is -1.1 ps, and hold is +5.4 ps at the fast
+corner after repair with a 5 ps margin. On global routes setup reads -17.3 ps after repair, and on the extracted
+layout -7.1 ps. The ECO stage repairs on the extracted wires in two rounds (20 ps and then 10 ps in hand), and
+the final layout reads +10.0 ps of setup at SS and +5.2 ps of hold at FF. Flat timing across both levels reads
+-2.7 ps on the write ports' tvalid enables, which stands open (``runs/flat_timing.rst``).
