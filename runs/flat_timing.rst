@@ -20,77 +20,54 @@ Two settings differ from a plain read of the top's constraints:
 Inputs of this run
 ------------------
 
-The top is not routed yet (its routing stage stops on pin access to the slices), so this run is not the final
-one. The top's side came from its clock-tree database, and its wires are estimated from the placement. The
-slice's side is final.
-
-===============  ====================================  =============================================
-input            file                                  source
-===============  ====================================  =============================================
-top netlist      build/flat/top_cts/4_cts.v            write_verilog from build/top/4_cts.odb (07:22)
-top parasitics   build/flat/top_cts/4_cts.spef         estimate_parasitics -placement on the same
-slice netlist    build/slice/6_final.v                 slice finish stage (07:45)
-slice parasitics build/slice/6_final.spef              slice finish stage, extracted
-constraints      constraints/pktbuf.sdc                SIGNOFF_MODE=func
-===============  ====================================  =============================================
-
-The final run is ``make flat-timing`` with no overrides once build/top/6_final.v and 6_final.spef exist.
-This one was::
-
-    make flat-timing FLAT_TOP_NETLIST=build/flat/top_cts/4_cts.v FLAT_TOP_SPEF=build/flat/top_cts/4_cts.spef
+Both levels are final: ``make flat-timing`` with no overrides, on build/top/6_final.v and 6_final.spef (the
+top after its two ECO rounds, commit fa9153e) and build/slice/6_final.v and 6_final.spef (the slice with its pin
+strip, commit e0a4ee7).
 
 Results
 -------
 
-Every loaded net had parasitics. Tie cells aside, the drivers without parasitics are unread outputs only.
+Every loaded net had parasitics.
 
 ==================================  ============  ============  ======
 figure                              SS            FF            bar
 ==================================  ============  ============  ======
-setup WNS                           -18.6 ps      +122.4 ps     >= 0
-setup TNS                           -92.0 ps      0             
-hold WNS                            +24.4 ps      +5.6 ps       >= 0
-clock insertion, latest register    526.8 ps      361.2 ps      650 ps
-clock insertion, earliest register  485.9 ps      325.5 ps      
-clock insertion, mean               508.0 ps      346.4 ps      
-skew across the hierarchy           40.9 ps       35.7 ps       120 ps
-skew within a slice, worst          32.8 ps       25.8 ps       60 ps
-SRAM clock pins                     497 to 520    335 to 357    
+setup WNS                           -2.7 ps       +160.2 ps     >= 0
+setup TNS                           -15.1 ps      0
+hold WNS                            +28.8 ps      +5.2 ps       >= 0
+clock insertion, latest register    540.8 ps      383.9 ps      650 ps
+clock insertion, earliest register  484.3 ps      336.5 ps
+clock insertion, mean               518.1 ps      366.0 ps
+skew across the hierarchy           56.5 ps       47.3 ps       120 ps
+skew within a slice, worst          30.8 ps       23.3 ps       60 ps
+SRAM clock pins                     505 to 532    348 to 374
 ==================================  ============  ============  ======
 
-The run fails at SS on setup alone. Its worst paths all cross into a slice or leave the top by scan_out::
+The run fails at SS on setup alone, on the write ports' ``tvalid`` enables into the skid entries::
 
-    PATH setup slow -18.6 u_rd_engine1.slice_rd_index[4]$_DFFE_PP_/QN -> u_slice1/g_read_queue[1].u_read_queue.slot_row[18]$_DFFE_PP_/D
-    PATH setup slow -17.3 u_wr_engine1.slice_wr_data[331]$_DFFE_PP_/QN -> u_slice0/wr_data_q[843]$_DFFE_PP_/D
-    PATH setup slow -16.5 u_rd_return0.return_data[1930]$_DFF_P_/QN -> scan_out[6]
-    PATH setup slow -16.1 u_wr_engine0.slice_wr_data[388]$_DFFE_PP_/QN -> u_slice0/wr_data_q[388]$_DFFE_PP_/D
-    PATH setup slow -8.3 wr_east_data_q[72]$_DFF_P_/QN -> u_slice3/wr_data_q[72]$_DFFE_PP_/D
-    PATH hold fast 5.6 u_wr_engine1.slice_wr_data[266]$_DFFE_PP_/QN -> u_wr_engine1.slice_wr_data[497]$_DFFE_PP_/SI
-    PATH hold fast 5.6 u_handle_table.command_data[0][42]$_DFFE_PP_/QN -> u_handle_table.g_bank[0].u_low.u_macro/wd_in[42]
+    PATH setup slow -2.7 wr0_tvalid -> u_wr_engine0.u_ingress.entry[0][524]$_DFFE_PP_/D
+    PATH setup slow -2.4 wr1_tvalid -> u_wr_engine1.u_ingress.entry[0][286]$_DFFE_PP_/D
+    PATH setup slow -1.9 wr1_tvalid -> u_wr_engine1.u_ingress.entry[1][545]$_DFFE_PP_/D
 
-On the worst path the read index leaves the engine at 619 ps, crosses the spine through an inverter and eight
-buffers (1004 ps at the last one), and inside the slice passes an input buffer and two hold buffers (HB2xp67 and
-HB1xp67, 93 ps together) before the read queue register. The slice's constraints give its inputs a minimum
-delay of 0, and its hold repair answered that with these buffers. Flat at FF, the shortest path through them
-has 292.6 ps of hold, so in place they cost setup and protect nothing. The top's clock-tree report,
-which reads the slices' views, had the path from wr_east_data_q[72] into u_slice3 at +3.6 ps, against -8.3 ps
-flat. Those views were written at 07:31, before the slice's last routing, so the gap mixes the two changes.
+The top's own timing of the same layout reads these paths at +10 ps or more. Each tvalid reaches the load
+enables of both skid entries, over a thousand registers, through a buffer tree that also carries hold buffers,
+since the port's minimum input delay is 0. The paths that cross into the slices, which failed in the run on
+placement estimates, now pass.
 
 Worst slack at the register and memory inputs of each level:
 
 =========  ============  ============  ============  ============
 level      setup SS      hold SS       setup FF      hold FF
 =========  ============  ============  ============  ============
-top        -6.4 ps       +24.4 ps      +122.4 ps     +5.6 ps
-u_slice0   -17.3 ps      +30.4 ps      +290.7 ps     +9.1 ps
-u_slice1   -18.6 ps      +30.4 ps      +279.8 ps     +9.1 ps
-u_slice2   -0.9 ps       +30.4 ps      +285.5 ps     +9.1 ps
-u_slice3   -8.3 ps       +30.4 ps      +296.3 ps     +9.1 ps
+top        -2.7 ps       +33.0 ps      +160.2 ps     +5.2 ps
+u_slice0   +38.6 ps      +28.8 ps      +284.6 ps     +9.1 ps
+u_slice1   +38.6 ps      +28.8 ps      +331.6 ps     +9.1 ps
+u_slice2   +12.8 ps      +28.8 ps      +258.1 ps     +9.1 ps
+u_slice3   +38.6 ps      +28.8 ps      +318.5 ps     +9.1 ps
 =========  ============  ============  ============  ============
 
-Hold inside each slice is 9.1 ps at FF, the same as the slice alone, and its register skew is 32.8 ps at SS,
-also as alone. The slices' registers are clocked 17 ps later on average than the top's (512 against 495 ps at
-SS), which helps paths into the slices and hurts paths out of them.
+Hold inside each slice is 9.1 ps at FF, the same as the slice alone. The slices' registers are clocked 24 ps
+later on average than the top's (523 against 500 ps at SS).
 
 Reports: build/flat/slow/ and build/flat/fast/ (setup.rpt and hold.rpt with 20 paths a group, clock.rpt with
 the arrivals by level), logs build/flat/slow.log and fast.log.
@@ -113,8 +90,6 @@ With a top SPEF path that does not exist, it stopped at once::
 Not checked
 -----------
 
-- The routed top. Every top-side figure above comes from placement estimates and must be taken again on the
-  final files.
 - Shift mode, and the typical corner.
 - Crosstalk. The SPEFs are read with their couplings grounded.
 - Skew and insertion of pclk. Only the core clock has bars here.

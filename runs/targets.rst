@@ -23,25 +23,26 @@ How each figure is taken:
 Results
 -------
 
-The run used build/slice/1_floorplan.def and 6_final.def, build/slice/6_final.v, the top's netlist from its
-clock-tree stage (build/flat/top_cts/4_cts.v, since the top is not routed yet),
-build/signoff/pktbuf.function/report.json (06:32) and the flat timing log of the same stage.
+The run used build/slice/1_floorplan.def and 6_final.def, build/slice/6_final.v, build/top/6_final.v (the top
+after its two ECO rounds, commit fa9153e), build/signoff/pktbuf.function/report.json and the flat timing log
+of the final layouts.
 
 ==============================  ==========================  ================  ======
 target                          value                       bar               result
 ==============================  ==========================  ================  ======
-slice utilization, floorplan    54.8% (61.5% final)         53 to 57%         PASS
-SLVT share, slice               4.9% of 64,841 cells        at most 35%       PASS
-SLVT share, top                 20.4% of 94,241 cells       at most 35%       PASS
+slice utilization, floorplan    57.7% (64.3% final)         53 to 57%         FAIL
+SLVT share, slice               2.8% of 63,908 cells        at most 35%       PASS
+SLVT share, top                 14.0% of 95,468 cells       at most 35%       PASS
 read latency, issue to data     9 cycles (credit 11)        at most 10        PASS
-clock insertion at SS           526.8 ps                    at most 650 ps    PASS
-skew across the hierarchy, SS   40.9 ps                     at most 120 ps    PASS
-skew within a slice, SS         32.8 ps                     at most 60 ps     PASS
+clock insertion at SS           540.8 ps                    at most 650 ps    PASS
+skew across the hierarchy, SS   56.5 ps                     at most 120 ps    PASS
+skew within a slice, SS         30.8 ps                     at most 60 ps     PASS
 ==============================  ==========================  ================  ======
 
-The top's SLVT share, skew and insertion must be taken again on its final netlist and flat timing. Its clock
-tree is built, so the clock figures should move little with routing, but repair after routing can change the
-cell mix.
+The slice's starting utilization was 54.5% in the outline fixed at RTL freeze. The pin strip (2.16 um below
+the core, for the top's routing into the slice pins) took eight rows out of that core, which raises the figure
+to 57.7%. One more macro-row step of the outline (114.48 um) would give 54.7%. The miss stands in
+``signoff/pending``.
 
 Bad inputs
 ----------
@@ -53,9 +54,11 @@ copy of the flat timing log without its skew figure. It passes only if both are 
     CHECK FAIL clock skew hierarchy: no flat_clock_skew_ps at slow in build/targets/bad/slow.log
     CHECK FAIL targets: 2 of 7
 
+With the final inputs the bad copies fail as well (3 of 7, the utilization miss included).
+
 Not checked here
 ----------------
 
 - Throughput. The bench's 99.9% is judged by sign-off as a goal (at least 97%).
-- The ECO limits (cells added, resized and moved per level). No ECO has run yet.
+- The ECO limits (cells added, resized and moved per level). The B0 ECOs have not run yet.
 - The slice's utilization after placement against its routing limit, which the floorplan check holds.
