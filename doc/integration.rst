@@ -26,10 +26,9 @@ clocked with the same latency from the chip's clock spine, within the chip's ske
 =========================================  ====================================================
 figure                                     value
 =========================================  ====================================================
-clock latency, ``clk`` pin to registers    491 to 535 ps at the slow corner and at most 366 ps at
+clock latency, ``clk`` pin to registers    484 to 541 ps at the slow corner and 337 to 384 ps at
                                            the fast one, for the registers of both levels, from the
-                                           top's clock-tree stage with estimated wires. The routed
-                                           figure will replace it.
+                                           flat timing of the routed layouts.
 insertion delay, ``clk`` pin to any flop   at most 650 ps
 =========================================  ====================================================
 
