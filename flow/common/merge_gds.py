@@ -1,4 +1,5 @@
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -24,13 +25,14 @@ known = {cell.name for library in libraries for cell in library.each_cell()}
 
 # DEF
 # The layer map and the LEF/DEF options come from the platform's technology file. The LEF files are given
-# with their full paths, because the file's own are relative to its folder. Every macro is taken from the
-# GDS libraries and none from LEF geometry, so a cell with no layout comes in empty.
+# with their full paths, because the reader takes a relative one from the DEF's folder. A LEF that it does not
+# find leaves its macro without a size, and a mirrored instance of it then lands one height too low. Every macro
+# is taken from the GDS libraries and none from LEF geometry, so a cell with no layout comes in empty.
 technology = db.Technology()
 technology.load(args.layer_map)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = args.lefs
+config.lef_files = [os.path.abspath(path) for path in args.lefs]
 config.read_lef_with_def = False
 config.macro_resolution_mode = 2
 config.macro_layouts = libraries
