@@ -17,12 +17,13 @@ EQUIV_SLICE_DEF ?= $(SLICE_FINAL_DEF)
 EQUIV_TOP_DEF   ?= $(or $(TOP_FINAL_DEF),$(TOP_DIR)/3_place.def)
 
 # JOB
-# Usage: $(call equiv_job,LEVEL,TOP,CLOCKS,CONTROL_RULE,GOLDEN_X).
+# Usage: $(call equiv_job,LEVEL,TOP,GOLDEN,CANDIDATE,CLOCKS,CONTROL_RULE,GOLDEN_X), GOLDEN and CANDIDATE in inputs/.
 equiv_comma := ,
 equiv_list = $(subst ' ','$(equiv_comma) ',$(strip $(foreach word,$(1),'$(word)')))
-equiv_job = sed -e 's|@TOP@|$(2)|' -e "s|@LIBERTY@|$(call equiv_list,$(EQUIV_LIBS))|" \
-  -e "s|@CLOCKS@|$(call equiv_list,$(3))|" -e 's|@CONTROL_RULE@|$(4)|' -e 's|@GOLDEN_X@|$(5)|' \
-  -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(EQUIV_ROOT)/$(1)/job.yaml
+equiv_job = sed -e 's|@TOP@|$(2)|' -e 's|@GOLDEN@|$(3)|' -e 's|@CANDIDATE@|$(4)|' \
+  -e "s|@LIBERTY@|$(call equiv_list,$(EQUIV_LIBS))|" -e "s|@CLOCKS@|$(call equiv_list,$(5))|" \
+  -e 's|@CONTROL_RULE@|$(6)|' -e 's|@GOLDEN_X@|$(7)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' -e 's|@THREADS@|$(THREADS)|' \
+  $(EQUIV_JOB) > $(EQUIV_ROOT)/$(1)/job.yaml
 
 # VERDICT
 # Only the expected exit passes. For the real levels that is 0, since a time-out or an open proof ends as 2.
@@ -70,7 +71,7 @@ $(eval $(call equiv_inputs,slice,pktbuf_slice,$(EQUIV_SLICE_DEF),$(SLICE_RTL_FIL
   $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(LIBS_SLOW)))
 
 equiv-slice: $(EQUIV_ROOT)/slice/inputs/netlist.v $(EQUIV_ROOT)/slice/inputs/reference.v $(EQUIV_JOB)
-	@$(call equiv_job,slice,pktbuf_slice,clk,on,free)
+	@$(call equiv_job,slice,pktbuf_slice,reference.v,netlist.v,clk,on,free)
 	@$(call equiv_verdict,slice,0)
 
 # TOP
@@ -82,9 +83,26 @@ equiv-slice: $(EQUIV_ROOT)/slice/inputs/netlist.v $(EQUIV_ROOT)/slice/inputs/ref
 $(eval $(call equiv_inputs,top,pktbuf,$(EQUIV_TOP_DEF),$(RTL_FILES),pktbuf_slice $(MACROS),\
   $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_LEF),$(LIBS_SLOW) $(SLICE_LIB_SLOW)))
 
-equiv-top: $(EQUIV_ROOT)/top/inputs/netlist.v $(EQUIV_ROOT)/top/inputs/reference.v $(EQUIV_JOB)
-	@$(call equiv_job,top,pktbuf,clk apb_pclk,off,dont_care)
+# The checker relates the RTL's registers to plain flip-flops but not to the scan flip-flops, even with their scan
+# pins tied off, and ends without a verdict. The top is therefore proven in two steps, both with scan_en held low:
+# the RTL against a copy in which every scan flip-flop is the plain one of the same drive, and then that copy
+# against the layout netlist. The second step proves the copy itself, and it takes golden_x free, since the copy
+# holds no x.
+EQUIV_TOP_SCAN := $(EQUIV_ROOT)/top-scan
+
+$(EQUIV_ROOT)/top/inputs/functional.v: $(EQUIV_ROOT)/top/inputs/netlist.v $(EQUIV_COPY)
+	$(PYTHON_EXE) $(EQUIV_COPY) $< $@ --top pktbuf --unscan SDFH DFFHQN --scan-pins SE SI
+
+$(EQUIV_TOP_SCAN)/inputs/functional.v: $(EQUIV_ROOT)/top/inputs/functional.v $(EQUIV_ROOT)/top/inputs/reference.v
+	@mkdir -p $(@D) $(EQUIV_TOP_SCAN)/logs
+	cp $< $(EQUIV_ROOT)/top/inputs/netlist.v $(EQUIV_ROOT)/top/inputs/reference.v.boxes $(@D)/
+
+equiv-top: $(EQUIV_ROOT)/top/inputs/functional.v $(EQUIV_ROOT)/top/inputs/reference.v \
+  $(EQUIV_TOP_SCAN)/inputs/functional.v $(EQUIV_JOB)
+	@$(call equiv_job,top,pktbuf,reference.v,functional.v,clk apb_pclk,off,dont_care)
 	@$(call equiv_verdict,top,0)
+	@$(call equiv_job,top-scan,pktbuf,functional.v,netlist.v,clk apb_pclk,off,free)
+	@$(call equiv_verdict,top-scan,0)
 
 # DAMAGED SLICE
 # One AND gate before a read data register of bank 0 becomes an OR gate. The target passes only when the
@@ -100,6 +118,6 @@ $(EQUIV_BAD)/inputs/reference.v: $(EQUIV_ROOT)/slice/inputs/reference.v
 	cp $< $<.boxes $(@D)/
 
 equiv-bad: $(EQUIV_BAD)/inputs/netlist.v $(EQUIV_BAD)/inputs/reference.v $(EQUIV_JOB)
-	@$(call equiv_job,bad,pktbuf_slice,clk,on,free)
+	@$(call equiv_job,bad,pktbuf_slice,reference.v,netlist.v,clk,on,free)
 	@$(call equiv_verdict,bad,1)
 

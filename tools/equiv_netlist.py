@@ -24,6 +24,24 @@ def drop_ports(text, module, ports):
     return text
 
 
+def unscan(text, scan_cell, plain_cell, scan_pins):
+    pattern = re.compile(r"^(\s*)" + re.escape(scan_cell) + r"(\w*)(\s+\S+\s*\()(.*?)\);", re.DOTALL | re.MULTILINE)
+    count = 0
+
+    def plain(match):
+        nonlocal count
+        pins = re.findall(r"\.(\w+)\(([^)]*)\)", match.group(4))
+        if not {pin for pin, net in pins} >= set(scan_pins):
+            sys.exit(f"{match.group(3).strip()} has no pin among {' '.join(scan_pins)}")
+        kept = [f".{pin}({net})" for pin, net in pins if pin not in scan_pins]
+        count += 1
+        return match.group(1) + plain_cell + match.group(2) + match.group(3) + ",\n    ".join(kept) + ");"
+
+    text = pattern.sub(plain, text)
+    print(f"{count} {scan_cell} flip-flops written as {plain_cell}")
+    return text
+
+
 def damage(text, old_cell, new_cell, register):
     instances = list(re.finditer(r"^\s*(\S+)\s+(\S+)\s*\((.*?)\);", text, re.DOTALL | re.MULTILINE))
     pins = [dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^)]*)\)", instance.group(3)))
@@ -59,7 +77,7 @@ def damage(text, old_cell, new_cell, register):
 
 def main():
     parser = argparse.ArgumentParser(description="Copy a flat gate netlist with output ports taken off, "
-                                     "or with one gate changed.")
+                                     "with its scan flip-flops made plain, or with one gate changed.")
     parser.add_argument("netlist")
     parser.add_argument("copy")
     parser.add_argument("--top", required=True)
@@ -68,12 +86,20 @@ def main():
                         help="change the OLD cell nearest before the first matching register into NEW, "
                         "with the same pins")
     parser.add_argument("--register", default="data", help="pattern of the register behind the changed gate")
+    parser.add_argument("--unscan", nargs=2, metavar=("SCAN", "PLAIN"),
+                        help="write every SCAN flip-flop as the PLAIN one of the same drive and threshold")
+    parser.add_argument("--scan-pins", nargs="+", default=[], metavar="PIN",
+                        help="pins of the scan flip-flop that the plain one lacks")
     arguments = parser.parse_args()
+    if arguments.unscan and not arguments.scan_pins:
+        parser.error("--unscan needs --scan-pins")
 
     with open(arguments.netlist) as file:
         text = file.read()
     if arguments.drop_port:
         text = drop_ports(text, arguments.top, arguments.drop_port)
+    if arguments.unscan:
+        text = unscan(text, *arguments.unscan, arguments.scan_pins)
     if arguments.swap:
         text = damage(text, *arguments.swap, arguments.register)
     with open(arguments.copy, "w") as file:
