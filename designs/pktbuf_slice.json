@@ -70,7 +70,7 @@
       "+test=apb_reset",
       "+test=exhaustion",
       "+test=contention",
-      "+test=backpressure +seed=3"
+      "+test=backpressure +seed=3 +sram_faults=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -290,12 +290,15 @@ module pktbuf_tb;
   // RUN STATE
   string test_name;
   int seed;
+  int sram_mode;                // +sram_faults: read errors from the slice SRAM models
   int watchdog_cycles;
   int next_id;
   pktbuf_random size_random[2];
 
   initial begin
     board = new();
+    if ($value$plusargs("sram_faults=%d", sram_mode))
+      board.sram_faults = sram_mode == 1;
     check_outputs = 1'b0;
     check_publish = 1'b0;
     next_id = 1;
@@ -1205,6 +1208,7 @@ module pktbuf_tb;
     quiesce(8000);
     check_free_pages("after backpressure");
     check_counters("after backpressure");
+    expect_register(ADDR_STATUS, board.sram_faults ? 32'h0000_0101 : 32'h0000_0100, "STATUS after backpressure");
   endtask
 
   // MULTICAST

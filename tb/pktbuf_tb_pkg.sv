@@ -385,6 +385,7 @@ package pktbuf_tb_pkg;
 
     // injection state
     ecc_kind_t inject;
+    bit sram_faults;           // every slice read carries one error per lane
     accepted_line_t recent[$];
     int unsure_window;
 
@@ -398,6 +399,7 @@ package pktbuf_tb_pkg;
       freed_handles = 0;
       check_request_latency = 1'b0;
       inject = ECC_NONE;
+      sram_faults = 1'b0;
       unsure_window = 64;
       clear_counts();
       for (int port = 0; port < 2; port++) begin
@@ -596,7 +598,7 @@ package pktbuf_tb_pkg;
             error(cycle, $sformatf("rd%0d handle %0d line %0d tuser %b, expected 1 (double error injected)", port, read.handle, line, user));
         default: ;
       endcase
-      if (kind == ECC_SINGLE)
+      if (kind == ECC_SINGLE || (kind == ECC_NONE && sram_faults))
         corrected_sure++;
       if (kind == ECC_UNSURE) begin
         corrected_unsure++;
