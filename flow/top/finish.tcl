@@ -18,6 +18,20 @@ check_placement
 source checks/flow_figures.tcl
 flow_figures $::env(TOP_DIR)/reports
 
+# NET NAMES
+# Each trunk buffer of the clock tree and its output net share one name, which a Verilog netlist can't hold.
+# Such nets take "_clk" after the name.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_clk
+        incr renamed
+    }
+}
+puts "FIGURE renamed_nets $renamed"
+
 # OUTPUTS
 # Extraction, in the report stage, drops the router's patches, so the outputs are written here.
 write_db $::env(TOP_DIR)/6_final.odb
