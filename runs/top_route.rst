@@ -123,6 +123,39 @@ route again ended clean. The final extraction reads +10.0 ps of setup at SS and 
 router violation. The flat timing of both levels reads the write ports' enables lower, at -2.7 ps
 (``runs/flat_timing.rst``).
 
+M2 rails in the spine
+---------------------
+
+The deck's rule V1.S.3 keeps V1 cuts 30 nm apart corner to corner, which the router's technology file does not
+hold. The top's sign-off drc found 289 such markers in the spine (on 608 of 3,040 windows), each between a
+signal via and a V1 cut of a supply stack under an M7 strap, about 27 nm apart on the diagonal::
+
+    V1.S.3 26.82 223.566 26.821 223.599
+    net33900: NEW M1 ( 26811 223605 ) VIA12      (signal cut 45 nm above the rail)
+
+The spine's rails are M1 alone, so those stacks land bare V1 cuts among the cells' pins. In the slice, M2 rails
+lie over the M1 rails and the router's own M2 spacing keeps signal vias away from them, so we tried the same
+grid in the spine (M1 and M2 rails, M2 to M7 stacks) in one run from the floorplan on, on commit b26c4d8 with
+that grid change alone. It took 13% of the
+spine's M2 tracks (M2 capacity 5.11 to 4.45 million), and the nets from the slices' pin edges into the rows
+next to them took long detours: a read-return net from slice 0 ran 348 um of wire between cells 100 um apart
+on the spine's top row. The run ended in the second ECO round, whose extraction refused the layout, and the grid
+went back to M1 rails.
+
+=================================  ===========  ===========
+figure                             M1 rails     M1 and M2
+                                                rails
+=================================  ===========  ===========
+setup WNS at global route, slow    -149.6 ps    -238.5 ps
+after repair on global routes      -17.3 ps     -43.5 ps
+TNS after that repair              -34 ps       -1,649 ps
+router violations                  0            0
+setup WNS, extracted, slow         -7.1 ps      -99.4 ps
+router violations after the ECO    0            188
+=================================  ===========  ===========
+
+The second column's ECO left 73 shorts, so the layout could not be extracted for the second round.
+
 Results
 -------
 
