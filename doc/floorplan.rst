@@ -160,12 +160,21 @@ into the core, where the top's supply sources expect it.
 layer  width (um)   pitch (um)     reason
 =====  ===========  =============  ==========================================
 M1/M2  0.018        0.54 (rows)    cell rails
-M5     0.12         5.4 per pair   every 7.9 um channel row gets both nets
+M5     0.12         5.418 per pair two straps of each net in every channel row
 M6     0.288        10.8 per pair  M6 carries the crossbar over the macros
 =====  ===========  =============  ==========================================
 
 The macros bring their supplies as M4 bars across their width every 0.768 um, which the M5 straps cross and
 join. The limit for the slice's static drop is 1% of the supply, its share of the 3% per rail.
+
+The M5 pairs (0.36 um apart) repeat eight times per macro pair, and the grid script derives their pitch and
+offset from the placed macros, so that pairs stand half a pitch either side of every channel's center. Each
+channel row then meets two straps of each net, 1.2 um in from its ends, and no strap comes within 1.8 um of a
+macro's pin edge. The first grid used a fixed pitch of 5.4 um. Where a channel row met only one strap of a net,
+the current of its far end ran about 5 um along the M1 and M2 rails, which gave most of the 1.39% (VDD) and 1.67%
+(VSS) of static drop that its sign-off read. One VDD strap also crossed a macro 46 nm inside its pin edge, where
+its M4 via landed 24 nm from the macro's signal pins (M4.S.2 wants 40 nm). The floorplan log counts supply shapes
+within 40 nm of an SRAM signal pin (``sram_pin_edge_vias``): 33 with the first grid, 0 now.
 
 Taps
 ~~~~
