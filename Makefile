@@ -219,14 +219,16 @@ flow-top: gds-top report-top
 flow-gate:
 	python3 checks/flow_gate.py --pending signoff/pending $(FLOW_GATE_LOGS)
 
-# A finish log with a hold miss and two router violations must fail the gate on both.
+# A finish log with a hold miss and two router violations, and a floorplan log with supply vias at an SRAM's pin
+# edge, must fail the gate on each.
 .PHONY: flow-gate-bad
 flow-gate-bad:
 	@if python3 checks/flow_gate.py --pending signoff/pending tests/cases/flow_gate_bad/slice/logs \
 	  > $(BUILD)/flow_gate_bad.log; then echo "GATE FAIL flow_gate_bad: the bad log passed"; exit 1; fi
 	@grep -q "final_hold_wns_fast_ps = -3" $(BUILD)/flow_gate_bad.log
 	@grep -q "router_violations = 2" $(BUILD)/flow_gate_bad.log
-	@echo "flow_gate_bad: the bad log fails on its hold miss and its router violations, as it should"
+	@grep -q "sram_pin_edge_vias = 33" $(BUILD)/flow_gate_bad.log
+	@echo "flow_gate_bad: the bad logs fail on the hold miss, the router violations and the vias at the pin edge, as they should"
 
 # A copy of the routed slice with a port left without its delay, an exception on a port that does not exist, a
 # net without wires, a tap cell without its ground and two overlapping macros must fail the gate on each.

@@ -23,7 +23,7 @@ STAGES = [
 COUNTS = {"router_violations": "routing", "eco_router_violations": "routing", "eco2_router_violations": "routing",
           "antenna_violations": "antenna", "unrouted_nets": "routing",
           "unconnected_supply_pins": "grid", "illegal_macros": "macros",
-          "unconstrained_endpoints": "constraints"}
+          "unconstrained_endpoints": "constraints", "sram_pin_edge_vias": "drc"}
 
 # The last stage must print each of these.
 LAST_STAGE_COUNTS = ("unconstrained_endpoints", "unrouted_nets", "unconnected_supply_pins", "illegal_macros")
