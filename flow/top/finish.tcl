@@ -18,6 +18,17 @@ check_placement
 source checks/flow_figures.tcl
 flow_figures $::env(TOP_DIR)/reports
 
+# V1 KEEP-OUTS
+# The routing stage's obstructions served the router alone.
+set removed 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "V1"} {
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+    }
+}
+puts "FIGURE v1_keepouts_removed $removed"
+
 # NET NAMES
 # Each trunk buffer of the clock tree and its output net share one name, which a Verilog netlist can't hold.
 # Such nets take "_clk" after the name.

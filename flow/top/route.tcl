@@ -11,11 +11,35 @@ set_dont_use $::env(DONT_USE)
 source $::env(PNR_OPTIONS)
 source flow/top/clock_report.tcl
 set reports $::env(TOP_DIR)/reports
+set block [ord::get_db_block]
 
 # ROUTING LAYERS
 # Signals take M2 to M7, and M7 runs over the slices, which keep to M6. The clock trunk takes M5 to M7, since
 # it crosses the south-west slice on M7 and the tree's estimates assumed the upper layers.
 set_routing_layers -signal M2-M7 -clock M5-M7
+
+# V1 KEEP-OUTS
+# The deck keeps V1 cuts 30 nm apart corner to corner (V1.S.3), which the router's technology file does not
+# hold. The spine's rails are M1 alone, so the supply stacks under the M7 straps land bare V1 cuts among the
+# cells' pins, and the router put signal cuts diagonally beside them. Each such stack's V1 via gets a V1
+# obstruction 30 nm wider on every side. The finish stage takes them out again.
+set v1 [[ord::get_db_tech] findLayer V1]
+set margin [ord::microns_to_dbu 0.03]
+set keepouts 0
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL"} { set via [$sbox getTechVia] }
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} continue
+            odb::dbObstruction_create $block $v1 [expr {[$sbox xMin] - $margin}] [expr {[$sbox yMin] - $margin}] \
+                [expr {[$sbox xMax] + $margin}] [expr {[$sbox yMax] + $margin}]
+            incr keepouts
+        }
+    }
+}
+puts "FIGURE v1_keepouts $keepouts"
 
 # GLOBAL ROUTE
 global_route -verbose -congestion_report_file $reports/congestion.rpt
