@@ -156,6 +156,29 @@ router violations after the ECO    0            188
 
 The second column's ECO left 73 shorts, so the layout could not be extracted for the second round.
 
+V1 keep-outs
+------------
+
+With M1 rails kept, each of the 38,357 V1 vias of the spine's supply stacks gets a V1 obstruction 30 nm wider
+than the via on every side, for the routing stages only (``flow/top/route.tcl``); the finish stage takes them
+out again. A count of signal V1 cuts within 30 nm of a stack cut's corner, read from the routed DEF, went from
+493 on the layout of the whole sign-off run (commit b491b46) to 0, and the route still ended with no violation. The deck itself has not yet run
+on this layout.
+
+This run also took the slice with its new grid (``doc/floorplan.rst``, Power grid), whose abstract moved 774
+pins by up to 1 um and changed the slice's timing views, so the top was synthesized and placed again. Its
+timing came out lower at every stage, from -49.9 ps after the clock tree's repair to -6.9 ps after the two ECO
+rounds, on one endpoint::
+
+    qm_release_valid (in)                              877.6
+    ...
+    u_refcount.u_release_skid.in_ready$_DFF_P_/D      1149.2    capture clock 461.4 ps, port budget at 528.0
+                                                                 slack -6.9 ps
+
+The register is clocked 67 ps before the mean arrival that the port budgets assume. A third round of the same
+repair, also with area given a lower weight, changed nothing (the repair found no step that gained), so it was
+not kept.
+
 Results
 -------
 
