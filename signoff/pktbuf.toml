@@ -67,6 +67,25 @@ scheme = "qualified"
 from = ["u_apb_core.response_data"]
 reason = "response word, held while acknowledge is high; the APB side takes it only behind the synchronized acknowledge"
 
+# UNREAD INPUTS
+# The register block takes an access up in its setup phase, and its only writable bits are CONTROL bits 0 and 1
+# and STATUS bits 0 to 3 (interface notes, APB registers).
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "an APB access is taken up in its setup phase and ended by pready, so the access phase's enable is never needed"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]",
+    "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
+    "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+    "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+    "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+]
+reason = "no register has a writable bit above bit 3, so the upper write data bits are never stored"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
