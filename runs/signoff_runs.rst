@@ -1,9 +1,10 @@
 Whole sign-off of both levels
 =============================
 
-Each level ran whole with ``--record``, the slice first, on the layouts of commit fa9153e (the slice with its pin
-strip, the top after its two ECO rounds) and the testbench of commit f6f6868. ``runs/signoff.csv`` holds the
-recorded figures. The lines below are excerpts of each run's summary, as printed.
+Each level ran whole with ``--record``, the slice first. The slice ran on its layout of commit fa9153e (with
+its pin strip, unchanged up to commit b491b46) and the testbench of commit f6f6868; the top ran on the layout of
+commit b491b46 (after its two ECO rounds and the net rename) and the testbench of commit cd5c83d.
+``runs/signoff.csv`` holds the recorded figures. The lines below are excerpts of each run's summary, as printed.
 
 Slice
 -----
@@ -50,27 +51,69 @@ the flow's own (+9.1 ps), more than the 4 to 6 ps that earlier runs showed betwe
 Top
 ---
 
-The top's whole run started at 15:37 with ``patience = 3`` and had not ended when these records were written,
-so it has no recorded verdict yet. An earlier start of it stopped on its LVS check, which found the two south
-slices one slice height too low in the top's GDS; the GDS merge now takes every LEF by its full path (the
-relative path of the slice abstract had been taken from the DEF's folder). The checks that had ended::
+The top's whole run (``patience = 3``, 10 cores) started at 19:55 on the layout of commit b491b46 and ran for over four
+hours, most of it in drc, the six timing runs (two modes at three corners, about 15 minutes each) and their
+audits. Its verdict is SIGNOFF FAIL. Excerpts::
 
     PASS  size         2 of 2 items passed
     PASS  design       14 of 14 items passed
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 29 unread inputs not listed under [[allow]] what = "unread_input": apb_penable,
+            apb_pwdata[10], apb_pwdata[11], apb_pwdata[12], apb_pwdata[13] and 24 more
     PASS  bench        16 of 16 items passed
     PASS  coverage     3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
     PASS  mutants      2 of 2 items passed
-    PASS  placement    4 of 4 items passed
-    FAIL  drc          3 of 5 items passed
-            fail rule/M4.S.2: 28 of 'Min. horizontal spacing between M4 : 40nm' at (276.74, 69.21) in pktbuf,
-            (276.76, 69.21) in pktbuf, (276.74, 66.91) in pktbuf and 25 more; stock blocks have none
-            fail rule/V1.S.3: 289 of 'Min. corner-to-corner spacing between two V1 instances—both without a
-            5 nm M2 end-cap : 30nm' at (26.82, 223.58) in pktbuf, (27.18, 233.84) in pktbuf, (27.18, 239.74)
-            in pktbuf and 286 more; stock blocks have none
+    PASS  lvs          7 of 7 items passed
+    OPEN  drc          3 of 5 items passed
+            fail rule/M4.S.2: 28 of 'Min. horizontal spacing between M4 : 40nm' at (276.74, 69.21) in pktbuf, ...
+            fail rule/V1.S.3: 289 of 'Min. corner-to-corner spacing between two V1 instances ... : 30nm' at
+            (26.82, 223.58) in pktbuf, ...
             note: the deck ran on 608 of the die's 3040 windows; --seed draws others
+    PASS  placement    4 of 4 items passed
+    PASS  power        4 of 4 items passed
     PASS  grid         7 of 7 items passed
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 41 pins over; worst rebuffer30170/A 0.6098 ns (at most 0.32), rebuffer30163/A
+            0.5829 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 46.875 % (at most 2), 328 mV at u_slice0 (194.994, 288.555)
+            fail drop/VSS: 39.521 % (at most 2), 277 mV at u_slice2 (194.994, 91.943)
 
-The V1 markers stand in the spine's west band, where the write ports' registers sit closest, and the router's
-own rules do not hold that corner spacing. The M4 markers lie inside the south-west slice's outline; whether
-they are the slice's own shapes, which its own run did not sample, or meet the top's wiring was not looked at.
-Both stand open in ``signoff/pending``.
+The clock audits (``clocks``), ``routing``, ``macros`` and ``levels`` were still running when this record was
+written; the lines above were printed by then, and a verdict of FAIL follows from the failed checks alone.
+
+The structure check, run alone on the same layout after the unread inputs were listed (``--only structure``)::
+
+    PASS  structure    7 of 7 items passed
+            note: unread inputs that are listed: 29
+
+What each miss is, as far as we read it:
+
+- structure: the register block takes an access up in its setup phase, so ``apb_penable`` is never read, and
+  no register has a writable bit above bit 3 (interface notes, APB registers). These inputs are now listed under
+  ``[[allow]]`` in ``signoff/pktbuf.toml`` with that reason.
+- drc, M4.S.2: every marker lies at a slice's SRAM pin edge, between the M4 pad of one of the slice grid's
+  M4-to-M5 vias and an SRAM signal pin 24 nm away (for example the via at (276.713, 43.104) in the slice's frame,
+  at the east pin edge of the macro at x = 260.064). The slice's own run had not drawn those windows. The slice's
+  new M5 straps keep 1.8 um from every pin edge, and the floorplan log now counts such vias (33 before, 0 now).
+- drc, V1.S.3: each marker is a signal via's cut about 27 nm from the corner of a V1 cut of the spine's M1-to-M7
+  supply stacks, which stand bare because the spine has M1 rails only. The router's technology file has no such
+  rule. M2 rails over them cost too many tracks (``runs/top_route.rst``); V1 keep-outs around the stacks during
+  routing left no such cut in the current flow's route.
+- electrical: the slowest slews are on nets that the repair buffered along long detours at the spine's edges
+  (the worst, 627 ps in the flow's own report). No slew repair runs after detailed routing.
+- ir: the check's voltage file has one row for each slice, at a single M1 node (u_slice0 at (194.994,
+  288.555), 0.372 V), which is where each slice's 124 mW enters its model, although the slices' supply pins are
+  their M6 straps, which the top's M7 straps cross every 5.4 um. The worst drops are at those four nodes, spine
+  cells next to them read up to 241 mV, and the mean drop is 66 mV. The item stands in the pending list as a tool
+  item; we have no own check of the top's drop with the slices' current spread over their pins yet.
+- An earlier start of the same run, before the net rename of commit b491b46, could not read the top's netlist
+  (71 clock nets that shared their names with their buffers), so its logic, gate-level, power and IR checks
+  ended in errors.
