@@ -93,3 +93,21 @@ Not checked
 - Shift mode, and the typical corner.
 - Crosstalk. The SPEFs are read with their couplings grounded.
 - Skew and insertion of pclk. Only the core clock has bars here.
+
+Current flow
+------------
+
+The same check on the layouts of the current flow (the slice's new grid, the top's V1 keep-outs, and a top that
+was synthesized and placed again on the new slice views), run from the flow's build of those layouts::
+
+    FIGURE flat_setup_wns_ps slow -19.3
+    FIGURE flat_setup_tns_ps slow -67.6
+    PATH setup slow -19.3 qm_release_valid -> u_refcount.u_release_skid.in_ready$_DFF_P_/D
+    PATH setup slow -9.3 wr0_tvalid -> u_wr_engine0.u_ingress.entry[0][164]$_DFFE_PP_/D
+    CHECK FAIL setup slow: WNS -19.3 ps, TNS -67.6 ps, below 0 ps
+    CHECK PASS insertion slow: 549.8 ps at most, 488.4 ps least, 520.1 ps mean
+    FIGURE flat_clock_skew_ps slow hierarchy 61.4
+    CHECK PASS flat timing at fast: 10 items
+
+The top's own timing reads the port path at -6.9 ps, so flat timing reads it 12.4 ps worse, as it did the write
+ports' enables before.
