@@ -86,8 +86,10 @@ their audits. Excerpts::
             fail drop/VDD: 46.875 % (at most 2), 328 mV at u_slice0 (194.994, 288.555)
             fail drop/VSS: 39.521 % (at most 2), 277 mV at u_slice2 (194.994, 91.943)
 
-The clock audits (``clocks``), ``routing``, ``macros`` and ``levels`` were still running when this record was
-written; the lines above were printed by then, and a verdict of FAIL follows from the failed checks alone.
+The run was stopped after four hours and 16 minutes, in the clock audit of the shift mode at SS (51 minutes in
+by then). The clock audits (``clocks``), ``routing``, ``macros`` and ``levels`` had not ended, so the run printed
+no verdict and recorded no figures; the lines above were printed by then. Its failed checks alone rule out a
+pass.
 
 The structure check, run alone on the same layout after the unread inputs were listed (``--only structure``)::
 
