@@ -4,15 +4,15 @@ pktbuf_slice,bench_cycles,4012
 pktbuf_slice,bench_throughput_pct,99.9
 pktbuf_slice,bench_window_end_ns,2241
 pktbuf_slice,bench_window_start_ns,761
-pktbuf_slice,cell_area_um2,10078
+pktbuf_slice,cell_area_um2,10150
 pktbuf_slice,core_area_um2,42961.1
 pktbuf_slice,die_area_um2,43803.5
 pktbuf_slice,excepted_endpoints,0
 pktbuf_slice,exceptions,2
-pktbuf_slice,hold_slack_ns,0.000454
+pktbuf_slice,hold_slack_ns,0.005536
 pktbuf_slice,period_ns,0.7407
-pktbuf_slice,power_mw,123.941
-pktbuf_slice,setup_slack_ns,0.052873
+pktbuf_slice,power_mw,123.945
+pktbuf_slice,setup_slack_ns,0.051646
 pktbuf_slice,synth_cells,51497
 pktbuf_slice,timed_endpoints,66844
-pktbuf_slice,wire_length_um,585686
+pktbuf_slice,wire_length_um,592749

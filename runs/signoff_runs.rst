@@ -1,13 +1,70 @@
 Whole sign-off of both levels
 =============================
 
+``runs/signoff.csv`` holds the figures of the last recorded run of each level. The lines below are excerpts of
+each run's summary, as printed.
+
+Layouts of commit 085aff8
+-------------------------
+
+Both levels ran whole with ``--record`` on the layouts that the flow of commit 085aff8 builds (the slice's M5
+straps set from its channel centres, the top's V1 keep-outs during routing and its net rename), the slice first.
+
+Slice
+~~~~~
+
+The slice ran in 36 minutes on 12 cores and gave SIGNOFF OPEN::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  mutants      1 of 2 items passed
+            fail control: 50 % (at least 70), 10 of 20 caught (1 others proved equivalent)
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       10 of 10 items passed
+    SIGNOFF OPEN pktbuf_slice (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+==========================  ============  =========================================
+figure                      sign-off      bar
+==========================  ============  =========================================
+setup slack, SS             +51.6 ps      0
+hold slack, FF              +5.5 ps       0
+clock insertion (mean, SS)  205 ps        250 ps in the slice
+clock skew                  31 ps         60 ps
+power (bench workload)      124 mW        macros 87 mW, from their Liberty
+static IR drop              0.63% VDD,    1%
+                            0.68% VSS
+mutants caught              26/30, 10/20  26/30, 14/20
+==========================  ============  =========================================
+
+The new M5 straps took the slice's drop from 1.39%/1.67% to 0.63%/0.68%, and its drc sample and routing pass.
+The one open item is the mutant score in control logic, as before (``signoff/pending``).
+
+Top
+~~~
+
+The top's whole run started with 12 cores, after the slice's had ended. Its excerpts follow once it has ended.
+
+Layouts of commit b491b46
+-------------------------
+
 Each level ran whole with ``--record``, the slice first. The slice ran on its layout of commit fa9153e (with
 its pin strip, unchanged up to commit b491b46) and the testbench of commit f6f6868; the top ran on the layout of
 commit b491b46 (after its two ECO rounds and the net rename) and the testbench of commit cd5c83d.
 ``runs/signoff.csv`` holds the recorded figures. The lines below are excerpts of each run's summary, as printed.
 
-Slice
------
+Slice, layout of commit fa9153e
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice ran in 43 minutes::
 
@@ -48,8 +105,8 @@ through the M2-to-M5 via stacks under the M5 straps, while the mean drop is 0.26
 so the drop, rests on their Liberty alone and is an estimate. The hold slack at FF (+0.5 ps) is 8.6 ps under
 the flow's own (+9.1 ps), more than the 4 to 6 ps that earlier runs showed between the two extractions.
 
-Top
----
+Top, layout of commit b491b46
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's whole run (``patience = 3``, 10 cores) started at 19:55 on the layout of commit b491b46 and ran for
 over four hours, most of it in drc, the six timing runs (two modes at three corners, about 15 minutes each) and
@@ -114,8 +171,10 @@ What each miss is, as far as we read it:
 - ir: the check's voltage file has one row for each slice, at a single M1 node (u_slice0 at (194.994,
   288.555), 0.372 V), which is where each slice's 124 mW enters its model, although the slices' supply pins are
   their M6 straps, which the top's M7 straps cross every 5.4 um. The worst drops are at those four nodes, spine
-  cells next to them read up to 241 mV, and the mean drop is 66 mV. The item stands in the pending list as a tool
-  item; we have no own check of the top's drop with the slices' current spread over their pins yet.
+  cells next to them read up to 241 mV, and the mean drop is 66 mV. The item was first listed as a tool item.
+  The later analysis in ``runs/top_ir.rst`` shows that the model spreads each slice's current over the M6-to-M7
+  vias on its pins, and that the top's grid alone drops about 15% with the single nodes left out, so the item
+  is now listed as a miss of the design.
 - An earlier start of the same run, before the net rename of commit b491b46, could not read the top's netlist
   (71 clock nets that shared their names with their buffers), so its logic, gate-level, power and IR checks
   ended in errors.
