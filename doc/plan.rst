@@ -412,8 +412,9 @@ The static IR drop limit of 3% per rail is split between the levels, because the
 draw 16 x 3 + 4 x 2 = 56 mW and those of the top 14 mW.
 
 The slice grid has M1 rails and M5/M6 straps with its supply pins on M6. The top grid has M7 straps
-down to the slice supply pins and an M8/M9 mesh fed at bump sites on M9. The top's analysis must
-include the slices' current drawn at their supply pins. That is not done yet (see the design review).
+down to the slice supply pins and an M8/M9 mesh, over the slices too, fed at bump sites on M9. The
+top's analysis draws each slice's current, from the slice's own sign-off run, at its supply pins
+(doc/floorplan.rst, Power grid; runs/top_ir.rst).
 
 Vt mix
 ------
