@@ -29,6 +29,19 @@ foreach corner {slow fast} {
 # The first repair leaves a few endpoints that its route moved. They are repaired on their own with a small
 # margin, so that few cells change and the route around them stays.
 global_route -start_incremental
+# USEFUL SKEW
+# The release port's ready register took qm_release_valid 6.9 ps late at SS on the layout of commit 085aff8,
+# where its own paths had 72 ps to spare (to qm_release_ready), its data hold 83 ps at FF and its scan hold
+# 29 ps. While its input misses and its outputs keep that margin, a buffer on its clock pin moves its capture
+# about 15 ps later; hold repair below sees the result.
+set skew_register {u_refcount.u_release_skid.in_ready$_DFF_P_}
+if {[get_property [get_pins $skew_register/D] slack_max] < 0 && [get_property [get_pins $skew_register/QN] slack_max] > 40} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $skew_register/CLK] \
+        -buffer_name skew_release_ready -net_name skew_release_ready
+    puts "FIGURE useful_skew_buffers 1"
+} else {
+    puts "FIGURE useful_skew_buffers 0"
+}
 # The routed detours of a few long nets at the spine's edges leave their slew over the library's 320 ps, which
 # no earlier repair saw on estimated wires; the extracted wires show them here.
 repair_design -slew_margin 5
