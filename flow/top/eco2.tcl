@@ -42,9 +42,6 @@ if {[get_property [get_pins $skew_register/D] slack_max] < 0 && [get_property [g
 } else {
     puts "FIGURE useful_skew_buffers 0"
 }
-# The routed detours of a few long nets at the spine's edges leave their slew over the library's 320 ps, which
-# no earlier repair saw on estimated wires; the extracted wires show them here.
-repair_design -slew_margin 5
 repair_timing -setup -skip_size_down -setup_margin 10
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 {*}$hold_repair_options
