@@ -27,7 +27,10 @@ foreach corner {slow fast} {
 
 # LAST REPAIR
 # The first repair leaves a few endpoints that its route moved. They are repaired on their own with a small
-# margin, so that few cells change and the route around them stays.
+# margin, so that few cells change and the route around them stays. The whole sign-off of commit 085aff8's
+# layout read setup 20 ps worse at SS than this stage's figures (-26.9 against -6.9 ps, on the port path below,
+# whose budget counts from a register that sign-off's own extraction clocks 15 ps later) and hold 9 ps worse
+# at FF (-4.4 against +4.8 ps), so the margins are 20 ps of setup and 14 ps of hold.
 global_route -start_incremental
 # USEFUL SKEW
 # The release port's ready register took qm_release_valid 6.9 ps late at SS on the layout of commit 085aff8,
@@ -42,9 +45,9 @@ if {[get_property [get_pins $skew_register/D] slack_max] < 0 && [get_property [g
 } else {
     puts "FIGURE useful_skew_buffers 0"
 }
-repair_timing -setup -skip_size_down -setup_margin 10
+repair_timing -setup -skip_size_down -setup_margin 20
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5 {*}$hold_repair_options
+repair_timing -hold -hold_margin 14 {*}$hold_repair_options
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 detailed_placement
 check_placement
