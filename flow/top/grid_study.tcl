@@ -1,7 +1,8 @@
 # Static drop of the routed top's grid, as a study for its design (not a sign-off check).
 #
-# Reads the routed DEF, takes each instance's power from the top's sign-off power report and each slice's
-# from the slice's own sign-off run, holds the bump points of the sign-off configuration at the supply, and
+# Reads the routed DEF, takes each instance's power from the top's sign-off power report (of this layout or an
+# earlier one; instances that the layout lacks are left out and counted) and each slice's from the slice's own
+# sign-off run, holds the bump points of the sign-off configuration at the supply, and
 # runs the layout tool's drop analysis on VDD and VSS. With STUDY_GRID set, the grid is first rebuilt from
 # that script on the routed database, to judge a grid before the layout is run again.
 #
@@ -60,7 +61,10 @@ while {[gets $file line] >= 0} {
     set_pdnsim_inst_power -inst $name -power $watts
 }
 close $file
-if {$missing > 0.001 * $listed} { error [format "%.3f mW of the power report is on instances not in the layout" [expr {$missing * 1e3}]] }
+# A report of an earlier layout serves, as long as three quarters of its cell power lands on this one.
+if {$listed <= 0 || $missing > 0.25 * $listed} {
+    error [format "%.3f of %.3f mW of the power report is on instances not in the layout" [expr {$missing * 1e3}] [expr {$listed * 1e3}]]
+}
 set slices 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "pktbuf_slice"} {
@@ -68,7 +72,7 @@ foreach inst [$block getInsts] {
         incr slices
     }
 }
-puts [format "FIGURE study_power_w cells %.4f slices %d at %.2f mW" $listed $slices $slice_mw]
+puts [format "FIGURE study_power_w cells %.4f of %.4f listed, slices %d at %.2f mW" [expr {$listed - $missing}] $listed $slices $slice_mw]
 
 # GRID
 if {[info exists ::env(STUDY_GRID)] && $::env(STUDY_GRID) ne ""} {

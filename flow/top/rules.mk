@@ -128,15 +128,18 @@ FLOW_GATE_LOGS += $(TOP_DIR)/logs
 
 # GRID STUDY
 # The routed grid's static drop (flow/top/grid_study.tcl), with the power of both levels' sign-off runs, which
-# must have run first, and the bump points of signoff/pktbuf.toml. STUDY_GRID=SCRIPT rebuilds the grid from
+# must have run first (STUDY_POWER may name the top's report of an earlier layout), and the bump points of
+# signoff/pktbuf.toml. STUDY_GRID=SCRIPT rebuilds the grid from
 # that script on the routed database first. A study, not a check: sign-off judges the drop.
 .PHONY: grid-study-top
-STUDY_DIR  ?= $(TOP_DIR)/grid_study
-STUDY_GRID ?=
+STUDY_DIR   ?= $(TOP_DIR)/grid_study
+STUDY_GRID  ?=
+STUDY_DEF   ?= $(TOP_DIR)/6_final.def
+STUDY_POWER ?= $(BUILD)/signoff/pktbuf/power/instances.tsv
 grid-study-top:
 	@mkdir -p $(STUDY_DIR)
 	@for net in VDD VSS; do python3 $(TOP_FLOW)/bump_sources.py vsrc $$net signoff/pktbuf.toml > $(STUDY_DIR)/$$net.vsrc || exit 1; done
-	@STUDY_DEF=$(TOP_DIR)/6_final.def STUDY_SLICE_LEF=$(TOP_SLICE_LEF) STUDY_POWER=$(BUILD)/signoff/pktbuf/power/instances.tsv \
+	@STUDY_DEF=$(STUDY_DEF) STUDY_SLICE_LEF=$(TOP_SLICE_LEF) STUDY_POWER=$(STUDY_POWER) \
 	  STUDY_SLICE_REPORT=$(BUILD)/signoff/pktbuf_slice/report.json STUDY_OUT=$(STUDY_DIR) STUDY_GRID=$(STUDY_GRID) \
 	  $(PNR_RUN) -log $(STUDY_DIR)/study.log $(TOP_FLOW)/grid_study.tcl > /dev/null || { tail -5 $(STUDY_DIR)/study.log; exit 1; }
 	@grep -h "^FIGURE" $(STUDY_DIR)/study.log
