@@ -204,3 +204,39 @@ and limited vias inside pins; its spine violations grew from about 3,200 to 8,50
 channels' pins enter the spine, so the free rows were taken out again.
 
 The last column's final figures are those of the two-round ECO.
+
+New grid, wider V1 keep-outs and the second round's margins
+-----------------------------------------------------------
+
+The top's whole sign-off on commit 085aff8's layout (``runs/signoff_runs.rst``) left four things for the
+flow: the drop (``runs/top_ir.rst``), 64 V1.S.3 markers, each a signal cut 27 nm diagonal to a supply stack's
+cut and reaching 3 nm into its 30 nm obstruction, setup 20 ps and hold 9 ps worse than the flow's own final
+figures, and 10 pins over the slew limit. This run of the flow took the new grid (M8 over the slices, 2 um M8
+and M9 straps, the SRAMs' grid halo a row narrower, the regfile's wider M5), V1 keep-outs 60 nm around each of
+the 38,353 stack vias, a clock buffer on the release ready register while its input misses setup, and margins
+of 20 ps of setup and 14 ps of hold in the second ECO round. Placement and the tree are those of the earlier
+runs, since the grid's M1 to M7 is unchanged.
+
+==================================  =============  =============
+figure                              085aff8        this run
+==================================  =============  =============
+setup WNS at global route, slow     -216.6 ps      -212.3 ps
+after its repair                    -51.4 ps       -66.6 ps
+router violations                   0              0
+setup WNS, extracted, slow          -66.3 ps       -47.1 ps
+after the first ECO round           -71.1 ps       -30.2 ps
+final setup WNS, slow               -6.9 ps        -6.7 ps (TNS -25.8 ps)
+final hold WNS, fast                +4.8 ps        +13.5 ps
+hold buffers of the second round                   916
+hierarchy skew, insertion (SS)      66.0, 554.4    72.3, 571.5
+==================================  =============  =============
+
+The flow's own figures of both runs (085aff8: this record's earlier section and its final report). The wider
+keep-outs left the router without violations, and the routed setup came out no worse. The release ready
+register got its clock buffer, and its port path no longer misses. The last misses are on the write engine's
+record lengths (-6.7 ps, a read pointer whose fanout crosses the spine through six buffers) and on write data
+into the south-west slice (-4.3 ps). Hold gained 8.7 ps at FF, about the gap to the sign-off's figure.
+
+A run between these two put repair_design on the extracted wires into the second ECO round, against the slew
+misses: legalisation moved its new load buffers far from their nets (a BUFx2 driving 36 fF at 298 ps of slew)
+and final setup fell to -295.6 ps (TNS -91,886 ps), so it was taken out again. The slew misses stay open.
