@@ -162,8 +162,9 @@ V1 keep-outs
 With M1 rails kept, each of the 38,357 V1 vias of the spine's supply stacks gets a V1 obstruction 30 nm wider
 than the via on every side, for the routing stages only (``flow/top/route.tcl``); the finish stage takes them
 out again. A count of signal V1 cuts within 30 nm of a stack cut's corner, read from the routed DEF, went from
-493 on the layout of the whole sign-off run (commit b491b46) to 0, and the route still ended with no violation. The deck itself has not yet run
-on this layout.
+493 on the layout of the whole sign-off run (commit b491b46) to 0, and the route still ended with no violation. The deck's
+whole run on this layout (commit 085aff8) still found 64 such markers, each cut 27 nm from a stack's cut with
+their edges 1 nm apart across, a case that the count had missed; the keep-outs are now 60 nm (below).
 
 This run also took the slice with its new grid (``doc/floorplan.rst``, Power grid), whose abstract moved 774
 pins by up to 1 um and changed the slice's timing views, so the top was synthesized and placed again. Its
