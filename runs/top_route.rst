@@ -241,3 +241,8 @@ into the south-west slice (-4.3 ps). Hold gained 8.7 ps at FF, about the gap to 
 A run between these two put repair_design on the extracted wires into the second ECO round, against the slew
 misses: legalisation moved its new load buffers far from their nets (a BUFx2 driving 36 fF at 298 ps of slew)
 and final setup fell to -295.6 ps (TNS -91,886 ps), so it was taken out again. The slew misses stay open.
+
+A second try, on a copy of this run's database, sized the drivers of the slew misses up in place (9 of 11
+drivers, each to the smallest cell of its kind with twice the drive) in the second round: the pins over the
+limit fell from 15 to 7 (worst 364 ps), but setup at SS fell to -30.6 ps (TNS -67.6 ps), so that was not kept
+either. The flow's final report has 15 pins over 320 ps (worst 384 ps).
