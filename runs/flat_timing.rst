@@ -111,3 +111,27 @@ was synthesized and placed again on the new slice views), run from the flow's bu
 
 The top's own timing reads the port path at -6.9 ps, so flat timing reads it 12.4 ps worse, as it did the write
 ports' enables before.
+
+Current flow, with the new top grid and the second round's margins
+------------------------------------------------------------------
+
+The same check on the layouts of the current commit's flow (the slice unchanged; the top with the new grid, the
+60 nm V1 keep-outs, the clock buffer on the release ready register and the second ECO round's margins), run
+from that flow's build::
+
+    FIGURE flat_setup_wns_ps slow -9.1
+    FIGURE flat_setup_tns_ps slow -98.6
+    PATH setup slow -9.1 wr1_tvalid -> u_wr_engine1.u_ingress.entry[1][474]$_DFFE_PP_/D
+    PATH setup slow -7.6 wr1_tvalid -> u_wr_engine1.u_ingress.entry[0][195]$_DFFE_PP_/D
+    PATH setup slow -7.0 wr0_tvalid -> u_wr_engine0.u_ingress.entry[0][577]$_DFFE_PP_/D
+    PATH setup slow -6.7 u_wr_engine0.u_ingress.read_pointer$_DFF_P_/QN -> u_wr_engine0.record_length[2][0]$_DFFE_PP_/D
+    PATH setup slow -4.7 qm_release_valid -> u_refcount.u_release_skid.count[1]$_DFF_P_/D
+    CHECK FAIL setup slow: WNS -9.1 ps, TNS -98.6 ps, below 0 ps
+    CHECK PASS hold slow: WNS 27.6 ps
+    CHECK PASS insertion slow: 566.9 ps at most, 499.2 ps least, 529.5 ps mean
+    CHECK PASS hierarchy skew slow: 67.7 ps over 78754 registers
+    CHECK PASS flat timing at fast: 10 items
+    FIGURE flat_hold_wns_ps fast 9.1
+
+The release ready register no longer misses; the write ports' tvalid enables are the worst again, and the
+release skid's count register, one of the release port's other captures, reads -4.7 ps.
