@@ -53,7 +53,63 @@ The one open item is the mutant score in control logic, as before (``signoff/pen
 Top
 ~~~
 
-The top's whole run started with 12 cores, after the slice's had ended. Its excerpts follow once it has ended.
+The top's whole run (``patience = 3``, 12 cores) started after the slice's had ended. The checks that had
+ended when this record was written, as printed::
+
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    FAIL  drc          3 of 4 items passed
+            fail rule/V1.S.3: 64 of 'Min. corner-to-corner spacing between two V1 instances—both without a
+            5 nm M2 end-cap : 30nm' at (91.98, 252.20) in pktbuf, (91.98, 255.40) in pktbuf, (480.78, 155.54)
+            in pktbuf and 61 more; stock blocks have none
+            note: the deck ran on 608 of the die's 3040 windows; --seed draws others
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 10 pins over; worst rebuffer30907/A 0.3959 ns (at most 0.32), rebuffer7260/A
+            0.3646 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed
+    OPEN  slack        33 of 36 items passed
+            fail setup/func/SS: -0.026948 ns (at least 0), qm_release_valid to
+            u_refcount.u_release_skid.in_ready$_DFF_P_/D; 4 of 42762 endpoints miss, by 0.04057 ns in all
+            fail hold/func/FF: -0.004375 ns (at least 0), u_handle_table.free_row[89]$_DFFE_PP_/QN to
+            u_free_engine.u_row_buffer.entry[0][89]$_DFFE_PP_/D; 11 of 42756 endpoints miss, by 0.02226 ns in all
+    PASS  corners      11 of 11 items passed
+
+The run was still going when this record was written: power had passed, and the drop, routing, clock audits
+and levels had not ended. No verdict line or recorded figures of it are in this commit.
+
+The deck alone on the current flow's top (``--only drc``, the same 608 windows), with 60 nm keep-outs::
+
+    OPEN  drc          3 of 4 items passed
+            fail rule/V1.S.3: 39 of 'Min. corner-to-corner spacing between two V1 instances—both without a
+            5 nm M2 end-cap : 30nm' at (394.02, 146.32) in pktbuf, (728.82, 164.68) in pktbuf, (675.18, 207.88)
+            in pktbuf and 36 more; stock blocks have none
+
+(OPEN there, since that run read the pending list of its own checkout, which still had a drc row.) The markers
+are of the same kind; one, at (91.98, 169.04), is a signal cut 33 nm inside the stack's obstruction, so the
+router does not hold these obstructions for every cut.
+
+What each miss is, as far as we read it:
+
+- drc, V1.S.3: each marker is a signal V1 cut whose edge stands 1 nm across from a supply stack's cut and
+  27 nm above or below it, 3 nm inside the 30 nm routing obstruction around the stack. The pktbuf:drc row had
+  been taken out of the pending list before this run, since the earlier count of such cuts in the routed DEF
+  had found none; that count missed this case, so the check fails rather than stands open.
+- electrical: the same long rebuffered nets at the spine's edges as before, 10 pins at SS.
+- slack: setup 20 ps and hold 9 ps worse than the flow's own final figures of the same layout (-6.9 and
+  +4.8 ps). The setup path is the release port's: its input budget counts from a register that this run's
+  extraction clocks 15 ps later than the flow's mean. The hold misses are free rows into the free engine's row
+  buffer at FF.
 
 Layouts of commit b491b46
 -------------------------

@@ -246,3 +246,8 @@ A second try, on a copy of this run's database, sized the drivers of the slew mi
 drivers, each to the smallest cell of its kind with twice the drive) in the second round: the pins over the
 limit fell from 15 to 7 (worst 364 ps), but setup at SS fell to -30.6 ps (TNS -67.6 ps), so that was not kept
 either. The flow's final report has 15 pins over 320 ps (worst 384 ps).
+
+The deck's run on this layout (``--only drc``, the same 608 windows as the whole run of commit 085aff8) found
+39 V1.S.3 markers, against 64 with 30 nm keep-outs: fewer, not none. At least one cut stands 33 nm inside a
+stack's obstruction, so the router does not hold a V1 obstruction for every cut; the rule needs another means,
+such as a check of the routed cuts with an ECO on the nets that break it.
