@@ -44,6 +44,24 @@ cell pins over 2%, VDD                 3,195,326           932
 cell pins over 2%, VSS                 2,273,780           1,348
 =====================================  ==================  ==================
 
+Once the top's whole run of commit 085aff8's layout had written its power report, the study ran again with it:
+on that layout as routed (all 137.8 mW of its cell power placed), and on the layout that the current flow
+built (120.4 of the 137.8 mW on instances that this layout shares; its repair rounds made the rest anew).
+
+=====================================  ==================  ==================
+figure                                 085aff8, as routed  current flow
+=====================================  ==================  ==================
+worst drop, VDD                        45.48% (u_slice2)   5.73% (a cell)
+worst drop, VSS                        35.23% (u_slice2)   5.30% (a cell)
+worst cell pin, VDD                    16.44%              5.73%
+worst cell pin, VSS                    14.52%              5.30%
+cell pins over 2%, VDD                 3,245,120           1,916
+cell pins over 2%, VSS                 2,728,180           2,176
+=====================================  ==================  ==================
+
+The worst cells of the current flow's layout are fillers in the top rows beside the handle table's SRAMs
+(94.2, 264.3 on VDD; 137.0, 240.3 on VSS), the same kind of place as in the first study.
+
 The slices' supply pins drop 1.6% or less with the current grid (u_slice0's node reads 0.6889 V on VDD), so
 with each slice's own 0.68% the slices' cells stay inside the 3% of both levels together.
 
