@@ -250,4 +250,6 @@ either. The flow's final report has 15 pins over 320 ps (worst 384 ps).
 The deck's run on this layout (``--only drc``, the same 608 windows as the whole run of commit 085aff8) found
 39 V1.S.3 markers, against 64 with 30 nm keep-outs: fewer, not none. At least one cut stands 33 nm inside a
 stack's obstruction, so the router does not hold a V1 obstruction for every cut; the rule needs another means,
-such as a check of the routed cuts with an ECO on the nets that break it.
+such as a check of the routed cuts with an ECO on the nets that break it. The rule binds only where both cuts
+lack a 5 nm M2 end-cap, and the stack vias' M2 reaches 2 nm past their cuts, so stack vias with a longer M2
+end-cap would take these pairs out of the rule; that has not been tried.
