@@ -53,8 +53,8 @@ The one open item is the mutant score in control logic, as before (``signoff/pen
 Top
 ~~~
 
-The top's whole run (``patience = 3``, 12 cores) started after the slice's had ended. The checks that had
-ended when this record was written, as printed::
+The top's whole run (``patience = 3``, 12 cores) started after the slice's had ended and ran for 6 hours and
+26 minutes; it gave SIGNOFF FAIL. Excerpts, as printed::
 
     PASS  size         2 of 2 items passed
     PASS  design       14 of 14 items passed
@@ -84,9 +84,25 @@ ended when this record was written, as printed::
             fail hold/func/FF: -0.004375 ns (at least 0), u_handle_table.free_row[89]$_DFFE_PP_/QN to
             u_free_engine.u_row_buffer.entry[0][89]$_DFFE_PP_/D; 11 of 42756 endpoints miss, by 0.02226 ns in all
     PASS  corners      11 of 11 items passed
+    PASS  power        4 of 4 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  macros       15 of 15 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 46.884 % (at most 2), 328 mV at u_slice0 (194.994, 288.555)
+            fail drop/VSS: 39.52 % (at most 2), 277 mV at u_slice2 (194.994, 91.943)
+    PASS  routing      6 of 6 items passed
+    OPEN  levels       0 of 1 items passed
+            fail pktbuf_slice: build/signoff/pktbuf_slice/report.json says OPEN [open: listed at the block's level]
+    PASS  goals        2 of 2 items passed
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL pktbuf (not signed off): 24 passed; failed: drc; open: ir, slack, electrical, levels; not
+    applicable: frozen, antenna, rebuilt, faults, record
 
-The run was still going when this record was written: power had passed, and the drop, routing, clock audits
-and levels had not ended. No verdict line or recorded figures of it are in this commit.
+The drc failure is a fail rather than an open item only because its row had been taken off the pending list
+before the run (below); it is listed again. Power at the workload is 647.6 mW, with the slices' own runs.
 
 The deck alone on the current flow's top (``--only drc``, the same 608 windows), with 60 nm keep-outs::
 
@@ -101,6 +117,8 @@ router does not hold these obstructions for every cut.
 
 What each miss is, as far as we read it:
 
+- ir: the same 46.9%/39.5% as on commit b491b46's layout, at the slices' supply pins, with the grid that has
+  no M8 over the slices (``runs/top_ir.rst``).
 - drc, V1.S.3: each marker is a signal V1 cut whose edge stands 1 nm across from a supply stack's cut and
   27 nm above or below it, 3 nm inside the 30 nm routing obstruction around the stack. The pktbuf:drc row had
   been taken out of the pending list before this run, since the earlier count of such cuts in the routed DEF
