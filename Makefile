@@ -46,7 +46,7 @@ SLICE_SDC := constraints/pktbuf_slice.sdc
 
 # SLICE OUTLINE
 SLICE_WIDTH  := 389.988
-SLICE_HEIGHT := 112.32
+SLICE_HEIGHT := 114.48
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs changes, not their dates. The stamp holds the inputs' sums

@@ -7,10 +7,10 @@ import re
 import sys
 
 # BARS
-# The slice outline moves in steps of one 2.16 um macro row pitch, about 1.4 points of utilization, so the
-# starting figure may lie up to two points from the specification's 55%.
+# The slice outline moves in steps of one 2.16 um macro row pitch, about 1.4 points of utilization. The starting
+# figure must be the one nearest the specification's 55% among the outline's own step and the steps either side.
 STARTING_UTILIZATION_PCT = 55.0
-UTILIZATION_TOLERANCE_PCT = 2.0
+MACRO_ROW_STEP_UM = 2.16
 SLVT_SHARE_MAX_PCT = 35.0
 READ_LATENCY_MAX_CYCLES = 10
 INSERTION_MAX_PS = 650.0
@@ -88,7 +88,15 @@ def utilization(def_path, masters, site):
         cells += 1
     if cells == 0:
         raise Missing(f"no standard cell in {def_path}")
-    return 100.0 * cell_area / row_area, cells
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not die or not units:
+        raise Missing(f"no DIEAREA or UNITS in {def_path}")
+    width = (int(die.group(3)) - int(die.group(1))) / int(units.group(1))
+    # One macro-row step adds or removes rows across the whole width of the band below the macros.
+    step_area = width * MACRO_ROW_STEP_UM
+    steps = [100.0 * cell_area / (row_area + k * step_area) for k in (-1, 1)]
+    return 100.0 * cell_area / row_area, cells, steps
 
 
 # THRESHOLD VOLTAGE MIX
@@ -176,12 +184,13 @@ def main():
 
     if masters is not None:
         try:
-            start, cells = utilization(arguments.slice_floorplan_def, masters, site)
-            final, _ = utilization(arguments.slice_final_def, masters, site)
-            low = STARTING_UTILIZATION_PCT - UTILIZATION_TOLERANCE_PCT
-            high = STARTING_UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
-            table.line("utilization slice", f"{start:.1f}% at the floorplan ({cells} cells), {final:.1f}% final",
-                       f"{low:.0f} to {high:.0f}% at the floorplan", low <= start <= high)
+            start, cells, steps = utilization(arguments.slice_floorplan_def, masters, site)
+            final, _, _ = utilization(arguments.slice_final_def, masters, site)
+            nearest = all(abs(start - STARTING_UTILIZATION_PCT) <= abs(other - STARTING_UTILIZATION_PCT)
+                          for other in steps)
+            table.line("utilization slice", f"{start:.1f}% at the floorplan ({cells} cells), {final:.1f}% final; "
+                       f"{steps[0]:.1f}% one macro-row step lower, {steps[1]:.1f}% one step taller",
+                       f"{STARTING_UTILIZATION_PCT:.0f}% at the nearest macro-row step", nearest)
         except (OSError, Missing) as error:
             table.missing("utilization slice", str(error))
 

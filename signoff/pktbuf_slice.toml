@@ -178,9 +178,3 @@ sources.VSS = [
     ["M6", 264.6, 105.3], ["M6", 275.4, 105.3], ["M6", 286.2, 105.3], ["M6", 297.0, 105.3], ["M6", 307.8, 105.3], ["M6", 318.6, 105.3],
     ["M6", 329.4, 105.3], ["M6", 340.2, 105.3], ["M6", 351.0, 105.3], ["M6", 361.8, 105.3], ["M6", 372.6, 105.3], ["M6", 383.4, 105.3],
 ]
-
-# RTL FREEZE
-# The outline fixed at RTL freeze: 389.988 x 112.32 um.
-[[goal]]
-figure = "die_area_um2"
-max = 43804

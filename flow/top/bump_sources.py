@@ -13,7 +13,7 @@ flow/top/grid.tcl: 2 um wide, 6 um apart for each net, VSS from 1.2 um and VDD 3
 import sys
 
 DIE_WIDTH = 790.02
-DIE_HEIGHT = 379.89
+DIE_HEIGHT = 384.21
 COLUMNS = [20.0 + 50.0 * i for i in range(16)]
 ROWS = [15.0 + 50.0 * j for j in range(8)]
 PAD = 16.0
