@@ -4,7 +4,7 @@ Floorplan
 Slice
 -----
 
-The slice ``pktbuf_slice`` is a rectangle of 389.988 x 112.32 um, with the die equal to the core. The twenty
+The slice ``pktbuf_slice`` is a rectangle of 389.988 x 114.48 um, with the die equal to the core. The twenty
 SRAM macros stand in one row along the north edge, and all signal pins stand on the south edge, which faces the
 spine in the top. The band between the macro row and the pins holds the port registers, the write and read
 queues, the arbiter, the return multiplexers and the banks' encode, decode and pipeline registers. The
@@ -84,21 +84,23 @@ At 55% the rows must cover 16,430 um2, and:
 - the macro row takes 25,281 um2 and the halos, with the slivers between back-to-back macros and above the
   row, about 1,940 um2,
 - with a width of 389.988 um the core is then 111.95 um high,
-- we round up to 416 rows (112.32 um), with the macro row from 28.08 to 112.08 um and a band of 100 rows
-  (27.0 um) under it.
+- we first rounded up to 416 rows (112.32 um), with the macro row from 28.08 to 112.08 um and a band of 100
+  rows (27.0 um) under it.
 
-The outline keeps that height. The lowest eight rows (2.16 um) later became the pin strip (see Pins), so the
-core starts 2.16 um above the pin edge and the band under the macro row holds 96 rows.
+The lowest eight rows (2.16 um) later became the pin strip (see Pins), so the core starts 2.16 um above the pin
+edge. At 112.32 um that left 57.7% at the start, so the outline grew by one macro-row step of 2.16 um (eight
+rows) to 114.48 um. The macro row now stands from 30.24 to 114.24 um and the band under it holds 104 rows. The
+step either side gives 57.7% (112.32 um) and 52.1% (116.64 um), so 114.48 um is the height nearest 55%.
 
 ==========================================  ===========
 figure                                      value
 ==========================================  ===========
-outline                                     43,804 um2
-core                                        42,961 um2
+outline                                     44,646 um2
+core                                        43,803 um2
 macros                                      25,281 um2
-rows after macros and halos                 15,678 um2
+rows after macros and halos                 16,505 um2
 standard cells after the scan swap          9,039 um2
-starting utilization                        57.7%
+starting utilization                        54.8%
 ==========================================  ===========
 
 The plan's first cut was 390 x 120 um for about 70,000 cells. The slice synthesizes to about three quarters of
@@ -233,7 +235,7 @@ of 32 ps, a clock slew of 29.5 ps at TT and port registers within 11 ps of the m
 Top
 ---
 
-The top ``pktbuf`` is a rectangle of 790.02 x 379.89 um (2.08:1). The four slices stand in its corners with
+The top ``pktbuf`` is a rectangle of 790.02 x 384.21 um (2.06:1). The four slices stand in its corners with
 their pin edges toward the middle, and the spine runs the whole width between the north and south rows. Rows
 exist only in the spine, so the spine is the top's core, and the two seam channels between the slices carry
 wires only.
@@ -247,19 +249,19 @@ The outline follows from the slice abstract and two choices of our own, the seam
 item                value           from
 ==================  ==============  ===========================================================================
 slice               389.988 x       the slice abstract
-                    112.32 um
+                    114.48 um
 seam channel        10.044 um       10 um, rounded up so that the east slices start on 0.144 um, the common
                                     pitch of the M3 and M5 tracks on which the slice pins stand
 die width           790.020 um      two slices and the channel
 spine               155.25 um       575 rows, from the cut at the handle-table macros (below)
-die height          379.89 um       two slices and the spine
+die height          384.21 um       two slices and the spine
 ==================  ==============  ===========================================================================
 
 =========  ==================  ===========  ==========================
 instance   origin (um)         orientation  place
 =========  ==================  ===========  ==========================
-u_slice0   0, 267.57           R0           north-west
-u_slice1   400.032, 267.57     R0           north-east
+u_slice0   0, 269.73           R0           north-west
+u_slice1   400.032, 269.73     R0           north-east
 u_slice2   0, 0                MX           south-west
 u_slice3   400.032, 0          MX           south-east
 =========  ==================  ===========  ==========================
@@ -341,8 +343,8 @@ Pins
 ==================================  =====  =====  ========================================  ======
 group                               pins   edge   span (um)                                 layers
 ==================================  =====  =====  ========================================  ======
-write ports ``wr0_*``, ``wr1_*``    1,160  west   the spine, y = 112.32 to 267.57           M4, M6
-read ports ``rd0_*``, ``rd1_*``     1,162  east   the spine, y = 112.32 to 267.57           M4, M6
+write ports ``wr0_*``, ``wr1_*``    1,160  west   the spine, y = 114.48 to 269.73           M4, M6
+read ports ``rd0_*``, ``rd1_*``     1,162  east   the spine, y = 114.48 to 269.73           M4, M6
 queue-manager links ``qm_*``        94     north  seam channel, x = 389.99 to 400.03        M5, M7
 APB, scan, ``rst_n``                165    south  seam channel, x = 389.99 to 400.03        M5, M7
 ``clk``                             1      south  x = 2.0, at the south-west corner          M7
@@ -356,7 +358,7 @@ Clock tree
 
 The chip's clock spine ends at the south-west corner, so ``clk`` stands on M7 at x = 2.0 um of the south edge,
 where the first M7 strap pair (from x = 5.4 um) leaves the track free. The clock runs north over ``u_slice2`` on
-M7, which the slices leave to the top, and reaches the spine at y = 112.32 um, where the first buffer stands.
+M7, which the slices leave to the top, and reaches the spine at y = 114.48 um, where the first buffer stands.
 ``flow/top/cts.tcl`` builds the tree in three parts, finding every sink by query:
 
 - The trunk runs from that first buffer along the middle of the spine to the hub, the point between the four

@@ -324,8 +324,9 @@ row ordered by bank made every data bit reach all four banks, and the slice did 
 router violations, 5,631 even with a slice 9 um taller). Each bank's encode, decode and pipeline
 therefore spread along the row below the macros that hold their bits. The port registers, write
 queues, arbiter and return multiplexer lie along the pin edge. The built outline is 389.988 x
-112.32 um, the height following from 55% utilization of the synthesized cells (51,517, fewer than
-the estimate above). The slice signal pins (about 2,100)
+114.48 um, the height following from 55% utilization of the synthesized cells (51,517, fewer than
+the estimate above) at the nearest step of the macro row's 2.16 um grid, once the 2.16 um pin strip
+under the core is counted. The slice signal pins (about 2,100)
 stand on the spine-facing long edge on M3 and M5. The write input pins take the west part of that
 edge and the read output pins the east part, so the same slice brings its read lanes close to the
 seam in the west half and close to the read ports in the east half.
@@ -531,10 +532,12 @@ in the sign-off configurations as a goal on the die area:
 ================  ===========================  ============
 level             die and core (um)            area (um2)
 ================  ===========================  ============
-``pktbuf_slice``  389.988 x 112.32             43,803
-``pktbuf``        790.02 x 379.89              300,121
+``pktbuf_slice``  389.988 x 114.48             44,646
+``pktbuf``        790.02 x 384.21              303,534
 ================  ===========================  ============
 
 The slice outline follows from its 51,517 synthesized cells at 55% utilization and its macro row.
+It was first declared 112.32 um high. Once the 2.16 um pin strip came out of its core, that height
+gave 57.7% at the start, so the outline grew by one macro-row step to 114.48 um (54.8%).
 The top's follows from two slices side by side across the seam and a 155 um spine between the north
 and south rows, which keeps the worst handle-table cut at 46.5% of the tracks.
