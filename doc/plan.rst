@@ -541,3 +541,14 @@ It was first declared 112.32 um high. Once the 2.16 um pin strip came out of its
 gave 57.7% at the start, so the outline grew by one macro-row step to 114.48 um (54.8%).
 The top's follows from two slices side by side across the seam and a 155 um spine between the north
 and south rows, which keeps the worst handle-table cut at 46.5% of the tracks.
+
+RTL changes after the freeze:
+
+=====================  ==========================================  ==========================================
+unit                   change                                      reason
+=====================  ==========================================  ==========================================
+``pktbuf_skid``        the free entry loads whenever ``in_ready``  flat timing at SS missed setup by up to
+                       is high, not only on a beat                 9.1 ps on ``wr*_tvalid`` into the write
+                                                                   engines' skid entries (1,156 load enables
+                                                                   behind each port, with hold buffers)
+=====================  ==========================================  ==========================================

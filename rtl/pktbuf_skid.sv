@@ -38,8 +38,10 @@ module pktbuf_skid #(
     end
   end
 
+  // The free entry loads whenever ready is high, beat or not, so the load enables come from registers and not
+  // from in_valid. A port's valid otherwise fans out to every bit of both entries.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (in_ready) begin
       entry[write_pointer] <= in_data;
     end
   end
