@@ -193,7 +193,7 @@ all: flow-slice flow-top
 # renews runs/signoff.csv.
 .PHONY: signoff final-checks
 SIGNOFF_RECORD ?=
-FINAL_CHECKS   := check-scan-slice check-scan-top equiv-slice equiv-top flat-timing targets flow-gate
+FINAL_CHECKS   := check-scan-slice check-scan-top equiv-slice equiv-top flat-timing targets summed-drop flow-gate
 
 signoff: flow-slice flow-top
 	@status=0; \

@@ -193,3 +193,43 @@ targets-bad:
 	@grep -q "^CHECK FAIL clock skew hierarchy: no flat_clock_skew_ps" $(TARGETS_BAD_DIR)/targets.log \
 	  || { echo "CHECK FAIL targets_bad: the missing skew figure was not caught"; exit 1; }
 	@echo "targets_bad: the long read latency and the missing skew figure fail, as they should"
+
+# SUMMED STATIC DROP
+# Each slice's own worst drop added to the top's drop at that slice's supply node, for each rail, from both levels'
+# whole sign-off runs, which must have run first. The DEF must be the one that the top's run read.
+.PHONY: summed-drop summed-drop-bad
+SUMMED_DROP_DIR       := $(CHECKS_DIR)/summed_drop
+SUMMED_DROP_TOP_RUN   ?= $(BUILD)/signoff/pktbuf
+SUMMED_DROP_SLICE_RUN ?= $(BUILD)/signoff/pktbuf_slice
+SUMMED_DROP_TOP_DEF   ?= $(TOP_FINAL_DEF)
+
+# Usage: $(call summed_drop,TOP_RUN,SLICE_RUN,LOG). Passes on exit 0 with the closing CHECK PASS line.
+summed_drop = mkdir -p $(SUMMED_DROP_DIR); \
+  python3 checks/summed_drop.py --top-run $(1) --slice-run $(2) --top-def $(SUMMED_DROP_TOP_DEF) > $(3) 2>&1; \
+  status=$$?; cat $(3); [ $$status -eq 0 ] && grep -q "^CHECK PASS summed drop" $(3)
+
+summed-drop:
+	@$(call summed_drop,$(SUMMED_DROP_TOP_RUN),$(SUMMED_DROP_SLICE_RUN),$(SUMMED_DROP_DIR)/summed_drop.log)
+
+# A copy of the top's run whose VSS file has lost u_slice3's row, and a copy of the slice's run whose VDD file has no
+# rows, must fail on each. The files left whole are linked, since the voltage files run to 170 MB.
+SUMMED_DROP_BAD_DIR := $(SUMMED_DROP_DIR)/bad
+
+summed-drop-bad:
+	@rm -rf $(SUMMED_DROP_BAD_DIR); mkdir -p $(SUMMED_DROP_BAD_DIR)/top/ir $(SUMMED_DROP_BAD_DIR)/slice/ir
+	@for file in report.json ir/VDD.voltage.csv ir/VDD.log ir/VSS.log; do \
+	  ln -s $(abspath $(SUMMED_DROP_TOP_RUN))/$$file $(SUMMED_DROP_BAD_DIR)/top/$$file; done
+	@for file in report.json ir/VSS.voltage.csv ir/VDD.log ir/VSS.log; do \
+	  ln -s $(abspath $(SUMMED_DROP_SLICE_RUN))/$$file $(SUMMED_DROP_BAD_DIR)/slice/$$file; done
+	@grep -v "^u_slice3," $(SUMMED_DROP_TOP_RUN)/ir/VSS.voltage.csv > $(SUMMED_DROP_BAD_DIR)/top/ir/VSS.voltage.csv || true
+	@head -1 $(SUMMED_DROP_SLICE_RUN)/ir/VDD.voltage.csv > $(SUMMED_DROP_BAD_DIR)/slice/ir/VDD.voltage.csv
+	@cmp -s $(SUMMED_DROP_TOP_RUN)/ir/VSS.voltage.csv $(SUMMED_DROP_BAD_DIR)/top/ir/VSS.voltage.csv \
+	  && { echo "CHECK FAIL summed_drop_bad: no u_slice3 row to take out"; exit 1; } || true
+	@if { $(call summed_drop,$(SUMMED_DROP_BAD_DIR)/top,$(SUMMED_DROP_BAD_DIR)/slice,$(SUMMED_DROP_BAD_DIR)/summed_drop.log); } \
+	  > /dev/null; then echo "CHECK FAIL summed_drop_bad: the damaged runs passed"; exit 1; fi
+	@grep -h "^CHECK FAIL" $(SUMMED_DROP_BAD_DIR)/summed_drop.log
+	@grep -q "^CHECK FAIL u_slice3 VSS: no row for u_slice3" $(SUMMED_DROP_BAD_DIR)/summed_drop.log \
+	  || { echo "CHECK FAIL summed_drop_bad: the lost u_slice3 row was not named"; exit 1; }
+	@test "$$(grep -c '^CHECK FAIL u_slice[0-3] VDD: no rows in ' $(SUMMED_DROP_BAD_DIR)/summed_drop.log)" = 4 \
+	  || { echo "CHECK FAIL summed_drop_bad: the empty slice VDD file was not named for each slice"; exit 1; }
+	@echo "summed_drop_bad: the lost slice row and the empty slice file fail, as they should"
