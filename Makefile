@@ -188,21 +188,80 @@ include tools/equiv.mk
 all: flow-slice flow-top
 
 # SIGN-OFF
-# Every level from the committed files to GDS, the whole sign-off of each level, slice first, and our own checks
-# on the final layouts. Every step runs, and the target fails if any of them failed. SIGNOFF_RECORD=--record
-# renews runs/signoff.csv.
-.PHONY: signoff final-checks
-SIGNOFF_RECORD ?=
-FINAL_CHECKS   := check-scan-slice check-scan-top equiv-slice equiv-top flat-timing targets summed-drop flow-gate
+# Both levels from the committed files to GDS, the whole sign-off of each level, and our own checks on the final
+# layouts. The slice's sign-off runs beside the top's layout stages, and the top's after both, since its levels and
+# power checks read the slice's report. A level is not run again while its inputs keep the content that its last
+# run read and that run's report says PASS or OPEN. Every step runs, and the target fails if any of them failed.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv, and runs again a level whose last run did not record.
+.PHONY: signoff signoff-levels signoff-slice signoff-top final-checks
+# The slice's sign-off shares the machine with the top's layout stages, which take $(THREADS) cores.
+SIGNOFF_RECORD      ?=
+SIGNOFF_CORES_SLICE ?= 7
+SIGNOFF_CORES_TOP   ?= $(shell nproc)
+SIGNOFF_LEVELS      := pktbuf_slice pktbuf
+FINAL_CHECKS        := check-scan-slice check-scan-top equiv-slice equiv-top flat-timing targets summed-drop flow-gate
 
-signoff: flow-slice flow-top
+signoff:
+	@$(MAKE) --no-print-directory -j 2 signoff-levels
 	@status=0; \
-	$(SIGNOFF) run signoff/pktbuf_slice.toml $(SIGNOFF_RECORD) || status=1; \
-	$(SIGNOFF) run signoff/pktbuf.toml $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory -k final-checks TARGETS_FUNCTION_REPORT=$(BUILD)/signoff/pktbuf/report.json || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  grep -qsE '"verdict": *"(PASS|OPEN)"' $(BUILD)/signoff/$$level/report.json \
+	  || { echo "$$level: the sign-off failed or left no report"; status=1; }; \
+	done; \
 	exit $$status
 
 final-checks: $(FINAL_CHECKS)
+
+# LEVEL ORDER
+# A failed sign-off does not stop the other level's, and the verdicts are read at the end. A failed layout stage
+# stops everything.
+.PHONY: signoff-slice-built signoff-top-built
+signoff-levels: signoff-top-built
+
+signoff-slice-built: flow-slice
+	-@$(MAKE) --no-print-directory signoff-slice
+
+signoff-top-built: flow-top signoff-slice-built
+	-@$(MAKE) --no-print-directory signoff-top
+
+# LEVEL INPUTS
+# Usage: $(call signoff_sum,NAME,FILE,OPTIONS). The content of every file that the level's configuration names,
+# with its design's RTL and bench, its own pending rows, the reports of the levels below it and the version of the
+# sign-off command.
+signoff_sum = python3 checks/signoff_inputs.py signoff/$(1).toml $(3) > $(2) && $(SIGNOFF) --version >> $(2)
+
+# A level's last run stands only while its report says PASS or OPEN and, when a record is asked for, it recorded.
+signoff_current = $(and $(shell grep -lsE '"verdict": *"(PASS|OPEN)"' $(BUILD)/signoff/$(1)/report.json),\
+  $(if $(SIGNOFF_RECORD),$(wildcard $(BUILD)/signoff/$(1)/recorded),yes))
+
+# Usage: $(call signoff_level,NAME,CORES). The sum is taken under make -n as well, so that make -n shows which
+# levels would run. Sign-off empties the level's folder when it starts, inputs.sum with it. After the run the sum is
+# taken again and must agree with what the new report says its run read.
+define signoff_level
+$(BUILD)/signoff/$(1).sum: FORCE
+	+@mkdir -p $$(@D)
+	+@$$(call signoff_sum,$(1),$$@.new)
+	+@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs changed: $$@"; fi
+
+$(BUILD)/signoff/$(1)/inputs.sum: $(BUILD)/signoff/$(1).sum $(if $(call signoff_current,$(1)),,FORCE)
+	@rm -f $$@ $$(@D)/recorded
+	$$(SIGNOFF) run signoff/$(1).toml -j $(2) $$(SIGNOFF_RECORD)
+	@$$(call signoff_sum,$(1),$$<,--check-report)
+	@cp $$< $$@
+	$(if $(SIGNOFF_RECORD),@touch $$(@D)/recorded)
+endef
+
+$(eval $(call signoff_level,pktbuf_slice,$(SIGNOFF_CORES_SLICE)))
+$(eval $(call signoff_level,pktbuf,$(SIGNOFF_CORES_TOP)))
+
+signoff_verdict = echo "$(1): SIGNOFF $$(sed -n 's/.*"verdict": *"\([A-Z]*\)".*/\1/p' $(BUILD)/signoff/$(1)/report.json)"
+
+signoff-slice: $(BUILD)/signoff/pktbuf_slice/inputs.sum
+	@$(call signoff_verdict,pktbuf_slice)
+
+signoff-top: $(BUILD)/signoff/pktbuf/inputs.sum
+	@$(call signoff_verdict,pktbuf)
 
 # CONTINUOUS INTEGRATION
 # .ci/run calls these one by one. The function checks run the testbench and its mutants at each level;
