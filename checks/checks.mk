@@ -233,3 +233,11 @@ summed-drop-bad:
 	@test "$$(grep -c '^CHECK FAIL u_slice[0-3] VDD: no rows in ' $(SUMMED_DROP_BAD_DIR)/summed_drop.log)" = 4 \
 	  || { echo "CHECK FAIL summed_drop_bad: the empty slice VDD file was not named for each slice"; exit 1; }
 	@echo "summed_drop_bad: the lost slice row and the empty slice file fail, as they should"
+
+# SIGN-OFF SKIPPING
+# In a scratch copy of the project, with a stand-in for the sign-off command, a level must run when its inputs'
+# content changed, its report is gone or failed, or a record is asked for that its last run did not make, and must
+# be skipped otherwise. Nothing is built and the stand-in takes a second.
+.PHONY: signoff-skip
+signoff-skip:
+	@bash tests/cases/signoff_skip/run.sh $(CHECKS_DIR)/signoff_skip
