@@ -62,9 +62,10 @@ What the settings give on this machine:
   take about 386 minutes. Fewer cores would lose little for the same reason.
 - ``patience`` only multiplies each tool run's time-out. Sign-off gives a tool run an hour, and the clock audits
   took 78 and 86 minutes, so the top needs ``patience`` of at least 2; it stays at 3.
-- The slice's run cannot go beside the top's. The top's levels check needs the slice's report to say PASS or OPEN
-  on the same GDS and RTL, and its power check counts each slice with the slice's own run's power, while every
-  sign-off run empties its folder when it starts. The memory estimate also covers only its own run's sessions.
+- The slice's run cannot go beside the top's. The top's levels check reads the slice's finished report (PASS on the
+  same GDS and RTL passes it, OPEN leaves the top open), and its power check counts each slice with the slice's own
+  run's power, while every sign-off run empties its folder when it starts. The memory estimate also covers only its
+  own run's sessions.
 
 How ``make signoff`` is arranged
 --------------------------------
