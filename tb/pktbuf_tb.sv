@@ -2492,15 +2492,20 @@ module pktbuf_tb;
     pktbuf_packet held[$];
     int lengths[$];
     int page;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 24000;
     normal_settings();
     egress_hold(0, 1'b1);
     egress_hold(1, 1'b1);
     release_policy = RELEASE_NONE;
     auto_read = 1'b0;
 
+    check_bank_order(held);
+
     // 19-line packets on pages 4n + s to 4n + s + 2 with one-page packets between them
     page = 0;
+    foreach (held[index])
+      if (held[index].source_port == 0)
+        page++;
     for (int slice = 0; slice < 4; slice++) begin
       if (slice > 0) begin
         lengths = '{LINE_BYTES};
@@ -2605,6 +2610,177 @@ module pktbuf_tb;
     board.error(cycle, $sformatf("no packet of %0d bytes landed on a page of residue %0d modulo 4", length, residue));
   endtask
 
+  // BANK ORDER
+  // One-line writes of both write ports meet on one bank, alone or behind a burst of reads that takes the
+  // bank for one or two cycles, so that the writes go by the write turn or by age. A write that waits at its
+  // bank is published that many cycles later, and a model of the bank arbitration gives the waits. The run
+  // starts right after reset, where both turns of every slice are at port 0 and pages come in allocation
+  // order (port 0 from page 0 up, port 1 from the top down), so the bench can aim each write at a slice.
+  localparam int WRITE_TO_PUBLISH_WEST = 9;   // edge of the line to publication, bank free
+  localparam int WRITE_TO_PUBLISH_EAST = 10;
+  localparam int CREDIT_TO_MEETING = 10;      // burst start to the publication of an east write meeting line 0
+  localparam int ORDER_ROUNDS = 48;
+
+  task automatic check_bank_order(ref pktbuf_packet held[$]);
+    pktbuf_bank_model model;
+    pktbuf_random random;
+    pktbuf_packet targets[$];
+    pktbuf_packet writes[$];
+    bank_access_t access[$];
+    bank_access_t entry;
+    int lengths[$];
+    int send_step[$];
+    int next_page[2];
+    int expected_page[$];
+    int readers[2];
+    int kind;
+    int slice;
+    int line;
+    int target;
+    int older;
+    int fillers[2];
+    int meet[2];
+    int first_access[$];
+    int page;
+    int burst;
+    int expected;
+    int start;
+    model = new();
+    random = new(64'(seed) * 64'd7 + 64'd5);
+
+    // one page to read of each residue
+    lengths = '{512, 512, 512, 512};
+    write_and_take(1, lengths, targets);
+    next_page = '{0, PAGES - 1 - targets.size()};
+
+    for (int round = 0; round < ORDER_ROUNDS; round++) begin
+      // Kind 0 is a tie on a free bank and kind 1 a tie behind reads. In kinds 2 and 3 the older write
+      // waits behind reads and the younger one comes 1 or 2 cycles later, with the turn on its side. In
+      // kind 4 a 9-line packet of write port 1 puts line 7 of its first page and line 0 of the page below
+      // into one slice. Reads hold line 7 at its bank, so line 8 queues behind it, and a write of port 0
+      // reaches that slice as line 8 becomes the head.
+      kind = random.range(0, 4);
+      if (kind < 4) begin
+        fillers[0] = random.range(0, 3);
+        slice = (next_page[0] + fillers[0]) % SLICES;
+        fillers[1] = (next_page[1] - slice + SLICES) % SLICES;
+        line = 2 * random.range(0, 1);
+      end
+      else begin
+        fillers[1] = 0;
+        slice = (next_page[1] + 3) % SLICES;
+        fillers[0] = (slice - next_page[0] + SLICES) % SLICES;
+        line = 5 + 2 * random.range(0, 1);
+      end
+      target = 0;
+      foreach (targets[index])
+        if (line_slice(targets[index].handle, line) == slice)
+          target = index;
+      readers = '{-1, -1};
+      if (kind > 0) begin
+        readers[0] = random.chance(75) ? target : -1;
+        readers[1] = readers[0] < 0 || random.chance(67) ? target : -1;
+      end
+      older = kind == 2 || kind == 3 ? 1 - model.write_turn[slice] : 0;
+      meet[older] = line + (slice % 2 == 1 ? 0 : 1);
+      meet[1 - older] = meet[older] + (kind == 2 || kind == 3 ? kind - 1 : 0);
+      if (kind == 4) begin
+        meet[1] = line + (slice % 2 == 1 ? 0 : 1) - 7;
+        meet[0] = meet[1] + 7 + (readers[0] >= 0 && readers[1] >= 0 ? 3 : 2);
+      end
+
+      for (int port = 0; port < 2; port++)
+        if (readers[port] >= 0)
+          u_qm.request(port, targets[readers[port]].handle);
+      wait_cycles(REQUEST_TO_FIRST_LINE + 20);
+
+      // fillers first, far enough apart that neither publication nor credits hold a write back
+      writes.delete();
+      send_step.delete();
+      expected_page.delete();
+      for (int port = 0; port < 2; port++) begin
+        for (int count = fillers[port]; count >= 0; count--) begin
+          writes.push_back(new_packet(port, kind == 4 && port == 1 ? (PAGE_LINES + 1) * LINE_BYTES : LINE_BYTES));
+          send_step.push_back(meet[port] - 1 - 6 * count - (count > 0 ? 3 * port : 0));
+          expected_page.push_back(next_page[port]);
+          next_page[port] += (port == 0 ? 1 : -1) * writes[$].pages();
+        end
+      end
+
+      burst = 0;
+      for (int step = -24; step < 12; step++) begin
+        if (step == 0) begin
+          burst = cycle;
+          start_burst(readers[0] >= 0, readers[1] >= 0, PAGE_LINES);
+        end
+        foreach (writes[index])
+          if (send_step[index] == step)
+            send(writes[index].source_port, writes[index]);
+        @(posedge clk);
+      end
+      start = cycle;
+      while ((board.awaiting_total() > 0 || board.open_reads() > 0) && cycle - start < 400)
+        @(posedge clk);
+
+      // the model's cycles of every access
+      access.delete();
+      for (int port = 0; port < 2; port++)
+        if (readers[port] >= 0)
+          for (int position = 0; position < PAGE_LINES; position++) begin
+            entry.write = 1'b0;
+            entry.port = port;
+            entry.slice = line_slice(targets[readers[port]].handle, position);
+            entry.bank = line_bank(targets[readers[port]].handle, position);
+            entry.arrival = burst + CREDIT_TO_MEETING + position;
+            access.push_back(entry);
+          end
+      first_access.delete();
+      foreach (writes[index]) begin
+        if (writes[index].handle != expected_page[index])
+          board.error(cycle, $sformatf("bank order: wr%0d packet got handle %0d, expected page %0d in allocation order",
+                                       writes[index].source_port, writes[index].handle, expected_page[index]));
+        if (writes[index].last_cycle - writes[index].first_cycle != writes[index].lines - 1)
+          board.error(cycle, $sformatf("bank order: wr%0d took the %0d lines of handle %0d in %0d cycles", writes[index].source_port,
+                                       writes[index].lines, writes[index].handle, writes[index].last_cycle - writes[index].first_cycle + 1));
+        first_access.push_back(access.size());
+        for (int position = 0; position < writes[index].lines; position++) begin
+          page = writes[index].handle - (writes[index].source_port == 0 ? -1 : 1) * (position / PAGE_LINES);
+          entry.write = 1'b1;
+          entry.port = writes[index].source_port;
+          entry.slice = line_slice(page, position);
+          entry.bank = line_bank(page, position);
+          entry.arrival = writes[index].first_cycle + position
+                        + (entry.slice % 2 == 1 ? WRITE_TO_PUBLISH_EAST : WRITE_TO_PUBLISH_WEST);
+          access.push_back(entry);
+        end
+      end
+      model.run(access);
+      foreach (writes[index]) begin
+        expected = 0;
+        for (int position = 0; position < writes[index].lines; position++)
+          if (access[first_access[index] + position].grant > expected)
+            expected = access[first_access[index] + position].grant;
+        if (writes[index].publish_cycle != expected)
+          board.error(cycle, $sformatf("bank order: round %0d, handle %0d of wr%0d (slice %0d, bank %0d) published at cycle %0d, expected %0d",
+                                       round, writes[index].handle, writes[index].source_port, line_slice(writes[index].handle, 0),
+                                       line_bank(writes[index].handle, 0), writes[index].publish_cycle, expected));
+        foreach (board.published[position])
+          if (board.published[position] == writes[index]) begin
+            board.published.delete(position);
+            break;
+          end
+        held.push_back(writes[index]);
+      end
+      wait_cycles(16);
+    end
+
+    $display("bank order: write ties won by wr0 %0d and wr1 %0d, older writes first against the turn %0d, cycles writes lost to reads %0d, deepest write queue %0d",
+             model.write_ties[0], model.write_ties[1], model.older_over_turn, model.blocked_writes, model.deepest_write);
+    if (model.write_ties[0] < 4 || model.write_ties[1] < 4 || model.older_over_turn < 4 || model.deepest_write < 2)
+      board.error(cycle, "bank order: too few ties or age decisions to see the rule");
+    held = {held, targets};
+  endtask
+
   // READ ORDER
   // Both read ports read the same one-page packets and get their credits on the same edges, so every line
   // meets the other port's copy on its bank. Most steps release one line on each port, a plain tie. A
@@ -2696,6 +2872,7 @@ module pktbuf_tb;
       board.error(cycle, "read order: no tie of a read queued behind its own port on each port");
     held = {held, spare, tie_packet, first[0], second[0], first[1], second[1]};
   endtask
+
 
   // MAIN
   // The design's own assertions hold only once a reset has acted, so they are off from time 0

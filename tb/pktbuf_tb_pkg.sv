@@ -144,6 +144,8 @@ package pktbuf_tb_pkg;
     packet_kind_t kind;
     ecc_kind_t ecc[];
     int first_cycle;
+    int last_cycle;            // edge that took the last line
+    int publish_cycle;         // edge of the qm_hnd transfer
     int handle;
     bit release_unread;        // background traffic, freed as soon as it is published
     int pause_line;            // the write port idles before this line, send_lines for after the last
@@ -161,6 +163,8 @@ package pktbuf_tb_pkg;
       foreach (ecc[line])
         ecc[line] = ECC_NONE;
       first_cycle = -1;
+      last_cycle = -1;
+      publish_cycle = -1;
       handle = -1;
       release_unread = 1'b0;
       pause_line = -1;
@@ -325,6 +329,145 @@ package pktbuf_tb_pkg;
     endfunction
   endclass
 
+  // ONE CYCLE OF EVERY BANK
+  // Reads and writes of both ports at their slices, in the cycles in which they first compete. Each read
+  // port and each write port has its own queue per slice, and only its oldest access competes. A read takes
+  // its bank over any write. Of two reads for one bank the one that has waited longer wins (counted up to 3
+  // cycles), and a tie goes to the read turn of the slice, which then passes. Of two writes for one bank the
+  // one that reached the slice first wins, and a tie goes to the write turn, which passes only when that
+  // bank was free of reads. Both turns start at port 0 after reset.
+  typedef struct {
+    bit write;
+    int port;
+    int slice;
+    int bank;
+    int arrival;
+    int grant;
+  } bank_access_t;
+
+  class pktbuf_bank_model;
+    int read_turn[SLICES];
+    int write_turn[SLICES];
+    int write_ties[2];            // write ties won by each port
+    int older_over_turn;          // write pairs that age decided against the turn
+    int blocked_writes;           // cycles that writes lost to reads
+    int deepest_write;            // most lines of one port queued in one slice
+
+    function new();
+      foreach (read_turn[slice]) begin
+        read_turn[slice] = 0;
+        write_turn[slice] = 0;
+      end
+      write_ties = '{0, 0};
+      older_over_turn = 0;
+      blocked_writes = 0;
+      deepest_write = 0;
+    endfunction
+
+    function void run(ref bank_access_t access[$]);
+      int read_queue[SLICES][2][$];
+      int write_queue[SLICES][2][$];
+      int head[2];
+      int age[2];
+      int winner;
+      int first;
+      int left;
+      int start;
+      bit read_taken[4];
+      bit present[2];
+      bit behind[2];
+      bit granted[2];
+      if (access.size() == 0)
+        return;
+      start = access[0].arrival;
+      foreach (access[index]) begin
+        access[index].grant = -1;
+        if (access[index].arrival < start)
+          start = access[index].arrival;
+      end
+      left = access.size();
+
+      for (int now = start; left > 0 && now < start + 200; now++) begin
+        foreach (access[index])
+          if (access[index].arrival == now) begin
+            if (access[index].write)
+              write_queue[access[index].slice][access[index].port].push_back(index);
+            else
+              read_queue[access[index].slice][access[index].port].push_back(index);
+          end
+
+        for (int slice = 0; slice < SLICES; slice++) begin
+          foreach (read_taken[bank])
+            read_taken[bank] = 1'b0;
+
+          // reads
+          for (int port = 0; port < 2; port++) begin
+            present[port] = read_queue[slice][port].size() > 0;
+            head[port] = present[port] ? read_queue[slice][port][0] : 0;
+            age[port] = present[port] ? (now - access[head[port]].arrival > 3 ? 3 : now - access[head[port]].arrival) : 0;
+            granted[port] = present[port];
+          end
+          if (present[0] && present[1] && access[head[0]].bank == access[head[1]].bank) begin
+            if (age[0] != age[1]) begin
+              winner = age[0] > age[1] ? 0 : 1;
+            end
+            else begin
+              winner = read_turn[slice];
+              read_turn[slice] = 1 - winner;
+            end
+            granted[1 - winner] = 1'b0;
+          end
+          for (int port = 0; port < 2; port++)
+            if (granted[port]) begin
+              read_taken[access[head[port]].bank] = 1'b1;
+              access[head[port]].grant = now;
+              void'(read_queue[slice][port].pop_front());
+              left--;
+            end
+
+          // writes
+          for (int port = 0; port < 2; port++) begin
+            present[port] = write_queue[slice][port].size() > 0;
+            head[port] = present[port] ? write_queue[slice][port][0] : 0;
+            if (write_queue[slice][port].size() > deepest_write)
+              deepest_write = write_queue[slice][port].size();
+          end
+          for (int port = 0; port < 2; port++) begin
+            behind[port] = 1'b0;
+            if (present[port])
+              foreach (write_queue[slice][1 - port][position])
+                if (access[write_queue[slice][1 - port][position]].arrival < access[head[port]].arrival)
+                  behind[port] = 1'b1;
+            granted[port] = present[port] && !read_taken[access[head[port]].bank];
+            if (present[port] && read_taken[access[head[port]].bank])
+              blocked_writes++;
+          end
+          if (present[0] && present[1] && access[head[0]].bank == access[head[1]].bank) begin
+            if (behind[0] || behind[1]) begin
+              first = behind[1] ? 0 : 1;
+              if (granted[first] && first != write_turn[slice])
+                older_over_turn++;
+            end
+            else begin
+              first = write_turn[slice];
+              if (!read_taken[access[head[0]].bank]) begin
+                write_turn[slice] = 1 - first;
+                write_ties[first]++;
+              end
+            end
+            granted[1 - first] = 1'b0;
+          end
+          for (int port = 0; port < 2; port++)
+            if (granted[port]) begin
+              access[head[port]].grant = now;
+              void'(write_queue[slice][port].pop_front());
+              left--;
+            end
+        end
+      end
+    endfunction
+  endclass
+
   class pktbuf_read;
     pktbuf_packet packet;
     int handle;
@@ -456,6 +599,7 @@ package pktbuf_tb_pkg;
     endfunction
 
     function void packet_sent(pktbuf_packet packet, int cycle);
+      packet.last_cycle = cycle;
       if (in_reset || packet.first_cycle < ready_cycle)
         return;
       case (packet.kind)
@@ -485,6 +629,7 @@ package pktbuf_tb_pkg;
       if (live.exists(handle))
         error(cycle, $sformatf("qm_hnd%0d handle %0d published while packet %0d still holds it", port, handle, live[handle].id));
       packet.handle = handle;
+      packet.publish_cycle = cycle;
       live[handle] = packet;
       references[handle] = 1;
       live_pages += packet.pages();
