@@ -134,8 +134,8 @@ handle seen on ``qm_hnd*`` can therefore be read, raised and released at once.
 
 Packets of one write port are published on that port's link in the order in which their last lines
 were accepted. The two links are independent. The time from the last line to publication is not
-fixed. It is about 12 cycles without contention and grows with bank contention and with
-``qm_hnd*_ready`` held low. While a handle waits for ``qm_hnd*_ready`` the write port goes on taking
+fixed. For a port that is not busy it is 9 or 10 cycles without contention (see Bank arbitration),
+and it grows with back-to-back packets, with bank contention and with ``qm_hnd*_ready`` held low. While a handle waits for ``qm_hnd*_ready`` the write port goes on taking
 lines of later packets until its publish queue is full.
 
 The queue manager owns one reference to every handle that it has taken from ``qm_hnd*``. A handle
@@ -216,6 +216,60 @@ it and leaves a gap of the same length in the port's stream.
 
 To read at full line rate the egress must keep at least 13 credits in circulation. The testbench
 egress uses 32 line slots.
+
+Bank arbitration
+----------------
+
+Each slice has four banks, and each bank serves one access per cycle. Lines of both write ports and
+reads of both read ports can ask for one bank in the same cycle, and the slice then decides by the rule
+below. It is the same in every slice and every bank of revision A0. The slice and bank of a line are
+given in the specification (*pktbuf specification*, section "Sizes"): line k of page p lies in slice
+(p + k) mod 4, and at four banks in bank 2 x (p mod 2) + k[2].
+
+In each slice every read port and every write port has its own queue, served in arrival order. A line
+arrives at a slice in the first cycle in which it can compete there, and only the oldest line of each
+queue (its head) competes. In every cycle:
+
+- A read takes its bank over any write. A write head for that bank waits.
+- Of two read heads for one bank, the one that has waited more cycles since it arrived wins. The wait
+  is counted up to 3, so two reads that have both waited 3 cycles or more are equal. Of two equal reads, the port that
+  holds the slice's read turn wins, and the turn passes to the other port.
+- Of two write heads for one bank that no read takes, the line that arrived at the slice in an earlier
+  cycle is written first. Two lines that arrived in the same cycle are a tie, and the port that holds the
+  slice's write turn goes first. The write turn passes to the other port at every tie that is decided,
+  so a tie on a bank that a read takes leaves it where it is.
+- Heads for different banks are all served in the same cycle.
+
+Both turns are kept per slice and start at port 0 after a core reset.
+
+A read waits only for other reads, which bounds its delay as given under Latency. A write has no bound
+in cycles in A0. A line at the head of its write queue waits one cycle for every cycle in which a read
+takes its bank, and one cycle for every line of the other write port for that bank that arrived before it
+or wins a tie against it. Every read of its bank that reaches the head of a read queue while it waits
+passes it, including reads that arrive after it, and the lines behind it in its own queue wait with it.
+Revision B0 bounds the wait: a write that has waited four cycles takes its bank next, over new reads but
+never over a read that is already waiting.
+
+What the pins show
+~~~~~~~~~~~~~~~~~~
+
+The two write ports never write the same page, so the order of their lines never changes what a read
+returns. It shows only in time:
+
+- A line's room in its slice (one of the three that each write port has per slice) comes back when the
+  line is written to its bank. A line that waits therefore also holds back its port's next line for that
+  slice once the port has used all three, and ``wr*_tready`` can fall.
+- A packet is published once its last line to be written has been written. For a packet that follows
+  the previous packet of its port by six cycles or more, with ``qm_hnd*_ready`` high, the handle
+  transfers 9 edges after the edge that accepted that line when it lies in slice 0 or 2, and 10 edges
+  after it in slice 1 or 3, plus one for every cycle that the line waited at its bank.
+- Two one-line packets that the two write ports send in the same cycle to one bank of one slice therefore
+  transfer their handles one cycle apart, the port that held the write turn first. The next such pair in
+  that slice comes in the other order.
+
+Reads that wait show only as a longer latency. Two read ports that read the same page with their credits
+on the same edges meet on every bank, and the port that holds the read turn of a slice gets that line at
+the latency without contention, the other one cycle later.
 
 References and freeing
 ----------------------
@@ -396,17 +450,18 @@ two read ports reading one handle              both send the whole packet. The t
 one read port reading one handle twice         the packet is sent twice, in request order
 both write ports publishing in one cycle       each link carries its own handle, the handles differ, and both
                                                counts are set to 1
-lines of both write ports for one bank of      both are written, one after the other. Which port goes first is
-one slice in one cycle                         free, so the ports' publications may come in either order.
+lines of both write ports for one bank of      both are written, one after the other, the port that holds the
+one slice in one cycle                         slice's write turn first (Bank arbitration). Its packet can be
+                                               published one cycle before the other port's.
 publication and a raise or release in one      all take effect, in an order that is free
 cycle
 one free page, both write ports waiting        one port gets the page, the other waits for the next free page.
                                                Such ties alternate, port 0 first after reset. No page is granted
                                                twice.
 no free page                                   both write ports stall until pages are freed. Nothing is dropped.
-two read ports, or a read and a write, on      each bank serves one access per cycle. Reads go before writes,
-one bank                                       older reads before newer. Only the latency changes, by at most
-                                               two cycles for a read.
+two read ports, or a read and a write, on      each bank serves one access per cycle, as given under Bank
+one bank                                       arbitration. Reads go before writes, older reads before newer.
+                                               Only the latency changes, by at most two cycles for a read.
 an APB write of 1 and a core event on one      the event wins and the bit stays set
 ``STATUS`` bit in one cycle
 a counter read while the counter counts        the value before or after the event
