@@ -232,8 +232,8 @@ queue (its head) competes. In every cycle:
 
 - A read takes its bank over any write. A write head for that bank waits.
 - Of two read heads for one bank, the one that has waited more cycles since it arrived wins. The wait
-  is counted up to 3, so two reads that have both waited 3 cycles or more are equal. Of two equal reads, the port that
-  holds the slice's read turn wins, and the turn passes to the other port.
+  is counted up to 3, so two reads that have both waited 3 cycles or more are equal. Of two equal
+  reads, the port that holds the slice's read turn wins, and the turn passes to the other port.
 - Of two write heads for one bank that no read takes, the line that arrived at the slice in an earlier
   cycle is written first. Two lines that arrived in the same cycle are a tie, and the port that holds the
   slice's write turn goes first. The write turn passes to the other port at every tie that is decided,
