@@ -59,8 +59,14 @@ figure                      before        after         bar
 ==========================  ============  ============  ==========
 slice mutants, all          26 of 30      26 of 30      26
 slice mutants, control      10 of 20      13 of 20      14
+top mutants, all            28 of 30      28 of 30      26
+top mutants, control        17 of 20      17 of 20      14
 bench, 12 runs (Verilator)  4.0 s         4.3 s         40 s
 ==========================  ============  ============  ==========
+
+Coverage stays above its bar: the slice 100% of lines and 98.5% of branches (the age saturation of the read
+queue is the one branch missed), the top 99.6% and 98.7%. The top's function checks ran after the slice's
+(15 minutes) and passed, with the same mutant score as before.
 
 The arbiter's two survivors, the write turn's reset value and the read turn's update are caught in the
 contention run now.
