@@ -32,4 +32,46 @@ puts "FIGURE final_func_setup_wns_ps [format %.1f [sta::worst_slack -max -corner
 puts "FIGURE final_func_setup_tns_ps [format %.1f [sta::total_negative_slack -max -corner slow]]"
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_drv.rpt
+
+# SLEW CAUSES
+# Each net with a pin over its slew limit, with its driver, its routed length and where its pins lie: in the
+# spine's rows, or north or south of them, in a seam channel or over a slice, where no repeater can stand.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set drv_file [open $reports/final_drv.rpt]
+set slew_nets [dict create]
+set in_slew 0
+foreach line [split [read $drv_file] "\n"] {
+    if {[string match "max slew*" $line]} { set in_slew 1; continue }
+    if {[string match "max cap*" $line] || [string match "max fanout*" $line]} { set in_slew 0 }
+    if {!$in_slew || ![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+)} $line -> pin limit slew slack]} continue
+    set object [get_pins -quiet $pin]
+    if {$object eq ""} { set object [get_ports $pin] }
+    set net_name [get_full_name [get_nets -of_objects $object]]
+    if {![dict exists $slew_nets $net_name] || [dict get $slew_nets $net_name] < $slew} {
+        dict set slew_nets $net_name $slew
+    }
+}
+close $drv_file
+dict for {net_name slew} $slew_nets {
+    set net [$block findNet $net_name]
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? 0.0 : [ord::dbu_to_microns [$wire getLength]]}]
+    set driver ""
+    set outside 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} { set driver "[$inst getName] ([[$inst getMaster] getName])" } else { incr sinks }
+        lassign [$iterm getAvgXY] found x y
+        if {$found && ($y < [$core yMin] || $y > [$core yMax])} { incr outside }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { set driver "port [$bterm getName]" } else { incr sinks }
+        incr outside
+    }
+    puts [format "FIGURE final_slew_net %s slew %.1f driver %s sinks %d length_um %.1f pins_outside_rows %d" \
+        $net_name $slew $driver $sinks $length $outside]
+}
+puts "FIGURE final_slew_nets [dict size $slew_nets]"
 report_design_area
