@@ -56,7 +56,7 @@ Egress
 - On every rise of ``rd*_credit_ready`` it gives one pulse for each free slot, because credits given
   before are lost.
 - On every fall of ``rd*_credit_ready`` it drops any packet whose ``tlast`` it has not seen.
-- To read at full line rate it keeps at least 13 credits in circulation.
+- To read at full line rate it keeps at least 14 credits in circulation.
 
 Queue manager
 -------------

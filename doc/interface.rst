@@ -198,9 +198,9 @@ The figures below hold without bank contention.
 =====================  =============  ===================================================================
 figure                 value          measured
 =====================  =============  ===================================================================
-issue-to-data          9 cycles       from the issue edge to the edge at which the line is on the read
+issue-to-data          10 cycles      from the issue edge to the edge at which the line is on the read
                        (at most 10)   port (``rd*_tvalid`` high). Internal, the specification's limit.
-credit-to-data         11 cycles      from the edge that samples a ``rd*_credit`` pulse to the edge at
+credit-to-data         12 cycles      from the edge that samples a ``rd*_credit`` pulse to the edge at
                                       which the line it released is on the read port, for an engine
                                       that was waiting only for egress credit
 request-to-first-line  at most 32     from the ``qm_req*`` transfer to the first line, for an idle engine
@@ -214,7 +214,7 @@ Under bank contention a line can reach the read port up to two cycles later than
 design is sized for three). Lines never leave out of order, so a late line delays the lines behind
 it and leaves a gap of the same length in the port's stream.
 
-To read at full line rate the egress must keep at least 13 credits in circulation. The testbench
+To read at full line rate the egress must keep at least 14 credits in circulation. The testbench
 egress uses 32 line slots.
 
 Bank arbitration
@@ -480,6 +480,6 @@ cycle on every port. The testbench prints
     ``FIGURE throughput_pct N``
 
 where N is the lowest of the four ports' line rates over the measured window, in percent of one line
-per cycle. The figure assumes an egress that keeps at least 13 credits in circulation, queue-manager
+per cycle. The figure assumes an egress that keeps at least 14 credits in circulation, queue-manager
 readies that stay high, a queue manager that requests each packet soon after it is published and
 releases it once its request has transferred, and a buffer that neither fills nor runs dry.

@@ -139,7 +139,7 @@ Read pipeline
 -------------
 
 The issue edge (edge 0) is the edge that loads the read engine's issue register. Without bank
-contention a line is on the read port at edge 9, one cycle inside the specification's limit of 10.
+contention a line is on the read port at edge 10, the specification's limit.
 
 ======  ======================================  ========================================
 edge    register                                where
@@ -153,17 +153,20 @@ edge    register                                where
 5       data and syndrome                       bank band
 6       corrected data and flags                bank band
 7       slice output, one per read port         slice pin edge
-8       spine return, one lane per slice        spine
-9       read port register                      east end of the spine
+8       lane repeater, one lane per slice       spine
+9       spine return, one lane per slice        spine, east part
+10      read port register                      east end of the spine
 ======  ======================================  ========================================
 
 The slices own edges 1 to 7 and must not add a stage, because the egress times its credits on this
-latency. The spare cycle belongs to the spine, for a second repeater stage if placement needs one.
+latency. The spare cycle went to the spine: every lane passes a repeater register at edge 8, since
+the west slices' lanes missed setup by up to 18.9 ps in one cycle across the spine to the read
+returns at its east end. The east lanes take the same stage, so that all lanes keep one latency.
 
 A read that loses its bank waits in its port's read queue. Reads go oldest first, so a read can lose
 at most twice (a waiting read and a new read of the other port on the same bank), and in A0 a line
 reaches the spine up to two cycles late. The engine issues at most one line per cycle, so the
-departure of line t is at most issue(t) + 9 + D for a delay bound D. The lines that have arrived and
+departure of line t is at most issue(t) + 10 + D for a delay bound D. The lines that have arrived and
 not yet left were then issued within D + 1 consecutive cycles, which is at most four lines for
 D = 3. A four-entry buffer indexed by tag[1:0] with 3-bit tags therefore never overflows or aliases,
 and it leaves one cycle for ECO 1.
@@ -201,9 +204,9 @@ for a west slice and edge 6 for an east one.
 - Prefetched pages, two per write engine. A 576-byte packet needs a page at its line 8 and the next
   packet another one cycle later. A refill takes three cycles, so with one page prefetched the port
   stalls on every packet.
-- Egress credits. A credit sampled at edge c releases a line on the port at edge c + 11, and the
-  egress sees the line one edge later and returns the credit after one more. The loop is 13 cycles,
-  so full rate needs 13 credits in circulation. The counter holds up to 63.
+- Egress credits. A credit sampled at edge c releases a line on the port at edge c + 12, and the
+  egress sees the line one edge later and returns the credit after one more. The loop is 14 cycles,
+  so full rate needs 14 credits in circulation. The counter holds up to 63.
 
 The credit-to-data figure is the issue-to-data latency plus two cycles of credit input path. The read
 engine's RTL states the figure, and the testbench asserts it.
@@ -551,4 +554,7 @@ unit                   change                                      reason
                        is high, not only on a beat                 9.1 ps on ``wr*_tvalid`` into the write
                                                                    engines' skid entries (1,156 load enables
                                                                    behind each port, with hold buffers)
+``pktbuf``             a repeater register on every read lane      the top's final timing at SS missed setup
+                       (issue-to-data 10 cycles, credit-to-data    by 18.9 ps from slice 0's read lanes into
+                       12)                                         the east read returns
 =====================  ==========================================  ==========================================

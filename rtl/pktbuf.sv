@@ -726,14 +726,29 @@ module pktbuf #(
   logic [1:0][3:0]        lane_error;
   logic [1:0][3:0]        lane_corrected;
 
-  always_comb begin
+  // READ LANE REPEATERS
+  // Every lane passes one register in the spine, which takes the read pipeline's spare cycle. The west slices'
+  // lanes cross the spine to the read returns at its east end, and missed setup there in one cycle. The east
+  // lanes get the same stage, so that all lanes keep equal latency and the realignment bound holds.
+  always_ff @(posedge clk) begin
+    if (!top_reset_n) begin
+      lane_valid <= '0;
+    end else begin
+      for (int q = 0; q < 2; q++) begin
+        for (int s = 0; s < 4; s++) begin
+          lane_valid[q][s] <= slice_out_valid[s][q];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int q = 0; q < 2; q++) begin
       for (int s = 0; s < 4; s++) begin
-        lane_valid[q][s] = slice_out_valid[s][q];
-        lane_tag[q][s] = slice_out_tag[s][q];
-        lane_data[q][s] = slice_out_data[s][q];
-        lane_error[q][s] = slice_out_error[s][q];
-        lane_corrected[q][s] = slice_out_corrected[s][q];
+        lane_tag[q][s] <= slice_out_tag[s][q];
+        lane_data[q][s] <= slice_out_data[s][q];
+        lane_error[q][s] <= slice_out_error[s][q];
+        lane_corrected[q][s] <= slice_out_corrected[s][q];
       end
     end
   end

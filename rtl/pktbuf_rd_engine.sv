@@ -1,5 +1,5 @@
 // Read engine: turns handle requests into one line read per cycle across the four slices.
-// credit-to-data latency: 11 cycles
+// credit-to-data latency: 12 cycles
 module pktbuf_rd_engine (
   input  logic         clk,
   input  logic         rst_n,
