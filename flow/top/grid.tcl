@@ -30,7 +30,7 @@ add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 # horizontal M8 straps stop at its core, so the slices' grid adds its own over
 # each slice, in the spine's width and pitch: without them the slices' current
 # ran along the M7 straps from the spine's edges, and the slices' supply pins
-# dropped over 40% (checks/top_drop.py, runs/top_ir.rst).
+# dropped over 40%.
 define_pdn_grid -name slices -macro -cells pktbuf_slice -grid_over_boundary
 add_pdn_stripe -grid slices -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.2 -extend_to_boundary
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
@@ -59,3 +59,17 @@ add_pdn_connect -grid regfile -layers {M5 M6}
 add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# STACK END-CAPS
+# The deck keeps V1 cuts 30 nm apart corner to corner where neither has a 5 nm M2 end-cap (V1.S.3), and the
+# router does not know the rule. The stack vias' M2 ended 2 nm past their outer cuts, and the router set signal
+# cuts 27 nm diagonal to them, even inside the route stage's V1 keep-outs. Their M2 now reaches 8 nm past the
+# cuts, so every stack cut is capped and a bare signal cut beside it falls under V1.S.4 (27 nm) instead.
+set block [ord::get_db_block]
+foreach via [$block getVias] {
+    if {![$via hasParams] || [[$via getBottomLayer] getName] ne "M1"} continue
+    set params [$via getViaParams]
+    $params setXTopEnclosure [ord::microns_to_dbu 0.008]
+    $via setViaParams $params
+}
+
