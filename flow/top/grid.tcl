@@ -73,3 +73,169 @@ foreach via [$block getVias] {
     $via setViaParams $params
 }
 
+# MACRO FLANKS
+# A row that ends at a macro's halo is fed only from the stacks inside it, while the strap of one net may lie
+# over the macro, up to 10.8 um from the row's end. The rows beside the handle table and the regfile dropped
+# over 5% so. Where a net has no stack within 2 um of such an end, a short M7 strap of that net runs along the
+# flank over those rows, with the grid's own stack on each rail of its net and a via to each M8 strap of its
+# net that it spans.
+proc um {value} { ord::microns_to_dbu $value }
+set tech [ord::get_db_tech]
+set m7 [$tech findLayer M7]
+set core [$block getCoreArea]
+
+set straps {}
+foreach name {VDD VSS} {
+    set swire [lindex [[$block findNet $name] getSWires] 0]
+    set upper($name) {}
+    set corners {}
+    foreach box [$swire getWires] {
+        if {[$box isVia]} {
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} continue
+            set layers [[$via getBottomLayer] getName][[$via getTopLayer] getName]
+            if {$layers eq "M1M2" && [llength $corners] < 20} {
+                dict set corners [list [$box xCenter] [$box yCenter]] {}
+            } elseif {$layers eq "M7M8" && abs([$box getDX] - [um 0.544]) < [um 0.01]} {
+                set upper_via($name) $via
+            }
+            continue
+        }
+        switch [[$box getTechLayer] getName] {
+            M1 { lappend rails($name,[$box yCenter]) [list [$box xMin] [$box xMax]] }
+            M7 { lappend straps [list $name [$box xCenter] [$box yMin] [$box yMax]] }
+            M8 { lappend upper($name) [list [$box yMin] [$box yMax]] }
+        }
+    }
+
+    # the vias of one whole stack from M1 to M7, bottom first
+    foreach box [$swire getWires] {
+        set point [list [$box xCenter] [$box yCenter]]
+        if {[$box isVia] && [dict exists $corners $point] && [$box getBlockVia] ne "NULL"} {
+            set level [[[$box getBlockVia] getBottomLayer] getRoutingLevel]
+            if {$level <= 6} { dict lappend corners $point [list $level [$box getBlockVia]] }
+        }
+    }
+    set stack($name) {}
+    dict for {point vias} $corners {
+        if {[llength $vias] == 6} {
+            set stack($name) [lmap pair [lsort -integer -index 0 $vias] {lindex $pair 1}]
+            break
+        }
+    }
+    if {$stack($name) eq "" || ![info exists upper_via($name)]} {
+        error "no stack from M1 to M8 of $name in the grid"
+    }
+}
+
+# Rail ends at each flank, keyed by the end's x, the side the rows lie on and the net.
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne "pktbuf_slice"} { lappend macros [$inst getBBox] }
+}
+set near [um 3.0]
+set reach [um 2.0]
+set ends [dict create]
+set gaps [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach macro $macros {
+        if {[$box yMax] <= [$macro yMin] - $near || [$box yMin] >= [$macro yMax] + $near} continue
+        if {[$box xMax] <= [$macro xMin] && [$box xMax] > [$macro xMin] - $near} {
+            set end [$box xMax]
+            set side -1
+        } elseif {[$box xMin] >= [$macro xMax] && [$box xMin] < [$macro xMax] + $near} {
+            set end [$box xMin]
+            set side 1
+        } else continue
+        foreach name {VDD VSS} {
+            foreach y [list [$box yMin] [$box yMax]] {
+                if {![info exists rails($name,$y)]} continue
+                set span {}
+                foreach piece $rails($name,$y) {
+                    if {$end >= [lindex $piece 0] && $end <= [lindex $piece 1]} { set span $piece }
+                }
+                if {$span eq ""} continue
+                lassign $span x0 x1
+                set nearest ""
+                foreach strap $straps {
+                    lassign $strap net x y0 y1
+                    if {$net ne $name || $y < $y0 || $y > $y1 || $x < $x0 || $x > $x1} continue
+                    set gap [expr {abs($x - $end)}]
+                    if {$nearest eq "" || $gap < $nearest} { set nearest $gap }
+                }
+                if {$nearest eq "" || $nearest > $reach} {
+                    set key [list $end $side $name]
+                    dict lappend ends $key $y
+                    if {$nearest eq ""} { set nearest [um 10.8] }
+                    if {![dict exists $gaps $key] || $nearest < [dict get $gaps $key]} { dict set gaps $key $nearest }
+                }
+            }
+        }
+    }
+}
+
+set flank_straps 0
+set flank_stacks 0
+set width [um 0.544]
+dict for {key ys} $ends {
+    lassign $key end side name
+    set swire [lindex [[$block findNet $name] getSWires] 0]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+
+    # reach the nearest M8 strap of the net if none lies within the span
+    set inside 0
+    set closest ""
+    foreach strap $upper($name) {
+        lassign $strap low high
+        if {$low >= $y0 && $high <= $y1} { incr inside }
+        set gap [expr {abs(($low + $high) / 2 - ($y0 + $y1) / 2)}]
+        if {$closest eq "" || $gap < [lindex $closest 0]} { set closest [list $gap $low $high] }
+    }
+    if {!$inside && $closest ne ""} {
+        set y0 [expr {min($y0, [lindex $closest 1])}]
+        set y1 [expr {max($y1, [lindex $closest 2])}]
+    }
+    set y0 [expr {max($y0 - [um 0.05], [$core yMin])}]
+    set y1 [expr {min($y1 + [um 0.05], [$core yMax])}]
+
+    # the first place inward from the end that keeps 0.75 um from every other strap and stands at least 1 um
+    # closer to the end than the net's nearest stack
+    set place ""
+    foreach step {0.45 0.95 1.45 1.95 2.45 2.95 3.45} {
+        set x [expr {$end + $side * [um $step]}]
+        if {[um $step] > [dict get $gaps $key] - [um 1.0]} break
+        set clear 1
+        foreach strap $straps {
+            lassign $strap - other low high
+            if {$high > $y0 - [um 0.5] && $low < $y1 + [um 0.5] && abs($other - $x) < [um 0.75]} { set clear 0 }
+        }
+        if {$clear} { set place $x; break }
+    }
+    if {$place eq ""} {
+        puts [format "no room for a %s flank strap at x = %.3f um" $name [ord::dbu_to_microns $end]]
+        continue
+    }
+
+    odb::dbSBox_create $swire $m7 [expr {$place - $width / 2}] $y0 [expr {$place + $width / 2}] $y1 STRIPE 2
+    lappend straps [list $name $place $y0 $y1]
+    incr flank_straps
+    foreach rail [array names rails $name,*] {
+        set y [lindex [split $rail ,] 1]
+        if {$y < $y0 || $y > $y1} continue
+        foreach piece $rails($rail) {
+            if {$place - [um 0.2] < [lindex $piece 0] || $place + [um 0.2] > [lindex $piece 1]} continue
+            foreach via $stack($name) { odb::dbSBox_create $swire $via $place $y STRIPE }
+            incr flank_stacks
+        }
+    }
+    foreach strap $upper($name) {
+        lassign $strap low high
+        if {$low >= $y0 && $high <= $y1} {
+            odb::dbSBox_create $swire $upper_via($name) $place [expr {($low + $high) / 2}] STRIPE
+        }
+    }
+}
+puts "FIGURE flank_straps $flank_straps stacks $flank_stacks"
