@@ -49,10 +49,11 @@ add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
-# The reference count regfile (8.36 um wide) has room for one M5 strap of each net, which carried its whole
-# current, so its straps are five times as wide, at the same centres, and its M6 straps twice as close.
+# The reference count regfile (8.36 um wide) has room for one M5 strap of each net at the SRAMs' pitch, which
+# carried its whole current, so its straps are five times as wide and two of each net fit at a 3.6 um pitch. Its
+# M6 straps are twice as close as the SRAMs'.
 define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -halo 1.89
-add_pdn_stripe -grid regfile -layer M5 -width 0.6 -spacing 2.1 -pitch 5.4 -offset 1.11
+add_pdn_stripe -grid regfile -layer M5 -width 0.6 -spacing 1.2 -pitch 3.6 -offset 1.11
 add_pdn_stripe -grid regfile -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
