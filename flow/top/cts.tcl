@@ -50,15 +50,58 @@ proc clock_chain {name master from to step input} {
     lassign $from x0 y0
     lassign $to x1 y1
     set stages [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $step))}]
-    set net [clock_buffer ${name}_0 $master $x0 $y0 $input]
+    set net [clock_buffer ${name}_0 $master {*}[supply_point $master $x0 $y0] $input]
     for {set k 1} {$k <= $stages} {incr k} {
-        set net [clock_buffer ${name}_$k $master [expr {$x0 + $k * ($x1 - $x0) / $stages}] \
-            [expr {$y0 + $k * ($y1 - $y0) / $stages}] $net]
+        set net [clock_buffer ${name}_$k $master {*}[supply_point $master [expr {$x0 + $k * ($x1 - $x0) / $stages}] \
+            [expr {$y0 + $k * ($y1 - $y0) / $stages}]] $net]
     }
     return $net
 }
 
 proc microns {dbu} { ord::dbu_to_microns $dbu }
+
+# SUPPLY POINTS
+# The trunk's buffers draw the most current of any cell, and the M1 rails between two stacks of a net are
+# thin. Each hand-placed buffer is centred midway between a VDD and a VSS strap of the spine, where each of
+# its rails has a stack 2.7 um away, and takes a row of its own there, so that buffers that start at one
+# point (the hub) do not share a rail.
+set spine_straps {}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box yMin] <= [[$block getCoreArea] yMin]
+                && [$box yMax] >= [[$block getCoreArea] yMax]} {
+                lappend spine_straps [list [microns [$box xCenter]] $name]
+            }
+        }
+    }
+}
+set supply_columns {}
+set spine_straps [lsort -real -index 0 -unique $spine_straps]
+foreach left [lrange $spine_straps 0 end-1] right [lrange $spine_straps 1 end] {
+    if {[lindex $left 1] ne [lindex $right 1]} {
+        lappend supply_columns [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
+    }
+}
+set supply_taken [dict create]
+
+proc supply_point {master x y} {
+    set width [microns [[[ord::get_db] findMaster $master] getWidth]]
+    set core [[ord::get_db_block] getCoreArea]
+    set bottom [microns [$core yMin]]
+    set rows [expr {int(round(([microns [$core yMax]] - $bottom) / 0.27))}]
+    set columns [lsort -real -index 0 [lmap column $::supply_columns {list [expr {abs($column - $x)}] $column}]]
+    set row [expr {int(round(($y - $bottom) / 0.27))}]
+    foreach column [lmap pair [lrange $columns 0 2] {lindex $pair 1}] {
+        for {set k 0} {$k < 24} {incr k} {
+            set candidate [expr {$row + ($k % 2 ? 1 : -1) * (($k + 1) / 2)}]
+            if {$candidate < 0 || $candidate >= $rows || [dict exists $::supply_taken "$column $candidate"]} continue
+            dict set ::supply_taken "$column $candidate" 1
+            return [list [expr {$column - $width / 2}] [expr {$bottom + $candidate * 0.27}]]
+        }
+    }
+    return [list $x $y]
+}
 
 # TRUNK
 # The clock enters at the south-west corner and crosses the south-west slice on M7, where no cell can stand.
@@ -205,7 +248,8 @@ for {set round 1} {$round <= 3} {incr round} {
         set input [[$first findITerm A] getNet]
         lassign [$first getLocation] x y
         for {set k 0} {$k < $count} {incr k} {
-            set input [clock_buffer [lindex $branch 0]_pad${round}_$k $pad_cell [microns $x] [microns $y] $input]
+            set input [clock_buffer [lindex $branch 0]_pad${round}_$k $pad_cell \
+                {*}[supply_point $pad_cell [microns $x] [microns $y]] $input]
         }
         [$first findITerm A] connect $input
         incr padded $count
