@@ -16,6 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name spine -voltage_domains CORE -pins M9
 add_pdn_stripe -grid spine -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
+# The spine's M1 rails (70 ohm a micron) are the largest part of its drop: a clock leaf buffer midway between
+# two stacks of its net read 2.7%. A second M7 set over the spine alone, each strap 1 um east of one of the
+# first set and of the other net, puts the stacks of each net on a rail at most 6.4 um apart.
+add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] -pitch $strap_pitch -offset [expr {$strap_offset - 4.4}]
 add_pdn_stripe -grid spine -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.2 -extend_to_boundary
 add_pdn_stripe -grid spine -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.2 -extend_to_boundary
 # Default V6 arrays stand 34 nm apart where the deck wants 45, and default
@@ -97,8 +101,10 @@ foreach name {VDD VSS} {
             set layers [[$via getBottomLayer] getName][[$via getTopLayer] getName]
             if {$layers eq "M1M2" && [llength $corners] < 20} {
                 dict set corners [list [$box xCenter] [$box yCenter]] {}
-            } elseif {$layers eq "M7M8" && abs([$box getDX] - [um 0.544]) < [um 0.01]} {
+            } elseif {$layers eq "M7M8" && abs([$box getDX] - [um 0.544]) < [um 0.01]
+                && (![info exists upper_via($name)] || [$box getDY] > $upper_height)} {
                 set upper_via($name) $via
+                set upper_height [$box getDY]
             }
             continue
         }
@@ -112,10 +118,11 @@ foreach name {VDD VSS} {
     # the vias of one whole stack from M1 to M7, bottom first
     foreach box [$swire getWires] {
         set point [list [$box xCenter] [$box yCenter]]
-        if {[$box isVia] && [dict exists $corners $point] && [$box getBlockVia] ne "NULL"} {
-            set level [[[$box getBlockVia] getBottomLayer] getRoutingLevel]
-            if {$level <= 6} { dict lappend corners $point [list $level [$box getBlockVia]] }
-        }
+        if {![$box isVia] || ![dict exists $corners $point]} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} { set via [$box getTechVia] }
+        set level [[$via getBottomLayer] getRoutingLevel]
+        if {$level <= 6} { dict lappend corners $point [list $level $via] }
     }
     set stack($name) {}
     dict for {point vias} $corners {
