@@ -19,13 +19,13 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # V1 KEEP-OUTS
-# The deck keeps V1 cuts 30 nm apart corner to corner (V1.S.3), which the router's technology file does not
-# hold. The spine's rails are M1 alone, so the supply stacks under the M7 straps land bare V1 cuts among the
-# cells' pins, and the router put signal cuts diagonally beside them. Each such stack's V1 via gets a V1
-# obstruction 60 nm wider on every side: with 30 nm, the sign-off deck still found 64 signal cuts 27 nm from a
-# stack's cut, each reaching 3 nm into the obstruction. The finish stage takes them out again.
+# The deck keeps bare V1 cuts 30 nm apart corner to corner (V1.S.3), which the router's technology file does not
+# hold. The grid's stack vias have an M2 end-cap, which takes their cuts out of that rule. Each also gets a V1
+# obstruction 30 nm wider on every side, so that a signal cut outside it stands at least 38 nm from the stack's
+# cut. The router does not hold every obstruction, so they are a second guard only, and 60 nm around twice as
+# many stacks would shut in more cell pins. The finish stage takes them out again.
 set v1 [[ord::get_db_tech] findLayer V1]
-set margin [ord::microns_to_dbu 0.06]
+set margin [ord::microns_to_dbu 0.03]
 set keepouts 0
 foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
