@@ -1,15 +1,3 @@
-# Static drop of the routed top's grid, as a study for its design (not a sign-off check).
-#
-# Reads the routed DEF, takes each instance's power from the top's sign-off power report (of this layout or an
-# earlier one; instances that the layout lacks are left out and counted) and each slice's from the slice's own
-# sign-off run, holds the bump points of the sign-off configuration at the supply, and
-# runs the layout tool's drop analysis on VDD and VSS. With STUDY_GRID set, the grid is first rebuilt from
-# that script on the routed database, to judge a grid before the layout is run again.
-#
-# Resistances: the kit's set_layer_rc values (per micron of a minimum-width wire, and per cut) from the
-# platform's setRC.tcl, times the layer's minimum width for a sheet resistance. The kit gives none for M8 and
-# M9, which take M7's.
-
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(STUDY_SLICE_LEF)] {
     read_lef $lef
 }
@@ -19,6 +7,8 @@ set tech [ord::get_db_tech]
 set out $::env(STUDY_OUT)
 
 # RESISTANCES
+# The kit's set_layer_rc values are per micron of a minimum-width wire and per cut, so each layer's is taken
+# times its minimum width for a sheet resistance. The kit gives none for M8 and M9, which take M7's.
 set file [open $::env(PLATFORM_DIR)/setRC.tcl]
 set rc [read $file]
 close $file
@@ -41,29 +31,51 @@ set file [open $::env(STUDY_SLICE_REPORT)]
 set report [read $file]
 close $file
 if {![regexp {"power_mw":\s*([0-9.eE+-]+)} $report - slice_mw]} { error "no power_mw in $::env(STUDY_SLICE_REPORT)" }
+# Cells take their power from a sign-off report of this layout or an earlier one. A cell that the report does
+# not name, such as a buffer that a later repair made, takes the mean power of its cell type in the report.
 set file [open $::env(STUDY_POWER)]
 set header [split [gets $file] \t]
 set column [lsearch -exact $header total_w]
-if {$column < 0} { error "no total_w column in $::env(STUDY_POWER)" }
+set type_column [lsearch -exact $header cell]
+if {$column < 0 || $type_column < 0} { error "no cell or total_w column in $::env(STUDY_POWER)" }
 set listed 0.0
 set missing 0.0
+set powered [dict create]
+set type_sum [dict create]
+set type_count [dict create]
 while {[gets $file line] >= 0} {
     set fields [split $line \t]
     set name [lindex $fields 0]
+    set type [lindex $fields $type_column]
     set watts [lindex $fields $column]
+    dict set type_sum $type [expr {[dict exists $type_sum $type] ? [dict get $type_sum $type] + $watts : $watts}]
+    dict incr type_count $type
     if {$watts <= 0} { continue }
     set listed [expr {$listed + $watts}]
-    if {[$block findInst $name] eq "NULL"} { set name [string map {[ \\[ ] \\]} $name] }
-    if {[$block findInst $name] eq "NULL"} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    if {$inst eq "NULL"} {
         set missing [expr {$missing + $watts}]
         continue
     }
-    set_pdnsim_inst_power -inst $name -power $watts
+    set_pdnsim_inst_power -inst [$inst getName] -power $watts
+    dict set powered [$inst getName] 1
 }
 close $file
-# A report of an earlier layout serves, as long as three quarters of its cell power lands on this one.
-if {$listed <= 0 || $missing > 0.25 * $listed} {
+# A report of another design would place little of its power here.
+if {$listed <= 0 || $missing > 0.5 * $listed} {
     error [format "%.3f of %.3f mW of the power report is on instances not in the layout" [expr {$missing * 1e3}] [expr {$listed * 1e3}]]
+}
+set estimated 0.0
+set estimated_cells 0
+foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getName]
+    if {[dict exists $powered [$inst getName]] || ![dict exists $type_sum $type]} continue
+    set watts [expr {[dict get $type_sum $type] / [dict get $type_count $type]}]
+    if {$watts <= 0} continue
+    set_pdnsim_inst_power -inst [$inst getName] -power $watts
+    set estimated [expr {$estimated + $watts}]
+    incr estimated_cells
 }
 set slices 0
 foreach inst [$block getInsts] {
@@ -72,7 +84,8 @@ foreach inst [$block getInsts] {
         incr slices
     }
 }
-puts [format "FIGURE study_power_w cells %.4f of %.4f listed, slices %d at %.2f mW" [expr {$listed - $missing}] $listed $slices $slice_mw]
+puts [format "FIGURE study_power_w cells %.4f of %.4f listed, %.4f estimated on %d cells by type, slices %d at %.2f mW" \
+    [expr {$listed - $missing}] $listed $estimated $estimated_cells $slices $slice_mw]
 
 # GRID
 if {[info exists ::env(STUDY_GRID)] && $::env(STUDY_GRID) ne ""} {
