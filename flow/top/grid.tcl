@@ -115,10 +115,20 @@ foreach name {VDD VSS} {
         }
     }
 
-    # the vias of one whole stack from M1 to M7, bottom first
+    # the vias of one whole stack from M1 to M7, bottom first, and the fill that the grid builder puts over
+    # its M5 and M6 pads, without which they are not rectangles
+    set fills [dict create]
     foreach box [$swire getWires] {
         set point [list [$box xCenter] [$box yCenter]]
-        if {![$box isVia] || ![dict exists $corners $point]} continue
+        if {![dict exists $corners $point]} continue
+        if {![$box isVia]} {
+            if {[$box getWireShapeType] eq "DRCFILL"} {
+                dict lappend fills $point [list [$box getTechLayer] [expr {[$box xMin] - [$box xCenter]}] \
+                    [expr {[$box yMin] - [$box yCenter]}] [expr {[$box xMax] - [$box xCenter]}] \
+                    [expr {[$box yMax] - [$box yCenter]}]]
+            }
+            continue
+        }
         set via [$box getBlockVia]
         if {$via eq "NULL"} { set via [$box getTechVia] }
         set level [[$via getBottomLayer] getRoutingLevel]
@@ -128,6 +138,7 @@ foreach name {VDD VSS} {
     dict for {point vias} $corners {
         if {[llength $vias] == 6} {
             set stack($name) [lmap pair [lsort -integer -index 0 $vias] {lindex $pair 1}]
+            set stack_fill($name) [expr {[dict exists $fills $point] ? [dict get $fills $point] : {}}]
             break
         }
     }
@@ -236,6 +247,11 @@ dict for {key ys} $ends {
         foreach piece $rails($rail) {
             if {$place - [um 0.2] < [lindex $piece 0] || $place + [um 0.2] > [lindex $piece 1]} continue
             foreach via $stack($name) { odb::dbSBox_create $swire $via $place $y STRIPE }
+            foreach fill $stack_fill($name) {
+                lassign $fill layer left bottom right top
+                odb::dbSBox_create $swire $layer [expr {$place + $left}] [expr {$y + $bottom}] \
+                    [expr {$place + $right}] [expr {$y + $top}] DRCFILL 1
+            }
             incr flank_stacks
         }
     }
