@@ -4,21 +4,27 @@ set_thread_count 8
 source flow/top/libraries.tcl
 read_db $::env(TOP_DIR)/6_final.odb
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
 source flow/common/rc.tcl
 source flow/top/clock_report.tcl
 set reports $::env(TOP_DIR)/reports
 
 # TIMING ON EXTRACTED WIRES
-# The kit has one set of extraction rules. The SPEF is read for each corner, since a single read leaves the
-# fast corner's hold a few ps off.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(TOP_DIR)/6_final.spef
+# The wires are extracted apart (flow/common/extract.tcl) by the engine that sign-off runs, since the layout
+# tool's own extraction reads 8% more wire capacitance. The SPEF is read for each corner, since a single read
+# leaves the fast corner's hold a few ps off.
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(TOP_DIR)/6_final.spef
 }
+
+# CONSTRAINTS
+# The constraints follow the wires, because the port budgets count from the register nearest the mean clock
+# arrival. Read before them, they took a register that the routed tree clocks 15 ps earlier than sign-off's.
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set reference [lindex [at_mean_arrival clk] end]
+
 foreach corner {slow fast} {
+    puts "FIGURE final_port_reference_${corner}_ps [get_full_name $reference] [format %.1f [clock_arrival $reference $corner]]"
     report_checks -path_delay max -corner $corner -group_path_count 20 -digits 1 -fields {slew cap fanout} > $reports/final_setup_$corner.rpt
     report_checks -path_delay min -corner $corner -group_path_count 20 -digits 1 > $reports/final_hold_$corner.rpt
     report_clock_latency -corner $corner -digits 1 > $reports/final_latency_$corner.rpt

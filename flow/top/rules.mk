@@ -40,6 +40,10 @@ top_env := SIGNOFF_MODE=layout TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP
 top_pnr  = @mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports; \
   $(top_env) $(PNR_RUN) -log $(TOP_DIR)/logs/$(1).log $(TOP_FLOW)/$(1).tcl > /dev/null \
   || { tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; }; grep -h "^FIGURE" $(TOP_DIR)/logs/$(1).log || true
+# Usage: $(call top_extract,DEF,SPEF,LOG).
+top_extract = @mkdir -p $(TOP_DIR)/logs; \
+  EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) EXTRACT_LEFS=$(TOP_SLICE_LEF) $(OPENROAD_RUN) -log $(TOP_DIR)/logs/$(3).log \
+  $(EXTRACT_TCL) > /dev/null || { tail -20 $(TOP_DIR)/logs/$(3).log; exit 1; }
 
 floorplan-top: $(TOP_DIR)/1_floorplan.odb
 place-top: $(TOP_DIR)/3_place.odb picture-top
@@ -88,11 +92,16 @@ $(eval $(call stage_sum,$(TOP_DIR)/finish.sum,$(TOP_DIR)/5_eco2.def $(TOP_SDC) $
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/finish.sum
 	$(call top_pnr,finish)
 
-# Timing on extracted wires, at both corners.
-report-top: $(TOP_DIR)/6_final.spef
+# Timing on extracted wires, at both corners. The wires are extracted apart, as sign-off extracts them.
+TOP_REPORT := $(TOP_DIR)/reports/final_setup_slow.rpt
+report-top: $(TOP_REPORT)
+
+$(eval $(call stage_sum,$(TOP_DIR)/extract.sum,$(TOP_DIR)/6_final.def $(TOP_SLICE_LEF) $(EXTRACT_TCL)))
+$(TOP_DIR)/6_final.spef: $(TOP_DIR)/extract.sum
+	$(call top_extract,$(TOP_DIR)/6_final.def,$@,extract)
 
 $(eval $(call stage_sum,$(TOP_DIR)/report.sum,$(TOP_DIR)/6_final.def $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_FLOW)/report.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_TCL)))
-$(TOP_DIR)/6_final.spef: $(TOP_DIR)/report.sum
+$(TOP_REPORT): $(TOP_DIR)/report.sum $(TOP_DIR)/6_final.spef
 	$(call top_pnr,report)
 
 TOP_FINAL_DEF := $(TOP_DIR)/6_final.def
