@@ -4,8 +4,6 @@ set_thread_count 8
 source flow/top/libraries.tcl
 read_db $::env(TOP_DIR)/5_route.odb
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
 source flow/common/rc.tcl
 set_dont_use $::env(DONT_USE)
 source $::env(PNR_OPTIONS)
@@ -54,6 +52,9 @@ if {$violations == 0} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(TOP_DIR)/5_route.spef
     }
+    # The constraints follow the wires, so that the port budgets count from the routed mean clock arrival.
+    read_sdc $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
     report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 -fields {slew cap fanout} > $reports/routed_setup.rpt
     report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/routed_hold.rpt
     foreach corner {slow fast} {

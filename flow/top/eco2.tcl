@@ -4,8 +4,6 @@ set_thread_count 8
 source flow/top/libraries.tcl
 read_db $::env(TOP_DIR)/5_eco.odb
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
 source flow/common/rc.tcl
 set_dont_use $::env(DONT_USE)
 source $::env(PNR_OPTIONS)
@@ -13,11 +11,13 @@ set reports $::env(TOP_DIR)/reports
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # EXTRACTED WIRES
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(TOP_DIR)/5_eco.spef
+# The first round's layout is extracted apart (flow/common/extract.tcl) by the engine that sign-off runs, and
+# the constraints follow the wires, so that this round repairs what sign-off reads, port budgets included.
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(TOP_DIR)/5_eco.spef
 }
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 -fields {slew cap fanout} > $reports/eco_setup.rpt
 foreach corner {slow fast} {
     puts "FIGURE eco_setup_wns_${corner}_ps [format %.1f [sta::worst_slack -max -corner $corner]]"
@@ -27,10 +27,10 @@ foreach corner {slow fast} {
 
 # LAST REPAIR
 # The first repair leaves a few endpoints that its route moved. They are repaired on their own with a small
-# margin, so that few cells change and the route around them stays. The whole sign-off of commit 085aff8's
-# layout read setup 20 ps worse at SS than this stage's figures (-26.9 against -6.9 ps, on the port path below,
-# whose budget counts from a register that sign-off's own extraction clocks 15 ps later) and hold 9 ps worse
-# at FF (-4.4 against +4.8 ps), so the margins are 20 ps of setup and 14 ps of hold.
+# margin, so that few cells change and the route around them stays. These wires and constraints read as
+# sign-off reads them (within 0.4 ps at SS and 0.1 ps at FF on commit 085aff8's layout), so the margins cover
+# only the route after the repair: 10 ps of setup, against the 8.3 ps by which a routed layout read worse than
+# the repair's own estimate, and 5 ps of hold.
 global_route -start_incremental
 # USEFUL SKEW
 # The release port's ready register took qm_release_valid 6.9 ps late at SS on the layout of commit 085aff8,
@@ -45,9 +45,9 @@ if {[get_property [get_pins $skew_register/D] slack_max] < 0 && [get_property [g
 } else {
     puts "FIGURE useful_skew_buffers 0"
 }
-repair_timing -setup -skip_size_down -setup_margin 20
+repair_timing -setup -skip_size_down -setup_margin 10
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 14 {*}$hold_repair_options
+repair_timing -hold -hold_margin 5 {*}$hold_repair_options
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 detailed_placement
 check_placement

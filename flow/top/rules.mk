@@ -77,15 +77,20 @@ $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/route.sum
 	$(call top_pnr,route)
 
 # The router's last violations are routed again, and setup and hold repaired on the extracted wires, then once
-# more for the few endpoints that the first repair's route left.
+# more for the few endpoints that the first repair's route left. That second round and the final report read
+# wires extracted apart, as sign-off extracts them.
 eco-top: $(TOP_DIR)/5_eco2.odb
 
 $(eval $(call stage_sum,$(TOP_DIR)/eco.sum,$(TOP_DIR)/5_route.def $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_report.tcl $(PNR_OPTIONS) $(TOP_TCL)))
 $(TOP_DIR)/5_eco.odb $(TOP_DIR)/5_eco.def &: $(TOP_DIR)/eco.sum
 	$(call top_pnr,eco)
 
-$(eval $(call stage_sum,$(TOP_DIR)/eco2.sum,$(TOP_DIR)/5_eco.def $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_FLOW)/eco2.tcl $(PNR_OPTIONS) $(TOP_TCL)))
-$(TOP_DIR)/5_eco2.odb $(TOP_DIR)/5_eco2.def &: $(TOP_DIR)/eco2.sum
+$(eval $(call stage_sum,$(TOP_DIR)/eco_extract.sum,$(TOP_DIR)/5_eco.def $(TOP_SLICE_LEF) $(EXTRACT_TCL)))
+$(TOP_DIR)/5_eco.spef: $(TOP_DIR)/eco_extract.sum
+	$(call top_extract,$(TOP_DIR)/5_eco.def,$@,eco_extract)
+
+$(eval $(call stage_sum,$(TOP_DIR)/eco2.sum,$(TOP_DIR)/5_eco.def $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_FLOW)/eco2.tcl $(EXTRACT_TCL) $(PNR_OPTIONS) $(TOP_TCL)))
+$(TOP_DIR)/5_eco2.odb $(TOP_DIR)/5_eco2.def &: $(TOP_DIR)/eco2.sum $(TOP_DIR)/5_eco.spef
 	$(call top_pnr,eco2)
 
 $(eval $(call stage_sum,$(TOP_DIR)/finish.sum,$(TOP_DIR)/5_eco2.def $(TOP_SDC) $(TOP_FLOW)/finish.tcl checks/flow_figures.tcl $(TOP_TCL)))
