@@ -12,8 +12,11 @@ set_routing_layers -signal M2-M7
 buffer_ports
 
 # DESIGN RULES
+# A fifth of the slew limit is kept in hand. The long single-sink nets that the repairs leave in the spine came
+# out of extraction at 0.19 to 0.25 fF a micron against the estimate's 0.17, and their routes detour, so nets
+# repaired to the limit here ended 20 to 50% over it (34 nets, up to 480 ps at SS).
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 detailed_placement
 
 # SETUP REPAIR
@@ -21,6 +24,11 @@ detailed_placement
 # one run. The spine has room to spare, so no cell is sized down.
 estimate_parasitics -placement
 repair_timing -setup -skip_size_down
+detailed_placement
+
+# The timing repair's new buffers get the same margin.
+estimate_parasitics -placement
+repair_design -slew_margin 20
 detailed_placement
 check_placement
 
