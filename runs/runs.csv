@@ -32,3 +32,4 @@ top_route_sram_straps,top,route,-17.3,-33.8,5.6,0,0,,,2026-12-20
 top_eco_no_margin,top,finish,-7.1,-9.6,4.5,0,0,,,2026-12-20
 top_eco_margin_20,top,finish,-24.4,-26.4,4.5,0,0,,,2026-12-20
 top_eco_two_rounds,top,finish,10.0,0.0,5.2,0,0,,93962,2026-12-20
+slice_outline_114,slice,signoff,83.3,0.0,6.7,0,0,10170,,2026-12-21

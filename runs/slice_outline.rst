@@ -32,3 +32,40 @@ Global route of the 112.32 um slice, M2 to M6::
 
 The outline has to be fixed again at RTL freeze from that synthesis. The global route was a check of the
 placement only: no clock tree, hold buffers or detailed routing were run.
+
+One macro-row step taller: 114.48 um
+------------------------------------
+
+The pin strip (eight rows, 2.16 um) later came out of the core of the 112.32 um outline, which left 16,505 um2
+of rows less the strip, 15,678 um2, and 57.7% at the floorplan. The outline grew by one macro-row step to
+389.988 x 114.48 um. The macro row moved up to 30.24 um and the band under it gained eight rows. The flow and
+its scripts are unchanged; the height comes from the Makefile.
+
+The slice flow ran from the floorplan to its abstract in 3 minutes 44 seconds on 8 threads, and the sign-off's
+layout checks then ran on it (``--only`` without the bench, coverage and mutants, 12 cores, 80 minutes)::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  clocks       10 of 10 items passed
+    SIGNOFF PARTIAL pktbuf_slice (not signed off): 24 passed; not run: bench, coverage, mutants, ...
+
+==============================  ==============  ==============
+figure                          112.32 um       114.48 um
+==============================  ==============  ==============
+utilization at the floorplan    57.7%           54.8%
+utilization, final              64.9%           61.6%
+setup slack, SS (sign-off)      +51.6 ps        +83.3 ps
+hold slack, FF (sign-off)       +5.5 ps         +6.7 ps
+clock skew (sign-off)           31 ps           31.6 ps
+static drop (sign-off)          0.63% / 0.68%   0.70% worst
+power, bench workload           124 mW          124.7 mW
+==============================  ==============  ==============
+
+The 112.32 um figures are those of the whole run on commit 085aff8's layout. The steps either side of 114.48 um
+give 57.7% and 52.1% at the floorplan, so this is the step nearest 55%.
