@@ -59,7 +59,7 @@ layout checks then ran on it (``--only`` without the bench, coverage and mutants
 figure                          112.32 um       114.48 um
 ==============================  ==============  ==============
 utilization at the floorplan    57.7%           54.8%
-utilization, final              64.9%           61.6%
+utilization, final              64.8%           61.6%
 setup slack, SS (sign-off)      +51.6 ps        +83.3 ps
 hold slack, FF (sign-off)       +5.5 ps         +6.7 ps
 clock skew (sign-off)           31 ps           31.6 ps
