@@ -2590,22 +2590,31 @@ module pktbuf_tb;
     release_all(written);
     quiesce(4000);
     check_free_pages("after the contention run");
+
+    check_full_write_queue();
   endtask
 
-  // Write a packet on port 0 until one lands on a page of the given residue modulo 4 (any for -1). The
-  // packets that miss are kept until the end of the run.
-  task automatic write_on_residue(input int length, input int residue, output pktbuf_packet packet,
+  // Write a packet until one lands on a page of the given residue modulo 4 (any for -1). The packets
+  // that miss are kept until the end of the run. A packet of an even number of pages is followed by a
+  // one-line packet after a miss, so that the next try lands on the other parity.
+  task automatic write_on_residue(input int port, input int length, input int residue, output pktbuf_packet packet,
                                   ref pktbuf_packet spare[$]);
     pktbuf_packet packets[$];
     int lengths[$];
-    lengths = '{length};
     for (int attempt = 0; attempt < 8; attempt++) begin
       packets.delete();
-      write_and_take(0, lengths, packets);
+      lengths = '{length};
+      write_and_take(port, lengths, packets);
       packet = packets[0];
       if (residue < 0 || packet.handle % SLICES == residue)
         return;
       spare.push_back(packet);
+      if (packet.pages() % 2 == 0) begin
+        packets.delete();
+        lengths = '{LINE_BYTES};
+        write_and_take(port, lengths, packets);
+        spare.push_back(packets[0]);
+      end
     end
     board.error(cycle, $sformatf("no packet of %0d bytes landed on a page of residue %0d modulo 4", length, residue));
   endtask
@@ -2659,17 +2668,16 @@ module pktbuf_tb;
       // kind 4 a 9-line packet of write port 1 puts line 7 of its first page and line 0 of the page below
       // into one slice. Reads hold line 7 at its bank, so line 8 queues behind it, and a write of port 0
       // reaches that slice as line 8 becomes the head.
+      // Three rounds in four meet in slice 0, the others in a slice drawn at random.
       kind = random.range(0, 4);
+      slice = random.chance(75) ? 0 : random.range(0, SLICES - 1);
+      fillers[0] = (slice - next_page[0] % SLICES + SLICES) % SLICES;
       if (kind < 4) begin
-        fillers[0] = random.range(0, 3);
-        slice = (next_page[0] + fillers[0]) % SLICES;
         fillers[1] = (next_page[1] - slice + SLICES) % SLICES;
         line = 2 * random.range(0, 1);
       end
       else begin
-        fillers[1] = 0;
-        slice = (next_page[1] + 3) % SLICES;
-        fillers[0] = (slice - next_page[0] + SLICES) % SLICES;
+        fillers[1] = (next_page[1] + 3 - slice + SLICES) % SLICES;
         line = 5 + 2 * random.range(0, 1);
       end
       target = 0;
@@ -2781,13 +2789,139 @@ module pktbuf_tb;
     held = {held, targets};
   endtask
 
+  // FULL WRITE QUEUE
+  // Both write ports send one-line packets that land on bank 0 of slice 0 while both read ports take that
+  // bank for four cycles in a row, so both write queues of the slice fill. The reads are a 3-line packet on
+  // a page of residue 2 and a packet on a page of residue 0, whose lines 2 and 0 meet on that bank. One-line
+  // packets are written first and those on pages of residue 0 released, which leaves such pages as the ones
+  // each port takes next once the three pages it holds ahead are used. Every packet is then read back.
+  localparam int FILL_PACKETS = 40;
+  localparam int STREAM_PACKETS = 8;
+  localparam int STREAM_SEND_STEP = 2;       // first line of the stream at the bank with line 2 of the reads
+
+  task automatic check_full_write_queue();
+    pktbuf_bank_model model;
+    pktbuf_packet fill[$];
+    pktbuf_packet kept[$];
+    pktbuf_packet freed[$];
+    pktbuf_packet stream[$];
+    pktbuf_packet reads[$];
+    pktbuf_packet packet;
+    bank_access_t access[$];
+    bank_access_t entry;
+    int lengths[$];
+    int start;
+    int burst;
+    model = new();
+    normal_settings();
+
+    // reads waiting for their credits
+    write_on_residue(0, 3 * LINE_BYTES, 2, packet, kept);
+    reads.push_back(packet);
+    write_on_residue(0, PAGE_LINES * LINE_BYTES, 0, packet, kept);
+    reads.push_back(packet);
+    starve_engine(0, 0, kept);
+    starve_engine(1, 0, kept);
+    for (int port = 0; port < 2; port++)
+      foreach (reads[index])
+        u_qm.request(port, reads[index].handle);
+
+    // pages of residue 0 between held pages
+    for (int index = 0; index < FILL_PACKETS; index++)
+      lengths.push_back(LINE_BYTES);
+    write_and_take(0, lengths, fill);
+    write_and_take(1, lengths, fill);
+    foreach (fill[index])
+      if (fill[index].handle % SLICES == 0)
+        freed.push_back(fill[index]);
+      else
+        kept.push_back(fill[index]);
+    release_all(freed);
+    while (!u_qm.idle())
+      @(posedge clk);
+    wait_cycles(100);
+    check_free_pages("full write queue, after freeing pages of residue 0");
+
+    // the pages held ahead first, then both streams from one edge against the reads
+    for (int index = 0; index < PAGES_AHEAD + 2 * STREAM_PACKETS; index++)
+      stream.push_back(new_packet(index % 2, LINE_BYTES));
+    for (int index = 0; index < PAGES_AHEAD; index++)
+      send(stream[index].source_port, stream[index]);
+    while (!sources_idle() || board.awaiting_total() > 0)
+      @(posedge clk);
+    wait_cycles(16);
+    burst = cycle;
+    start_burst(1'b1, 1'b1, reads[0].lines + reads[1].lines);
+    wait_cycles(STREAM_SEND_STEP);
+    for (int index = PAGES_AHEAD; index < stream.size(); index++)
+      send(stream[index].source_port, stream[index]);
+    start = cycle;
+    while (!sources_idle() || board.awaiting_total() > 0) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        board.error(cycle, "full write queue: stream not published");
+        break;
+      end
+    end
+
+    // steering and depth, with the model on the measured arrivals
+    foreach (stream[index]) begin
+      if (index >= PAGES_AHEAD && stream[index].handle % SLICES != 0)
+        board.error(cycle, $sformatf("full write queue: wr%0d packet %0d got page %0d, expected one of residue 0",
+                                     stream[index].source_port, index / 2, stream[index].handle));
+      entry.write = 1'b1;
+      entry.port = stream[index].source_port;
+      entry.slice = line_slice(stream[index].handle, 0);
+      entry.bank = line_bank(stream[index].handle, 0);
+      entry.arrival = stream[index].first_cycle + (entry.slice % 2 == 1 ? WRITE_TO_PUBLISH_EAST : WRITE_TO_PUBLISH_WEST);
+      if (index >= PAGES_AHEAD)
+        access.push_back(entry);
+      foreach (board.published[position])
+        if (board.published[position] == stream[index]) begin
+          board.published.delete(position);
+          break;
+        end
+    end
+    for (int port = 0; port < 2; port++)
+      foreach (reads[index])
+        for (int position = 0; position < reads[index].lines; position++) begin
+          entry.write = 1'b0;
+          entry.port = port;
+          entry.slice = line_slice(reads[index].handle, position);
+          entry.bank = line_bank(reads[index].handle, position);
+          entry.arrival = burst + CREDIT_TO_MEETING + (index == 0 ? 0 : reads[0].lines) + position;
+          access.push_back(entry);
+        end
+    model.run(access);
+    $display("full write queue: %0d one-line packets per port against reads, deepest write queue %0d", STREAM_PACKETS, model.deepest_write);
+    if (model.deepest_write < 3)
+      board.error(cycle, "full write queue: no write queue of slice 0 was full");
+
+    // every line as written
+    wait_reads_done(1000);
+    normal_settings();
+    foreach (stream[index])
+      u_qm.request(index % 2, stream[index].handle);
+    wait_reads_done(2000);
+    release_all(reads);
+    release_all(stream);
+    release_all(kept);
+    quiesce(2000);
+    check_free_pages("after the full write queue");
+  endtask
+
   // READ ORDER
-  // Both read ports read the same one-page packets and get their credits on the same edges, so every line
-  // meets the other port's copy on its bank. Most steps release one line on each port, a plain tie. A
-  // 3-line packet X and a packet Y on a page two above it modulo 4 put the last line of X and the first of Y
-  // on one bank, and a step of two credits there makes one read lose twice. Each such pair is read twice,
-  // and line 4 of Y passes that slice's turn on in between, so each port is once the one whose second read
-  // waits behind its first.
+  // Both read ports read the same packets and get their credits on the same edges, so every line meets the
+  // other port's copy on its bank. Most steps release one line on each port, a plain tie. A 3-line packet X
+  // on a page of residue 2 and a packet Y on a page of residue 0 put the last line of X and the first of Y
+  // on one bank of slice 0, and a step of two credits there makes one read lose twice. Each such pair is
+  // read twice, and line 4 of Y passes the turn on in between, so each port is once the one whose second
+  // read waits behind its first.
+  //
+  // A 9-line packet that write port 1 puts on pages 4n + 1 and 4n has lines 7 and 8 in slice 0, and a packet
+  // on a page of residue 0 after it starts there too. A step of three credits over these lines gives the
+  // port that loses the tie on line 7 three reads in slice 0 at once, all its read credits for the slice.
+  // A one-line read in slice 0 between the two reads of the pair passes the turn, so each port loses once.
   task automatic check_read_order(ref pktbuf_packet held[$]);
     localparam int STEP_GAP = REQUEST_TO_FIRST_LINE + 16;
     pktbuf_arbiter_model model;
@@ -2796,6 +2930,9 @@ module pktbuf_tb;
     pktbuf_packet tie_packet;
     pktbuf_packet first[2];
     pktbuf_packet second[2];
+    pktbuf_packet crossing;
+    pktbuf_packet after_crossing;
+    pktbuf_packet turn_packet;
     int steps[$];
     int slice[$];
     int bank[$];
@@ -2803,28 +2940,43 @@ module pktbuf_tb;
     int step_bank[2][$];
     int measured[2][$];
     int line;
+    int page;
     int start;
     string expected;
     model = new();
 
     // packets and pages
-    write_on_residue(PAGE_LINES * LINE_BYTES, -1, tie_packet, spare);
+    write_on_residue(0, PAGE_LINES * LINE_BYTES, -1, tie_packet, spare);
     order.push_back(tie_packet);
     for (int count = 0; count < PAGE_LINES; count++)
       steps.push_back(1);
     for (int pair = 0; pair < 2; pair++) begin
-      write_on_residue(3 * LINE_BYTES, pair == 0 ? -1 : (first[0].handle + 1) % SLICES, first[pair], spare);
-      write_on_residue(PAGE_LINES * LINE_BYTES, (first[pair].handle + 2) % SLICES, second[pair], spare);
+      write_on_residue(0, 3 * LINE_BYTES, 2, first[pair], spare);
+      write_on_residue(0, PAGE_LINES * LINE_BYTES, 0, second[pair], spare);
       for (int round = 0; round < 2; round++) begin
         order.push_back(first[pair]);
         order.push_back(second[pair]);
         steps = {steps, 1, 1, 2, 1, 1, 1, 1, 1, 1, 1};
       end
     end
+    write_on_residue(1, (PAGE_LINES + 1) * LINE_BYTES, 1, crossing, spare);
+    write_on_residue(0, PAGE_LINES * LINE_BYTES, 0, after_crossing, spare);
+    write_on_residue(0, LINE_BYTES, 0, turn_packet, spare);
+    for (int round = 0; round < 2; round++) begin
+      order.push_back(crossing);
+      order.push_back(after_crossing);
+      steps = {steps, 1, 1, 1, 1, 1, 1, 1, 3, 1, 1, 1, 1, 1, 1, 1};
+      if (round == 0) begin
+        order.push_back(turn_packet);
+        steps.push_back(1);
+      end
+    end
+    // Pages of a packet follow in allocation order, upwards for write port 0 and downwards for port 1.
     foreach (order[index])
       for (int position = 0; position < order[index].lines; position++) begin
-        slice.push_back(line_slice(order[index].handle, position));
-        bank.push_back(line_bank(order[index].handle, position));
+        page = order[index].handle + (order[index].source_port == 0 ? 1 : -1) * (position / PAGE_LINES);
+        slice.push_back(line_slice(page, position));
+        bank.push_back(line_bank(page, position));
       end
 
     // both engines wait for credits with every request taken
@@ -2863,14 +3015,17 @@ module pktbuf_tb;
     wait_reads_done(1000);
 
     // the steps must have reached every case
-    $display("read order: ties per slice %0d %0d %0d %0d, ties of a read queued behind its own port rd0 %0d, rd1 %0d",
-             model.ties[0], model.ties[1], model.ties[2], model.ties[3], model.queued_ties[0], model.queued_ties[1]);
+    $display("read order: ties per slice %0d %0d %0d %0d, ties of a read queued behind its own port rd0 %0d, rd1 %0d, three reads of a port in slice 0 rd0 %0d, rd1 %0d",
+             model.ties[0], model.ties[1], model.ties[2], model.ties[3], model.queued_ties[0], model.queued_ties[1],
+             model.three_held[0], model.three_held[1]);
     foreach (model.ties[index])
       if (model.ties[index] < 2)
         board.error(cycle, $sformatf("read order: slice %0d had %0d ties, too few to see the turn pass", index, model.ties[index]));
     if (model.queued_ties[0] == 0 || model.queued_ties[1] == 0)
       board.error(cycle, "read order: no tie of a read queued behind its own port on each port");
-    held = {held, spare, tie_packet, first[0], second[0], first[1], second[1]};
+    if (model.three_held[0] == 0 || model.three_held[1] == 0)
+      board.error(cycle, "read order: no port held three reads in slice 0 at once");
+    held = {held, spare, tie_packet, first[0], second[0], first[1], second[1], crossing, after_crossing, turn_packet};
   endtask
 
 

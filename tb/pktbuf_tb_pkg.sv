@@ -202,12 +202,14 @@ package pktbuf_tb_pkg;
   // BANK ARBITRATION
   // Reads of both read ports released by credits on consecutive edges, line j of a port reaching its slice
   // j cycles after the first. Each bank serves one read a cycle and the older read first. A tie goes to the
-  // port whose turn it is in that slice, and the turn passes to the other port. The turn after reset is not
-  // specified, so it stays unknown in a slice until that slice's first tie has been seen.
+  // port whose turn it is in that slice, and the turn passes to the other port. Both turns start at port 0
+  // after reset, but the runs before this check pass them on through ties that the model does not follow,
+  // so a slice's turn is taken as unknown until its first tie here has been seen.
   class pktbuf_arbiter_model;
     int turn[SLICES];          // port that wins the next tie, -1 while unknown
     int ties[SLICES];
     int queued_ties[2];        // ties won or lost by a read that had waited behind one of its own port
+    int three_held[2];         // cycles with three reads of a port in slice 0, two queued and one arriving
 
     function new();
       foreach (turn[slice]) begin
@@ -215,12 +217,13 @@ package pktbuf_tb_pkg;
         ties[slice] = 0;
       end
       queued_ties = '{0, 0};
+      three_held = '{0, 0};
     endfunction
 
     // Latency of every line from the edge of its credit, for one choice of the turns.
     function void predict(input int slice[2][$], input int bank[2][$], input int turn_in[SLICES],
                           output int latency[2][$], output int turn_out[SLICES], output int tie_count[SLICES],
-                          output int queued[2]);
+                          output int queued[2], output int three[2]);
       int waiting[SLICES][2][$];
       bit behind[2][$];
       int delay[2][$];
@@ -232,6 +235,7 @@ package pktbuf_tb_pkg;
       int departure;
       turn_out = turn_in;
       queued = '{0, 0};
+      three = '{0, 0};
       left = 0;
       foreach (tie_count[index])
         tie_count[index] = 0;
@@ -250,6 +254,11 @@ package pktbuf_tb_pkg;
             behind[port][step] = waiting[slice[port][step]][port].size() > 0;
             waiting[slice[port][step]][port].push_back(step);
           end
+
+        // a third read of the port already at the slice pins
+        for (int port = 0; port < 2; port++)
+          if (step + 1 < slice[port].size() && slice[port][step + 1] == 0 && waiting[0][port].size() >= 2)
+            three[port]++;
 
         // one grant per bank, and per port and slice
         for (int index = 0; index < SLICES; index++) begin
@@ -303,6 +312,7 @@ package pktbuf_tb_pkg;
       int turn_out[SLICES];
       int tie_count[SLICES];
       int queued[2];
+      int three[2];
       expected = "";
       foreach (turn[index])
         if (turn[index] < 0)
@@ -311,7 +321,7 @@ package pktbuf_tb_pkg;
         trial = turn;
         foreach (unknown[index])
           trial[unknown[index]] = (choice >> index) & 1;
-        predict(slice, bank, trial, latency, turn_out, tie_count, queued);
+        predict(slice, bank, trial, latency, turn_out, tie_count, queued, three);
         if (choice == 0)
           expected = $sformatf("rd0 %s, rd1 %s", number_list(latency[0]), number_list(latency[1]));
         if (same_numbers(latency[0], measured[0]) && same_numbers(latency[1], measured[1])) begin
@@ -322,6 +332,8 @@ package pktbuf_tb_pkg;
             ties[index] += tie_count[index];
           queued_ties[0] += queued[0];
           queued_ties[1] += queued[1];
+          three_held[0] += three[0];
+          three_held[1] += three[1];
           return 1'b1;
         end
       end
