@@ -926,6 +926,13 @@ module pktbuf_tb;
     feeding[0] = 1'b1;
     feeding[1] = 1'b1;
 
+    // The bench egress frees a slot drain_max edges after the line, so it needs that many credits more
+    // than the full-rate figure to keep the measured rate the buffer's own.
+    if (u_egress0.capacity < FULL_RATE_CREDITS + u_egress0.drain_max || u_egress0.capacity > MAX_OUTSTANDING
+        || u_egress1.capacity < FULL_RATE_CREDITS + u_egress1.drain_max || u_egress1.capacity > MAX_OUTSTANDING)
+      board.error(cycle, $sformatf("egress slots %0d and %0d do not lie between %0d credits plus the drain time and %0d",
+                                   u_egress0.capacity, u_egress1.capacity, FULL_RATE_CREDITS, MAX_OUTSTANDING));
+
     // read backlog
     start = cycle;
     while ((board.published_count[0] < 8 || board.published_count[1] < 8) && cycle - start < 3000)

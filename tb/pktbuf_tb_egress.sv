@@ -15,8 +15,6 @@ module pktbuf_tb_egress #(
 );
   import pktbuf_tb_pkg::*;
 
-  localparam int MAX_OUTSTANDING = 63;
-
   pktbuf_random random;
 
   // slots
@@ -187,7 +185,7 @@ module pktbuf_tb_egress #(
     // next credit
     burst_tracking = burst_left > 0;
     probe_credit = 1'b0;
-    if (ready && burst_left > 0) begin
+    if (ready && burst_left > 0 && outstanding < MAX_OUTSTANDING) begin
       credit <= 1'b1;
       burst_left--;
     end

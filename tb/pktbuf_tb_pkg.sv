@@ -26,7 +26,9 @@ package pktbuf_tb_pkg;
   localparam int APB_IDLE_RETURN = 3;
 
   // LATENCY
-  localparam int CREDIT_TO_DATA = 11;
+  localparam int CREDIT_TO_DATA = 12;
+  localparam int FULL_RATE_CREDITS = CREDIT_TO_DATA + 2;  // credits in circulation for a line every cycle
+  localparam int MAX_OUTSTANDING = 63;
   localparam int CONTENTION_DELAY = 2;        // the most a read can lose to bank contention in A0
   localparam int REQUEST_TO_FIRST_LINE = 32;
   localparam int SHORT_PACKET_LINES = 4;      // a packet this short may start late after another
