@@ -412,43 +412,63 @@ slices' chains, one before and one after each slice, and stand in the control ba
 Power grid
 ~~~~~~~~~~
 
-==========  ===========  ===========================  ========================================================
-layer       width (um)   pitch a net (um)              joins
-==========  ===========  ===========================  ========================================================
-M1          0.018        0.54, along the rows          spine cells; via stacks up to every M7 strap
-M5 (SRAM)   0.12         5.4 a pair, over the SRAMs    the SRAMs' M4 supply bars
-M5 (regf.)  0.6          5.4 a pair, over the regfile  the regfile's M4 supply bars
-M6 (SRAM)   0.288        10.8 a pair, over the SRAMs   the SRAMs' M5 straps (5.4 over the regfile)
-M7          0.544        10.8, VDD at 5.4 + 10.8 k,    the slices' M6 strap pins and the SRAMs' M6 straps (cut
-                         VSS 5.4 um east of it         pitch 0.078 um), and M8
-M8          2.0          6.0, over the whole die       M7 and M9
-M9          2.0          6.0, VSS at 1.2 + 6 k,        M8 (cut pitch 0.114 um); the bumps
-                         VDD 3 um east of it
-==========  ===========  ===========================  ========================================================
+==============  ===========  ===============================  ===================================================
+layer           width (um)   pitch a net (um)                 joins
+==============  ===========  ===============================  ===================================================
+M1              0.018        0.54, along the rows             spine cells; via stacks up to every M7 strap
+M5 (SRAM)       0.12         5.4 a pair, over the SRAMs       the SRAMs' M4 supply bars
+M5 (regfile)    0.6          3.6 a pair, over the regfile     the regfile's M4 supply bars
+M6 (SRAM)       0.288        10.8 a pair, over the SRAMs      the SRAMs' M5 straps (5.4 over the regfile)
+M7 (die)        0.544        10.8, VSS at 5.4 + 10.8 k,       the slices' M6 strap pins, the SRAMs' M6 straps (cut
+                             VDD 5.4 um east of it            pitch 0.078 um), the spine's rails, and M8
+M7 (spine)      0.544        10.8, VSS at 1.0 + 10.8 k,       the spine's rails and the SRAMs' M6 straps, and M8
+                             VDD 5.4 um east of it
+M7 (flanks)     0.544        one a flank and net, if needed   the rails that end at an SRAM or regfile halo, and M8
+M8              2.0          6.0, over the whole die          M7 and M9
+M9              2.0          6.0, VSS at 1.2 + 6 k,           M8 (cut pitch 0.114 um); the bumps
+                             VDD 3 um east of it
+==============  ===========  ===============================  ===================================================
 
-The M7 straps cross the whole die, slices included, so each slice's M6 straps (10.8 um a net) are fed every
-10.8 um along their length. Over the SRAMs, M6 is the top's only horizontal layer. Their M4 bars (every
-0.768 um) first reached M7 by a via stack at each bar under each strap, whose M6 pads took about a fifth of those
-tracks, and the router could not close the buses over the handle table. The SRAMs now have M5 and M6 straps of
-their own, as in the slice, which take about 5% of M6 there. The via arrays from M1 up to M7 take a cut pitch of
-0.34 x 0.08 um, and those from M6 to M7 one of 0.078 um, since the default V6 arrays stand 34 nm apart where the
-rules want 45.
+The die-wide M7 straps cross the slices too, so each slice's M6 straps (10.8 um a net) are fed every 10.8 um
+along their length. Over the SRAMs, M6 is the top's only horizontal layer. Their M4 bars (every 0.768 um) first
+reached M7 by a via stack at each bar under each strap, whose M6 pads took about a fifth of those tracks, and the
+router could not close the buses over the handle table. The SRAMs now have M5 and M6 straps of their own, as in
+the slice, which take about 5% of M6 there. The via arrays from M6 to M7 take a cut pitch of 0.078 um, since the
+default V6 arrays stand 34 nm apart where the rules want 45.
+
+The spine's cells hang on M1 rails of 18 nm, about 70 ohm a micron, and these carry most of the spine's drop:
+with the die-wide set alone a rail has a stack of its net every 10.8 um, and a clock leaf buffer midway between
+two stacks dropped 2.7%. A second M7 set covers the spine alone, each strap 1 um east of a die-wide strap of the
+other net, so that the stacks of a net stand 4.4 and 6.4 um apart in turn along every rail. Its straps take a
+fifth of the spine's M7, of which signals use about 6% at global routing.
+
+- Macro flanks. A row that ends at an SRAM's or the regfile's halo is fed only from the stacks inside it, while the
+  strap of one net may lie over the macro. Where a net has no stack within 2 um of such a row end, the grid script
+  adds a short M7 strap of that net along the flank, 0.45 to 3.45 um in from the end and at least 0.75 um from
+  other straps (centre to centre), with a stack on each rail of its net and a via to each M8 strap of its net that
+  it spans. With both M7 sets, eight such straps are needed (``flank_straps`` in the floorplan log).
+- Stack vias. Each stack from M1 to M7 is a column of 1 x 2 cut arrays (cut pitch 0.34 x 0.08 um). The M2 of its
+  lowest via reaches 8 nm past each cut, so that the deck counts its V1 cuts as capped and the corner rule for
+  bare V1 cuts (V1.S.3, 30 nm) does not bind them. The router does not know that rule.
+- Regfile. The reference-count regfile is 8.36 um wide, and at the SRAMs' M5 pitch it held one strap of VDD and
+  two of VSS. Its M5 straps are five times as wide as the SRAMs' and stand at 3.6 um, two of each net.
+- Clock buffers. The clock tree script sets each of its own buffers (trunk, branch heads and their balance pads)
+  midway between two straps of different nets, a row each, so that the buffers that start at the hub do not
+  share one rail.
 
 The spine's grid builds its horizontal M8 straps over its own core only, so the slices' grid adds M8 straps of
-the same width and pitch over each slice; the first grid had none there, and the slices' current ran along the
-M7 straps from the spine's edges, up to 112 um, to their pins (``runs/top_ir.rst``). M8 and M9 carry no signals
-and are thin (0.4 ohm a square), so both take straps of the widest width that the grid builder takes, 2 um,
-with the 1 um spacing that the rules ask of such long wide wires. The SRAMs' grid has a halo a row narrower
-than the cells' (1.89 against 2.16 um), so that the rails along the halo's edge keep their via stacks. The
-reference-count regfile, 8.36 um wide, has room for one M5 strap of each net, which carried its whole current;
-its straps are five times as wide, at the same centres, and its M6 straps twice as close.
+the same width and pitch over each slice. Without them the slices' current ran along the M7 straps from the
+spine's edges, up to 112 um, to their pins. M8 and M9 carry no signals and are thin (0.4 ohm a square), so both
+take straps of the widest width that the grid builder takes, 2 um, with the 1 um spacing that the rules ask of
+such long wide wires. The SRAMs' grid has a halo a row narrower than the cells' (1.89 against 2.16 um), so that
+the rails along the halo's edge keep their via stacks.
 
 The die is fed from bumps on a 50 um grid over its whole area, VDD and VSS in a checkerboard, 64 of each, with
 16 um pads (columns at x = 20 + 50 i, rows at y = 15 + 50 j). Every pad covers two or three M9 straps of its own
-net, and ``signoff/pktbuf.toml`` gives three points along each as the supply's sources, generated by
-``flow/top/bump_sources.py``. The slices' own power counts at the top from their own sign-off run. The top's
-share of the drop is 2.0% of the supply; ``make grid-study-top`` runs the layout tool's drop analysis on the
-routed grid with the power of both sign-off runs (``runs/top_ir.rst``).
+net, and the top's sign-off configuration gives three points along each as the supply's sources. The slices'
+own power counts at the top from their own sign-off run. The top's share of the drop is 2.0% of the supply.
+``make grid-study-top`` runs the layout tool's drop analysis on a layout with the power of both sign-off runs,
+and the run record of the top's static drop gives its figures.
 
 Routing
 ~~~~~~~
