@@ -78,10 +78,10 @@ What the new grid changes
 - Regfile: its single M5 strap of each net carried its whole 2 mW; the straps are now 0.6 um wide, at the same
   centres, and its M6 straps 5.4 um apart instead of 10.8.
 
-What is left
-------------
+What was left after the new grid
+--------------------------------
 
-The cell pins still over 2% sit in a few places, none on the slices:
+The cell pins still over 2% sat in a few places, none on the slices:
 
 - The spine's rows beside the SRAMs and the regfile: a rail that ends at a macro's halo is fed only from its
   other end, up to one strap pitch (10.8 um a net) away, on 18 nm of M1. The worst, 5.59% on VDD, is the row
@@ -89,6 +89,106 @@ The cell pins still over 2% sit in a few places, none on the slices:
 - The clock trunk's buffers at the die's centre (x = 390 um) and its cluster buffers, which draw the most
   current of any cell from the same thin rails.
 
-Neither is a matter of the mesh above M7; both want local supply at those rows, such as M2 rails over the
-macros' flanks, or the trunk's buffers set under a stack of each net. The whole sign-off has not yet run on the
-current grid.
+Neither is a matter of the mesh above M7. Both want local supply at those rows.
+
+Local supply in the spine
+-------------------------
+
+The drop that was left lies on the M1 rails (18 nm, about 70 ohm a micron). Along one row of the write port band,
+for example, the study read 0.8% at the VDD stacks and 2.7% at two clock leaf buffers midway between them, so
+the mesh above M7 gives less than a third of it. We changed four things, judging each in the study on commit
+085aff8's routed layout with the grid rebuilt (``STUDY_GRID``):
+
+- Macro flanks. Where a rail ends at an SRAM's or the regfile's halo and its net has no stack within 2 um of the
+  end, a short M7 strap of that net runs along the flank with a stack on each of its rails.
+- A second M7 set over the spine, each strap 1 um east of a die-wide strap of the other net, so that a rail has
+  a stack of its net every 4.4 and 6.4 um in turn instead of every 10.8 um.
+- Regfile. Two M5 straps of each net over it (3.6 um pitch), where VDD had one and VSS two.
+- Clock buffers. The clock tree script sets its own buffers midway between two straps of different nets, a row
+  each, so that the trunk's end, the branch heads and their balance pads no longer share the hub's rails.
+
+=====================================  ============  ============  ============  ============
+study on 085aff8's layout              as routed     flanks        flanks,       flanks,
+                                       (current                    regfile       regfile,
+                                       flow)                                     second set
+=====================================  ============  ============  ============  ============
+worst cell drop, VDD                   5.73%         3.82% (hub)   3.82% (hub)   1.76%
+worst cell drop, VSS                   5.30%         2.73% (hub)   2.73% (hub)   2.06% (hub)
+cell pins over 2%, VDD                 1,916         702           702           0
+cell pins over 2%, VSS                 2,176         417           417           2
+regfile node, VDD                      2.62%         2.62%         1.45%         1.15%
+=====================================  ============  ============  ============  ============
+
+The hub's buffers in that layout stand where the old clock script put them, so its last figures still hold
+them.
+
+Flow run on the taller outline
+------------------------------
+
+The flow then ran from synthesis on the outline of commit 7f43fdb (top 790.02 x 384.21 um) with all four
+changes. Its first run ended detailed routing with 2,234 violations, all Rect Only on M5 and M6 at the flank
+stacks::
+
+    violation type: Rect Only
+        srcs: net:VSS
+        bbox = (56.3290, 181.9530) - (56.4390, 182.0070) on Layer M6
+
+The grid builder covers the M5 and M6 pads of its own stacks with fill (``DRCFILL``), and the flank stacks
+lacked it. With that fill the second run routed without violations. The study below takes the cell power of
+the whole run of commit 085aff8's layout; a cell that this layout has and that report does not name (about a
+quarter of the power, mostly repair buffers) takes the mean power of its cell type there. The first column is
+the layout that the flow of commit 7f43fdb built on the same outline.
+
+=====================================  =================  =================
+study, outline of commit 7f43fdb       current grid       this grid
+=====================================  =================  =================
+worst cell drop, VDD                   7.32% (94.5,       1.68% (90.0,
+                                       266.5)             266.5)
+worst cell drop, VSS                   8.73% (136.7,      1.46% (25.5,
+                                       267.3)             190.1)
+cell pins over 2%, VDD                 3,215              0
+cell pins over 2%, VSS                 5,616              0
+slices' supply nodes, VDD / VSS        1.34% / 1.10%      1.33% / 1.10%
+regfile node, VDD / VSS                2.64% / 1.62%      1.15% / 1.08%
+the clock script's buffers, VDD / VSS  not read           1.46% / 1.32% at most
+=====================================  =================  =================
+
+The worst cells are now a repair buffer in the top row of the handle table's channel (VDD) and a clock leaf
+buffer in the write port band (VSS). The slices' own drop (0.63% and 0.68% in their last sign-off) comes on
+top of their nodes' figures, which keeps both levels together under 3%.
+
+The second M7 set and the flank straps cost the router 8 to 10% of the M3, M5 and M6 resources at global
+routing, and no overflow. The rest of the flow came out no worse than the current grid's on the same outline:
+
+==================================  ===================  ===================
+flow figure                         current grid         this grid
+==================================  ===================  ===================
+M6 resources at global routing      3,238,078            2,989,191
+setup WNS after global route        -56.2 ps             -30.6 ps
+repair, slow
+router violations                   0                    0
+final setup WNS, slow               -21.0 ps             -6.0 ps
+                                    (TNS -77.5 ps)       (TNS -6.8 ps)
+final hold WNS, fast                +13.7 ps             +13.0 ps
+pins over the slew limit            34                   42 (worst 517 ps)
+hierarchy skew, insertion (SS)      72.2, 572.1 ps       59.3, 563.3 ps
+==================================  ===================  ===================
+
+Placement and the clock tree differ from run to run (the first run of this grid read +1.7 ps of setup after
+the tree, the second -50.2 ps), so the timing columns compare two draws, not the grids.
+
+The slices' current is counted at the top. The study gives each slice the 123.95 mW of its own sign-off run
+(``study_power_w ... slices 4 at 123.95 mW``), and the sign-off's power check does the same, as the whole run of
+commit 085aff8's layout prints::
+
+    note each pktbuf_slice counts with the 123.9 mW of its own run
+    fail drop/VDD: 46.884 % (at most 2), 328 mV at u_slice0 (194.994, 288.555)
+
+What was not run
+----------------
+
+The sign-off's ir check needs its power check, which simulates the workload on the top's netlist. In the whole
+run of commit 085aff8's layout that check took 4.7 hours (16,744 s) and the ir check ended 6.3 hours into the
+run, so ``--only power,ir`` did not fit into this work, and the figures above are the study's. The study and the
+sign-off differ in their solver and, for this layout, in a quarter of the cell power, so the sign-off must read
+this grid before the drop is closed.
