@@ -33,3 +33,7 @@ top_eco_no_margin,top,finish,-7.1,-9.6,4.5,0,0,,,2026-12-20
 top_eco_margin_20,top,finish,-24.4,-26.4,4.5,0,0,,,2026-12-20
 top_eco_two_rounds,top,finish,10.0,0.0,5.2,0,0,,93962,2026-12-20
 slice_outline_114,slice,signoff,83.3,0.0,6.7,0,0,10170,,2026-12-21
+top_report_085aff8_signoff_wires,top,report,-26.5,-39.7,-4.3,,,,,2026-12-21
+top_report_old_outline_signoff_wires,top,report,-19.2,-125.4,10.2,,,,,2026-12-21
+top_report_114_signoff_wires,top,report,-19.3,-44.5,7.2,,,,,2026-12-21
+top_eco2_114_signoff_wires,top,finish,-8.5,-29.9,5.3,,0,,,2026-12-21

@@ -127,7 +127,8 @@ What each miss is, as far as we read it:
 - slack: setup 20 ps and hold 9 ps worse than the flow's own final figures of the same layout (-6.9 and
   +4.8 ps). The setup path is the release port's: its input budget counts from a register that this run's
   extraction clocks 15 ps later than the flow's mean. The hold misses are free rows into the free engine's row
-  buffer at FF.
+  buffer at FF. The run record *Top timing against sign-off* traces the gap to the flow reading its
+  constraints before its wires and to its extraction, and the corrected report reads -26.5 and -4.3 ps.
 
 Layouts of commit b491b46
 -------------------------
