@@ -557,4 +557,9 @@ unit                   change                                      reason
 ``pktbuf``             a repeater register on every read lane      the top's final timing at SS missed setup
                        (issue-to-data 10 cycles, credit-to-data    by 18.9 ps from slice 0's read lanes into
                        12)                                         the east read returns
+``pktbuf_wr_engine``   the record queue's room flag is a register  the top's final timing at SS of the
+                       of its own, loaded with the next count's    layout with the repeater register missed
+                       compare                                     setup by 27.3 ps from the record count
+                                                                   through the close decision into the
+                                                                   record wait counters
 =====================  ==========================================  ==========================================

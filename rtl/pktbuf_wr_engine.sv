@@ -106,6 +106,7 @@ module pktbuf_wr_engine (
   logic [8:0]   page_list [18];
   logic [1:0]   credit [4];
   logic [2:0]   record_count;
+  logic         record_room;    // record_count != RECORDS, held in a register of its own
 
   // LINE DECODE
   logic         start_line;
@@ -126,7 +127,7 @@ module pktbuf_wr_engine (
   assign page_start = (line_count[2:0] == 3'd0);
   assign line_page = page_start ? spare_page : current_page;
   assign line_slice = line_page[1:0] + line_count[1:0];
-  assign close_room = !row_valid && !init_valid && (record_count != 3'(RECORDS));
+  assign close_room = !row_valid && !init_valid && record_room;
   assign line_ready = (!page_start || spare_valid) && (credit[line_slice] != 2'd0) && (!head_last || close_room);
 
   assign line_issue = head_valid && (start_line || next_line) && line_ready;
@@ -272,13 +273,20 @@ module pktbuf_wr_engine (
                      && record_init_done[record_head];
   assign record_pop = record_ready && (record_drop[record_head] ? (!drop_valid || drop_ready) : (!hnd_valid || hnd_ready));
 
+  // The room flag is the next count's compare, registered, so that the close decision, which gates every line
+  // issue of the packet's last beat, does not wait on the count's compare.
+  logic [2:0] record_count_next;
+  assign record_count_next = record_count + 3'(record_push) - 3'(record_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_count <= '0;
+      record_room <= 1'b1;
       record_head <= '0;
       record_tail <= '0;
     end else begin
-      record_count <= record_count + 3'(record_push) - 3'(record_pop);
+      record_count <= record_count_next;
+      record_room <= (record_count_next != 3'(RECORDS));
       record_head <= record_head + 2'(record_pop);
       record_tail <= record_tail + 2'(record_push);
     end
