@@ -10,7 +10,8 @@ SYNTH_RUN    := $(SYNTH) $(SYNTH_SCRIPT)
 PNR     := laypnr
 PNR_RUN := $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 PNR_OPTIONS := tools/pnr_options.tcl
-export PNR_OPTIONS
+PNR_ECO     := tools/pnr_eco.tcl
+export PNR_OPTIONS PNR_ECO
 
 # SIMULATION
 SIM     := poppy
