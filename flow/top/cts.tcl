@@ -274,6 +274,10 @@ foreach corner {slow fast} {
 # Hold is repaired 5 ps past zero at both corners, so that the slices' pins keep the margin that flat timing
 # takes from them. The HB delay cells, barred with the other weak cells, serve hold repair alone.
 repair_timing -setup -skip_size_down
+# The setup repair's buffers can leave a long wire behind a small cell; they get the placement's slew margin
+# and wire length before hold is repaired.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -max_wire_length 130
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 {*}$hold_repair_options
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
