@@ -37,3 +37,4 @@ top_report_085aff8_signoff_wires,top,report,-26.5,-39.7,-4.3,,,,,2026-12-21
 top_report_old_outline_signoff_wires,top,report,-19.2,-125.4,10.2,,,,,2026-12-21
 top_report_114_signoff_wires,top,report,-19.3,-44.5,7.2,,,,,2026-12-21
 top_eco2_114_signoff_wires,top,finish,-8.5,-29.9,5.3,,0,,,2026-12-21
+slice_signoff_114,slice,signoff,83.3,0.0,6.7,,0,10170,51497,2026-12-21

@@ -17,20 +17,20 @@ pktbuf,setup_slack_ns,-0.026948
 pktbuf,synth_cells,60782
 pktbuf,timed_endpoints,88100
 pktbuf,wire_length_um,3.10573e+06
-pktbuf_slice,bench_credit_to_data_cycles,11
-pktbuf_slice,bench_cycles,4012
+pktbuf_slice,bench_credit_to_data_cycles,12
+pktbuf_slice,bench_cycles,4019
 pktbuf_slice,bench_throughput_pct,99.9
 pktbuf_slice,bench_window_end_ns,2241
 pktbuf_slice,bench_window_start_ns,761
-pktbuf_slice,cell_area_um2,10150
-pktbuf_slice,core_area_um2,42961.1
-pktbuf_slice,die_area_um2,43803.5
+pktbuf_slice,cell_area_um2,10169.5
+pktbuf_slice,core_area_um2,43803.5
+pktbuf_slice,die_area_um2,44645.8
 pktbuf_slice,excepted_endpoints,0
 pktbuf_slice,exceptions,2
-pktbuf_slice,hold_slack_ns,0.005536
+pktbuf_slice,hold_slack_ns,0.006695
 pktbuf_slice,period_ns,0.7407
-pktbuf_slice,power_mw,123.945
-pktbuf_slice,setup_slack_ns,0.051646
+pktbuf_slice,power_mw,124.598
+pktbuf_slice,setup_slack_ns,0.083348
 pktbuf_slice,synth_cells,51497
 pktbuf_slice,timed_endpoints,66844
-pktbuf_slice,wire_length_um,592749
+pktbuf_slice,wire_length_um,591721

@@ -4,6 +4,55 @@ Whole sign-off of both levels
 ``runs/signoff.csv`` holds the figures of the last recorded run of each level. The lines below are excerpts of
 each run's summary, as printed.
 
+Slice of the 114.48 um outline
+------------------------------
+
+The slice ran whole with ``--record`` on 6 cores (``-j 6``) on the layout that the flow of commit e60cc5d builds
+(outline 389.988 x 114.48 um; the slice's inputs are those of commit a943c93), beside the top's layout stages,
+in 32 minutes. It gave SIGNOFF PASS. Excerpts, as printed::
+
+    PASS  lvs          7 of 7 items passed, 240 s
+    PASS  grid         7 of 7 items passed, 370 s
+    PASS  equiv        6 of 6 items passed, 401 s
+    PASS  electrical   13 of 13 items passed, 500 s
+    PASS  slack        36 of 36 items passed, 502 s
+    PASS  routing      6 of 6 items passed, 741 s
+    PASS  bench        15 of 15 items passed, 1025 s
+    PASS  ir           2 of 2 items passed, 1378 s
+    PASS  drc          3 of 3 items passed, 1764 s
+            note: the deck ran on 94 of the die's 468 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 1931 s
+    SIGNOFF PASS pktbuf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Items from its report::
+
+    setup/func/SS   0.083348 ns (at least 0), wr0_valid to wr_data_q[500]$_DFFE_PP_/D
+    hold/func/FF    0.006695 ns (at least 0), g_bank[1].u_bank.check_data[73]$_DFF_P_/QN to
+                    g_bank[0].u_bank.out_data[91]$_DFF_P_/SI
+    slew/func/SS    0 pins over; worst out_data_q[654]$_DFF_P_/SI 0.2825 ns (at most 0.32)
+    drop/VDD        0.61857 % (at most 1), 4.33 mV at clkbuf_leaf_1_clk (205.632, 28.89)
+    drop/VSS        0.70271 % (at most 1), 4.92 mV at clkbuf_5_0__f_clk (148.5, 89.64)
+    all             90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 2 set aside)
+    control         70 % (at least 70), 14 of 20 caught (1 others proved equivalent)
+    total           124.6 mW on the run test=workload, mode func, corner TT
+
+==========================  ============  ============  =========================================
+figure                      085aff8       e60cc5d       bar
+==========================  ============  ============  =========================================
+setup slack, SS             +51.6 ps      +83.3 ps      0
+hold slack, FF              +5.5 ps       +6.7 ps       0
+clock skew (flow's report)  31 ps         30.7 ps       60 ps
+power (bench workload)      124 mW        124.6 mW      macros 87 mW, from their Liberty
+static IR drop              0.63% VDD,    0.62% VDD,    1%
+                            0.68% VSS     0.70% VSS
+mutants caught              26/30, 10/20  27/30, 14/20  at least 85% and 70%
+==========================  ============  ============  =========================================
+
+The taller outline gave the timing repair more room (setup +31.7 ps), and the bench's contention rounds, three
+reads of one port and full write queues in slice 0 (run record *Bank order in the slice*) brought the control
+mutants to the bar. Its drc sample is the whole run's default draw, 94 of 468 windows; no other draw ran on this
+layout.
+
 Layouts of commit 085aff8
 -------------------------
 
