@@ -49,7 +49,7 @@ mutants caught              26/30, 10/20  27/30, 14/20  at least 85% and 70%
 ==========================  ============  ============  =========================================
 
 The taller outline gave the timing repair more room (setup +31.7 ps), and the bench's contention rounds, three
-reads of one port and full write queues in slice 0 (run record *Bank order in the slice*) brought the control
+reads of one port and full write queues in slice 0 (run record *Slice mutants: the write order at the banks*) brought the control
 mutants to the bar. Its drc sample is the whole run's default draw, 94 of 468 windows; no other draw ran on this
 layout.
 
