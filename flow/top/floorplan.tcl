@@ -94,7 +94,14 @@ set pin_channel 20.0
 set table_master [[$block findInst [lindex $table_macros 0]] getMaster]
 set macro_width [ord::dbu_to_microns [$table_master getWidth]]
 set macro_height [ord::dbu_to_microns [$table_master getHeight]]
-set macro_top [expr {$spine_top - $macro_halo}]
+# A strip of 8.64 um stays open between the macros' tops and the north slice's pin edge. With the macros one halo
+# below that edge, the slice's read lanes that leave it over the handle table had only the halo's tracks to
+# reach the pin channels, and the buses that cross the table along the edge only M6 over the macros: those nets
+# detoured up to 2.5 times their length, down the channels and round the macros, and ended over the slew limit
+# (17 nets of 130 to 230 um, up to 465 ps at SS). The strip is a soft placement blockage, so that global
+# placement leaves it to the wires, and repair can still set buffers there.
+set north_strip 8.64
+set macro_top [expr {$spine_top - $macro_halo - $north_strip}]
 set x $table_west
 foreach {mirrored upright} $table_macros {
     place_macro -macro_name $mirrored -location [list $x [expr {$macro_top - $macro_height}]] -orientation MY
@@ -109,12 +116,20 @@ set strap_offset 5.4
 set strap_pitch 10.8
 set regfile [lindex $refcount_macros 0]
 set regfile_height [ord::dbu_to_microns [[[$block findInst $regfile] getMaster] getHeight]]
+set regfile_width [ord::dbu_to_microns [[[$block findInst $regfile] getMaster] getWidth]]
 set strap_edge [expr {$strap_offset + ceil(($x + 1.0 - $strap_offset) / ($strap_pitch / 2)) * $strap_pitch / 2}]
 place_macro -macro_name $regfile -location [list [expr {$strap_edge - 1.0}] [expr {$macro_top - $regfile_height}]] -orientation MY
 
 foreach name [concat $table_macros $refcount_macros] {
     [$block findInst $name] setPlacementStatus FIRM
 }
+set strip_west [expr {$table_west - $macro_halo}]
+set strip_east [expr {$strap_edge - 1.0 + $regfile_width + $macro_halo}]
+set strip [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu $strip_west] [ord::microns_to_dbu [expr {$macro_top + $macro_halo}]] \
+    [ord::microns_to_dbu $strip_east] [ord::microns_to_dbu $spine_top]]
+$strip setSoft
+puts [format "FIGURE north_strip_um %.2f from %.2f to %.2f" $north_strip $strip_west $strip_east]
 
 # SCAN FLOPS
 # The stage registers on the slices' chains stay plain flops, since they belong to those chains.
