@@ -2,7 +2,7 @@ set_thread_count 8
 
 # DESIGN
 source flow/top/libraries.tcl
-read_db $::env(TOP_DIR)/5_eco3.odb
+read_db $::env(TOP_DIR)/5_eco2.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

@@ -79,7 +79,7 @@ $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/route.sum
 # The router's last violations are routed again, and setup and hold repaired on the extracted wires, then once
 # more for the few endpoints that the first repair's route left. That second round and the final report read
 # wires extracted apart, as sign-off extracts them.
-eco-top: $(TOP_DIR)/5_eco3.odb
+eco-top: $(TOP_DIR)/5_eco2.odb
 
 $(eval $(call stage_sum,$(TOP_DIR)/eco.sum,$(TOP_DIR)/5_route.def $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_report.tcl $(PNR_OPTIONS) $(TOP_TCL)))
 $(TOP_DIR)/5_eco.odb $(TOP_DIR)/5_eco.def &: $(TOP_DIR)/eco.sum
@@ -93,16 +93,7 @@ $(eval $(call stage_sum,$(TOP_DIR)/eco2.sum,$(TOP_DIR)/5_eco.def $(TOP_SDC) $(SL
 $(TOP_DIR)/5_eco2.odb $(TOP_DIR)/5_eco2.def &: $(TOP_DIR)/eco2.sum $(TOP_DIR)/5_eco.spef
 	$(call top_pnr,eco2)
 
-# A last round repairs on the routed wires what the second left, and keeps only rounds that gain.
-$(eval $(call stage_sum,$(TOP_DIR)/eco2_extract.sum,$(TOP_DIR)/5_eco2.def $(TOP_SLICE_LEF) $(EXTRACT_TCL)))
-$(TOP_DIR)/5_eco2.spef: $(TOP_DIR)/eco2_extract.sum
-	$(call top_extract,$(TOP_DIR)/5_eco2.def,$@,eco2_extract)
-
-$(eval $(call stage_sum,$(TOP_DIR)/eco3.sum,$(TOP_DIR)/5_eco2.def $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_FLOW)/eco3.tcl $(EXTRACT_TCL) $(PNR_OPTIONS) $(PNR_ECO) $(TOP_TCL)))
-$(TOP_DIR)/5_eco3.odb $(TOP_DIR)/5_eco3.def &: $(TOP_DIR)/eco3.sum $(TOP_DIR)/5_eco2.spef
-	$(call top_pnr,eco3)
-
-$(eval $(call stage_sum,$(TOP_DIR)/finish.sum,$(TOP_DIR)/5_eco3.def $(TOP_SDC) $(TOP_FLOW)/finish.tcl checks/flow_figures.tcl $(TOP_TCL)))
+$(eval $(call stage_sum,$(TOP_DIR)/finish.sum,$(TOP_DIR)/5_eco2.def $(TOP_SDC) $(TOP_FLOW)/finish.tcl checks/flow_figures.tcl $(TOP_TCL)))
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/finish.sum
 	$(call top_pnr,finish)
 
