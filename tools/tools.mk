@@ -10,8 +10,7 @@ SYNTH_RUN    := $(SYNTH) $(SYNTH_SCRIPT)
 PNR     := laypnr
 PNR_RUN := $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 PNR_OPTIONS := tools/pnr_options.tcl
-PNR_ECO     := tools/pnr_eco.tcl
-export PNR_OPTIONS PNR_ECO
+export PNR_OPTIONS
 
 # SIMULATION
 SIM     := poppy
