@@ -15,7 +15,7 @@ buffer_ports
 # A fifth of the slew limit is kept in hand. The long single-sink nets that the repairs leave in the spine came
 # out of extraction at 0.19 to 0.25 fF a micron against the estimate's 0.17, and their routes detour, so nets
 # repaired to the limit here ended 20 to 50% over it (34 nets, up to 480 ps at SS). The margin alone did not
-# cure them: in the next layout 28 nets of 157 to 263 um, read lanes out of the south-west slice among them,
+# cure them: in the next layout 28 nets of 157 to 263 um, read lanes out of the north-west slice among them,
 # still ended over the limit (up to 558 ps). So no wire runs longer than 130 um without a buffer, whatever
 # slew the estimate gives it.
 set max_wire_um 130
