@@ -211,8 +211,9 @@ The credit-to-data figure is the issue-to-data latency plus two cycles of credit
 confirmed against the read engine's RTL, which states the same figure, and the testbench asserts it.
 
 Under bank contention a line can reach the read port up to two cycles later than without it (the
-design is sized for three). Lines never leave out of order, so a late line delays the lines behind
-it and leaves a gap of the same length in the port's stream.
+design is sized for three). In revision B0 the bound is three cycles (Bank arbitration, "Revision
+B0"). Lines never leave out of order, so a late line delays the lines behind it and leaves a gap of
+the same length in the port's stream.
 
 To read at full line rate the egress must keep at least 14 credits in circulation. The testbench
 egress uses 32 line slots.
@@ -271,6 +272,73 @@ Reads that wait show only as a longer latency. Two read ports that read the same
 on the same edges meet on every bank, and the port that holds the read turn of a slice gets that line at
 the latency without contention, the other one cycle later.
 
+Revision B0
+~~~~~~~~~~~
+
+Revision B0 gives each bank of a slice an age, so that a write no longer waits without bound behind
+reads. The queues, the read order, the write order and the turns stay as in A0. Only the choice
+between reads and writes on a bank changes.
+
+A read is new in the cycle in which it arrives at the slice (its wait is 0) and waiting in every
+later cycle, whether it lost its bank or stood behind an earlier read of its own port. A write head
+asks for a bank when it is the head of its write queue and its line lies in that bank.
+
+The age of a bank is 2 bits wide and 0 after a core reset. It counts the cycles in which a read took
+the bank while a write head asked for it:
+
+==========================================================  ========================
+the bank in one cycle                                       age at the next edge
+==========================================================  ========================
+is written                                                  0
+has no write head asking for it                             0
+is taken by a read while a write head asks for it           age + 1, held at 3
+==========================================================  ========================
+
+A bank whose age is 3 is aged. In a cycle in which a write head asks for an aged bank, the reads
+that ask for it decide who takes it:
+
+==========================================  =============================================================
+reads asking for the aged bank              outcome
+==========================================  =============================================================
+none                                        a write, as in A0
+new reads only                              a write. Every read for the bank waits one cycle and is a
+                                            waiting read from then on.
+at least one waiting read                   a read, chosen among all reads for the bank by the A0 read
+                                            order. The age stays 3.
+==========================================  =============================================================
+
+A write head that has lost its bank to reads in three cycles therefore takes it in the next cycle in
+which no waiting read asks for it, over any number of new reads. When both write heads ask for a bank
+that goes to a write, the A0 write order picks one: the line that arrived earlier, and at a tie the
+port that holds the slice's write turn, which then passes to the other port. The age belongs to the
+bank and not to a line, so when one head is written the other head for that bank starts again from 0.
+In a cycle in which a write takes a bank from two new reads, no read tie is decided there and the
+read turn stays where it is.
+
+A read loses its bank to a write at most once, in the cycle in which it arrives, and only when no
+read that arrived before it asks for that bank. From the next cycle on it is a waiting read, which
+no write passes and which goes before every read that arrives after it. A line therefore reaches the
+read port at most three cycles later than without contention, one cycle more than in A0. The
+figures without contention do not change.
+
+==============================  ==================  ===================
+figure                          A0                  B0
+==============================  ==================  ===================
+issue-to-data, no contention    10 cycles           10 cycles
+issue-to-data, contention       at most 12 cycles   at most 13 cycles
+credit-to-data, no contention   12 cycles           12 cycles
+credit-to-data, contention      at most 14 cycles   at most 15 cycles
+==============================  ==================  ===================
+
+The egress sees what it sees in A0, with a longer gap at most. Lines leave in order, so a late line
+delays the lines behind it and leaves a gap of the same length. The credit rules do not change, and
+no line can reach the egress without a credit. A credit is spent when its line is issued, and the
+line's slot in the egress stays reserved until the line arrives, however late. Inside the buffer the
+slice's read credit of a line returns at its bank grant, so a waiting read only holds its credit
+longer, and the realignment buffer of each read port holds four lines, which covers lines up to
+three cycles late (specification, section "Read pipeline"). The egress scheduler times its credits
+on the latency without contention, which B0 keeps.
+
 References and freeing
 ----------------------
 
@@ -294,6 +362,33 @@ a release that transferred in the same cycle or later.
 The queue manager must hold a reference of its own while it raises, reads or releases a handle. In
 particular it must not release the last reference it holds while a raise or a read request on that
 handle is still waiting to transfer.
+
+Revision B0
+~~~~~~~~~~~
+
+Revision B0 guards the counts against a release of a count of 0.
+
+- A release that takes effect on a count of 0 is dropped. The count stays 0, no handle is queued for
+  freeing and no page is freed. ``STATUS`` bit 4 (``release_at_zero``, see APB registers) is set by
+  the third ``clk`` edge after the edge at which the release transferred, unless other updates
+  delay it.
+- A raise of a count of 15 still wraps to 0 and frees nothing, and a raise of a count of 0 gives 1,
+  as in A0. The guard covers releases only.
+- Raises go before releases. A waiting release is taken only in an update cycle in which no raise
+  waits, so a raise takes effect before every release that transferred in the same cycle or later,
+  and before an earlier release that is still waiting. ``qm_release_ready`` can therefore stay low
+  while raises are served back to back. Revision A0 serves its update sources in turn, so there a
+  release can go before a raise that transferred in the same cycle, when the update before them
+  was a raise. B0 makes the rule above hold in every case.
+- A release and a raise of one handle that transfer in the same cycle on a count of 0 (with no other
+  raise of that handle waiting) take effect raise first. The raise gives 1, and the release takes the
+  count back to 0 and queues the handle for freeing, as any release that reaches 0 does. The release
+  did not find a count of 0, so it is not dropped and ``STATUS`` bit 4 is not set. Both are
+  queue-manager errors, since neither had a reference behind it.
+- Updates of one handle still take effect one per cycle back to back, a release of a count of 0
+  included. Two releases of a count of 0 in consecutive cycles are both dropped.
+- A release held valid across a core reset finds its count cleared and is dropped, so ``STATUS``
+  bit 4 reads 1 after such a reset where A0 wraps the count to 15.
 
 Page allocator
 --------------
@@ -368,6 +463,15 @@ the APB side decides alone (unknown address), unless the handshake of an earlier
 is still returning to idle, which takes up to 3 more ``apb_pclk`` cycles. For the core registers
 ``pready`` stays low while the handshake crosses the clocks. Every access completes within 8
 ``apb_pclk`` cycles of the start of its access phase. ``pslverr`` is valid in the cycle in which ``pready`` is high.
+
+Revision B0
+~~~~~~~~~~~
+
+In revision B0 ``STATUS`` bit 4 is ``release_at_zero``. It is sticky like bits 0 to 3: it is set when a
+release is dropped on a count of 0 (References and freeing, "Revision B0"), cleared by writing 1 to
+it, and left as it is by writing 0. A core reset clears it and an APB reset alone leaves it, and an
+event in the cycle of a clearing write leaves it set, as for bits 0 to 3. A ``STATUS`` write
+therefore reads ``apb_pwdata[4]``. Every other bit and register is as in A0, ``ID`` included.
 
 Resets
 ------
@@ -462,6 +566,13 @@ no free page                                   both write ports stall until page
 two read ports, or a read and a write, on      each bank serves one access per cycle, as given under Bank
 one bank                                       arbitration. Reads go before writes, older reads before newer.
                                                Only the latency changes, by at most two cycles for a read.
+an aged write and new reads on one bank (B0)   the write takes the bank and every read for it waits one cycle
+an aged write and a waiting read on one bank   a read takes the bank by the A0 read order, and the bank stays
+(B0)                                           aged until a write takes it. A read is at most three cycles late.
+a release of a count of 0 (B0)                 dropped: the count stays 0, nothing is freed, ``STATUS`` bit 4
+                                               is set
+a release and a raise of one handle on a       the raise first, then the release, which brings the count back to
+count of 0 in the same cycle (B0)              0 and queues the handle for freeing. ``STATUS`` bit 4 is not set.
 an APB write of 1 and a core event on one      the event wins and the bit stays set
 ``STATUS`` bit in one cycle
 a counter read while the counter counts        the value before or after the event

@@ -441,6 +441,32 @@ domain.
 - ECO 2 (top): a release on a zero count is dropped and sets ``STATUS`` bit 4. The bit position is
   reserved in A0. The ECO adds the sticky flop and its two synchronizer flops.
 
+B0 notes
+~~~~~~~~
+
+The rules that B0 changes at the ports are specified in the interface document (*Interface of
+pktbuf*), each in a section "Revision B0": under "Bank arbitration" for ECO 1, under "References and
+freeing" for ECO 2 and under "APB registers" for the status bit. The A0 RTL stays as it is. Each ECO
+is a patch in ``eco/`` that ``make b0-rtl`` applies to a copy in ``build/b0/rtl``.
+
+- ECO 1 changes ``pktbuf_bank_arbiter`` alone. Each bank gets a 2-bit age, eight flops per slice, and
+  each bank grant gets the aged-write test, which adds two gate levels to the arbiter's paths.
+- ECO 2 changes ``pktbuf_refcount``, the register block (``pktbuf_apb_core``, ``pktbuf_apb_regs``) and
+  the wiring in ``pktbuf``. The decrement of every nibble holds at 0, which puts a zero test and a
+  gate on the one-cycle loop. The three flops are the dropped release's event register in the
+  refcount unit, the sticky bit and bit 4 of the APB side's request data register. ``STATUS`` lives
+  in the core domain and is read through the existing handshake, so the bit needs no synchronizer
+  of its own.
+
+Two points differ from the ECO lines above, and we chose them as follows.
+
+- A 2-bit age counts three lost cycles. A write head that has lost its bank to reads in three cycles
+  goes before new reads in the next one. Four lost cycles would need a third bit per bank.
+- ECO 2 also gives raises priority over releases in the update arbiter (one gate). In A0 the arbiter
+  serves its four sources in turn, and a release can take effect before a raise that transferred in
+  the same cycle, which the interface rule for that case forbids. With the priority the outcome of a
+  release that meets a raise is fixed: the raise goes first.
+
 Protocol models
 ---------------
 
