@@ -8,7 +8,9 @@ foreach key {top files sdc libs lefs dont_use out reports} {
 file mkdir $option(reports)
 
 # SETTINGS
-set_thread_count 8
+set threads 8
+if {[info exists option(threads)]} { set threads $option(threads) }
+set_thread_count $threads
 
 # Registers pair by name with the RTL, so the sign-off register check can follow them.
 set_register_policy keep
