@@ -183,6 +183,7 @@ early-slice: $(SLICE_PLACED_DEF)
 FLOW_GATE_LOGS := $(SLICE_DIR)/logs
 -include flow/top/rules.mk
 -include model/model.mk
+-include eco/eco.mk
 include checks/checks.mk
 include tools/equiv.mk
 

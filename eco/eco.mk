@@ -1,0 +1,92 @@
+# B0 COPIES
+# Revision B0 is the A0 RTL with the ECO patches applied to a copy. A patch that needs an offset or fuzz to
+# apply fails, so the patches always describe the A0 RTL exactly.
+B0_DIR               := $(BUILD)/b0
+B0_ARBITRATION_PATCH := eco/b0_slice_arbitration.patch
+B0_PATCHES           := $(B0_ARBITRATION_PATCH)
+A0_SOURCES           := $(wildcard rtl/*.sv rtl/models/*.sv)
+A0_MODELS            := $(wildcard rtl/models/*.sv)
+
+# Usage: $(call apply_patches,DIR,PATCHES) puts the patched copy in DIR/rtl.
+apply_patches = rm -rf $(1)/rtl && mkdir -p $(1) && cp -r rtl $(1)/rtl && : > $(1)/patch.log && \
+  for patch in $(2); do \
+    patch -p1 -d $(1) --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- < $$patch >> $(1)/patch.log 2>&1 \
+      && ! grep -qiE 'offset|fuzz' $(1)/patch.log \
+      || { cat $(1)/patch.log; echo "$$patch does not apply exactly to rtl/"; exit 1; }; \
+  done && touch $(1)/rtl/.patched
+
+# Usage: $(call b0_copy,DIR,PATCHES) gives DIR/rtl and its source lists: rtl.f and slice_rtl.f for synthesis,
+# bench.f with the macro models and the testbench for the simulator.
+define b0_copy
+$(1)/rtl/.patched: $(A0_SOURCES) $(2)
+	@$$(call apply_patches,$(1),$(2))
+	@echo "patched copy: $(1)/rtl ($(2))"
+
+$(1)/rtl.f: $(1)/rtl/.patched
+	printf '%s\n' $(patsubst rtl/%,$(1)/rtl/%,$(RTL_FILES)) > $$@
+
+$(1)/slice_rtl.f: $(1)/rtl/.patched
+	printf '%s\n' $(patsubst rtl/%,$(1)/rtl/%,$(SLICE_RTL_FILES)) > $$@
+
+$(1)/bench.f: $(1)/rtl/.patched tb/bench.f
+	printf '%s\n' $(patsubst rtl/%,$(1)/rtl/%,$(RTL_FILES) $(A0_MODELS)) > $$@
+	cat tb/bench.f >> $$@
+endef
+
+B0_COPIES := $(B0_DIR) $(B0_DIR)/arbitration
+
+$(eval $(call b0_copy,$(B0_DIR),$(B0_PATCHES)))
+$(eval $(call b0_copy,$(B0_DIR)/arbitration,$(B0_ARBITRATION_PATCH)))
+
+.PHONY: b0-rtl b0-compile b0-bench b0-cells
+b0-rtl: $(B0_DIR)/rtl.f $(B0_DIR)/slice_rtl.f $(B0_DIR)/bench.f
+
+# Every copy, each ECO alone and both together, compiles with the testbench.
+b0-compile: $(addsuffix /bench.f,$(B0_COPIES))
+	@for list in $^; do \
+	  $(SIM_RUN) -f $$list --top pktbuf_tb --lint-only > $${list%.f}_compile.log 2>&1 \
+	    && echo "compiles: $$list" || { tail -20 $${list%.f}_compile.log; exit 1; }; \
+	done
+
+# A0 TESTBENCH ON THE B0 RTL
+# One run with the simulator, for example make b0-bench B0_TEST=contention. The whole bench runs under sign-off
+# (signoff/pktbuf_b0.toml).
+B0_TEST      ?= workload
+B0_PLUSARGS  ?=
+B0_BENCH_LOG := $(B0_DIR)/bench_$(B0_TEST).log
+
+b0-bench: $(B0_DIR)/bench.f
+	@$(SIM_RUN) -f $< --top pktbuf_tb --threads 2 +test=$(B0_TEST) $(B0_PLUSARGS) > $(B0_BENCH_LOG) 2>&1; status=$$?; \
+	  tail -3 $(B0_BENCH_LOG); [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(B0_BENCH_LOG)
+
+# CELL COUNTS
+# Each changed module is synthesized alone from the A0 and from the B0 sources, on two threads, and the table
+# gives the cells and registers that B0 adds.
+B0_CELLS_DIR := $(B0_DIR)/cells
+
+# Usage: $(call module_cells,REVISION,SOURCE_DIR,STAMP,MODULE,FILES,CLOCK_PORT,PERIOD_PS)
+define module_cells
+$(B0_CELLS_DIR)/$(1)/$(4)/results.rpt: $(3) $(SYNTH_SCRIPT)
+	@mkdir -p $$(@D)
+	@printf '%s\n' $(addprefix $(2)/,$(5)) > $$(@D)/rtl.f
+	@printf 'create_clock -name $(6) -period $(7) [get_ports $(6)]\n' > $$(@D)/clock.sdc
+	@$(SYNTH_RUN) top=$(4) files=$$(@D)/rtl.f sdc=$$(@D)/clock.sdc lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  libs="$(LIBS_SLOW)" dont_use="$(DONT_USE)" threads=2 out=$$(@D)/synth.v reports=$$(@D) > $$(@D)/synth.log 2>&1 \
+	  || { tail -20 $$(@D)/synth.log; exit 1; }
+endef
+
+# Usage: $(call changed_module,MODULE,FILES,CLOCK_PORT,PERIOD_PS)
+changed_module = $(eval $(call module_cells,a0,rtl,$(addprefix rtl/,$(2)),$(1),$(2),$(3),$(4))) \
+  $(eval $(call module_cells,b0,$(B0_DIR)/rtl,$(B0_DIR)/rtl/.patched,$(1),$(2),$(3),$(4))) \
+  $(eval B0_CELL_MODULES += $(1))
+
+B0_CELL_MODULES :=
+$(call changed_module,pktbuf_bank_arbiter,pktbuf_bank_arbiter.sv,clk,740.7)
+
+b0-cells: $(foreach module,$(B0_CELL_MODULES),$(B0_CELLS_DIR)/a0/$(module)/results.rpt $(B0_CELLS_DIR)/b0/$(module)/results.rpt)
+	@{ printf '%-22s %9s %9s %6s %9s %9s\n' module "A0 cells" "B0 cells" added "A0 flops" "B0 flops"; \
+	  for module in $(B0_CELL_MODULES); do \
+	    awk -v module=$$module 'FNR == 1 { file++ } $$1 == "cells" { cells[file] = $$2 } $$1 == "registers" { flops[file] = $$2 } \
+	      END { printf "%-22s %9d %9d %6d %9d %9d\n", module, cells[1], cells[2], cells[2] - cells[1], flops[1], flops[2] }' \
+	      $(B0_CELLS_DIR)/a0/$$module/results.rpt $(B0_CELLS_DIR)/b0/$$module/results.rpt; \
+	  done; } | tee $(B0_CELLS_DIR)/cells.txt
