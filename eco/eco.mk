@@ -3,7 +3,8 @@
 # apply fails, so the patches always describe the A0 RTL exactly.
 B0_DIR               := $(BUILD)/b0
 B0_ARBITRATION_PATCH := eco/b0_slice_arbitration.patch
-B0_PATCHES           := $(B0_ARBITRATION_PATCH)
+B0_GUARD_PATCH       := eco/b0_release_guard.patch
+B0_PATCHES           := $(B0_ARBITRATION_PATCH) $(B0_GUARD_PATCH)
 A0_SOURCES           := $(wildcard rtl/*.sv rtl/models/*.sv)
 A0_MODELS            := $(wildcard rtl/models/*.sv)
 
@@ -16,9 +17,11 @@ apply_patches = rm -rf $(1)/rtl && mkdir -p $(1) && cp -r rtl $(1)/rtl && : > $(
   done && touch $(1)/rtl/.patched
 
 # Usage: $(call b0_copy,DIR,PATCHES) gives DIR/rtl and its source lists: rtl.f and slice_rtl.f for synthesis,
-# bench.f with the macro models and the testbench for the simulator.
+# bench.f with the macro models and the testbench for the simulator. The copy is made again when the A0 sources,
+# the patches or their list change.
 define b0_copy
-$(1)/rtl/.patched: $(A0_SOURCES) $(2)
+$(call stage_sum,$(1)/patches.sum,$(A0_SOURCES) $(2),$(2))
+$(1)/rtl/.patched: $(1)/patches.sum
 	@$$(call apply_patches,$(1),$(2))
 	@echo "patched copy: $(1)/rtl ($(2))"
 
@@ -33,10 +36,11 @@ $(1)/bench.f: $(1)/rtl/.patched tb/bench.f
 	cat tb/bench.f >> $$@
 endef
 
-B0_COPIES := $(B0_DIR) $(B0_DIR)/arbitration
+B0_COPIES := $(B0_DIR) $(B0_DIR)/arbitration $(B0_DIR)/guard
 
 $(eval $(call b0_copy,$(B0_DIR),$(B0_PATCHES)))
 $(eval $(call b0_copy,$(B0_DIR)/arbitration,$(B0_ARBITRATION_PATCH)))
+$(eval $(call b0_copy,$(B0_DIR)/guard,$(B0_GUARD_PATCH)))
 
 .PHONY: b0-rtl b0-compile b0-bench b0-cells
 b0-rtl: $(B0_DIR)/rtl.f $(B0_DIR)/slice_rtl.f $(B0_DIR)/bench.f
@@ -82,11 +86,18 @@ changed_module = $(eval $(call module_cells,a0,rtl,$(addprefix rtl/,$(2)),$(1),$
 
 B0_CELL_MODULES :=
 $(call changed_module,pktbuf_bank_arbiter,pktbuf_bank_arbiter.sv,clk,740.7)
+$(call changed_module,pktbuf_refcount,pktbuf_refcount.sv pktbuf_skid.sv pktbuf_round_robin.sv pktbuf_first_one.sv \
+  pktbuf_fifo.sv pktbuf_rf_128x64.sv,clk,740.7)
+$(call changed_module,pktbuf_apb_core,pktbuf_apb_core.sv pktbuf_sync.sv,clk,740.7)
+$(call changed_module,pktbuf_apb_regs,pktbuf_apb_regs.sv pktbuf_sync.sv,apb_pclk,5000)
 
 b0-cells: $(foreach module,$(B0_CELL_MODULES),$(B0_CELLS_DIR)/a0/$(module)/results.rpt $(B0_CELLS_DIR)/b0/$(module)/results.rpt)
-	@{ printf '%-22s %9s %9s %6s %9s %9s\n' module "A0 cells" "B0 cells" added "A0 flops" "B0 flops"; \
+	@{ printf '%-22s %9s %9s %6s %9s %9s %9s %9s\n' module "A0 cells" "B0 cells" added "A0 flops" "B0 flops" \
+	    "A0 um2" "B0 um2"; \
 	  for module in $(B0_CELL_MODULES); do \
-	    awk -v module=$$module 'FNR == 1 { file++ } $$1 == "cells" { cells[file] = $$2 } $$1 == "registers" { flops[file] = $$2 } \
-	      END { printf "%-22s %9d %9d %6d %9d %9d\n", module, cells[1], cells[2], cells[2] - cells[1], flops[1], flops[2] }' \
+	    awk -v module=$$module 'FNR == 1 { file++ } $$1 == "cells" { cells[file] = $$2 } \
+	      $$1 == "registers" { flops[file] = $$2 } $$1 == "area" { area[file] = $$2 } \
+	      END { printf "%-22s %9d %9d %6d %9d %9d %9.2f %9.2f\n", module, cells[1], cells[2], cells[2] - cells[1], \
+	        flops[1], flops[2], area[1], area[2] }' \
 	      $(B0_CELLS_DIR)/a0/$$module/results.rpt $(B0_CELLS_DIR)/b0/$$module/results.rpt; \
 	  done; } | tee $(B0_CELLS_DIR)/cells.txt
