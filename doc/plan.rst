@@ -467,6 +467,41 @@ Two points differ from the ECO lines above, and we chose them as follows.
   the same cycle, which the interface rule for that case forbids. With the priority the outcome of a
   release that meets a raise is fixed: the raise goes first.
 
+``make b0-cells`` synthesizes each changed module alone, from the A0 and from the B0 sources, on two
+threads, and compares them. The module's whole cone is mapped again, so a count can also fall where
+the new logic shares a term with the old.
+
+=======================  ========  ========  =======  ========  ========  ===============
+module                   A0 cells  B0 cells  added    A0 flops  B0 flops  area (um2)
+=======================  ========  ========  =======  ========  ========  ===============
+``pktbuf_bank_arbiter``  88        144       56       2         10        7.99 to 14.80
+``pktbuf_refcount``      687       682       -5       128       129       362.44 to 363.24
+``pktbuf_apb_core``      861       859       -2       178       179       114.25 to 114.76
+``pktbuf_apb_regs``      173       175       2        49        50        24.42 to 24.84
+=======================  ========  ========  =======  ========  ========  ===============
+
+- ECO 1 adds 56 cells, 8 of them the age flops, against the estimate of about 80 gates and a 2-bit
+  age per bank. Each slice carries one arbiter, so the four slices add 224 cells in all.
+- ECO 2 adds three flops as planned, and its gates cost no cells net: the refcount unit's old-count
+  select now serves both zero tests. Its area grows by 1.7 um2 over the three modules, about the
+  three flops and a few gates, against the estimate of about 25 gates.
+- These are counts before layout, with ideal clocks and no port budgets, so their slacks say nothing
+  about the 80 ps kept on the refcount loop or the 60 ps kept in the arbiter. Timing is checked on the
+  B0 layouts.
+
+The A0 testbench runs unchanged on the B0 RTL (``designs/pktbuf_b0.json``, ``signoff/pktbuf_b0.toml``).
+``signoff run signoff/pktbuf_b0.toml --only lock,design,bench`` passes with every one of the twelve
+runs (throughput 99.9%, credit-to-data 12 cycles), and so do the same twelve runs in the simulator
+(``make b0-bench``), and ``make b0-compile`` compiles each ECO alone and both together with the
+testbench. No A0 check relies on reads always winning. The A0 runs age a bank now and then, but in
+each such cycle no read asks for the bank, so no aged write takes a bank from a read and the runs do
+not test the new rule. The run ``core_reset`` releases a count of 0 once, with the release it holds
+across the reset, which B0 drops, and in the run ``multicast`` a raise and a release of one handle
+wait together in nine cycles. Neither run reads the count or ``STATUS`` bit 4 afterwards, so both pass on
+either revision, and the new rules are left to the B0 bench. ``signoff/pktbuf_b0.toml`` holds what
+the function checks need, and the layout's files, the slice's views, the supply feed and the
+``[frozen]`` table come with the B0 layout.
+
 Protocol models
 ---------------
 
