@@ -489,18 +489,19 @@ module                   A0 cells  B0 cells  added    A0 flops  B0 flops  area (
   about the 80 ps kept on the refcount loop or the 60 ps kept in the arbiter. Timing is checked on the
   B0 layouts.
 
-The A0 testbench runs unchanged on the B0 RTL (``designs/pktbuf_b0.json``, ``signoff/pktbuf_b0.toml``).
-``signoff run signoff/pktbuf_b0.toml --only lock,design,bench`` passes with every one of the twelve
-runs (throughput 99.9%, credit-to-data 12 cycles), and so do the same twelve runs in the simulator
+The A0 testbench runs unchanged on the B0 RTL (``designs/pktbuf_b0.json`` and
+``designs/pktbuf_slice_b0.json``, each with its configuration in ``signoff/``). ``signoff run
+signoff/pktbuf_b0.toml --only lock,design,bench`` passes with every one of the twelve runs (throughput
+99.9%, credit-to-data 12 cycles), as does the slice's, and so do the same twelve runs in the simulator
 (``make b0-bench``), and ``make b0-compile`` compiles each ECO alone and both together with the
-testbench. No A0 check relies on reads always winning. The A0 runs age a bank now and then, but in
-each such cycle no read asks for the bank, so no aged write takes a bank from a read and the runs do
-not test the new rule. The run ``core_reset`` releases a count of 0 once, with the release it holds
-across the reset, which B0 drops, and in the run ``multicast`` a raise and a release of one handle
-wait together in nine cycles. Neither run reads the count or ``STATUS`` bit 4 afterwards, so both pass on
-either revision, and the new rules are left to the B0 bench. ``signoff/pktbuf_b0.toml`` holds what
-the function checks need, and the layout's files, the slice's views, the supply feed and the
-``[frozen]`` table come with the B0 layout.
+testbench. No A0 check relies on reads always winning. The A0 runs age a bank now and then, but in each
+such cycle no read asks for the bank, so no aged write takes a bank from a read and the runs do not test
+the new rule. The run ``core_reset`` releases a count of 0 once, with the release it holds across the
+reset, which B0 drops, and in the run ``multicast`` a raise and a release of one handle wait together in
+nine cycles. Neither run reads the count or ``STATUS`` bit 4 afterwards, so both pass on either
+revision, and the new rules are left to the B0 bench. The two B0 configurations hold what the function
+checks need, and the layout's files, the slice's views, the supply feed and the ``[frozen]`` tables come
+with the B0 layouts.
 
 Protocol models
 ---------------
