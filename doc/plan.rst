@@ -441,6 +441,68 @@ domain.
 - ECO 2 (top): a release on a zero count is dropped and sets ``STATUS`` bit 4. The bit position is
   reserved in A0. The ECO adds the sticky flop and its two synchronizer flops.
 
+B0 notes
+~~~~~~~~
+
+The rules that B0 changes at the ports are specified in the interface document (*Interface of
+pktbuf*), each in a section "Revision B0": under "Bank arbitration" for ECO 1, under "References and
+freeing" for ECO 2 and under "APB registers" for the status bit. The A0 RTL stays as it is. Each ECO
+is a patch in ``eco/`` that ``make b0-rtl`` applies to a copy in ``build/b0/rtl``.
+
+- ECO 1 changes ``pktbuf_bank_arbiter`` alone. Each bank gets a 2-bit age, eight flops per slice, and
+  each bank grant gets the aged-write test, which adds two gate levels to the arbiter's paths.
+- ECO 2 changes ``pktbuf_refcount``, the register block (``pktbuf_apb_core``, ``pktbuf_apb_regs``) and
+  the wiring in ``pktbuf``. The decrement of every nibble holds at 0, which puts a zero test and a
+  gate on the one-cycle loop. The three flops are the dropped release's event register in the
+  refcount unit, the sticky bit and bit 4 of the APB side's request data register. ``STATUS`` lives
+  in the core domain and is read through the existing handshake, so the bit needs no synchronizer
+  of its own.
+
+Two points differ from the ECO lines above, and we chose them as follows.
+
+- A 2-bit age counts three lost cycles. A write head that has lost its bank to reads in three cycles
+  goes before new reads in the next one. Four lost cycles would need a third bit per bank.
+- ECO 2 also gives raises priority over releases in the update arbiter (one gate). In A0 the arbiter
+  serves its four sources in turn, and a release can take effect before a raise that transferred in
+  the same cycle, which the interface rule for that case forbids. With the priority the outcome of a
+  release that meets a raise is fixed: the raise goes first.
+
+``make b0-cells`` synthesizes each changed module alone, from the A0 and from the B0 sources, on two
+threads, and compares them. The module's whole cone is mapped again, so a count can also fall where
+the new logic shares a term with the old.
+
+=======================  ========  ========  =======  ========  ========  ===============
+module                   A0 cells  B0 cells  added    A0 flops  B0 flops  area (um2)
+=======================  ========  ========  =======  ========  ========  ===============
+``pktbuf_bank_arbiter``  88        144       56       2         10        7.99 to 14.80
+``pktbuf_refcount``      687       682       -5       128       129       362.44 to 363.24
+``pktbuf_apb_core``      861       859       -2       178       179       114.25 to 114.76
+``pktbuf_apb_regs``      173       175       2        49        50        24.42 to 24.84
+=======================  ========  ========  =======  ========  ========  ===============
+
+- ECO 1 adds 56 cells, 8 of them the age flops, against the estimate of about 80 gates and a 2-bit
+  age per bank. Each slice carries one arbiter, so the four slices add 224 cells in all.
+- ECO 2 adds three flops as planned, and its gates cost no cells net: the refcount unit's old-count
+  select now serves both zero tests. Its area grows by 1.7 um2 over the three modules, about the
+  three flops and a few gates, against the estimate of about 25 gates.
+- These are counts before layout, with ideal clocks and no port budgets, so their slacks say nothing
+  about the 80 ps kept on the refcount loop or the 60 ps kept in the arbiter. Timing is checked on the
+  B0 layouts.
+
+The A0 testbench runs unchanged on the B0 RTL (``designs/pktbuf_b0.json`` and
+``designs/pktbuf_slice_b0.json``, each with its configuration in ``signoff/``). ``signoff run
+signoff/pktbuf_b0.toml --only lock,design,bench`` passes with every one of the twelve runs (throughput
+99.9%, credit-to-data 12 cycles), as does the slice's, and so do the same twelve runs in the simulator
+(``make b0-bench``), and ``make b0-compile`` compiles each ECO alone and both together with the
+testbench. No A0 check relies on reads always winning. The A0 runs age a bank now and then, but in each
+such cycle no read asks for the bank, so no aged write takes a bank from a read and the runs do not test
+the new rule. The run ``core_reset`` releases a count of 0 once, with the release it holds across the
+reset, which B0 drops, and in the run ``multicast`` a raise and a release of one handle wait together in
+nine cycles. Neither run reads the count or ``STATUS`` bit 4 afterwards, so both pass on either
+revision, and the new rules are left to the B0 bench. The two B0 configurations hold what the function
+checks need, and the layout's files, the slice's views, the supply feed and the ``[frozen]`` tables come
+with the B0 layouts.
+
 Protocol models
 ---------------
 
