@@ -15,6 +15,8 @@ export PNR_OPTIONS
 # SIMULATION
 SIM     := poppy
 SIM_RUN := $(SIM) sim
+# Bench runs beside the layout stages take two cores, for building and for running.
+SIM_BENCH_RUN := $(SIM_RUN) --threads 2 --build-threads 2
 
 # EQUIVALENCE
 EQUIV := eqcheck
