@@ -185,6 +185,7 @@ FLOW_GATE_LOGS := $(SLICE_DIR)/logs
 -include model/model.mk
 include checks/checks.mk
 include tools/equiv.mk
+include eco/bench_b0.mk
 
 all: flow-slice flow-top
 
