@@ -1,5 +1,5 @@
 diff --git a/tb/pktbuf_tb.sv b/tb/pktbuf_tb.sv
-index 7c42d76..49eef3b 100644
+index 7c42d76..90bc8ef 100644
 --- a/tb/pktbuf_tb.sv
 +++ b/tb/pktbuf_tb.sv
 @@ -2106,9 +2106,9 @@ module pktbuf_tb;
@@ -24,7 +24,7 @@ index 7c42d76..49eef3b 100644
  
      // Write port 0 starts again from page 0, so one of these packets takes the page of the handle.
      lengths.delete();
-@@ -3269,6 +3271,388 @@ module pktbuf_tb;
+@@ -3269,6 +3271,386 @@ module pktbuf_tb;
      check_free_pages("after the write age run");
    endtask
  
@@ -38,12 +38,10 @@ index 7c42d76..49eef3b 100644
 +
 +  task automatic run_release_guard();
 +    pktbuf_packet row[$];
-+    pktbuf_packet packets[$];
 +    pktbuf_packet freed[$];
 +    int lengths[$];
 +    int wrapped;
 +    int dropped;
-+    int free_before;
 +    watchdog_cycles = 24000;
 +    normal_settings();
 +    release_policy = RELEASE_NONE;
@@ -374,7 +372,7 @@ index 7c42d76..49eef3b 100644
 +
 +    // freed handles that no packet holds
 +    foreach (freed[index])
-+      if (!board.live.exists(freed[index].handle))
++      if (!board.live.exists(freed[index].handle) && !(freed[index].handle inside {zero}))
 +        zero.push_back(freed[index].handle);
 +    $display("buffer full: %0d packets in %0d pages, releases of the zero counts of handles %s", board.live.num(), board.live_pages,
 +             number_list(zero));
@@ -413,7 +411,7 @@ index 7c42d76..49eef3b 100644
  
    // MAIN
    // The design's own assertions hold only once a reset has acted, so they are off from time 0
-@@ -3318,6 +3702,7 @@ module pktbuf_tb;
+@@ -3318,6 +3700,7 @@ module pktbuf_tb;
        "exhaustion": run_exhaustion();
        "contention": run_contention();
        "write_age": run_write_age();
