@@ -1,5 +1,5 @@
 diff --git a/tb/pktbuf_tb.sv b/tb/pktbuf_tb.sv
-index 7c42d76..90bc8ef 100644
+index 7c42d76..74048cc 100644
 --- a/tb/pktbuf_tb.sv
 +++ b/tb/pktbuf_tb.sv
 @@ -2106,9 +2106,9 @@ module pktbuf_tb;
@@ -34,7 +34,7 @@ index 7c42d76..90bc8ef 100644
 +  // with the buffer full, freed handles whose page lists name pages that other packets now hold.
 +  localparam logic [31:0] STATUS_READY = 32'h0000_0100;
 +  localparam logic [31:0] STATUS_GUARD = 32'h0000_0110;
-+  localparam int UNUSED_HANDLE = 300;         // between the pages of the two write ports in this run
++  localparam int UNUSED_HANDLE = 300;         // no packet holds it when the run releases it
 +
 +  task automatic run_release_guard();
 +    pktbuf_packet row[$];
@@ -271,7 +271,7 @@ index 7c42d76..90bc8ef 100644
 +  endtask
 +
 +  // A write of 1 to STATUS bit 4 while releases of an unused handle transfer at swept times. The bit is set
-+  // by the third edge after the release, so a release three edges or more before the access began must be
++  // by the third edge after the release, so a release more than three edges before the access began must be
 +  // cleared by it, and one after it completed must show.
 +  task automatic check_guard_status_race();
 +    localparam int SET_EDGES = 3;

@@ -122,7 +122,7 @@ Unchecked
 - The bound of three cycles for a late read. With four reads a bank is aged by three of them, so an aged write
   holds at most one new read, and the latest line seen in ``write_age`` was two cycles late.
 - The cycle in which a write of 1 clears bit 4 is not seen at the pins, so an event in that same cycle cannot be
-  told from one just before it. The sweep checks only that a release three edges or more before the access is
+  told from one just before it. The sweep checks only that a release more than three edges before the access is
   cleared and one after it shows.
 
 Specification points
