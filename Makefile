@@ -186,6 +186,7 @@ FLOW_GATE_LOGS := $(SLICE_DIR)/logs
 -include eco/eco.mk
 include checks/checks.mk
 include tools/equiv.mk
+include eco/bench_b0.mk
 
 all: flow-slice flow-top
 
