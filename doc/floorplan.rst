@@ -295,17 +295,20 @@ to its pin.
 ====================  ================  ===========  ==========================================
 macro                 origin (um)       orientation  pins face
 ====================  ================  ===========  ==========================================
-g_bank[0].u_high      60.00, 181.44     MY           east, the channel of bank 0
-g_bank[0].u_low       96.72, 181.44     R0           west, the channel of bank 0
-g_bank[1].u_high      117.76, 181.44    MY           east, the channel of bank 1
-g_bank[1].u_low       154.48, 181.44    R0           west, the channel of bank 1
-u_refcount.u_counts   177.20, 231.84    MY           east, toward the refcount logic and the seam
+g_bank[0].u_high      60.00, 174.96     MY           east, the channel of bank 0
+g_bank[0].u_low       96.72, 174.96     R0           west, the channel of bank 0
+g_bank[1].u_high      117.76, 174.96    MY           east, the channel of bank 1
+g_bank[1].u_low       154.48, 174.96    R0           west, the channel of bank 1
+u_refcount.u_counts   177.20, 225.36    MY           east, toward the refcount logic and the seam
 ====================  ================  ===========  ==========================================
 
 The kit macros have all their pins on the west edge. Each handle-table bank is two macros wide with one
 address, so we pair them around a 20 um channel for the bank's command and data registers. The channel rows are
-15.7 um wide after the 2.16 um halos, over the 14 um that tapcell needs. The macros' tops stand 2.16 um below the
-spine edge, which leaves the north slice's M3 pins above them a row of M4 to land on. The refcount regfile (8.36 um)
+15.7 um wide after the 2.16 um halos, over the 14 um that tapcell needs. The macros' tops stand 10.8 um below the
+spine edge: a halo and an 8.64 um strip that global placement leaves to the wires (a soft blockage from x = 57.84
+to 187.72 um). With only the halo there, the north slice's read lanes that leave it over the table and the buses
+that run along its edge had a few M2 and M4 tracks and the M6 over the macros. They detoured round the macros
+and 17 nets ended over the slew limit (run record *Top closure on the 790.02 x 384.21 um outline*). The refcount regfile (8.36 um)
 is narrower than the 10.8 um pitch of each supply's M7 straps, so the script sets it 1 um west of a strap edge,
 which puts a strap of each supply across it.
 
