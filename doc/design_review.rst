@@ -124,8 +124,10 @@ shows the case.
      - medium
      - The sign-off command counts a hardened block's power at the top from its own run unless its
        configuration names a figure for it, so the slices' power is part of the top's drop. The
-       top's IR analysis must show it, which is still to be run.
-     - top IR analysis
+       top's IR run on commit c5830bc's layout shows it: its solver draws 0.1246 W at each of
+       ``u_slice0`` to ``u_slice3`` (the slice's own 124.6 mW) and 0.659 W in all. The drop it then
+       finds at the slices' nodes (4.08% and 6.58%) is over the top's share and stays open.
+     - top ``--only ir``, c5830bc
    * - C5
      - The port budgets do not account for the clock insertion delay to the port registers, so a
        neighbour with a different clock latency sees a shorter budget.

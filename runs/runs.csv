@@ -38,3 +38,7 @@ top_report_old_outline_signoff_wires,top,report,-19.2,-125.4,10.2,,,,,2026-12-21
 top_report_114_signoff_wires,top,report,-19.3,-44.5,7.2,,,,,2026-12-21
 top_eco2_114_signoff_wires,top,finish,-8.5,-29.9,5.3,,0,,,2026-12-21
 slice_signoff_114,slice,signoff,83.3,0.0,6.7,,0,10170,51497,2026-12-21
+top_layout_a_wire_length,top,finish,16.0,0.0,2.1,,0,,,2026-12-21
+top_layout_b_north_strip,top,finish,9.5,0.0,4.2,,0,,,2026-12-21
+top_layout_c_north_strip_no_eco3,top,finish,18.3,0.0,5.1,,0,,,2026-12-21
+top_layout_c_signoff_timing,top,signoff,17.7,0.0,5.0,,,,,2026-12-21

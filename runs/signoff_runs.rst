@@ -53,6 +53,14 @@ reads of one port and full write queues in slice 0 (run record *Slice mutants: t
 mutants to the bar. Its drc sample is the whole run's default draw, 94 of 468 windows; no other draw ran on this
 layout.
 
+Top of commit c5830bc
+---------------------
+
+The top's layout on the 114.48 um slice had no whole run, which takes about six and a half hours here. Its checks
+ran one group at a time with ``--only`` (run record *Top closure on the 790.02 x 384.21 um outline*): slack,
+corners, electrical, lvs and grid pass, drc passes in each of the draws listed in the run record *DRC of the
+top*, and ir stays open at 4.08% (VDD) and 6.58% (VSS).
+
 Layouts of commit 085aff8
 -------------------------
 
