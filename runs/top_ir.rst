@@ -192,3 +192,13 @@ run of commit 085aff8's layout that check took 4.7 hours (16,744 s) and the ir c
 run, so ``--only power,ir`` did not fit into this work, and the figures above are the study's. The study and the
 sign-off differ in their solver and, for this layout, in a quarter of the cell power, so the sign-off must read
 this grid before the drop is closed.
+
+Sign-off's reading of the grid
+------------------------------
+
+The layout of commit c5830bc (this grid, the handle table 8.64 um lower) ran ``--only ir`` in 55 minutes. Its
+solver draws each slice's 124.6 mW and reads 4.08% (VDD) and 6.58% (VSS), both at the slices' own nodes, where
+``make grid-study-top`` with the same run's power reads 1.72% and 1.78% for the worst node and 1.3% and 1.1% at the
+slices. The top's own cells read 2.03% and 1.77% in sign-off, 1.72% and 1.78% in the study. So the study
+foretells the top's cells to within a third of a point, but not the slices' nodes, and the grid is not closed.
+The run record *Top closure on the 790.02 x 384.21 um outline* gives the lines and what we know of the cause.
