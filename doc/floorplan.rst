@@ -158,13 +158,13 @@ The slice's grid has rails on M1 and M2 along the rows, M5 straps and M6 straps.
 pins, and the top reaches them from its M7 straps. The first M6 strap stands 2.7 um above the pin edge, 0.54 um
 into the core, where the top's supply sources expect it.
 
-=====  ===========  =============  ==========================================
-layer  width (um)   pitch (um)     reason
-=====  ===========  =============  ==========================================
-M1/M2  0.018        0.54 (rows)    cell rails
-M5     0.12         5.418 per pair two straps of each net in every channel row
-M6     0.288        10.8 per pair  M6 carries the crossbar over the macros
-=====  ===========  =============  ==========================================
+=====  ===========  ==============  ==========================================
+layer  width (um)   pitch (um)      reason
+=====  ===========  ==============  ==========================================
+M1/M2  0.018        0.54 (rows)     cell rails
+M5     0.12         5.418 per pair  two straps of each net in every channel row
+M6     0.288        10.8 per pair   M6 carries the crossbar over the macros
+=====  ===========  ==============  ==========================================
 
 The macros bring their supplies as M4 bars across their width every 0.768 um, which the M5 straps cross and
 join. The limit for the slice's static drop is 1% of the supply, its share of the 3% per rail.

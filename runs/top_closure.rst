@@ -117,9 +117,9 @@ run                                   result
 ``--only ir``                         OPEN, 4.08% on VDD and 6.58% on VSS (below)
 ``--only drc --seed 1, 2, 3``         run record *DRC of the top*
 ``--only lvs,routing,grid``           PASS (run again after the first was stopped by the machine's memory)
-``--only size,design,structure,       PASS
-equiv,rtl,crossings,placement,
-macros``
+``--only`` size, design, structure,   PASS
+equiv, rtl, crossings, placement,
+macros
 ====================================  =======================================================================
 
 Items of the timing run, as printed in its report::

@@ -1,5 +1,5 @@
 DRC of the top: V1 cuts beside the supply stacks
-===============================================
+================================================
 
 The kit's deck (run by the sign-off's drc check) found one rule beyond those that stock blocks break in the
 top's last two layouts, V1.S.3. It found 64 markers in the whole run of commit 085aff8's layout and 39 in a

@@ -27,16 +27,16 @@ Setup is the release path at SS (qm_release_valid into ``u_refcount.u_release_sk
 endpoint at FF. The reference register is the one that ``at_mean_arrival`` chose for the port budgets, with
 its late clock arrival at SS as the path report gives it.
 
-=======  ==============  =================  ===========  =================================  ========  =========  ========
-session  wires           constraints read   corners      reference register                 arrival   setup SS   hold FF
-=======  ==============  =================  ===========  =================================  ========  =========  ========
-A        flow's SPEF     before the wires   slow, fast   ``scan_in_stage[4]``               528.0     -6.9       +4.8
-B        sign-off SPEF   before the wires   slow, fast   ``scan_in_stage[4]``               531.4     -14.9      -4.3
-H        flow's SPEF     after the wires    slow, fast   ``u_rd_return1.entry_data[305]``   538.4     -17.3      +5.2
-E        sign-off SPEF   after the wires    slow, fast   ``u_rd_return1.return_data[1440]`` 542.9     -26.5      -4.3
-D        sign-off SPEF   after the wires    slow         ``wr_east_data_q[986]``            543.5     -27.0
-I        sign-off SPEF   after the wires    fast                                                                 -4.3
-=======  ==============  =================  ===========  =================================  ========  =========  ========
+=======  ==============  =================  ===========  ===================================  ========  =========  ========
+session  wires           constraints read   corners      reference register                   arrival   setup SS   hold FF
+=======  ==============  =================  ===========  ===================================  ========  =========  ========
+A        flow's SPEF     before the wires   slow, fast   ``scan_in_stage[4]``                 528.0     -6.9       +4.8
+B        sign-off SPEF   before the wires   slow, fast   ``scan_in_stage[4]``                 531.4     -14.9      -4.3
+H        flow's SPEF     after the wires    slow, fast   ``u_rd_return1.entry_data[305]``     538.4     -17.3      +5.2
+E        sign-off SPEF   after the wires    slow, fast   ``u_rd_return1.return_data[1440]``   542.9     -26.5      -4.3
+D        sign-off SPEF   after the wires    slow         ``wr_east_data_q[986]``              543.5     -27.0
+I        sign-off SPEF   after the wires    fast                                                                   -4.3
+=======  ==============  =================  ===========  ===================================  ========  =========  ========
 
 Session A is the flow's report as it stood and reproduces its figures. Sessions D and I are sign-off's own
 setting (one corner a session, functional mode) and read within 0.1 ps of sign-off, which chose the same
