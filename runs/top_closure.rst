@@ -24,7 +24,8 @@ among them, up to 558 ps). Three changes went in together:
   slew margin of 20% alone had not cured the long nets.
 - Tree: the design rules are repaired again after the tree stage's setup repair, before its hold repair.
 
-A third ECO stage, laypnr's routed repair on the second round's extracted layout, went in at the same time.
+A third ECO stage, the layout tool's own routed repair on the second round's extracted layout, went in at the
+same time.
 
 Layout A: those changes
 -----------------------
