@@ -58,8 +58,10 @@ Top of commit c5830bc
 
 The top's layout on the 114.48 um slice had no whole run, which takes about six and a half hours here. Its checks
 ran one group at a time with ``--only`` (run record *Top closure on the 790.02 x 384.21 um outline*): slack,
-corners, electrical, lvs and grid pass, drc passes in each of the draws listed in the run record *DRC of the
-top*, and ir stays open at 4.08% (VDD) and 6.58% (VSS).
+corners, electrical, lvs, grid, routing, size, design, structure, equiv, rtl, crossings, placement, macros,
+gatesim and power pass, drc passes in each of the draws listed in the run record *DRC of the top*, and ir stays
+open at 4.08% (VDD) and 6.58% (VSS). The clock audits, the constraint checks and the levels check did not run to
+an end.
 
 Layouts of commit 085aff8
 -------------------------

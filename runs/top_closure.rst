@@ -121,6 +121,7 @@ run                                   result
 ``--only`` size, design, structure,   PASS
 equiv, rtl, crossings, placement,
 macros
+``--only power,gatesim``              PASS, 658.9 mW at TT on the workload
 ====================================  =======================================================================
 
 Items of the timing run, as printed in its report::
@@ -161,9 +162,9 @@ gives 4.70% and 7.28% against 3% (``make summed-drop``, which fails).
 Not checked
 -----------
 
-- The top's whole sign-off: gate-level simulation, the clock audits, power, crossings, placement, macros, equiv
-  and the levels check did not run on this layout. Equivalence (our own job), scan shift, flat timing, targets
-  and the flow gate did, and pass.
+- The top's whole sign-off: the clock audits with the constraint checks (clocks, sdc, constrained, exceptions)
+  and the levels check did not run to an end on this layout. Every other check of the configuration ran with
+  ``--only``, as did our own equivalence job, scan shift, flat timing, targets and the flow gate.
 - Whether the third ECO round would have helped another layout: it ran on two, and lost setup on both.
 - The 8.64 um strip's cost elsewhere: setup at placement and after the tree read 29 and 20 ps worse than
   layout A's (-99.3 and -124.2 against -70.5 and -104.0 ps), which the repairs on global routes recovered.
