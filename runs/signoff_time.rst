@@ -133,6 +133,30 @@ The slice adds 0.63% on VDD and 0.68% on VSS to each. The top's share is the cau
 "Static drop of the top's grid"). ``make summed-drop-bad`` shows a copy of the top's run without u_slice3's VSS row,
 and a slice run with an empty VDD file, failing on each.
 
+Checks run alone on commit c5830bc's layout
+-------------------------------------------
+
+The top's layout of commit c5830bc ran its checks in groups with ``--only``, side by side on 12 to 15 cores. Each
+run's own wall time, from its report (the check's ``seconds`` in the last group of the run):
+
+=====================================================  ===========  ==========================================
+run                                                    wall (min)   beside it
+=====================================================  ===========  ==========================================
+slack, corners, electrical (six timing sessions)       61           ir, two drc draws
+ir (with the power it needs)                           55           timing, two drc draws
+drc, seed 2 and seed 3, 4 cores each                   80 each      each other, timing, ir
+drc, seed 1, 12 cores                                  40           lvs, routing, grid
+lvs, grid, routing                                     62           drc seed 1, then the group below
+size, design, structure, equiv, rtl, crossings,        15           routing
+placement, macros
+power, gatesim (10 cores)                              19           the clock audits' timing sessions
+=====================================================  ===========  ==========================================
+
+Each drc draw holds about 9.5 GB while it cuts its 624 windows (13 to 35 minutes, longer when others run) and
+lvs about 16 GB, so four runs at once overran the 47 GB and the kernel stopped two of them, which ran again.
+Run this way, all but the clock audits ran in about 3 hours, against 6 hours 26 minutes for one whole run, but
+the runs give no verdict together.
+
 What was run and what was not
 -----------------------------
 
