@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had no part in it and worked concrete cases
 through it. R1 to R12 are their findings. C1 to C5 were found later by reading the plan against the
-same cases, M1 comes from the throughput model, and D1 from routing the slice. The specification carries every fix. A run
+same cases, M1 comes from the throughput model, D1 from routing the slice, D2 from the top's slew
+misses and D3 from the revision B0 bench run on the A0 RTL. The specification carries every fix. A run
 name in the last column is a testbench run. Otherwise the column names the flow step or report that
 shows the case.
 
@@ -151,3 +152,19 @@ shows the case.
        macros in the middle), so each bit group stays above its own pins. Global-route usage fell
        from 44.3% to 22.7% and detailed routing ends clean.
      - slice route run
+   * - D2
+     - The handle table's macros stand one halo below the north slice's pin edge, from x = 60 to
+       186 um, so the slice's read lanes that leave it over the table and the buses along that
+       edge have only a few tracks there and detour round the macros, up to 2.5 times their length.
+     - medium
+     - Fixed. The macros stand 8.64 um lower, with a strip above them that global placement leaves
+       to the wires. The nets over the slew limit went from 17 to none.
+     - top ``--only electrical``, c5830bc
+   * - D3
+     - A raise and a release of one handle transfer in the same cycle while the update before them
+       was a raise. The reference count unit serves its sources in turn, so the release takes effect
+       first, and a count of 1 is freed although the interface says the raise goes first.
+     - high
+     - Open in revision A0, whose bench never makes this case. Revision B0 gives raises priority
+       (part of the release guard ECO).
+     - B0 bench, ``release_guard`` (fails on the A0 RTL)
