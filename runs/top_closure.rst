@@ -154,9 +154,26 @@ The grid study (``make grid-study-top`` with this run's power, ``instances.tsv``
 (VDD) and 1.78% (VSS), with 0 of 3,321,502 cell pins over 2%, and puts the slices' nodes at 1.3% and 1.1%. Its
 solver warns that no wire or via joins the slices' pin metal to a source directly and takes each pin as joined
 to its nearest metal inside the block. Over slice 0 the top's grid holds 396 M6-M7 via arrays of each net onto
-the slice's M6 pins, 684 M7-M8 and 1,235 M8-M9 arrays. So the slices are joined, and the two solvers differ in
-how they spread a hardened block's current over its pins. We have not found which reading is right, and the
-grid was not changed after this run. Adding each slice's own drop (0.62% and 0.70%) to the top's at its node
+the slice's M6 pins, 684 M7-M8 and 1,235 M8-M9 arrays, so the slices are joined.
+
+To find whether the inputs or the solver differ, the study's own script ran twice more in OpenROAD, whose drop
+solver the sign-off uses, on the same DEF, sources and resistances (probes outside the repository):
+
+=======================================  ================  ================  =================
+solver and power                         worst, VDD / VSS  slice nodes       top cells
+=======================================  ================  ================  =================
+sign-off, ``--only ir``                  4.08 / 6.58%      up to 4.08/6.58   2.03 / 1.77%
+study, layout tool's solver              1.72 / 1.78%      1.3 / 1.1%        1.72 / 1.78%
+study, OpenROAD's solver                 4.10 / 6.67%      up to 4.10/6.67   2.12 / 1.78%
+study, OpenROAD's, slices' power only    4.07 / 6.62%      up to 4.07/6.62   1.40 / 0.82%
+=======================================  ================  ================  =================
+
+So the inputs agree, and the slices' nodes come from the slices' own current alone. Each slice's 124.6 mW at
+0.7 V is 178 mA. Through one of the 28-cut M6-M7 via arrays (8.2 ohm a cut, 0.29 ohm) that is 52 mV, near the
+46 mV found on VSS, so the figures fit a solver that draws each slice's whole current through the grid at one
+point rather than over its 396 via arrays. We have not confirmed that from the solver itself, so the row stays
+an open miss and not a fault of the command. The top's cells next to those points (2.03% at a clock buffer
+beside slice 0's node) carry part of the same effect. The grid was not changed after this run. Adding each slice's own drop (0.62% and 0.70%) to the top's at its node
 gives 4.70% and 7.28% against 3% (``make summed-drop``, which fails).
 
 Not checked

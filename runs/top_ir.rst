@@ -199,6 +199,8 @@ Sign-off's reading of the grid
 The layout of commit c5830bc (this grid, the handle table 8.64 um lower) ran ``--only ir`` in 55 minutes. Its
 solver draws each slice's 124.6 mW and reads 4.08% (VDD) and 6.58% (VSS), both at the slices' own nodes, where
 ``make grid-study-top`` with the same run's power reads 1.72% and 1.78% for the worst node and 1.3% and 1.1% at the
-slices. The top's own cells read 2.03% and 1.77% in sign-off, 1.72% and 1.78% in the study. So the study
-foretells the top's cells to within a third of a point, but not the slices' nodes, and the grid is not closed.
-The run record *Top closure on the 790.02 x 384.21 um outline* gives the lines and what we know of the cause.
+slices. The top's own cells read 2.03% and 1.77% in sign-off, 1.72% and 1.78% in the study. Run in OpenROAD's
+solver, which the sign-off uses, the study reads what the sign-off reads (4.10% and 6.67%), and with only the
+slices' power the slices' nodes keep 4.07% and 6.62%. So the two solvers differ in how a hardened block's
+current enters the grid, not in the grid or the power, and the grid is not closed. The run record *Top closure
+on the 790.02 x 384.21 um outline* gives the lines and what we know of the cause.
