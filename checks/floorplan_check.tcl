@@ -316,7 +316,15 @@ proc run_macros {} {
     # Against one edge of the spine
     if {$edge_macros ne ""} {
         set members [lmap macro $macros {expr {[[$macro getMaster] getName] in $edge_macros ? $macro : [continue]}}]
-        set reach [expr {$::halo_y + $::tolerance}]
+        # A routing strip that the floorplan keeps open between the macros and the edge counts as standing against it.
+        set strip 0
+        if {[info exists ::edge_strip_setting] && $::edge_strip_setting ne ""} {
+            set values [flow_setting macros {*}$::edge_strip_setting]
+            if {$values eq ""} return
+            set strip [ord::microns_to_dbu [lindex $values 0]]
+            puts "CHECK strip [lindex $values 0] um of routing strip allowed between the spine edge and the halo of $edge_macros"
+        }
+        set reach [expr {$::halo_y + $strip + $::tolerance}]
         set north [llength [lmap macro $members {expr {[$core yMax] - [[$macro getBBox] yMax] <= $reach ? 1 : [continue]}}]]
         set south [llength [lmap macro $members {expr {[[$macro getBBox] yMin] - [$core yMin] <= $reach ? 1 : [continue]}}]]
         if {[llength $members] == 0 || ($north != [llength $members] && $south != [llength $members])} {

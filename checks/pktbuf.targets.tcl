@@ -11,6 +11,9 @@ set macro_row {}
 set macro_orientations {R0 MY}
 set pair_masters {fakeram_256x128}
 set edge_macros {fakeram_256x128}
+# Between the table's halo and the north slice's pin edge the floorplan keeps a routing strip for the buses that
+# cross the spine there (design review D2); its width is read from the flow.
+set edge_strip_setting {flow/top/floorplan.tcl {^set north_strip\s+([\d.]+)}}
 
 # Slices two by two, north ones upright and south ones mirrored, so that every pin edge faces the spine.
 # Plain channels between slices are at most 12 um wide.
