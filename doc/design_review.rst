@@ -165,6 +165,6 @@ shows the case.
        was a raise. The reference count unit serves its sources in turn, so the release takes effect
        first, and a count of 1 is freed although the interface says the raise goes first.
      - high
-     - Open in revision A0, whose bench never makes this case. Revision B0 gives raises priority
-       (part of the release guard ECO).
-     - B0 bench, ``release_guard`` (fails on the A0 RTL)
+     - Fixed in revision A0 after the freeze: a waiting release is not taken while a raise waits
+       (raises before releases), which the interface now states for both revisions.
+     - B0 bench, ``release_guard`` (failed on the A0 RTL before the fix)

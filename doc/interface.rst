@@ -355,9 +355,10 @@ raise that wraps frees nothing.
 
 Raises, releases and the count set at publication share one update per cycle. The readies
 ``qm_raise_ready`` and ``qm_release_ready`` can therefore fall for a cycle while another source is
-served. Updates of one link take effect in the order of their transfers. Of a raise and a release
-that wait for the update together, the raise takes effect first, so a raise never takes effect after
-a release that transferred in the same cycle or later.
+served. Updates of one link take effect in the order of their transfers. Raises go before releases:
+a waiting release is taken only in an update cycle in which no raise waits, so a raise takes effect
+before every release that transferred in the same cycle or later, and before an earlier release that
+is still waiting. ``qm_release_ready`` can therefore stay low while raises are served back to back.
 
 The queue manager must hold a reference of its own while it raises, reads or releases a handle. In
 particular it must not release the last reference it holds while a raise or a read request on that
@@ -374,12 +375,7 @@ Revision B0 guards the counts against a release of a count of 0.
   delay it.
 - A raise of a count of 15 still wraps to 0 and frees nothing, and a raise of a count of 0 gives 1,
   as in A0. The guard covers releases only.
-- Raises go before releases. A waiting release is taken only in an update cycle in which no raise
-  waits, so a raise takes effect before every release that transferred in the same cycle or later,
-  and before an earlier release that is still waiting. ``qm_release_ready`` can therefore stay low
-  while raises are served back to back. Revision A0 serves its update sources in turn, so there a
-  release can go before a raise that transferred in the same cycle, when the update before them
-  was a raise. B0 makes the rule above hold in every case.
+- Raises go before releases, as in A0.
 - A release and a raise of one handle that transfer in the same cycle on a count of 0 (with no other
   raise of that handle waiting) take effect raise first. The raise gives 1, and the release takes the
   count back to 0 and queues the handle for freeing, as any release that reaches 0 does. The release

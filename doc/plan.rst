@@ -446,8 +446,8 @@ B0 notes
 
 The rules that B0 changes at the ports are specified in the interface document (*Interface of
 pktbuf*), each in a section "Revision B0": under "Bank arbitration" for ECO 1, under "References and
-freeing" for ECO 2 and under "APB registers" for the status bit. The A0 RTL stays as it is. Each ECO
-is a patch in ``eco/`` that ``make b0-rtl`` applies to a copy in ``build/b0/rtl``.
+freeing" for ECO 2 and under "APB registers" for the status bit. The ECOs leave the A0 RTL as it
+is. Each ECO is a patch in ``eco/`` that ``make b0-rtl`` applies to a copy in ``build/b0/rtl``.
 
 - ECO 1 changes ``pktbuf_bank_arbiter`` alone. Each bank gets a 2-bit age, eight flops per slice, and
   each bank grant gets the aged-write test, which adds two gate levels to the arbiter's paths.
@@ -462,10 +462,10 @@ Two points differ from the ECO lines above, and we chose them as follows.
 
 - A 2-bit age counts three lost cycles. A write head that has lost its bank to reads in three cycles
   goes before new reads in the next one. Four lost cycles would need a third bit per bank.
-- ECO 2 also gives raises priority over releases in the update arbiter (one gate). In A0 the arbiter
-  serves its four sources in turn, and a release can take effect before a raise that transferred in
-  the same cycle, which the interface rule for that case forbids. With the priority the outcome of a
-  release that meets a raise is fixed: the raise goes first.
+- Raises have priority over releases in the update arbiter (one gate). That gate was first part of
+  ECO 2; it is now in A0 too (see the RTL changes after the freeze), so ECO 2 no longer carries it.
+  Without it the arbiter serves its four sources in turn, and a release can take effect before a
+  raise that transferred in the same cycle, which the interface rule for that case forbids.
 
 ``make b0-cells`` synthesizes each changed module alone, from the A0 and from the B0 sources, on two
 threads, and compares them. The module's whole cone is mapped again, so a count can also fall where
@@ -624,4 +624,10 @@ unit                   change                                      reason
                        compare                                     setup by 27.3 ps from the record count
                                                                    through the close decision into the
                                                                    record wait counters
+``pktbuf_refcount``    a waiting release is not taken while a      design review D3: a raise and a release
+                       raise waits (raises before releases)        of one handle in one cycle, after a raise,
+                                                                   took effect release first, and a count
+                                                                   of 1 freed a live handle; the revision
+                                                                   B0 bench's release-guard run failed on
+                                                                   the A0 RTL (``FREE_PAGES`` 505, 504 due)
 =====================  ==========================================  ==========================================

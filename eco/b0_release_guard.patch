@@ -118,17 +118,7 @@
  );
  
    localparam int ZERO_DEPTH = 4;
-@@ -107,7 +110,8 @@
-   assign request[0] = init0_valid;
-   assign request[1] = init1_valid;
-   assign request[2] = raise_head_valid;
--  assign request[3] = release_head_valid && zero_room;
-+  // A release waits while a raise waits, so a raise never takes effect after a release of the same cycle.
-+  assign request[3] = release_head_valid && zero_room && !raise_head_valid;
- 
-   pktbuf_round_robin #(
-     .WIDTH (4)
-@@ -160,8 +164,8 @@
+@@ -161,8 +164,8 @@
  
    // READ-MODIFY-WRITE
    // Every nibble of the row is stepped at once and the write mask picks the one that lands, so the path from
@@ -139,7 +129,7 @@
    logic [63:0] row_data;
    logic [3:0]  last_count;   // result of the update ahead
    logic [3:0]  nibble_next [4];
-@@ -175,7 +179,7 @@
+@@ -176,7 +179,7 @@
    function automatic logic [3:0] step(input logic [3:0] count, input logic [1:0] op);
      case (op)
        OP_RAISE: return count + 4'd1;
@@ -148,7 +138,7 @@
        default: return 4'd1;
      endcase
    endfunction
-@@ -227,15 +231,21 @@
+@@ -228,15 +231,21 @@
  
    // ZERO TEST
    // A release reaches zero exactly when the old count is one, which is tested ahead of the subtraction.

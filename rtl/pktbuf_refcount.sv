@@ -107,7 +107,8 @@ module pktbuf_refcount (
   assign request[0] = init0_valid;
   assign request[1] = init1_valid;
   assign request[2] = raise_head_valid;
-  assign request[3] = release_head_valid && zero_room;
+  // A release waits while a raise waits, so a raise never takes effect after a release of the same cycle.
+  assign request[3] = release_head_valid && zero_room && !raise_head_valid;
 
   pktbuf_round_robin #(
     .WIDTH (4)
