@@ -187,6 +187,7 @@ FLOW_GATE_LOGS := $(SLICE_DIR)/logs
 include checks/checks.mk
 include tools/equiv.mk
 include eco/bench_b0.mk
+include flow/handoff/rules.mk
 
 all: flow-slice flow-top
 

@@ -1,0 +1,155 @@
+# HAND-OFF VIEWS
+# build/handoff/REVISION/LEVEL holds what chip integration takes of each level: GDS, LEF abstract, Liberty at
+# each corner, the final netlist, SPEF at each corner and the SDC of each sign-off mode. MANIFEST.tsv lists every
+# file with its size and sum, and is written only when every view is there and passes its checks.
+.PHONY: handoff handoff-b0
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_FLOW    := flow/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES   := func shift
+HANDOFF_LEVELS  := pktbuf_slice pktbuf
+
+# RESULTS OF EACH REVISION
+# A0 takes the flow's own results, so make builds or renews them first. Pointed elsewhere (a copy, say), the
+# files there are taken as they stand. B0 takes the final results of the layout ECO. Every file can also be
+# named alone, for example B0_TOP_DB.
+A0_SLICE_RESULTS ?= $(SLICE_DIR)
+A0_TOP_RESULTS   ?= $(TOP_DIR)
+B0_SLICE_RESULTS ?= $(BUILD)/b0/slice
+B0_TOP_RESULTS   ?= $(BUILD)/b0/top
+
+# Usage: $(call handoff_sources,REVISION,SLICE_RESULTS,TOP_RESULTS). The slice's abstract is the copy with open
+# pins that the top was laid out and signed off with.
+define handoff_sources
+$(1)_SLICE_DB      ?= $(2)/6_final.odb
+$(1)_SLICE_GDS     ?= $(2)/pktbuf_slice.gds
+$(1)_SLICE_NETLIST ?= $(2)/6_final.v
+$(1)_SLICE_LEF     ?= $(3)/pktbuf_slice.lef
+$(1)_TOP_DB        ?= $(3)/6_final.odb
+$(1)_TOP_GDS       ?= $(3)/pktbuf.gds
+$(1)_TOP_NETLIST   ?= $(3)/6_final.v
+endef
+
+# ASAP7's extraction rules hold one RC model, which sign-off takes at every corner, so one extraction serves all
+# three. Usage: $(call handoff_corner_sources,REVISION,SLICE_RESULTS,TOP_RESULTS,CORNER).
+define handoff_corner_sources
+$(1)_SLICE_LIB_$(4)  ?= $(2)/abstract/pktbuf_slice_$(4).lib
+$(1)_SLICE_SPEF_$(4) ?= $(2)/6_final.spef
+$(1)_TOP_SPEF_$(4)   ?= $(3)/6_final.spef
+endef
+
+RC_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
+RC_MODELS := $(shell awk '/^DensityRate/ { print $$2; exit }' $(RC_RULES) 2>/dev/null)
+
+# Usage: $(call handoff_run,LOG,SCRIPT,ENVIRONMENT) runs one layout-tool session.
+handoff_run = @mkdir -p $(dir $(1)); $(3) $(PNR_RUN) -log $(1) $(2) > /dev/null || { tail -20 $(1); exit 1; }; \
+  grep -h "^FIGURE" $(1) || true
+
+# Usage: $(call handoff_revision,REVISION). Every view of both levels, and the manifest over them.
+define handoff_revision
+$(1)_DIR   := $(HANDOFF_DIR)/$(1)
+$(1)_SLICE := $(HANDOFF_DIR)/$(1)/pktbuf_slice
+$(1)_TOP   := $(HANDOFF_DIR)/$(1)/pktbuf
+$(1)_VIEWS := $$(foreach level,$(HANDOFF_LEVELS),$$(addprefix $$(level)/$$(level),.gds .lef .v \
+  $$(foreach corner,$(HANDOFF_CORNERS),_$$(corner).lib _$$(corner).spef) $$(foreach mode,$(HANDOFF_MODES),_$$(mode).sdc)))
+
+# COPIES
+$$($(1)_SLICE)/pktbuf_slice.gds: $$($(1)_SLICE_GDS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$$($(1)_SLICE)/pktbuf_slice.lef: $$($(1)_SLICE_LEF)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$$($(1)_SLICE)/pktbuf_slice.v: $$($(1)_SLICE_NETLIST)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$$($(1)_TOP)/pktbuf.gds: $$($(1)_TOP_GDS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$$($(1)_TOP)/pktbuf.v: $$($(1)_TOP_NETLIST)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# TOP ABSTRACT
+$$($(1)_DIR)/work/pktbuf_blocked.lef: $$($(1)_TOP_DB) flow/top/abstract.tcl
+	$$(call handoff_run,$$($(1)_DIR)/logs/abstract.log,flow/top/abstract.tcl,VIEW_DB=$$< VIEW_LEF=$$@)
+
+$$($(1)_TOP)/pktbuf.lef: $$($(1)_DIR)/work/pktbuf_blocked.lef $(HANDOFF_FLOW)/open_edge_pins.py
+	@mkdir -p $$(@D)
+	$(PYTHON_EXE) $(HANDOFF_FLOW)/open_edge_pins.py --lef $$< --tech-lef $(TECH_LEF) --out $$@
+
+# TOP TIMING VIEWS
+# The top's SDC names the slow library's driving cells, which the timing model would count into every arc, so
+# the views are written from a copy without them.
+$$($(1)_DIR)/work/pktbuf_views.sdc: $(TOP_SDC)
+	@mkdir -p $$(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
+	@! grep -q set_driving_cell $$@ || { echo "$$@ still sets a driving cell"; exit 1; }
+
+# MANIFEST
+$$($(1)_DIR)/MANIFEST.tsv: $$(addprefix $$($(1)_DIR)/,$$($(1)_VIEWS)) $(HANDOFF_FLOW)/manifest.py
+	python3 $(HANDOFF_FLOW)/manifest.py --root $$($(1)_DIR) --out $$@ $$($(1)_VIEWS)
+endef
+
+# Usage: $(call handoff_corner,REVISION,CORNER). The slice's Liberty views come from its own flow, one corner
+# a session; the top's are written here the same way, with the slice's view of the same corner.
+define handoff_corner
+$$($(1)_SLICE)/pktbuf_slice_$(2).lib: $$($(1)_SLICE_LIB_$(2))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_SLICE)/pktbuf_slice_$(2).spef: $$($(1)_SLICE_SPEF_$(2))
+	@test "$(RC_MODELS)" = 1 || { echo "$(RC_RULES) holds $(RC_MODELS) RC models: extract each corner apart"; exit 1; }
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_TOP)/pktbuf_$(2).spef: $$($(1)_TOP_SPEF_$(2))
+	@test "$(RC_MODELS)" = 1 || { echo "$(RC_RULES) holds $(RC_MODELS) RC models: extract each corner apart"; exit 1; }
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_TOP)/pktbuf_$(2).lib: $$($(1)_TOP_DB) $$($(1)_TOP_SPEF_$(2)) $$($(1)_SLICE_LIB_$(2)) \
+  $$($(1)_DIR)/work/pktbuf_views.sdc flow/top/timing_view.tcl flow/top/clock_report.tcl flow/common/rc.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_run,$$($(1)_DIR)/logs/timing_view_$(2).log,flow/top/timing_view.tcl,CORNER=$(2) SIGNOFF_MODE=layout \
+	  VIEW_DB=$$($(1)_TOP_DB) VIEW_SPEF=$$($(1)_TOP_SPEF_$(2)) VIEW_SLICE_LIB=$$($(1)_SLICE_LIB_$(2)) \
+	  VIEW_SDC=$$($(1)_DIR)/work/pktbuf_views.sdc VIEW_LIB=$$@)
+endef
+
+# Usage: $(call handoff_mode,REVISION,MODE). Each sign-off mode's constraints, written by the timer on the final
+# layout at the slow corner.
+define handoff_mode
+$$($(1)_SLICE)/pktbuf_slice_$(2).sdc: $$($(1)_SLICE_DB) $$($(1)_SLICE_SPEF_slow) $(SLICE_SDC) flow/common/mode_sdc.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_run,$$($(1)_DIR)/logs/sdc_pktbuf_slice_$(2).log,flow/common/mode_sdc.tcl,CORNER=slow SIGNOFF_MODE=$(2) \
+	  VIEW_DB=$$($(1)_SLICE_DB) VIEW_SPEF=$$($(1)_SLICE_SPEF_slow) VIEW_BLOCK_LIBS= VIEW_SDC=$(SLICE_SDC) MODE_SDC=$$@)
+
+$$($(1)_TOP)/pktbuf_$(2).sdc: $$($(1)_TOP_DB) $$($(1)_TOP_SPEF_slow) $$($(1)_SLICE_LIB_slow) $(TOP_SDC) flow/common/mode_sdc.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_run,$$($(1)_DIR)/logs/sdc_pktbuf_$(2).log,flow/common/mode_sdc.tcl,CORNER=slow SIGNOFF_MODE=$(2) \
+	  VIEW_DB=$$($(1)_TOP_DB) VIEW_SPEF=$$($(1)_TOP_SPEF_slow) VIEW_BLOCK_LIBS=$$($(1)_SLICE_LIB_slow) \
+	  VIEW_SDC=$(TOP_SDC) MODE_SDC=$$@)
+endef
+
+# REVISIONS
+$(eval $(call handoff_sources,A0,$(A0_SLICE_RESULTS),$(A0_TOP_RESULTS)))
+$(eval $(call handoff_sources,B0,$(B0_SLICE_RESULTS),$(B0_TOP_RESULTS)))
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_corner_sources,A0,$(A0_SLICE_RESULTS),$(A0_TOP_RESULTS),$(corner))) \
+  $(eval $(call handoff_corner_sources,B0,$(B0_SLICE_RESULTS),$(B0_TOP_RESULTS),$(corner))))
+$(foreach revision,A0 B0,\
+  $(eval $(call handoff_revision,$(revision))) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(revision),$(corner)))) \
+  $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(revision),$(mode)))))
+
+handoff: $(A0_DIR)/MANIFEST.tsv
+
+# B0 has no rules that build its results here, so a missing one is named before anything starts.
+B0_SOURCES := B0_SLICE_DB B0_SLICE_GDS B0_SLICE_NETLIST B0_SLICE_LEF B0_TOP_DB B0_TOP_GDS B0_TOP_NETLIST \
+  $(foreach corner,$(HANDOFF_CORNERS),B0_SLICE_LIB_$(corner) B0_SLICE_SPEF_$(corner) B0_TOP_SPEF_$(corner))
+
+handoff-b0:
+	@missing=0; \
+	$(foreach source,$(B0_SOURCES),test -s $($(source)) || { echo "handoff-b0: $(source) = $($(source)) is missing or empty"; missing=1; };) \
+	if [ $$missing = 1 ]; then echo "handoff-b0: give the B0 results with B0_SLICE_RESULTS and B0_TOP_RESULTS, or each file by its name above"; exit 1; fi
+	@$(MAKE) --no-print-directory $(B0_DIR)/MANIFEST.tsv
