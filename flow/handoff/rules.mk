@@ -19,24 +19,26 @@ B0_SLICE_RESULTS ?= $(BUILD)/b0/slice
 B0_TOP_RESULTS   ?= $(BUILD)/b0/top
 
 # Usage: $(call handoff_sources,REVISION,SLICE_RESULTS,TOP_RESULTS). The slice's abstract is the copy with open
-# pins that the top was laid out and signed off with.
+# pins that the top was laid out and signed off with. The top's SPEF must come from the extraction that sign-off
+# runs (flow/common/extract.tcl), as the top's flow makes it. The slice's flow extracts with the layout tool, so
+# its SPEF is extracted here again from its DEF.
 define handoff_sources
 $(1)_SLICE_DB      ?= $(2)/6_final.odb
+$(1)_SLICE_DEF     ?= $(2)/6_final.def
 $(1)_SLICE_GDS     ?= $(2)/pktbuf_slice.gds
 $(1)_SLICE_NETLIST ?= $(2)/6_final.v
 $(1)_SLICE_LEF     ?= $(3)/pktbuf_slice.lef
 $(1)_TOP_DB        ?= $(3)/6_final.odb
 $(1)_TOP_GDS       ?= $(3)/pktbuf.gds
 $(1)_TOP_NETLIST   ?= $(3)/6_final.v
+$(1)_TOP_SPEF      ?= $(3)/6_final.spef
+$(1)_SLICE_LIB_slow    ?= $(2)/abstract/pktbuf_slice_slow.lib
+$(1)_SLICE_LIB_typical ?= $(2)/abstract/pktbuf_slice_typical.lib
+$(1)_SLICE_LIB_fast    ?= $(2)/abstract/pktbuf_slice_fast.lib
 endef
 
 # ASAP7's extraction rules hold one RC model, which sign-off takes at every corner, so one extraction serves all
-# three. Usage: $(call handoff_corner_sources,REVISION,SLICE_RESULTS,TOP_RESULTS,CORNER).
-define handoff_corner_sources
-$(1)_SLICE_LIB_$(4)  ?= $(2)/abstract/pktbuf_slice_$(4).lib
-$(1)_SLICE_SPEF_$(4) ?= $(2)/6_final.spef
-$(1)_TOP_SPEF_$(4)   ?= $(3)/6_final.spef
-endef
+# three.
 
 RC_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 RC_MODELS := $(shell awk '/^DensityRate/ { print $$2; exit }' $(RC_RULES) 2>/dev/null)
@@ -52,6 +54,12 @@ $(1)_SLICE := $(HANDOFF_DIR)/$(1)/pktbuf_slice
 $(1)_TOP   := $(HANDOFF_DIR)/$(1)/pktbuf
 $(1)_VIEWS := $$(foreach level,$(HANDOFF_LEVELS),$$(addprefix $$(level)/$$(level),.gds .lef .v \
   $$(foreach corner,$(HANDOFF_CORNERS),_$$(corner).lib _$$(corner).spef) $$(foreach mode,$(HANDOFF_MODES),_$$(mode).sdc)))
+
+# SLICE EXTRACTION
+$$($(1)_DIR)/work/pktbuf_slice.spef: $$($(1)_SLICE_DEF) $(EXTRACT_TCL)
+	@mkdir -p $$(@D) $$($(1)_DIR)/logs
+	EXTRACT_DEF=$$< EXTRACT_SPEF=$$@ EXTRACT_LEFS= $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/extract_pktbuf_slice.log \
+	  $(EXTRACT_TCL) > /dev/null || { tail -20 $$($(1)_DIR)/logs/extract_pktbuf_slice.log; exit 1; }
 
 # COPIES
 $$($(1)_SLICE)/pktbuf_slice.gds: $$($(1)_SLICE_GDS)
@@ -98,45 +106,42 @@ $$($(1)_SLICE)/pktbuf_slice_$(2).lib: $$($(1)_SLICE_LIB_$(2))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$$($(1)_SLICE)/pktbuf_slice_$(2).spef: $$($(1)_SLICE_SPEF_$(2))
+$$($(1)_SLICE)/pktbuf_slice_$(2).spef: $$($(1)_DIR)/work/pktbuf_slice.spef
 	@test "$(RC_MODELS)" = 1 || { echo "$(RC_RULES) holds $(RC_MODELS) RC models: extract each corner apart"; exit 1; }
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$$($(1)_TOP)/pktbuf_$(2).spef: $$($(1)_TOP_SPEF_$(2))
+$$($(1)_TOP)/pktbuf_$(2).spef: $$($(1)_TOP_SPEF)
 	@test "$(RC_MODELS)" = 1 || { echo "$(RC_RULES) holds $(RC_MODELS) RC models: extract each corner apart"; exit 1; }
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$$($(1)_TOP)/pktbuf_$(2).lib: $$($(1)_TOP_DB) $$($(1)_TOP_SPEF_$(2)) $$($(1)_SLICE_LIB_$(2)) \
+$$($(1)_TOP)/pktbuf_$(2).lib: $$($(1)_TOP_DB) $$($(1)_TOP_SPEF) $$($(1)_SLICE_LIB_$(2)) \
   $$($(1)_DIR)/work/pktbuf_views.sdc flow/top/timing_view.tcl flow/top/clock_report.tcl flow/common/rc.tcl
 	@mkdir -p $$(@D)
 	$$(call handoff_run,$$($(1)_DIR)/logs/timing_view_$(2).log,flow/top/timing_view.tcl,CORNER=$(2) SIGNOFF_MODE=layout \
-	  VIEW_DB=$$($(1)_TOP_DB) VIEW_SPEF=$$($(1)_TOP_SPEF_$(2)) VIEW_SLICE_LIB=$$($(1)_SLICE_LIB_$(2)) \
+	  VIEW_DB=$$($(1)_TOP_DB) VIEW_SPEF=$$($(1)_TOP_SPEF) VIEW_SLICE_LIB=$$($(1)_SLICE_LIB_$(2)) \
 	  VIEW_SDC=$$($(1)_DIR)/work/pktbuf_views.sdc VIEW_LIB=$$@)
 endef
 
 # Usage: $(call handoff_mode,REVISION,MODE). Each sign-off mode's constraints, written by the timer on the final
 # layout at the slow corner.
 define handoff_mode
-$$($(1)_SLICE)/pktbuf_slice_$(2).sdc: $$($(1)_SLICE_DB) $$($(1)_SLICE_SPEF_slow) $(SLICE_SDC) flow/common/mode_sdc.tcl
+$$($(1)_SLICE)/pktbuf_slice_$(2).sdc: $$($(1)_SLICE_DB) $$($(1)_DIR)/work/pktbuf_slice.spef $(SLICE_SDC) flow/common/mode_sdc.tcl
 	@mkdir -p $$(@D)
 	$$(call handoff_run,$$($(1)_DIR)/logs/sdc_pktbuf_slice_$(2).log,flow/common/mode_sdc.tcl,CORNER=slow SIGNOFF_MODE=$(2) \
-	  VIEW_DB=$$($(1)_SLICE_DB) VIEW_SPEF=$$($(1)_SLICE_SPEF_slow) VIEW_BLOCK_LIBS= VIEW_SDC=$(SLICE_SDC) MODE_SDC=$$@)
+	  VIEW_DB=$$($(1)_SLICE_DB) VIEW_SPEF=$$($(1)_DIR)/work/pktbuf_slice.spef VIEW_BLOCK_LIBS= VIEW_SDC=$(SLICE_SDC) MODE_SDC=$$@)
 
-$$($(1)_TOP)/pktbuf_$(2).sdc: $$($(1)_TOP_DB) $$($(1)_TOP_SPEF_slow) $$($(1)_SLICE_LIB_slow) $(TOP_SDC) flow/common/mode_sdc.tcl
+$$($(1)_TOP)/pktbuf_$(2).sdc: $$($(1)_TOP_DB) $$($(1)_TOP_SPEF) $$($(1)_SLICE_LIB_slow) $(TOP_SDC) flow/common/mode_sdc.tcl
 	@mkdir -p $$(@D)
 	$$(call handoff_run,$$($(1)_DIR)/logs/sdc_pktbuf_$(2).log,flow/common/mode_sdc.tcl,CORNER=slow SIGNOFF_MODE=$(2) \
-	  VIEW_DB=$$($(1)_TOP_DB) VIEW_SPEF=$$($(1)_TOP_SPEF_slow) VIEW_BLOCK_LIBS=$$($(1)_SLICE_LIB_slow) \
+	  VIEW_DB=$$($(1)_TOP_DB) VIEW_SPEF=$$($(1)_TOP_SPEF) VIEW_BLOCK_LIBS=$$($(1)_SLICE_LIB_slow) \
 	  VIEW_SDC=$(TOP_SDC) MODE_SDC=$$@)
 endef
 
 # REVISIONS
 $(eval $(call handoff_sources,A0,$(A0_SLICE_RESULTS),$(A0_TOP_RESULTS)))
 $(eval $(call handoff_sources,B0,$(B0_SLICE_RESULTS),$(B0_TOP_RESULTS)))
-$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_corner_sources,A0,$(A0_SLICE_RESULTS),$(A0_TOP_RESULTS),$(corner))) \
-  $(eval $(call handoff_corner_sources,B0,$(B0_SLICE_RESULTS),$(B0_TOP_RESULTS),$(corner))))
 $(foreach revision,A0 B0,\
   $(eval $(call handoff_revision,$(revision))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(revision),$(corner)))) \
@@ -145,8 +150,8 @@ $(foreach revision,A0 B0,\
 handoff: $(A0_DIR)/MANIFEST.tsv
 
 # B0 has no rules that build its results here, so a missing one is named before anything starts.
-B0_SOURCES := B0_SLICE_DB B0_SLICE_GDS B0_SLICE_NETLIST B0_SLICE_LEF B0_TOP_DB B0_TOP_GDS B0_TOP_NETLIST \
-  $(foreach corner,$(HANDOFF_CORNERS),B0_SLICE_LIB_$(corner) B0_SLICE_SPEF_$(corner) B0_TOP_SPEF_$(corner))
+B0_SOURCES := B0_SLICE_DB B0_SLICE_DEF B0_SLICE_GDS B0_SLICE_NETLIST B0_SLICE_LEF \
+  $(foreach corner,$(HANDOFF_CORNERS),B0_SLICE_LIB_$(corner)) B0_TOP_DB B0_TOP_SPEF B0_TOP_GDS B0_TOP_NETLIST
 
 handoff-b0:
 	@missing=0; \
