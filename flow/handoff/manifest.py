@@ -73,27 +73,28 @@ def check_lef(path, level):
         return fault(path, f"no complete MACRO {level}")
     body = macro.group(1)
     pins = {}
+    signals = set()
     for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", body, re.S | re.M):
-        if re.search(r"USE (POWER|GROUND)", pin.group(2)):
-            continue
         pins[pin.group(1)] = list(lef_rectangles(pin.group(2)))
+        if not re.search(r"USE (POWER|GROUND)", pin.group(2)):
+            signals.add(pin.group(1))
     obstruction = re.search(r"^  OBS\n(.*?)^  END\n", body, re.S | re.M)
     blocked = {}
     for layer, *box in lef_rectangles(obstruction.group(1) if obstruction else ""):
         blocked.setdefault(layer, []).append(box)
 
-    # A signal pin under an obstruction of its own layer can't be reached by the router outside.
-    covered = sorted(name for name, shapes in pins.items() for layer, x0, y0, x1, y1 in shapes
-                     if any(a0 < x1 and x0 < a1 and b0 < y1 and y0 < b1 for a0, b0, a1, b1 in blocked.get(layer, [])))
+    # A pin under an obstruction of its own layer can't be reached by the router outside.
+    covered = sorted({name for name, shapes in pins.items() for layer, x0, y0, x1, y1 in shapes
+                      if any(a0 < x1 and x0 < a1 and b0 < y1 and y0 < b1 for a0, b0, a1, b1 in blocked.get(layer, []))})
     if covered:
-        fault(path, f"{len(covered)} signal pins under an obstruction, {covered[0]} first")
+        fault(path, f"{len(covered)} pins under an obstruction, {covered[0]} first")
 
     netlist = os.path.join(os.path.dirname(path), f"{level}.v")
     if os.path.exists(netlist):
         ports = netlist_ports(read_text(netlist), level)
-        if ports is not None and ports != set(pins):
-            missing = sorted(ports - set(pins))
-            extra = sorted(set(pins) - ports)
+        if ports is not None and ports != signals:
+            missing = sorted(ports - signals)
+            extra = sorted(signals - ports)
             fault(path, f"pins differ from the netlist's ports: {len(missing)} missing ({missing[:3]}), "
                         f"{len(extra)} not in the netlist ({extra[:3]})")
 

@@ -3,7 +3,7 @@ import re
 
 import klayout.db as db
 
-parser = argparse.ArgumentParser(description="Copy a block's abstract with each signal pin opened to the edge it stands on.")
+parser = argparse.ArgumentParser(description="Copy a block's abstract with each pin opened, to the edge it stands on.")
 parser.add_argument("--lef", required=True, help="the block's abstract, written with every layer blocked over the die")
 parser.add_argument("--tech-lef", required=True, help="technology LEF, for each routing layer's spacing")
 parser.add_argument("--out", required=True, help="the copy to write")
@@ -11,9 +11,8 @@ args = parser.parse_args()
 
 # The abstract covers each layer with one obstruction that also covers the pins and reaches past the outline,
 # so no router outside finds a way in. The copy clips each routing layer's obstruction to the outline and cuts
-# out every signal pin with the layer's spacing around it. A pin within that spacing of an edge is opened
-# through the edge, so a wire can reach it from outside along its own layer. Supply pins stay covered, since
-# they are reached from above.
+# out every pin, the supply straps included, with the layer's spacing around it. A pin within that spacing of
+# an edge is opened through the edge, so a wire can reach it from outside along its own layer.
 DBU = 1000
 
 # SPACING
@@ -40,8 +39,6 @@ def box(x0, y0, x1, y1):
 openings = {}
 pins = 0
 for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.S | re.M):
-    if re.search(r"USE (POWER|GROUND)", pin.group(2)):
-        continue
     layer = None
     for line in pin.group(2).splitlines():
         layer_match = re.match(r"\s*LAYER (\S+) ;", line)
@@ -60,7 +57,7 @@ for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.S | re.M):
         openings.setdefault(layer, db.Region()).insert(box(x0, y0, x1, y1))
         pins += 1
 if pins == 0:
-    raise SystemExit("no signal pin shapes found in the abstract")
+    raise SystemExit("no pin shapes found in the abstract")
 
 # OBSTRUCTIONS
 start = text.index("\n  OBS\n") + 1
