@@ -202,7 +202,7 @@ SIGNOFF_RECORD      ?=
 SIGNOFF_CORES_SLICE ?= 7
 SIGNOFF_CORES_TOP   ?= $(shell nproc)
 SIGNOFF_LEVELS      := pktbuf_slice pktbuf
-FINAL_CHECKS        := check-scan-slice check-scan-top equiv-slice equiv-top flat-timing targets summed-drop flow-gate
+FINAL_CHECKS        := check-scan-slice check-scan-top equiv-slice equiv-top flat-timing targets top-drop summed-drop flow-gate
 
 signoff:
 	@$(MAKE) --no-print-directory -j 2 signoff-levels

@@ -56,6 +56,8 @@ def rail_supply(run, rail):
 
 def voltage_rows(run, rail):
     path = run / "ir" / f"{rail}.voltage.csv"
+    if not path.parent.is_dir():
+        path = run / f"{rail}.voltage.csv"
     try:
         with open(path, newline="") as stream:
             reader = csv.reader(stream)
@@ -73,6 +75,55 @@ def voltage_rows(run, rail):
                     raise Missing(f"{path} line {number} cannot be read")
     except OSError as error:
         raise Missing(f"cannot read {path}: {error}")
+
+
+# GRID STUDY OUTPUTS
+# The study's log holds one IR report for each rail, the DEF's digest and the slices' power that it drew.
+def study_log(study):
+    path = study / "study.log"
+    try:
+        return path, path.read_text(errors="replace")
+    except OSError as error:
+        raise Missing(f"cannot read {path}: {error}")
+
+
+def study_supply(study, rail):
+    path, text = study_log(study)
+    match = re.search(rf"^Net\s*:\s*{re.escape(rail)}\s*$.*?^Supply voltage\s*:\s*(\S+) V", text, re.M | re.S)
+    if not match:
+        raise Missing(f"no supply voltage for {rail} in {path}")
+    return float(match.group(1))
+
+
+def study_inputs(study, def_path, slice_report):
+    path, text = study_log(study)
+    match = re.search(r"^FIGURE study_def ([0-9a-f]{64})\b", text, re.M)
+    if not match:
+        raise Missing(f"no DEF digest in {path}")
+    try:
+        digest = sha256(def_path)
+    except OSError as error:
+        raise Missing(f"cannot read {def_path}: {error}")
+    if digest != match.group(1):
+        raise Missing(f"{def_path} is not the DEF that the study read")
+    match = re.search(r"^FIGURE study_power_w .* slices (\d+) at ([0-9.]+) mW", text, re.M)
+    if not match:
+        raise Missing(f"no slice power in {path}")
+    own = figure(slice_report, "power_mw", "the slice's report.json")
+    if abs(float(match.group(2)) - own) > 0.01:
+        raise Missing(f"the study drew {match.group(2)} mW a slice, the slice's run reports {own:.2f} mW")
+    return int(match.group(1))
+
+
+def worst_row(path_run, rail, supply, reference):
+    worst = None
+    for name, x, y, voltage in voltage_rows(path_run, rail):
+        drop = drop_pct(voltage, supply, reference)
+        if worst is None or drop > worst[0]:
+            worst = (drop, name, x, y)
+    if worst is None:
+        raise Missing(f"no rows in the {rail} voltage file")
+    return worst
 
 
 # TOP PLACEMENT
@@ -170,23 +221,35 @@ def top_drops(run, rail, supply, reference, outlines):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top-run", required=True, type=pathlib.Path, help="the top's sign-off folder")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--top-run", type=pathlib.Path, help="the top's sign-off folder")
+    source.add_argument("--top-study", type=pathlib.Path, help="the top's grid study folder, in place of sign-off's")
+    parser.add_argument("--top-max", type=float, default=None, help="with --top-study: the top's own bar, in %%")
     parser.add_argument("--slice-run", required=True, type=pathlib.Path, help="the slice's sign-off folder")
     parser.add_argument("--top-def", required=True, help="the DEF that the top's run read")
     parser.add_argument("--rails", nargs="+", default=["VDD", "VSS"])
     arguments = parser.parse_args()
 
+    top_source = arguments.top_run or arguments.top_study
     try:
-        top = read_report(arguments.top_run)
         slice_report = read_report(arguments.slice_run)
-        same_inputs(top, slice_report, arguments.top_def)
+        if arguments.top_run:
+            top = read_report(arguments.top_run)
+            same_inputs(top, slice_report, arguments.top_def)
+            verdict = top["verdict"]
+        else:
+            if arguments.top_max is None:
+                raise Missing("--top-study needs --top-max")
+            slices = study_inputs(arguments.top_study, arguments.top_def, slice_report)
+            verdict = f"grid study, {slices} slices powered"
         slice_path = arguments.slice_run / "report.json"
         width = figure(slice_report, "die_width_um", slice_path)
         height = figure(slice_report, "die_height_um", slice_path)
         places = placed_instances(arguments.top_def, slice_report["top"])
         outlines = {name: outline(place, width, height) for name, place in sorted(places.items())}
-        supplies = {rail: (rail_supply(arguments.top_run, rail), rail_supply(arguments.slice_run, rail))
-                    for rail in arguments.rails}
+        top_supply = (lambda rail: rail_supply(arguments.top_run, rail)) if arguments.top_run else \
+            (lambda rail: study_supply(arguments.top_study, rail))
+        supplies = {rail: (top_supply(rail), rail_supply(arguments.slice_run, rail)) for rail in arguments.rails}
     except Missing as error:
         print(f"CHECK FAIL summed drop: {error}")
         return 1
@@ -196,7 +259,7 @@ def main():
     if reference <= 0 or any(top_supply != slice_supply for top_supply, slice_supply in supplies.values()):
         print(f"CHECK FAIL summed drop: the runs' supplies differ or are missing: {supplies}")
         return 1
-    print(f"INPUT top {arguments.top_run} ({top['verdict']}), slice {arguments.slice_run} ({slice_report['verdict']}), "
+    print(f"INPUT top {top_source} ({verdict}), slice {arguments.slice_run} ({slice_report['verdict']}), "
           f"{len(outlines)} slices of {width} x {height} um, supply {reference} V")
 
     lines = 0
@@ -205,7 +268,14 @@ def main():
         supply = supplies[rail][0]
         try:
             own_drop, own_name, own_x, own_y = slice_drop(arguments.slice_run, rail, supply, reference)
-            worst, own = top_drops(arguments.top_run, rail, supply, reference, outlines)
+            worst, own = top_drops(top_source, rail, supply, reference, outlines)
+            if arguments.top_study:
+                drop, name, x, y = worst_row(top_source, rail, supply, reference)
+                lines += 1
+                passed = drop <= arguments.top_max
+                failures += not passed
+                print(f"CHECK {'PASS' if passed else 'FAIL'} top {rail}: {drop:.2f}% at {name} ({x:.3f}, {y:.3f}), "
+                      f"bar {arguments.top_max:g}%")
         except Missing as error:
             for instance in outlines:
                 lines += 1

@@ -171,10 +171,47 @@ study, OpenROAD's, slices' power only    4.07 / 6.62%      up to 4.07/6.62   1.4
 So the inputs agree, and the slices' nodes come from the slices' own current alone. Each slice's 124.6 mW at
 0.7 V is 178 mA. Through one of the 28-cut M6-M7 via arrays (8.2 ohm a cut, 0.29 ohm) that is 52 mV, near the
 46 mV found on VSS, so the figures fit a solver that draws each slice's whole current through the grid at one
-point rather than over its 396 via arrays. We have not confirmed that from the solver itself, so the row stays
-an open miss and not a fault of the command. The top's cells next to those points (2.03% at a clock buffer
+point rather than over its 396 via arrays. The next section confirms it from the run's current file. The top's cells next to those points (2.03% at a clock buffer
 beside slice 0's node) carry part of the same effect. The grid was not changed after this run. Adding each slice's own drop (0.62% and 0.70%) to the top's at its node
 gives 4.70% and 7.28% against 3% (``make summed-drop``, which fails).
+
+Where the solver draws the slices' current
+------------------------------------------
+
+The run's own current file settles the question above. Each slice's supply pins are eleven M6 stripes a net,
+389.96 um long. In ``ir/VDD.current.csv``, slice 2's current reaches its stripes only at their middle
+(x = 194.994, the slice's centre line) and at their two ends:
+
+==============================================  ==========
+M6 segments of slice 2's VDD stripes            current
+==============================================  ==========
+into the eleven middle nodes                    104.2 mA
+into the stripes' end nodes                     73.8 mA
+the other 374 segments, largest                 0.77 mA
+==============================================  ==========
+
+The first two add up to the slice's 178 mA. Along a stripe the current falls from 8.8 mA in the last segment
+before the middle to microamperes three straps away, so the whole current comes down the few M7-M6 via arrays
+next to those points, and the drop at the slices' nodes is that of these arrays and the straps above them. The
+slice draws its current along the stripes, through its own grid's V5 arrays under every strap, as its own run
+models it. The command's solver therefore misplaces a hardened block's current, which is a fault of the command
+for this design, and ``pktbuf:ir`` is now listed as one.
+
+Our stand-in is ``make top-drop``. It runs the grid study (the same DEF, the power list of the sign-off run, each
+slice at its own run's 124.6 mW, the bump points of ``signoff/pktbuf.toml`` and the kit's resistances, which the
+study derives to the same values as sign-off uses: M6 0.38 ohm a square, M7 to M9 0.401, V6 8.2 ohm a cut) in the
+layout tool's solver, which spreads a block's current over its pins. It holds every node to the top's 2% and
+adds each slice's own drop at its node against 3% a rail. On the layout of commit c5830bc:
+
+===========  ==============  ===============================  ===============================
+rail         top, all nodes  slice nodes, top part            summed with the slice's own
+===========  ==============  ===============================  ===============================
+VDD          1.72%           1.02 to 1.34%                    1.64 to 1.96% (slice 0.62%)
+VSS          1.78%           0.89 to 1.09%                    1.59 to 1.80% (slice 0.70%)
+===========  ==============  ===============================  ===============================
+
+``make top-drop-bad`` raises u_slice3's VSS node by 20 mV in a copy of the study and fails on it (3.75% and
+4.45%). The grid was not changed for this: the figures are of the same layout.
 
 Not checked
 -----------

@@ -2,6 +2,7 @@ foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env
     read_lef $lef
 }
 read_def $::env(STUDY_DEF)
+puts "FIGURE study_def [lindex [exec sha256sum $::env(STUDY_DEF)] 0]"
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set out $::env(STUDY_OUT)

@@ -144,7 +144,8 @@ FLOW_GATE_LOGS += $(TOP_DIR)/logs
 # The routed grid's static drop (flow/top/grid_study.tcl), with the power of both levels' sign-off runs, which
 # must have run first (STUDY_POWER may name the top's report of an earlier layout), and the bump points of
 # signoff/pktbuf.toml. STUDY_GRID=SCRIPT rebuilds the grid from
-# that script on the routed database first. A study, not a check: sign-off judges the drop.
+# that script on the routed database first. Sign-off judges the drop; the study stands in for it where sign-off's
+# solver draws each slice's current at a few points of its pins (see top-drop).
 .PHONY: grid-study-top
 STUDY_DIR   ?= $(TOP_DIR)/grid_study
 STUDY_GRID  ?=
@@ -157,3 +158,26 @@ grid-study-top:
 	  STUDY_SLICE_REPORT=$(BUILD)/signoff/pktbuf_slice/report.json STUDY_OUT=$(STUDY_DIR) STUDY_GRID=$(STUDY_GRID) \
 	  $(PNR_RUN) -log $(STUDY_DIR)/study.log $(TOP_FLOW)/grid_study.tcl > /dev/null || { tail -5 $(STUDY_DIR)/study.log; exit 1; }
 	@grep -h "^FIGURE" $(STUDY_DIR)/study.log
+
+# TOP DROP
+# The grid study's drop against the top's bar on every node, and with each slice's own drop added at its node against
+# the total of 3%. It stands in for sign-off's ir check at the top, whose solver puts each slice's whole current on
+# the middle and ends of the slice's supply stripes, where the slice draws it along them (runs/top_closure.rst).
+.PHONY: top-drop top-drop-bad
+TOP_DROP_MAX := $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/pktbuf.limits.toml)
+top_drop = python3 checks/summed_drop.py --top-study $(1) --top-max $(TOP_DROP_MAX) \
+  --slice-run $(SUMMED_DROP_SLICE_RUN) --top-def $(STUDY_DEF) > $(2) 2>&1; \
+  status=$$?; cat $(2); [ $$status -eq 0 ] && grep -q "^CHECK PASS summed drop" $(2)
+
+top-drop: grid-study-top
+	@$(call top_drop,$(STUDY_DIR),$(STUDY_DIR)/top_drop.log)
+
+# A copy of the study whose VSS file puts u_slice3's node 20 mV higher must fail on it.
+top-drop-bad:
+	@rm -rf $(STUDY_DIR)/bad; mkdir -p $(STUDY_DIR)/bad
+	@ln -s $(abspath $(STUDY_DIR))/study.log $(abspath $(STUDY_DIR))/VDD.voltage.csv $(STUDY_DIR)/bad/
+	@awk -F, 'BEGIN { OFS = "," } $$1 == "u_slice3" { $$6 = sprintf("%.6f", $$6 + 0.02) } { print }' \
+	  $(STUDY_DIR)/VSS.voltage.csv > $(STUDY_DIR)/bad/VSS.voltage.csv
+	@if { $(call top_drop,$(STUDY_DIR)/bad,$(STUDY_DIR)/bad/top_drop.log); } > /dev/null; then \
+	  echo "CHECK FAIL top_drop_bad: the damaged study passed"; exit 1; fi
+	@grep -h "^CHECK FAIL" $(STUDY_DIR)/bad/top_drop.log
