@@ -1,8 +1,8 @@
 diff --git a/tb/pktbuf_tb.sv b/tb/pktbuf_tb.sv
-index 7c42d76..74048cc 100644
+index 9b8ff99..1e1ee0b 100644
 --- a/tb/pktbuf_tb.sv
 +++ b/tb/pktbuf_tb.sv
-@@ -2106,9 +2106,9 @@ module pktbuf_tb;
+@@ -2228,9 +2228,9 @@ module pktbuf_tb;
    endtask
  
    // Reset with the release of a handle offered on its link and not taken. The link rule keeps it there,
@@ -15,7 +15,7 @@ index 7c42d76..74048cc 100644
    task automatic check_stale_release();
      pktbuf_packet packets[$];
      int lengths[$];
-@@ -2143,6 +2143,8 @@ module pktbuf_tb;
+@@ -2265,6 +2265,8 @@ module pktbuf_tb;
        board.error(cycle, $sformatf("release of handle %0d held through the reset not taken 20 cycles after the core became ready", handle));
      wait_cycles(40);
      check_free_pages("after a release held through a reset");
@@ -24,7 +24,7 @@ index 7c42d76..74048cc 100644
  
      // Write port 0 starts again from page 0, so one of these packets takes the page of the handle.
      lengths.delete();
-@@ -3269,6 +3271,386 @@ module pktbuf_tb;
+@@ -3391,6 +3393,386 @@ module pktbuf_tb;
      check_free_pages("after the write age run");
    endtask
  
@@ -411,7 +411,7 @@ index 7c42d76..74048cc 100644
  
    // MAIN
    // The design's own assertions hold only once a reset has acted, so they are off from time 0
-@@ -3318,6 +3700,7 @@ module pktbuf_tb;
+@@ -3440,6 +3822,7 @@ module pktbuf_tb;
        "exhaustion": run_exhaustion();
        "contention": run_contention();
        "write_age": run_write_age();
@@ -420,7 +420,7 @@ index 7c42d76..74048cc 100644
      endcase
      finish_run();
 diff --git a/tb/pktbuf_tb_pkg.sv b/tb/pktbuf_tb_pkg.sv
-index 67bec40..29f64ad 100644
+index f3f7875..eed4cde 100644
 --- a/tb/pktbuf_tb_pkg.sv
 +++ b/tb/pktbuf_tb_pkg.sv
 @@ -587,6 +587,8 @@ package pktbuf_tb_pkg;
@@ -432,7 +432,7 @@ index 67bec40..29f64ad 100644
  
      // read side
      pktbuf_read reads[2][$];
-@@ -621,6 +623,8 @@ package pktbuf_tb_pkg;
+@@ -625,6 +627,8 @@ package pktbuf_tb_pkg;
        in_reset = 1'b1;
        live_pages = 0;
        freed_handles = 0;
@@ -441,7 +441,7 @@ index 67bec40..29f64ad 100644
        check_request_latency = 1'b0;
        inject = ECC_NONE;
        sram_faults = 1'b0;
-@@ -746,13 +750,19 @@ package pktbuf_tb_pkg;
+@@ -752,13 +756,19 @@ package pktbuf_tb_pkg;
        references[handle] = (references[handle] + 1) % (MAX_REFERENCES + 1);
      endfunction
  
@@ -462,7 +462,7 @@ index 67bec40..29f64ad 100644
        references[handle]--;
        if (references[handle] == 0) begin
          for (int port = 0; port < 2; port++)
-@@ -766,7 +776,7 @@ package pktbuf_tb_pkg;
+@@ -772,7 +782,7 @@ package pktbuf_tb_pkg;
        end
      endfunction
  
@@ -471,7 +471,7 @@ index 67bec40..29f64ad 100644
      // nothing. It must transfer before the handle is published again.
      function void stale_release(int handle, int cycle);
        if (in_reset) begin
-@@ -775,6 +785,7 @@ package pktbuf_tb_pkg;
+@@ -781,6 +791,7 @@ package pktbuf_tb_pkg;
        end
        if (live.exists(handle))
          error(cycle, $sformatf("stale release of handle %0d transferred after the handle was published again", handle));
@@ -480,7 +480,7 @@ index 67bec40..29f64ad 100644
  
      function int reference_count(int handle);
 diff --git a/tb/pktbuf_tb_queue_manager.sv b/tb/pktbuf_tb_queue_manager.sv
-index 159709d..6d737e1 100644
+index 161fb3c..4fa500c 100644
 --- a/tb/pktbuf_tb_queue_manager.sv
 +++ b/tb/pktbuf_tb_queue_manager.sv
 @@ -23,6 +23,7 @@ module pktbuf_tb_queue_manager (
@@ -491,7 +491,7 @@ index 159709d..6d737e1 100644
    int gap_percent;
    bit dropped;
    bit stale;                     // the release on the link was offered before a core reset
-@@ -41,8 +42,56 @@ module pktbuf_tb_queue_manager (
+@@ -43,8 +44,56 @@ module pktbuf_tb_queue_manager (
      dropped = 1'b0;
      stale = 1'b0;
      random = new(64'd0);
@@ -548,7 +548,7 @@ index 159709d..6d737e1 100644
    function void seed(int value);
      random = new(64'(value) * 64'd1000 + 64'd31);
    endfunction
-@@ -63,6 +112,8 @@ module pktbuf_tb_queue_manager (
+@@ -73,6 +122,8 @@ module pktbuf_tb_queue_manager (
      for (int link = 0; link < 4; link++)
        if (queue[link].size() > 0)
          return 1'b0;
@@ -557,8 +557,8 @@ index 159709d..6d737e1 100644
      return !req0_valid && !req1_valid && !raise_valid && !release_valid && !stale;
    endfunction
  
-@@ -75,6 +126,9 @@ module pktbuf_tb_queue_manager (
-   function void drop_all();
+@@ -86,6 +137,9 @@ module pktbuf_tb_queue_manager (
+     together.delete();
      for (int link = 0; link < 4; link++)
        queue[link].delete();
 +    script_link.delete();
@@ -567,7 +567,7 @@ index 159709d..6d737e1 100644
      dropped = 1'b1;
    endfunction
  
-@@ -115,6 +169,26 @@ module pktbuf_tb_queue_manager (
+@@ -130,6 +184,26 @@ module pktbuf_tb_queue_manager (
          void'(queue[link].pop_front());
      if (valid[RELEASE] && ready[RELEASE])
        stale = 1'b0;

@@ -1313,6 +1313,7 @@ module pktbuf_tb;
 
     // updates that meet in the count pipeline
     check_update_races();
+    check_raise_with_release();
 
     // allocator filled again
     exhaust_and_check();
@@ -1419,6 +1420,127 @@ module pktbuf_tb;
     while (!u_qm.idle())
       @(posedge clk);
     wait_cycles(8);
+  endtask
+
+  // RAISE AND RELEASE IN ONE CYCLE
+  // A raise and a release of one handle transfer at one edge on a count of 1: with no update at the edge
+  // before, after a raise of a handle in another count row, after a raise of a handle in the same row, and
+  // twice back to back after a raise. The raise goes first, so every such handle keeps one reference and
+  // its pages.
+  task automatic check_raise_with_release();
+    pktbuf_packet low[$];
+    pktbuf_packet high[$];
+    pktbuf_packet rest[$];
+    pktbuf_packet refill[$];
+    pktbuf_packet target[4];
+    pktbuf_packet mate;
+    pktbuf_packet other;
+    int lengths[$];
+    int on_one;
+    int after_raise;
+    normal_settings();
+    auto_read = 1'b0;
+    release_policy = RELEASE_NONE;
+
+    // Write port 0 takes the lowest free pages and port 1 the highest, so the two groups share no count row.
+    lengths = '{1100, 64, 512, 300, 64, 700};
+    write_and_take(0, lengths, low);
+    lengths = '{900};
+    write_and_take(1, lengths, high);
+    other = high[0];
+    mate = null;
+    foreach (low[first])
+      for (int second = first + 1; second < low.size(); second++)
+        if (mate == null && (low[first].handle >> 2) == (low[second].handle >> 2)) begin
+          target[2] = low[first];
+          mate = low[second];
+        end
+    foreach (low[index])
+      if (low[index] != target[2] && low[index] != mate)
+        rest.push_back(low[index]);
+    if (mate == null || (other.handle >> 2) == (rest[1].handle >> 2) || (other.handle >> 2) == (rest[2].handle >> 2)) begin
+      board.error(cycle, $sformatf("no two handles of one count row among handles %0d to %0d, or handle %0d shares a row with them",
+                                   low[0].handle, low[$].handle, other.handle));
+      release_all(low);
+      release_all(high);
+      quiesce(2000);
+      return;
+    end
+    target[0] = rest[0];
+    target[1] = rest[1];
+    target[3] = rest[2];
+    quiesce(2000);
+    check_free_pages("before raises and releases in one cycle");
+    on_one = board.pairs_on_one;
+    after_raise = board.pairs_after_raise;
+
+    // no update at the edge before
+    u_qm.raise_with_release(target[0].handle);
+    wait_updates();
+
+    // a raise of another count row at the edge before
+    u_qm.raise(other.handle);
+    u_qm.raise_with_release(target[1].handle);
+    wait_updates();
+
+    // a raise of the same count row at the edge before
+    u_qm.raise(mate.handle);
+    u_qm.raise_with_release(target[2].handle);
+    wait_updates();
+
+    // back from a count of 4, then twice in a row after a raise
+    for (int count = 0; count < 3; count++)
+      u_qm.raise(target[3].handle);
+    wait_updates();
+    for (int count = 0; count < 3; count++)
+      u_qm.release_reference(target[3].handle);
+    wait_updates();
+    u_qm.raise(other.handle);
+    u_qm.raise_with_release(target[3].handle);
+    u_qm.raise_with_release(target[3].handle);
+    wait_updates();
+
+    // A pair that the readies split did not make the case, and is reported here.
+    if (board.pairs_on_one - on_one != 5 || board.pairs_after_raise - after_raise != 4)
+      board.error(cycle, $sformatf("raise and release in one cycle on a count of 1: %0d cases, %0d after a raise, expected 5 and 4",
+                                   board.pairs_on_one - on_one, board.pairs_after_raise - after_raise));
+    check_free_pages("after raises and releases of one handle in one cycle");
+
+    // A page freed by mistake goes to a later packet of write port 0, whose handle then clashes.
+    lengths = '{64, 64, 64, 64, 64, 64};
+    write_and_take(0, lengths, refill);
+
+    // contents intact
+    foreach (target[index]) begin
+      u_qm.request(0, target[index].handle);
+      u_qm.request(1, target[index].handle);
+    end
+    wait_reads_done(3000);
+
+    // counts still 1, each freed once
+    foreach (target[index]) begin
+      u_qm.raise(target[index].handle);
+      u_qm.raise(target[index].handle);
+    end
+    wait_updates();
+    foreach (target[index]) begin
+      u_qm.release_reference(target[index].handle);
+      u_qm.release_reference(target[index].handle);
+    end
+    wait_updates();
+    check_free_pages("after raises and releases on the one-cycle handles");
+    foreach (target[index])
+      u_qm.release_reference(target[index].handle);
+    wait_updates();
+    check_free_pages("after the last releases of the one-cycle handles");
+    wait_cycles(200);
+    check_free_pages("200 cycles after the last releases of the one-cycle handles");
+
+    release_all(low);
+    release_all(high);
+    release_all(refill);
+    quiesce(2000);
+    check_free_pages("after the one-cycle updates");
   endtask
 
 

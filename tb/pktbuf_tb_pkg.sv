@@ -532,6 +532,10 @@ package pktbuf_tb_pkg;
     bit check_request_latency;
     int race_offsets[$];
 
+    // raise and release of one handle at one edge, on a count of 1
+    int pairs_on_one;
+    int pairs_after_raise;     // with a raise at the edge before
+
     // expected registers
     int oversize_drops;
     int framing_drops;
@@ -558,6 +562,8 @@ package pktbuf_tb_pkg;
       inject = ECC_NONE;
       sram_faults = 1'b0;
       unsure_window = 64;
+      pairs_on_one = 0;
+      pairs_after_raise = 0;
       clear_counts();
       for (int port = 0; port < 2; port++) begin
         published_count[port] = 0;
@@ -714,6 +720,21 @@ package pktbuf_tb_pkg;
       if (!references.exists(handle))
         return 0;
       return references[handle];
+    endfunction
+
+    // The queue manager calls this ahead of the two updates, which it then passes on raise first, as the
+    // buffer takes them whatever update came at the edge before. A count of 1 therefore stays live.
+    function void raise_meets_release(int handle, int cycle, bit after_raise);
+      if (in_reset || reference_count(handle) != 1)
+        return;
+      pairs_on_one++;
+      if (after_raise) begin
+        pairs_after_raise++;
+        $display("cycle %0d: raise and release of handle %0d on a count of 1, a raise at the edge before", cycle, handle);
+      end
+      else begin
+        $display("cycle %0d: raise and release of handle %0d on a count of 1", cycle, handle);
+      end
     endfunction
 
     // read side

@@ -27,6 +27,8 @@ module pktbuf_tb_queue_manager (
   bit dropped;
   bit stale;                     // the release on the link was offered before a core reset
   pktbuf_random random;
+  int together[$];               // handles whose raise and release are offered in one cycle
+  int last_raise = -1;           // edge of the latest raise transfer
 
   initial begin
     req0_valid = 1'b0;
@@ -59,7 +61,15 @@ module pktbuf_tb_queue_manager (
     queue[RELEASE].push_back(handle);
   endfunction
 
+  // Offered on both links in one cycle, once both are free and nothing is queued on either, so a raise
+  // queued ahead of it transfers at the edge before.
+  function void raise_with_release(int handle);
+    together.push_back(handle);
+  endfunction
+
   function bit idle();
+    if (together.size() > 0)
+      return 1'b0;
     for (int link = 0; link < 4; link++)
       if (queue[link].size() > 0)
         return 1'b0;
@@ -73,6 +83,7 @@ module pktbuf_tb_queue_manager (
   // A core reset makes the queue manager forget every handle, so valid drops without a transfer,
   // and a transfer that the buffer still takes before its reset acts is not reported.
   function void drop_all();
+    together.delete();
     for (int link = 0; link < 4; link++)
       queue[link].delete();
     dropped = 1'b1;
@@ -104,8 +115,12 @@ module pktbuf_tb_queue_manager (
       board.request(0, int'(req0_handle), cycle);
     if (valid[REQUEST1] && ready[REQUEST1])
       board.request(1, int'(req1_handle), cycle);
-    if (valid[RAISE] && ready[RAISE])
+    if (valid[RAISE] && ready[RAISE] && valid[RELEASE] && ready[RELEASE] && !stale && raise_handle == release_handle)
+      board.raise_meets_release(int'(raise_handle), cycle, last_raise == cycle - 1);
+    if (valid[RAISE] && ready[RAISE]) begin
       board.raise(int'(raise_handle), cycle);
+      last_raise = cycle;
+    end
     if (valid[RELEASE] && ready[RELEASE] && stale)
       board.stale_release(int'(release_handle), cycle);
     else if (valid[RELEASE] && ready[RELEASE])
@@ -119,6 +134,13 @@ module pktbuf_tb_queue_manager (
     // next payloads
     for (int link = 0; link < 4; link++)
       send[link] = (!valid[link] || ready[link]) && queue[link].size() > 0 && !random.chance(gap_percent);
+    if (together.size() > 0 && queue[RAISE].size() == 0 && queue[RELEASE].size() == 0
+        && (!valid[RAISE] || ready[RAISE]) && (!valid[RELEASE] || ready[RELEASE])) begin
+      queue[RAISE].push_back(together[0]);
+      queue[RELEASE].push_back(together.pop_front());
+      send[RAISE] = 1'b1;
+      send[RELEASE] = 1'b1;
+    end
     if (!valid[REQUEST0] || ready[REQUEST0]) begin
       req0_valid <= send[REQUEST0];
       if (send[REQUEST0])
