@@ -292,6 +292,26 @@ flow-gate-bad:
 	@grep -q "sram_pin_edge_vias = 33" $(BUILD)/flow_gate_bad.log
 	@echo "flow_gate_bad: the bad logs fail on the hold miss, the router violations and the vias at the pin edge, as they should"
 
+# The run multicast on a reference count unit that takes its update sources in turn, so that a waiting release
+# can go before a waiting raise, must fail on its raises and releases of one handle in one cycle.
+OLD_REFCOUNT_DIR   := $(BUILD)/old_refcount
+OLD_REFCOUNT_PATCH := tests/cases/refcount_in_turn/pktbuf_refcount.patch
+
+.PHONY: bench-old-refcount
+bench-old-refcount: $(OLD_REFCOUNT_PATCH)
+	@rm -rf $(OLD_REFCOUNT_DIR)
+	@mkdir -p $(OLD_REFCOUNT_DIR)
+	@cp -r rtl $(OLD_REFCOUNT_DIR)/rtl
+	@$(call apply_bench_patches,$(OLD_REFCOUNT_DIR),$(OLD_REFCOUNT_PATCH))
+	@printf '%s\n' $(patsubst rtl/%,$(OLD_REFCOUNT_DIR)/rtl/%,$(RTL_FILES) $(wildcard rtl/models/*.sv)) > $(OLD_REFCOUNT_DIR)/bench.f
+	@cat tb/bench.f >> $(OLD_REFCOUNT_DIR)/bench.f
+	@if $(call bench_runs,$(OLD_REFCOUNT_DIR)/bench.f,$(OLD_REFCOUNT_DIR)/runs,+test=multicast); then \
+	  echo "BENCH CHECK FAIL bench_old_refcount: multicast passed on the old reference count unit"; exit 1; fi
+	@grep -q "^BENCH FAIL .*first at cycle [0-9]*: after raises and releases of one handle in one cycle" \
+	  $(OLD_REFCOUNT_DIR)/runs/test-multicast.log \
+	  || { echo "BENCH CHECK FAIL bench_old_refcount: multicast failed first on something else"; exit 1; }
+	@echo "bench_old_refcount: multicast fails on the old reference count unit, first on the one-cycle raises and releases, as it should"
+
 # A copy of the routed slice with a port left without its delay, an exception on a port that does not exist, a
 # net without wires, a tap cell without its ground and two overlapping macros must fail the gate on each.
 FIGURES_BAD_DIR := $(BUILD)/checks/flow_figures_bad/slice

@@ -19,6 +19,7 @@ function_steps=(
   check-xprop
   check-xprop-bad
   flow-gate-bad
+  bench-old-refcount
 )
 layout_steps=(
   flow-slice
