@@ -167,4 +167,5 @@ shows the case.
      - high
      - Fixed in revision A0 after the freeze: a waiting release is not taken while a raise waits
        (raises before releases), which the interface now states for both revisions.
-     - B0 bench, ``release_guard`` (failed on the A0 RTL before the fix)
+     - multicast (fails on the A0 RTL before the fix, ``make bench-old-refcount``); B0 bench,
+       ``release_guard``

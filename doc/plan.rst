@@ -497,11 +497,11 @@ signoff/pktbuf_b0.toml --only lock,design,bench`` passes with every one of the t
 testbench. No A0 check relies on reads always winning. The A0 runs age a bank now and then, but in each
 such cycle no read asks for the bank, so no aged write takes a bank from a read and the runs do not test
 the new rule. The run ``core_reset`` releases a count of 0 once, with the release it holds across the
-reset, which B0 drops, and in the run ``multicast`` a raise and a release of one handle wait together in
-nine cycles. Neither run reads the count or ``STATUS`` bit 4 afterwards, so both pass on either
-revision, and the new rules are left to the B0 bench. The two B0 configurations hold what the function
-checks need, and the layout's files, the slice's views, the supply feed and the ``[frozen]`` tables come
-with the B0 layouts.
+reset, which B0 drops, but reads neither the count nor ``STATUS`` bit 4 afterwards. In the run
+``multicast`` a raise and a release of one handle wait together only on counts of 1 or more, which both
+revisions treat alike. Both runs therefore pass on either revision, and the new rules are left to the B0
+bench. The two B0 configurations hold what the function checks need, and the layout's files, the slice's
+views, the supply feed and the ``[frozen]`` tables come with the B0 layouts.
 
 Protocol models
 ---------------
@@ -631,3 +631,8 @@ unit                   change                                      reason
                                                                    B0 bench's release-guard run failed on
                                                                    the A0 RTL (``FREE_PAGES`` 505, 504 due)
 =====================  ==========================================  ==========================================
+
+The run ``multicast`` makes the D3 case in A0. A raise and a release of one handle transfer at one edge on
+a count of 1, with no update or with a raise at the edge before, and ``FREE_PAGES``, reads of the handle
+and its later releases show that it stays live and is freed once. ``make bench-old-refcount`` runs it on
+the unit as it was before the change, where it must fail.
