@@ -475,7 +475,7 @@ the new logic shares a term with the old.
 module                   A0 cells  B0 cells  added    A0 flops  B0 flops  area (um2)
 =======================  ========  ========  =======  ========  ========  ===============
 ``pktbuf_bank_arbiter``  88        144       56       2         10        7.99 to 14.80
-``pktbuf_refcount``      687       682       -5       128       129       362.44 to 363.24
+``pktbuf_refcount``      686       682       -4       128       129       362.94 to 363.24
 ``pktbuf_apb_core``      861       859       -2       178       179       114.25 to 114.76
 ``pktbuf_apb_regs``      173       175       2        49        50        24.42 to 24.84
 =======================  ========  ========  =======  ========  ========  ===============
@@ -483,8 +483,9 @@ module                   A0 cells  B0 cells  added    A0 flops  B0 flops  area (
 - ECO 1 adds 56 cells, 8 of them the age flops, against the estimate of about 80 gates and a 2-bit
   age per bank. Each slice carries one arbiter, so the four slices add 224 cells in all.
 - ECO 2 adds three flops as planned, and its gates cost no cells net: the refcount unit's old-count
-  select now serves both zero tests. Its area grows by 1.7 um2 over the three modules, about the
-  three flops and a few gates, against the estimate of about 25 gates.
+  select now serves both zero tests. Its area grows by 1.2 um2 over the three modules, about the
+  three flops and a few gates, against the estimate of about 25 gates. The A0 figures include the
+  raises-before-releases gate, which ECO 2 no longer carries.
 - These are counts before layout, with ideal clocks and no port budgets, so their slacks say nothing
   about the 80 ps kept on the refcount loop or the 60 ps kept in the arbiter. Timing is checked on the
   B0 layouts.
