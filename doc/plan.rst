@@ -475,7 +475,7 @@ the new logic shares a term with the old.
 module                   A0 cells  B0 cells  added    A0 flops  B0 flops  area (um2)
 =======================  ========  ========  =======  ========  ========  ===============
 ``pktbuf_bank_arbiter``  88        144       56       2         10        7.99 to 14.80
-``pktbuf_refcount``      687       682       -5       128       129       362.44 to 363.24
+``pktbuf_refcount``      686       682       -4       128       129       362.94 to 363.24
 ``pktbuf_apb_core``      861       859       -2       178       179       114.25 to 114.76
 ``pktbuf_apb_regs``      173       175       2        49        50        24.42 to 24.84
 =======================  ========  ========  =======  ========  ========  ===============
@@ -483,8 +483,9 @@ module                   A0 cells  B0 cells  added    A0 flops  B0 flops  area (
 - ECO 1 adds 56 cells, 8 of them the age flops, against the estimate of about 80 gates and a 2-bit
   age per bank. Each slice carries one arbiter, so the four slices add 224 cells in all.
 - ECO 2 adds three flops as planned, and its gates cost no cells net: the refcount unit's old-count
-  select now serves both zero tests. Its area grows by 1.7 um2 over the three modules, about the
-  three flops and a few gates, against the estimate of about 25 gates.
+  select now serves both zero tests. Its area grows by 1.2 um2 over the three modules, about the
+  three flops and a few gates, against the estimate of about 25 gates. The A0 figures include the
+  raises-before-releases gate, which ECO 2 no longer carries.
 - These are counts before layout, with ideal clocks and no port budgets, so their slacks say nothing
   about the 80 ps kept on the refcount loop or the 60 ps kept in the arbiter. Timing is checked on the
   B0 layouts.
@@ -497,11 +498,11 @@ signoff/pktbuf_b0.toml --only lock,design,bench`` passes with every one of the t
 testbench. No A0 check relies on reads always winning. The A0 runs age a bank now and then, but in each
 such cycle no read asks for the bank, so no aged write takes a bank from a read and the runs do not test
 the new rule. The run ``core_reset`` releases a count of 0 once, with the release it holds across the
-reset, which B0 drops, and in the run ``multicast`` a raise and a release of one handle wait together in
-nine cycles. Neither run reads the count or ``STATUS`` bit 4 afterwards, so both pass on either
-revision, and the new rules are left to the B0 bench. The two B0 configurations hold what the function
-checks need, and the layout's files, the slice's views, the supply feed and the ``[frozen]`` tables come
-with the B0 layouts.
+reset, which B0 drops, but reads neither the count nor ``STATUS`` bit 4 afterwards. In the run
+``multicast`` a raise and a release of one handle wait together only on counts of 1 or more, which both
+revisions treat alike. Both runs therefore pass on either revision, and the new rules are left to the B0
+bench. The two B0 configurations hold what the function checks need, and the layout's files, the slice's
+views, the supply feed and the ``[frozen]`` tables come with the B0 layouts.
 
 Protocol models
 ---------------
@@ -631,3 +632,8 @@ unit                   change                                      reason
                                                                    B0 bench's release-guard run failed on
                                                                    the A0 RTL (``FREE_PAGES`` 505, 504 due)
 =====================  ==========================================  ==========================================
+
+The run ``multicast`` makes the D3 case in A0. A raise and a release of one handle transfer at one edge on
+a count of 1, with no update or with a raise at the edge before, and ``FREE_PAGES``, reads of the handle
+and its later releases show that it stays live and is freed once. ``make bench-old-refcount`` runs it on
+the unit as it was before the change, where it must fail.
