@@ -158,3 +158,12 @@ handoff-b0:
 	$(foreach source,$(B0_SOURCES),test -s $($(source)) || { echo "handoff-b0: $(source) = $($(source)) is missing or empty"; missing=1; };) \
 	if [ $$missing = 1 ]; then echo "handoff-b0: give the B0 results with B0_SLICE_RESULTS and B0_TOP_RESULTS, or each file by its name above"; exit 1; fi
 	@$(MAKE) --no-print-directory $(B0_DIR)/MANIFEST.tsv
+
+# PIN MAP
+# The pin tables of the integration notes, from the hand-off abstracts.
+.PHONY: pin-map
+pin-map: $(A0_DIR)/pin_map.rst
+
+$(A0_DIR)/pin_map.rst: $(A0_TOP)/pktbuf.lef $(A0_SLICE)/pktbuf_slice.lef $(HANDOFF_FLOW)/pin_map.py
+	{ python3 $(HANDOFF_FLOW)/pin_map.py --lef $(A0_TOP)/pktbuf.lef --title "pktbuf"; echo; \
+	  python3 $(HANDOFF_FLOW)/pin_map.py --lef $(A0_SLICE)/pktbuf_slice.lef --title "pktbuf_slice"; } > $@
