@@ -47,6 +47,10 @@ and no warning beyond the kit's libraries::
 The timer warned twice in the top's model sessions that it leaves out exceptions with ``-to``, here the
 clock-crossing bounds between ``clk`` and ``pclk``, so a port path across the crossing can read too tight.
 
+``make handoff-b0`` pointed at the same copies (``B0_SLICE_RESULTS``, ``B0_TOP_RESULTS``) wrote the same 22 views in
+2 minutes 34 seconds. Every sum matched A0's except those of the slice's SPEF, whose header holds the date of its
+extraction.
+
 Bad inputs
 ----------
 
@@ -72,6 +76,6 @@ Not checked
 
 - ``make handoff`` in the main checkout on ``build/slice`` and ``build/top`` themselves. Only ``make -n`` showed that
   it takes those files.
-- Revision B0, which has no layout yet.
+- Revision B0 on its own results, which do not exist yet.
 - The abstracts in a router of the chip, and the GDS against the abstracts.
 - The top's models against flat timing, and the models at typical against any other run.
