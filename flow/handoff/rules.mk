@@ -38,8 +38,7 @@ $(1)_SLICE_LIB_fast    ?= $(2)/abstract/pktbuf_slice_fast.lib
 endef
 
 # ASAP7's extraction rules hold one RC model, which sign-off takes at every corner, so one extraction serves all
-# three.
-
+# three. The copies stop if the rules ever hold more.
 RC_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 RC_MODELS := $(shell awk '/^DensityRate/ { print $$2; exit }' $(RC_RULES) 2>/dev/null)
 
@@ -99,8 +98,8 @@ $$($(1)_DIR)/MANIFEST.tsv: $$(addprefix $$($(1)_DIR)/,$$($(1)_VIEWS)) $(HANDOFF_
 	python3 $(HANDOFF_FLOW)/manifest.py --root $$($(1)_DIR) --out $$@ $$($(1)_VIEWS)
 endef
 
-# Usage: $(call handoff_corner,REVISION,CORNER). The slice's Liberty views come from its own flow, one corner
-# a session; the top's are written here the same way, with the slice's view of the same corner.
+# Usage: $(call handoff_corner,REVISION,CORNER). The slice's flow writes its Liberty views one corner a session.
+# The top's are written here the same way, each with the slice's view of its corner.
 define handoff_corner
 $$($(1)_SLICE)/pktbuf_slice_$(2).lib: $$($(1)_SLICE_LIB_$(2))
 	@mkdir -p $$(@D)
