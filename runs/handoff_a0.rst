@@ -44,7 +44,7 @@ and no warning beyond the kit's libraries::
     max_delay/setup group clk   u_refcount.u_raise_skid.entry[1][6]$_DFFE_PP_/D   24.25 (MET)
     min_delay/hold group clk    u_rd_engine0.next_handle[5]$_DFFE_PP_/D           19.11 (MET)
 
-The timer warned twice in the top's model sessions that it leaves out exceptions with ``-to``, here the
+In each of the top's model sessions the timer warned that it leaves out exceptions with ``-to``, here the
 clock-crossing bounds between ``clk`` and ``pclk``, so a port path across the crossing can read too tight.
 
 ``make handoff-b0`` pointed at the same copies (``B0_SLICE_RESULTS``, ``B0_TOP_RESULTS``) wrote the same 22 views in
