@@ -6,8 +6,14 @@
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_FLOW    := flow/handoff
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES   := func shift
 HANDOFF_LEVELS  := pktbuf_slice pktbuf
+
+# Each level's SDC comes in the modes that its sign-off configuration lists. Usage: $(call signoff_modes,TOML).
+signoff_modes = $(shell sed -n '/^\[\[mode\]\]/,/^name/ s/^name *= *"\([^"]*\)".*/\1/p' $(1))
+A0_MODES_pktbuf_slice := $(call signoff_modes,signoff/pktbuf_slice.toml)
+A0_MODES_pktbuf       := $(call signoff_modes,signoff/pktbuf.toml)
+B0_MODES_pktbuf_slice := $(call signoff_modes,signoff/pktbuf_slice_b0.toml)
+B0_MODES_pktbuf       := $(call signoff_modes,signoff/pktbuf_b0.toml)
 
 # RESULTS OF EACH REVISION
 # A0 takes the flow's own results, so make builds or renews them first. Pointed elsewhere (a copy, say), the
@@ -52,7 +58,7 @@ $(1)_DIR   := $(HANDOFF_DIR)/$(1)
 $(1)_SLICE := $(HANDOFF_DIR)/$(1)/pktbuf_slice
 $(1)_TOP   := $(HANDOFF_DIR)/$(1)/pktbuf
 $(1)_VIEWS := $$(foreach level,$(HANDOFF_LEVELS),$$(addprefix $$(level)/$$(level),.gds .lef .v \
-  $$(foreach corner,$(HANDOFF_CORNERS),_$$(corner).lib _$$(corner).spef) $$(foreach mode,$(HANDOFF_MODES),_$$(mode).sdc)))
+  $$(foreach corner,$(HANDOFF_CORNERS),_$$(corner).lib _$$(corner).spef) $$(foreach mode,$$($(1)_MODES_$$(level)),_$$(mode).sdc)))
 
 # SLICE EXTRACTION
 $$($(1)_DIR)/work/pktbuf_slice.spef: $$($(1)_SLICE_DEF) $(EXTRACT_TCL)
@@ -144,7 +150,8 @@ $(eval $(call handoff_sources,B0,$(B0_SLICE_RESULTS),$(B0_TOP_RESULTS)))
 $(foreach revision,A0 B0,\
   $(eval $(call handoff_revision,$(revision))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(revision),$(corner)))) \
-  $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(revision),$(mode)))))
+  $(foreach mode,$(sort $($(revision)_MODES_pktbuf_slice) $($(revision)_MODES_pktbuf)),\
+    $(eval $(call handoff_mode,$(revision),$(mode)))))
 
 handoff: $(A0_DIR)/MANIFEST.tsv
 
