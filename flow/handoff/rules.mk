@@ -10,15 +10,15 @@ HANDOFF_LEVELS  := pktbuf_slice pktbuf
 
 # Each level's SDC comes in the modes that its sign-off configuration lists. Usage: $(call signoff_modes,TOML).
 signoff_modes = $(shell sed -n '/^\[\[mode\]\]/,/^name/ s/^name *= *"\([^"]*\)".*/\1/p' $(1))
-A0_MODES_pktbuf_slice := $(call signoff_modes,signoff/pktbuf_slice.toml)
-A0_MODES_pktbuf       := $(call signoff_modes,signoff/pktbuf.toml)
-B0_MODES_pktbuf_slice := $(call signoff_modes,signoff/pktbuf_slice_b0.toml)
-B0_MODES_pktbuf       := $(call signoff_modes,signoff/pktbuf_b0.toml)
+HANDOFF_A0_MODES_pktbuf_slice := $(call signoff_modes,signoff/pktbuf_slice.toml)
+HANDOFF_A0_MODES_pktbuf       := $(call signoff_modes,signoff/pktbuf.toml)
+HANDOFF_B0_MODES_pktbuf_slice := $(call signoff_modes,signoff/pktbuf_slice_b0.toml)
+HANDOFF_B0_MODES_pktbuf       := $(call signoff_modes,signoff/pktbuf_b0.toml)
 
 # RESULTS OF EACH REVISION
 # A0 takes the flow's own results, so make builds or renews them first. Pointed elsewhere (a copy, say), the
 # files there are taken as they stand. B0 takes the final results of the layout ECO. Every file can also be
-# named alone, for example B0_TOP_DB.
+# named alone, for example HANDOFF_B0_TOP_DB.
 A0_SLICE_RESULTS ?= $(SLICE_DIR)
 A0_TOP_RESULTS   ?= $(TOP_DIR)
 B0_SLICE_RESULTS ?= $(BUILD)/b0/slice
@@ -29,18 +29,18 @@ B0_TOP_RESULTS   ?= $(BUILD)/b0/top
 # runs (flow/common/extract.tcl), as the top's flow makes it. The slice's flow extracts with the layout tool, so
 # its SPEF is extracted here again from its DEF.
 define handoff_sources
-$(1)_SLICE_DB      ?= $(2)/6_final.odb
-$(1)_SLICE_DEF     ?= $(2)/6_final.def
-$(1)_SLICE_GDS     ?= $(2)/pktbuf_slice.gds
-$(1)_SLICE_NETLIST ?= $(2)/6_final.v
-$(1)_SLICE_LEF     ?= $(3)/pktbuf_slice.lef
-$(1)_TOP_DB        ?= $(3)/6_final.odb
-$(1)_TOP_GDS       ?= $(3)/pktbuf.gds
-$(1)_TOP_NETLIST   ?= $(3)/6_final.v
-$(1)_TOP_SPEF      ?= $(3)/6_final.spef
-$(1)_SLICE_LIB_slow    ?= $(2)/abstract/pktbuf_slice_slow.lib
-$(1)_SLICE_LIB_typical ?= $(2)/abstract/pktbuf_slice_typical.lib
-$(1)_SLICE_LIB_fast    ?= $(2)/abstract/pktbuf_slice_fast.lib
+HANDOFF_$(1)_SLICE_DB          ?= $(2)/6_final.odb
+HANDOFF_$(1)_SLICE_DEF         ?= $(2)/6_final.def
+HANDOFF_$(1)_SLICE_GDS         ?= $(2)/pktbuf_slice.gds
+HANDOFF_$(1)_SLICE_NETLIST     ?= $(2)/6_final.v
+HANDOFF_$(1)_SLICE_LEF         ?= $(3)/pktbuf_slice.lef
+HANDOFF_$(1)_TOP_DB            ?= $(3)/6_final.odb
+HANDOFF_$(1)_TOP_GDS           ?= $(3)/pktbuf.gds
+HANDOFF_$(1)_TOP_NETLIST       ?= $(3)/6_final.v
+HANDOFF_$(1)_TOP_SPEF          ?= $(3)/6_final.spef
+HANDOFF_$(1)_SLICE_LIB_slow    ?= $(2)/abstract/pktbuf_slice_slow.lib
+HANDOFF_$(1)_SLICE_LIB_typical ?= $(2)/abstract/pktbuf_slice_typical.lib
+HANDOFF_$(1)_SLICE_LIB_fast    ?= $(2)/abstract/pktbuf_slice_fast.lib
 endef
 
 # ASAP7's extraction rules hold one RC model, which sign-off takes at every corner, so one extraction serves all
@@ -54,93 +54,93 @@ handoff_run = @mkdir -p $(dir $(1)); $(3) $(PNR_RUN) -log $(1) $(2) > /dev/null 
 
 # Usage: $(call handoff_revision,REVISION). Every view of both levels, and the manifest over them.
 define handoff_revision
-$(1)_DIR   := $(HANDOFF_DIR)/$(1)
-$(1)_SLICE := $(HANDOFF_DIR)/$(1)/pktbuf_slice
-$(1)_TOP   := $(HANDOFF_DIR)/$(1)/pktbuf
-$(1)_VIEWS := $$(foreach level,$(HANDOFF_LEVELS),$$(addprefix $$(level)/$$(level),.gds .lef .v \
-  $$(foreach corner,$(HANDOFF_CORNERS),_$$(corner).lib _$$(corner).spef) $$(foreach mode,$$($(1)_MODES_$$(level)),_$$(mode).sdc)))
+HANDOFF_$(1)_DIR       := $(HANDOFF_DIR)/$(1)
+HANDOFF_$(1)_SLICE_DIR := $(HANDOFF_DIR)/$(1)/pktbuf_slice
+HANDOFF_$(1)_TOP_DIR   := $(HANDOFF_DIR)/$(1)/pktbuf
+HANDOFF_$(1)_VIEWS     := $$(foreach level,$(HANDOFF_LEVELS),$$(addprefix $$(level)/$$(level),.gds .lef .v \
+  $$(foreach corner,$(HANDOFF_CORNERS),_$$(corner).lib _$$(corner).spef) $$(foreach mode,$$(HANDOFF_$(1)_MODES_$$(level)),_$$(mode).sdc)))
 
 # SLICE EXTRACTION
-$$($(1)_DIR)/work/pktbuf_slice.spef: $$($(1)_SLICE_DEF) $(EXTRACT_TCL)
-	@mkdir -p $$(@D) $$($(1)_DIR)/logs
-	EXTRACT_DEF=$$< EXTRACT_SPEF=$$@ EXTRACT_LEFS= $(OPENROAD_RUN) -log $$($(1)_DIR)/logs/extract_pktbuf_slice.log \
-	  $(EXTRACT_TCL) > /dev/null || { tail -20 $$($(1)_DIR)/logs/extract_pktbuf_slice.log; exit 1; }
+$$(HANDOFF_$(1)_DIR)/work/pktbuf_slice.spef: $$(HANDOFF_$(1)_SLICE_DEF) $(EXTRACT_TCL)
+	@mkdir -p $$(@D) $$(HANDOFF_$(1)_DIR)/logs
+	EXTRACT_DEF=$$< EXTRACT_SPEF=$$@ EXTRACT_LEFS= $(OPENROAD_RUN) -log $$(HANDOFF_$(1)_DIR)/logs/extract_pktbuf_slice.log \
+	  $(EXTRACT_TCL) > /dev/null || { tail -20 $$(HANDOFF_$(1)_DIR)/logs/extract_pktbuf_slice.log; exit 1; }
 
 # COPIES
-$$($(1)_SLICE)/pktbuf_slice.gds: $$($(1)_SLICE_GDS)
+$$(HANDOFF_$(1)_SLICE_DIR)/pktbuf_slice.gds: $$(HANDOFF_$(1)_SLICE_GDS)
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$$($(1)_SLICE)/pktbuf_slice.lef: $$($(1)_SLICE_LEF)
+$$(HANDOFF_$(1)_SLICE_DIR)/pktbuf_slice.lef: $$(HANDOFF_$(1)_SLICE_LEF)
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$$($(1)_SLICE)/pktbuf_slice.v: $$($(1)_SLICE_NETLIST)
+$$(HANDOFF_$(1)_SLICE_DIR)/pktbuf_slice.v: $$(HANDOFF_$(1)_SLICE_NETLIST)
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$$($(1)_TOP)/pktbuf.gds: $$($(1)_TOP_GDS)
+$$(HANDOFF_$(1)_TOP_DIR)/pktbuf.gds: $$(HANDOFF_$(1)_TOP_GDS)
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$$($(1)_TOP)/pktbuf.v: $$($(1)_TOP_NETLIST)
+$$(HANDOFF_$(1)_TOP_DIR)/pktbuf.v: $$(HANDOFF_$(1)_TOP_NETLIST)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # TOP ABSTRACT
-$$($(1)_DIR)/work/pktbuf_blocked.lef: $$($(1)_TOP_DB) flow/top/abstract.tcl
-	$$(call handoff_run,$$($(1)_DIR)/logs/abstract.log,flow/top/abstract.tcl,VIEW_DB=$$< VIEW_LEF=$$@)
+$$(HANDOFF_$(1)_DIR)/work/pktbuf_blocked.lef: $$(HANDOFF_$(1)_TOP_DB) flow/top/abstract.tcl
+	$$(call handoff_run,$$(HANDOFF_$(1)_DIR)/logs/abstract.log,flow/top/abstract.tcl,VIEW_DB=$$< VIEW_LEF=$$@)
 
-$$($(1)_TOP)/pktbuf.lef: $$($(1)_DIR)/work/pktbuf_blocked.lef $(HANDOFF_FLOW)/open_edge_pins.py
+$$(HANDOFF_$(1)_TOP_DIR)/pktbuf.lef: $$(HANDOFF_$(1)_DIR)/work/pktbuf_blocked.lef $(HANDOFF_FLOW)/open_edge_pins.py
 	@mkdir -p $$(@D)
 	$(PYTHON_EXE) $(HANDOFF_FLOW)/open_edge_pins.py --lef $$< --tech-lef $(TECH_LEF) --out $$@
 
 # TOP TIMING VIEWS
 # The top's SDC names the slow library's driving cells, which the timing model would count into every arc, so
 # the views are written from a copy without them.
-$$($(1)_DIR)/work/pktbuf_views.sdc: $(TOP_SDC)
+$$(HANDOFF_$(1)_DIR)/work/pktbuf_views.sdc: $(TOP_SDC)
 	@mkdir -p $$(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
 	@! grep -q set_driving_cell $$@ || { echo "$$@ still sets a driving cell"; exit 1; }
 
 # MANIFEST
-$$($(1)_DIR)/MANIFEST.tsv: $$(addprefix $$($(1)_DIR)/,$$($(1)_VIEWS)) $(HANDOFF_FLOW)/manifest.py
-	python3 $(HANDOFF_FLOW)/manifest.py --root $$($(1)_DIR) --out $$@ $$($(1)_VIEWS)
+$$(HANDOFF_$(1)_DIR)/MANIFEST.tsv: $$(addprefix $$(HANDOFF_$(1)_DIR)/,$$(HANDOFF_$(1)_VIEWS)) $(HANDOFF_FLOW)/manifest.py
+	python3 $(HANDOFF_FLOW)/manifest.py --root $$(HANDOFF_$(1)_DIR) --out $$@ $$(HANDOFF_$(1)_VIEWS)
 endef
 
 # Usage: $(call handoff_corner,REVISION,CORNER). The slice's flow writes its Liberty views one corner a session.
 # The top's are written here the same way, each with the slice's view of its corner.
 define handoff_corner
-$$($(1)_SLICE)/pktbuf_slice_$(2).lib: $$($(1)_SLICE_LIB_$(2))
+$$(HANDOFF_$(1)_SLICE_DIR)/pktbuf_slice_$(2).lib: $$(HANDOFF_$(1)_SLICE_LIB_$(2))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$$($(1)_SLICE)/pktbuf_slice_$(2).spef: $$($(1)_DIR)/work/pktbuf_slice.spef
+$$(HANDOFF_$(1)_SLICE_DIR)/pktbuf_slice_$(2).spef: $$(HANDOFF_$(1)_DIR)/work/pktbuf_slice.spef
 	@test "$(RC_MODELS)" = 1 || { echo "$(RC_RULES) holds $(RC_MODELS) RC models: extract each corner apart"; exit 1; }
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$$($(1)_TOP)/pktbuf_$(2).spef: $$($(1)_TOP_SPEF)
+$$(HANDOFF_$(1)_TOP_DIR)/pktbuf_$(2).spef: $$(HANDOFF_$(1)_TOP_SPEF)
 	@test "$(RC_MODELS)" = 1 || { echo "$(RC_RULES) holds $(RC_MODELS) RC models: extract each corner apart"; exit 1; }
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$$($(1)_TOP)/pktbuf_$(2).lib: $$($(1)_TOP_DB) $$($(1)_TOP_SPEF) $$($(1)_SLICE_LIB_$(2)) \
-  $$($(1)_DIR)/work/pktbuf_views.sdc flow/top/timing_view.tcl flow/top/clock_report.tcl flow/common/rc.tcl
+$$(HANDOFF_$(1)_TOP_DIR)/pktbuf_$(2).lib: $$(HANDOFF_$(1)_TOP_DB) $$(HANDOFF_$(1)_TOP_SPEF) $$(HANDOFF_$(1)_SLICE_LIB_$(2)) \
+  $$(HANDOFF_$(1)_DIR)/work/pktbuf_views.sdc flow/top/timing_view.tcl flow/top/clock_report.tcl flow/common/rc.tcl
 	@mkdir -p $$(@D)
-	$$(call handoff_run,$$($(1)_DIR)/logs/timing_view_$(2).log,flow/top/timing_view.tcl,CORNER=$(2) SIGNOFF_MODE=layout \
-	  VIEW_DB=$$($(1)_TOP_DB) VIEW_SPEF=$$($(1)_TOP_SPEF) VIEW_SLICE_LIB=$$($(1)_SLICE_LIB_$(2)) \
-	  VIEW_SDC=$$($(1)_DIR)/work/pktbuf_views.sdc VIEW_LIB=$$@)
+	$$(call handoff_run,$$(HANDOFF_$(1)_DIR)/logs/timing_view_$(2).log,flow/top/timing_view.tcl,CORNER=$(2) SIGNOFF_MODE=layout \
+	  VIEW_DB=$$(HANDOFF_$(1)_TOP_DB) VIEW_SPEF=$$(HANDOFF_$(1)_TOP_SPEF) VIEW_SLICE_LIB=$$(HANDOFF_$(1)_SLICE_LIB_$(2)) \
+	  VIEW_SDC=$$(HANDOFF_$(1)_DIR)/work/pktbuf_views.sdc VIEW_LIB=$$@)
 endef
 
 # Usage: $(call handoff_mode,REVISION,MODE). Each sign-off mode's constraints, written by the timer on the final
 # layout at the slow corner.
 define handoff_mode
-$$($(1)_SLICE)/pktbuf_slice_$(2).sdc: $$($(1)_SLICE_DB) $$($(1)_DIR)/work/pktbuf_slice.spef $(SLICE_SDC) flow/common/mode_sdc.tcl
+$$(HANDOFF_$(1)_SLICE_DIR)/pktbuf_slice_$(2).sdc: $$(HANDOFF_$(1)_SLICE_DB) $$(HANDOFF_$(1)_DIR)/work/pktbuf_slice.spef $(SLICE_SDC) flow/common/mode_sdc.tcl
 	@mkdir -p $$(@D)
-	$$(call handoff_run,$$($(1)_DIR)/logs/sdc_pktbuf_slice_$(2).log,flow/common/mode_sdc.tcl,CORNER=slow SIGNOFF_MODE=$(2) \
-	  VIEW_DB=$$($(1)_SLICE_DB) VIEW_SPEF=$$($(1)_DIR)/work/pktbuf_slice.spef VIEW_BLOCK_LIBS= VIEW_SDC=$(SLICE_SDC) MODE_SDC=$$@)
+	$$(call handoff_run,$$(HANDOFF_$(1)_DIR)/logs/sdc_pktbuf_slice_$(2).log,flow/common/mode_sdc.tcl,CORNER=slow SIGNOFF_MODE=$(2) \
+	  VIEW_DB=$$(HANDOFF_$(1)_SLICE_DB) VIEW_SPEF=$$(HANDOFF_$(1)_DIR)/work/pktbuf_slice.spef VIEW_BLOCK_LIBS= VIEW_SDC=$(SLICE_SDC) MODE_SDC=$$@)
 
-$$($(1)_TOP)/pktbuf_$(2).sdc: $$($(1)_TOP_DB) $$($(1)_TOP_SPEF) $$($(1)_SLICE_LIB_slow) $(TOP_SDC) flow/common/mode_sdc.tcl
+$$(HANDOFF_$(1)_TOP_DIR)/pktbuf_$(2).sdc: $$(HANDOFF_$(1)_TOP_DB) $$(HANDOFF_$(1)_TOP_SPEF) $$(HANDOFF_$(1)_SLICE_LIB_slow) $(TOP_SDC) flow/common/mode_sdc.tcl
 	@mkdir -p $$(@D)
-	$$(call handoff_run,$$($(1)_DIR)/logs/sdc_pktbuf_$(2).log,flow/common/mode_sdc.tcl,CORNER=slow SIGNOFF_MODE=$(2) \
-	  VIEW_DB=$$($(1)_TOP_DB) VIEW_SPEF=$$($(1)_TOP_SPEF) VIEW_BLOCK_LIBS=$$($(1)_SLICE_LIB_slow) \
+	$$(call handoff_run,$$(HANDOFF_$(1)_DIR)/logs/sdc_pktbuf_$(2).log,flow/common/mode_sdc.tcl,CORNER=slow SIGNOFF_MODE=$(2) \
+	  VIEW_DB=$$(HANDOFF_$(1)_TOP_DB) VIEW_SPEF=$$(HANDOFF_$(1)_TOP_SPEF) VIEW_BLOCK_LIBS=$$(HANDOFF_$(1)_SLICE_LIB_slow) \
 	  VIEW_SDC=$(TOP_SDC) MODE_SDC=$$@)
 endef
 
@@ -150,26 +150,26 @@ $(eval $(call handoff_sources,B0,$(B0_SLICE_RESULTS),$(B0_TOP_RESULTS)))
 $(foreach revision,A0 B0,\
   $(eval $(call handoff_revision,$(revision))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(revision),$(corner)))) \
-  $(foreach mode,$(sort $($(revision)_MODES_pktbuf_slice) $($(revision)_MODES_pktbuf)),\
+  $(foreach mode,$(sort $(HANDOFF_$(revision)_MODES_pktbuf_slice) $(HANDOFF_$(revision)_MODES_pktbuf)),\
     $(eval $(call handoff_mode,$(revision),$(mode)))))
 
-handoff: $(A0_DIR)/MANIFEST.tsv
+handoff: $(HANDOFF_A0_DIR)/MANIFEST.tsv
 
 # B0 has no rules that build its results here, so a missing one is named before anything starts.
-B0_SOURCES := B0_SLICE_DB B0_SLICE_DEF B0_SLICE_GDS B0_SLICE_NETLIST B0_SLICE_LEF \
-  $(foreach corner,$(HANDOFF_CORNERS),B0_SLICE_LIB_$(corner)) B0_TOP_DB B0_TOP_SPEF B0_TOP_GDS B0_TOP_NETLIST
+HANDOFF_B0_SOURCES := $(addprefix HANDOFF_B0_,SLICE_DB SLICE_DEF SLICE_GDS SLICE_NETLIST SLICE_LEF \
+  $(foreach corner,$(HANDOFF_CORNERS),SLICE_LIB_$(corner)) TOP_DB TOP_SPEF TOP_GDS TOP_NETLIST)
 
 handoff-b0:
 	@missing=0; \
-	$(foreach source,$(B0_SOURCES),test -s $($(source)) || { echo "handoff-b0: $(source) = $($(source)) is missing or empty"; missing=1; };) \
+	$(foreach source,$(HANDOFF_B0_SOURCES),test -s $($(source)) || { echo "handoff-b0: $(source) = $($(source)) is missing or empty"; missing=1; };) \
 	if [ $$missing = 1 ]; then echo "handoff-b0: give the B0 results with B0_SLICE_RESULTS and B0_TOP_RESULTS, or each file by its name above"; exit 1; fi
-	@$(MAKE) --no-print-directory $(B0_DIR)/MANIFEST.tsv
+	@$(MAKE) --no-print-directory $(HANDOFF_B0_DIR)/MANIFEST.tsv
 
 # PIN MAP
 # The pin tables of the integration notes, from the hand-off abstracts.
 .PHONY: pin-map
-pin-map: $(A0_DIR)/pin_map.rst
+pin-map: $(HANDOFF_A0_DIR)/pin_map.rst
 
-$(A0_DIR)/pin_map.rst: $(A0_TOP)/pktbuf.lef $(A0_SLICE)/pktbuf_slice.lef $(HANDOFF_FLOW)/pin_map.py
-	{ python3 $(HANDOFF_FLOW)/pin_map.py --lef $(A0_TOP)/pktbuf.lef --title "pktbuf"; echo; \
-	  python3 $(HANDOFF_FLOW)/pin_map.py --lef $(A0_SLICE)/pktbuf_slice.lef --title "pktbuf_slice"; } > $@
+$(HANDOFF_A0_DIR)/pin_map.rst: $(HANDOFF_A0_TOP_DIR)/pktbuf.lef $(HANDOFF_A0_SLICE_DIR)/pktbuf_slice.lef $(HANDOFF_FLOW)/pin_map.py
+	{ python3 $(HANDOFF_FLOW)/pin_map.py --lef $(HANDOFF_A0_TOP_DIR)/pktbuf.lef --title "pktbuf"; echo; \
+	  python3 $(HANDOFF_FLOW)/pin_map.py --lef $(HANDOFF_A0_SLICE_DIR)/pktbuf_slice.lef --title "pktbuf_slice"; } > $@
