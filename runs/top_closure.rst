@@ -175,6 +175,29 @@ point rather than over its 396 via arrays. The next section confirms it from the
 beside slice 0's node) carry part of the same effect. The grid was not changed after this run. Adding each slice's own drop (0.62% and 0.70%) to the top's at its node
 gives 4.70% and 7.28% against 3% (``make summed-drop``, which fails).
 
+Layout D: the refcount priority fix
+-----------------------------------
+
+The RTL of commit 4de1a52 gives raises priority over releases in the refcount unit's update arbiter (design
+review D3, one gate). The flow is layout C's, unchanged, and the slice is the same layout (its synthesis gave
+the same netlist, so no later slice stage ran again). The top's flow took nine minutes from synthesis to GDS.
+
+==================================  =================  ==============================================
+stage                               setup SS, hold FF  note
+==================================  =================  ==============================================
+tree, after repair                  -105.1, +5.4       estimate
+global route, after repair          +12.8, +5.4
+routed                              +25.0, -15.2
+second ECO round                    +24.4, +2.5 /      sign-off's extraction
+                                    +24.4, +5.2
+final report                        +24.4, +5.2        no net over the slew limit, skew 74.7 ps,
+                                                       insertion 564.4 ps (SS)
+flat timing, both levels            +24.2, +5.2        hierarchy skew 69.0 ps, insertion 558.7 ps
+==================================  =================  ==============================================
+
+Equivalence of the routed netlist to the RTL (both steps), scan shift through all 40 chains, the floorplan
+check and the targets pass on it.
+
 Where the solver draws the slices' current
 ------------------------------------------
 
