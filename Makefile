@@ -77,9 +77,10 @@ $(SLICE_NETLIST): $(SLICE_DIR)/synth.sum $(SLICE_DIR)/rtl.f
 
 # SLICE LAYOUT STAGES
 SLICE_FLOW := flow/slice
-# The netlist writer and the extraction serve single steps, so editing them must not redo the layout stages.
+# The netlist writer, the extraction and the hand-off's SDC writer serve single steps, so editing them must not redo
+# the layout stages.
 EXTRACT_TCL := flow/common/extract.tcl
-COMMON_TCL := $(filter-out flow/common/write_netlist.tcl $(EXTRACT_TCL),$(wildcard flow/common/*.tcl))
+COMMON_TCL := $(filter-out flow/common/write_netlist.tcl flow/common/mode_sdc.tcl $(EXTRACT_TCL),$(wildcard flow/common/*.tcl))
 slice_env  := RESULTS=$(SLICE_DIR) NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC) SIGNOFF_MODE=layout \
   SLICE_WIDTH=$(SLICE_WIDTH) SLICE_HEIGHT=$(SLICE_HEIGHT)
 slice_pnr   = @mkdir -p $(SLICE_DIR)/logs $(SLICE_DIR)/reports; \
