@@ -2,3 +2,10 @@
 # No delay goes to ends that already meet the margin. Without this, the padding of narrow ends added about 60%
 # to the slice's hold cells after the clock tree, and 30 cells an end on global routes.
 set hold_repair_options {-hold_missed_only}
+
+# ECO REPAIR
+# On a routed database the ECO's repair must not move placed cells, place the die again or touch the clock tree,
+# which laypnr's setup repair otherwise may do.
+set eco_repair_options {-skip_cell_moves -skip_placing_again -skip_last_gasp}
+# Setup repair of a patch in steps that change a few cells at a time, each timed.
+set eco_few_cells {-few_cells}
