@@ -101,3 +101,75 @@ b0-cells: $(foreach module,$(B0_CELL_MODULES),$(B0_CELLS_DIR)/a0/$(module)/resul
 	        flops[1], flops[2], area[1], area[2] }' \
 	      $(B0_CELLS_DIR)/a0/$$module/results.rpt $(B0_CELLS_DIR)/b0/$$module/results.rpt; \
 	  done; } | tee $(B0_CELLS_DIR)/cells.txt
+
+# B0 SLICE LAYOUT
+# The ECO starts from a copy of the routed A0 slice. A0_SLICE_DIR may name another build of it, since the
+# patch reads only its final database, DEF, netlist and parasitics.
+A0_SLICE_DIR       ?= $(SLICE_DIR)
+B0_SLICE_DIR       := $(B0_DIR)/slice
+B0_SLICE_START     := $(B0_SLICE_DIR)/start
+B0_SLICE_NETLIST   := $(B0_SLICE_DIR)/synth.v
+B0_SLICE_PATCH     := $(B0_SLICE_DIR)/patch.tcl
+B0_SLICE_FINAL_DEF := $(B0_SLICE_DIR)/6_final.def
+B0_SLICE_GDS       := $(B0_SLICE_DIR)/pktbuf_slice.gds
+B0_SLICE_ABSTRACT  := $(B0_SLICE_DIR)/abstract
+ECO_TCL            := eco/place_route.tcl
+b0_slice_env       := RESULTS=$(B0_SLICE_DIR) SDC_FILE=$(SLICE_SDC) SIGNOFF_MODE=layout
+b0_slice_pnr        = @mkdir -p $(B0_SLICE_DIR)/logs $(B0_SLICE_DIR)/reports; \
+  $(b0_slice_env) $(2) $(PNR_RUN) -log $(B0_SLICE_DIR)/logs/$(notdir $(basename $(1))).log $(1) > /dev/null \
+  || { tail -20 $(B0_SLICE_DIR)/logs/$(notdir $(basename $(1))).log; exit 1; }; \
+  grep -h "^FIGURE" $(B0_SLICE_DIR)/logs/$(notdir $(basename $(1))).log || true
+
+.PHONY: b0-slice synth-b0-slice patch-b0-slice eco-b0-slice finish-b0-slice gds-b0-slice abstract-b0-slice
+b0-slice: gds-b0-slice abstract-b0-slice
+synth-b0-slice: $(B0_SLICE_NETLIST)
+patch-b0-slice: $(B0_SLICE_PATCH)
+eco-b0-slice: $(B0_SLICE_DIR)/5_eco.odb
+finish-b0-slice: $(B0_SLICE_DIR)/6_final.odb
+gds-b0-slice: $(B0_SLICE_GDS)
+
+$(B0_SLICE_START)/6_final.%: $(A0_SLICE_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Synthesis of the B0 RTL, with the A0 slice's script and settings.
+$(eval $(call stage_sum,$(B0_SLICE_DIR)/synth.sum,$(B0_DIR)/slice_rtl.f $(SLICE_SDC) $(SYNTH_SCRIPT),$(LIBS_SLOW) $(DONT_USE)))
+$(B0_SLICE_NETLIST): $(B0_SLICE_DIR)/synth.sum $(B0_DIR)/rtl/.patched
+	@mkdir -p $(B0_SLICE_DIR)/reports/synth $(B0_SLICE_DIR)/logs
+	SIGNOFF_MODE=layout $(SYNTH_RUN) top=pktbuf_slice files=$(B0_DIR)/slice_rtl.f sdc=$(SLICE_SDC) \
+	  lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" libs="$(LIBS_SLOW)" dont_use="$(DONT_USE)" threads=$(THREADS) \
+	  out=$@ reports=$(B0_SLICE_DIR)/reports/synth > $(B0_SLICE_DIR)/logs/synth.log 2>&1
+	grep -E "^cells|^registers" $(B0_SLICE_DIR)/reports/synth/results.rpt
+
+# Functional patch: the changed registers' cones of the B0 netlist, written as database edits.
+$(B0_SLICE_PATCH): $(B0_SLICE_START)/6_final.v $(B0_SLICE_NETLIST) eco/cone_patch.py
+	@mkdir -p $(B0_SLICE_DIR)/reports
+	python3 eco/cone_patch.py --old $(B0_SLICE_START)/6_final.v --new $(B0_SLICE_NETLIST) --prefix eco_b0 \
+	  --tcl $@ --report $(B0_SLICE_DIR)/reports/patch.json
+
+# Layout stages: the patch placed and routed, then the A0 slice's finish, GDS merge, abstract and views.
+$(eval $(call stage_sum,$(B0_SLICE_DIR)/eco.sum,$(B0_SLICE_PATCH) $(B0_SLICE_START)/6_final.odb $(B0_SLICE_START)/6_final.spef $(SLICE_SDC) eco/slice_b0.tcl $(ECO_TCL) $(SLICE_STAGE_TCL) $(COMMON_TCL)))
+$(B0_SLICE_DIR)/5_eco.odb $(B0_SLICE_DIR)/5_eco.def &: $(B0_SLICE_DIR)/eco.sum
+	$(call b0_slice_pnr,eco/slice_b0.tcl,ECO_START=$(B0_SLICE_START)/6_final.odb ECO_START_SPEF=$(B0_SLICE_START)/6_final.spef ECO_PATCH=$(B0_SLICE_PATCH))
+
+$(eval $(call stage_sum,$(B0_SLICE_DIR)/finish.sum,$(B0_SLICE_DIR)/5_eco.def $(SLICE_SDC) $(SLICE_FLOW)/finish.tcl checks/flow_figures.tcl $(SLICE_STAGE_TCL) $(COMMON_TCL)))
+$(B0_SLICE_DIR)/6_final.odb $(B0_SLICE_FINAL_DEF) $(B0_SLICE_DIR)/6_final.v $(B0_SLICE_DIR)/6_final.spef &: $(B0_SLICE_DIR)/finish.sum
+	$(call b0_slice_pnr,$(SLICE_FLOW)/finish.tcl)
+
+$(B0_SLICE_GDS): $(B0_SLICE_FINAL_DEF) flow/common/merge_gds.py
+	$(PYTHON_EXE) flow/common/merge_gds.py --def $< --top pktbuf_slice --out $@ \
+	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+	  > $(B0_SLICE_DIR)/logs/gds.log 2>&1 || { tail -20 $(B0_SLICE_DIR)/logs/gds.log; exit 1; }
+	tail -3 $(B0_SLICE_DIR)/logs/gds.log
+
+abstract-b0-slice: $(B0_SLICE_ABSTRACT)/pktbuf_slice.lef $(foreach corner,slow fast typical,$(B0_SLICE_ABSTRACT)/pktbuf_slice_$(corner).lib)
+
+$(B0_SLICE_ABSTRACT)/pktbuf_slice.lef: $(B0_SLICE_FINAL_DEF) $(SLICE_FLOW)/abstract.tcl
+	$(call b0_slice_pnr,$(SLICE_FLOW)/abstract.tcl)
+
+# One corner a session, as for A0.
+$(B0_SLICE_ABSTRACT)/pktbuf_slice_%.lib: $(B0_SLICE_FINAL_DEF) $(SLICE_FLOW)/timing_view.tcl $(SLICE_FLOW)/clock_report.tcl
+	@mkdir -p $(B0_SLICE_DIR)/logs
+	@CORNER=$* SDC_NO_DRIVERS=1 $(b0_slice_env) $(PNR_RUN) -log $(B0_SLICE_DIR)/logs/timing_view_$*.log \
+	  $(SLICE_FLOW)/timing_view.tcl > /dev/null || { tail -20 $(B0_SLICE_DIR)/logs/timing_view_$*.log; exit 1; }
+	@grep -h "^FIGURE" $(B0_SLICE_DIR)/logs/timing_view_$*.log || true
