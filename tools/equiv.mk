@@ -74,6 +74,17 @@ equiv-slice: $(EQUIV_ROOT)/slice/inputs/netlist.v $(EQUIV_ROOT)/slice/inputs/ref
 	@$(call equiv_job,slice,pktbuf_slice,reference.v,netlist.v,clk,on,free)
 	@$(call equiv_verdict,slice,0)
 
+# B0 SLICE
+# The slice after the B0 ECO against the B0 RTL, in the same job as the A0 slice.
+B0_SLICE_RTL_FILES := $(patsubst rtl/%,$(B0_DIR)/rtl/%,$(SLICE_RTL_FILES))
+$(eval $(call equiv_inputs,b0-slice,pktbuf_slice,$(B0_SLICE_FINAL_DEF),$(B0_SLICE_RTL_FILES),$(MACROS),\
+  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(LIBS_SLOW)))
+
+.PHONY: equiv-b0-slice
+equiv-b0-slice: $(EQUIV_ROOT)/b0-slice/inputs/netlist.v $(EQUIV_ROOT)/b0-slice/inputs/reference.v $(EQUIV_JOB)
+	@$(call equiv_job,b0-slice,pktbuf_slice,reference.v,netlist.v,clk,on,free)
+	@$(call equiv_verdict,b0-slice,0)
+
 # TOP
 # The slices are black boxes here, compared at their pins. With two clocks the control rule is off, so pulses
 # on clocks and the crossings from apb_pclk go unchecked here.
