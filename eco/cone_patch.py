@@ -6,24 +6,52 @@ import random
 import re
 import sys
 
-WIDTH = 2048
+WIDTH = 16384
 ONES = (1 << WIDTH) - 1
-OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
+OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 IGNORED_INPUTS = {"CLK", "clk", "SE", "SI"}
 SEQUENTIAL = ("DFF", "SDF", "ICG", "fakeram", "fakeregfile")
 TRANSPARENT = ("BUF", "HB")
 DEAD_SWEEP_KEEP = ("TAPCELL", "FILLER", "DECAP")
 
 
+PIN_DIRECTIONS = {}
+
+
+def read_lef_directions(paths):
+    # Pin directions of every macro in the given LEF files, for blocks and memories whose pins carry no
+    # standard names.
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin:
+                PIN_DIRECTIONS.setdefault(macro, {})[pin] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+
+
 def family(cell):
     return re.sub(r"x\d+(p\d+)?(f|DC)?_ASAP7_75t_(L|R|SL)$", "", cell)
 
 
+def is_block(cell):
+    return cell in PIN_DIRECTIONS and not re.search(r"_ASAP7_75t_", cell)
+
+
 def is_sequential(cell):
-    return cell.startswith(SEQUENTIAL)
+    return cell.startswith(SEQUENTIAL) or is_block(cell)
 
 
 def is_output(cell, pin):
+    if is_block(cell):
+        return PIN_DIRECTIONS[cell].get(re.sub(r"\[\d+\]$", "", pin), PIN_DIRECTIONS[cell].get(pin)) == "OUTPUT"
     return pin in OUTPUT_PINS or (cell.startswith(("fakeram", "fakeregfile")) and pin.startswith("rd_out"))
 
 
@@ -118,6 +146,10 @@ def gate_value(cell, pin, values):
     if name == "FA":
         a, b, c = values["A"], values["B"], values["CI"]
         return invert((a & b) | (a & c) | (b & c)) if pin == "CON" else invert(a ^ b ^ c)
+    if name in ("MAJ", "MAJI"):
+        a, b, c = values["A"], values["B"], values["C"]
+        majority = (a & b) | (a & c) | (b & c)
+        return majority if name == "MAJ" else invert(majority)
     if name == "HA":
         a, b = values["A"], values["B"]
         return invert(a & b) if pin == "CON" else invert(a ^ b)
@@ -156,8 +188,11 @@ def gate_value(cell, pin, values):
     raise ValueError(f"no function for {cell}")
 
 
+SEED = 0
+
+
 def leaf_value(key):
-    return random.Random(repr(key)).getrandbits(WIDTH)
+    return random.Random(f"{SEED} {key!r}").getrandbits(WIDTH)
 
 
 def simulate(netlist, overrides=None):
@@ -262,6 +297,7 @@ class Patch:
         self.prefix = prefix
         self.old_value = simulate(old)
         self.new_value = simulate(new)
+        self.old_functions = set(self.old_value.values())
         self.blocked = set()
 
     def through(self, net):
@@ -313,41 +349,106 @@ class Patch:
             found.append((name, pin))
         return found
 
+    def cone(self, net, limit=400):
+        # Nets of the new netlist in the fan-in of NET, nearest first, up to LIMIT.
+        found = [net]
+        seen = {net}
+        for current in found:
+            if len(found) >= limit:
+                break
+            if current not in self.new.driver:
+                continue
+            name, _ = self.new.driver[current]
+            if is_sequential(self.new.master(name)):
+                continue
+            for input_net in self.new.inputs(name).values():
+                if input_net not in seen:
+                    seen.add(input_net)
+                    found.append(input_net)
+        return found
+
+    def build_cost(self, net, free, memo):
+        # New cells needed to build NET: nets of old function or already chosen cost nothing.
+        if net in memo:
+            return memo[net]
+        memo[net] = 0
+        value = self.new_value.get(net)
+        if value in self.old_functions or net in free or net not in self.new.driver:
+            return 0
+        name, _ = self.new.driver[net]
+        if is_sequential(self.new.master(name)):
+            return 0
+        memo[net] = 1 + sum(self.build_cost(x, free, memo) for x in self.new.inputs(name).values())
+        return memo[net]
+
     def pair(self, changed):
         # Walk each changed root down both netlists. A gate of the same kind in the old layout is kept and may get
-        # new inputs; where the kinds differ, the pin takes a net built from the new netlist.
+        # new inputs. Where the kinds differ, the old gate is still kept if one new input gives it the new function,
+        # the cheapest such net of the new netlist being taken. Otherwise the pin takes a net built from the new
+        # netlist. Every visited pin records the function it expects.
         self.pairs = {}
         self.expect = {}
         self.substitute = {}
-        self.pin_map = {}
+        self.function_of = {}
+        chosen = set()
+        memo = {}
+
+        def keep(old_name, new_value):
+            self.pairs[old_name] = True
+            self.function_of[old_name] = new_value
 
         def visit(load, old_net, new_net):
-            self.expect[load] = new_net
-            if self.old_value[old_net] == self.new_value[new_net]:
+            target = self.new_value[new_net]
+            self.expect[load] = target
+            if self.old_value[old_net] == target:
                 return
             old_driver = self.old.driver.get(self.through(old_net))
             new_driver = self.new.driver.get(self.new_through(new_net))
-            if old_driver and new_driver:
+            if old_driver:
                 old_name, old_pin = old_driver
-                new_name, new_pin = new_driver
                 old_cell = self.old.master(old_name)
-                new_cell = self.new.master(new_name)
-                if (
-                    not is_sequential(old_cell)
-                    and not is_sequential(new_cell)
-                    and old_name not in self.blocked
-                    and family(old_cell) == family(new_cell)
-                    and old_pin == new_pin
-                    and self.pairs.get(old_name, new_name) == new_name
-                ):
-                    if old_name in self.pairs:
-                        return
-                    mapping = pair_pins(self.old.inputs(old_name), self.new.inputs(new_name), self.old_value, self.new_value)
-                    if mapping is not None:
-                        self.pairs[old_name] = new_name
-                        self.pin_map[old_name] = mapping
-                        for old_input, new_input in mapping:
-                            visit((old_name, old_input), self.old.net(old_name, old_input), self.new.net(new_name, new_input))
+                usable = not is_sequential(old_cell) and old_name not in self.blocked
+                if usable and old_name in self.pairs:
+                    if self.function_of[old_name].get(old_pin) != target:
+                        self.substitute[load] = new_net
+                    return
+                if usable and new_driver:
+                    new_name, new_pin = new_driver
+                    new_cell = self.new.master(new_name)
+                    if not is_sequential(new_cell) and family(old_cell) == family(new_cell) and old_pin == new_pin:
+                        mapping = pair_pins(self.old.inputs(old_name), self.new.inputs(new_name), self.old_value,
+                                            self.new_value)
+                        if mapping is not None:
+                            keep(old_name, {pin: self.new_value[net] for pin, net in self.new.cells[new_name][1].items()
+                                            if is_output(new_cell, pin)})
+                            for old_input, new_input in mapping:
+                                visit((old_name, old_input), self.old.net(old_name, old_input),
+                                      self.new.net(new_name, new_input))
+                            return
+                outputs = [pin for pin in self.old.cells[old_name][1] if is_output(old_cell, pin)]
+                if usable and len(outputs) == 1:
+                    inputs = self.old.inputs(old_name)
+                    values = {pin: self.old_value[net] for pin, net in inputs.items()}
+                    best = None
+                    for pin in sorted(inputs):
+                        for candidate in self.cone(new_net):
+                            trial = dict(values)
+                            trial[pin] = self.new_value[candidate]
+                            if gate_value(old_cell, old_pin, trial) != target:
+                                continue
+                            cost = self.build_cost(candidate, chosen, memo)
+                            if best is None or cost < best[0]:
+                                best = (cost, pin, candidate)
+                    if best is not None:
+                        cost, pin, candidate = best
+                        keep(old_name, {old_pin: target})
+                        chosen.add(candidate)
+                        memo.clear()
+                        for other, net in inputs.items():
+                            if other == pin:
+                                visit((old_name, other), net, candidate)
+                            else:
+                                self.expect[(old_name, other)] = self.old_value[net]
                         return
             self.substitute[load] = new_net
 
@@ -355,17 +456,19 @@ class Patch:
             visit(load, old_net, new_net)
 
     def consistent(self):
-        # A kept gate whose function changes must feed only pins that expect the new function.
+        # A kept gate whose function changes must feed only pins that expect the new function, and a pin that keeps
+        # its old net must not be fed by a kept gate whose function changes.
         bad = set()
-        for old_name, new_name in self.pairs.items():
+        for old_name in self.pairs:
             cell, pins = self.old.cells[old_name]
             for pin, net in pins.items():
                 if not is_output(cell, pin):
                     continue
-                new_net = self.new.net(new_name, pin)
+                value = self.function_of[old_name].get(pin)
                 for load in self.logic_loads(net):
-                    wanted = self.expect.get(load)
-                    if wanted is None or self.new_value[wanted] != self.new_value[new_net]:
+                    if load in self.substitute:
+                        continue
+                    if self.expect.get(load) != value:
                         bad.add(old_name)
         self.blocked |= bad
         return not bad
@@ -409,6 +512,8 @@ class Builder:
         return f"{self.patch.prefix}_{kind}_{next(self.counter)}"
 
     def build(self, new_net):
+        # Old nets are taken by function. New nets follow the new netlist by name, its buffers included, so that a
+        # new net of many loads keeps the tree that synthesis gave it.
         if new_net in self.net_of:
             return self.net_of[new_net]
         value = self.patch.new_value.get(new_net)
@@ -421,10 +526,8 @@ class Builder:
         name, pin = self.new.driver[new_net]
         cell, pins = self.new.cells[name]
         net = self.name("net")
+        self.net_of[new_net] = net
         if is_sequential(cell):
-            # A register may feed its own cone, so its output is known before its input is built.
-            self.net_of[new_net] = net
-            self.available[value] = net
             self.created[name] = [cell, {pin: net}]
             self.new_registers.append(name)
             self.created[name][1]["D"] = self.build(pins["D"])
@@ -434,20 +537,15 @@ class Builder:
         if complement in self.available:
             inverter = self.name("cell")
             self.created[inverter] = ["INVx1_ASAP7_75t_L", {"A": self.available[complement], "Y": net}]
-            self.net_of[new_net] = net
-            self.available[value] = net
             return net
         inputs = {input_pin: self.build(input_net) for input_pin, input_net in self.new.inputs(name).items()}
         instance = self.name("cell")
         self.created[instance] = [cell, {pin: net, **inputs}]
-        self.net_of[new_net] = net
-        self.available[value] = net
         for output_pin, output_net in pins.items():
             if is_output(cell, output_pin) and output_pin != pin:
                 other = self.name("net")
                 self.created[instance][1][output_pin] = other
                 self.net_of[output_net] = other
-                self.available[self.patch.new_value[output_net]] = other
         return net
 
 
@@ -580,7 +678,9 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--netlist", help="patched netlist, for the simulation check and equivalence")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--lefs", nargs="*", default=[], help="LEF views of the macros and blocks")
     args = parser.parse_args()
+    read_lef_directions(args.lefs)
 
     old = Netlist(args.old)
     new = Netlist(args.new)
@@ -616,17 +716,21 @@ def main():
     connect, removed = edits(patch, builder)
 
     # CHECK
-    # The patched netlist must give every root the new netlist's function.
+    # Signatures that agree can still hide a rare difference, so the patched netlist is simulated again from
+    # leaves drawn anew, and must give every root the new netlist's function.
+    global SEED
     result = patched_netlist(patch, builder, connect, removed)
-    result_value = simulate(result)
-    mismatches = []
-    for key, new_net in new_roots.items():
-        old_key = key
-        net = result.cells[key[0]][1].get(key[1]) if key[0] != "port" else key[1]
-        if key[0] != "port" and key[0] in builder.new_registers:
-            net = result.cells[key[0]][1].get("D")
-        if net is None or result_value.get(net) != patch.new_value[new_net]:
-            mismatches.append(key)
+    result_roots = roots(result)
+    mismatches = set()
+    for seed in (1, 2):
+        SEED = seed
+        result_value = simulate(result)
+        new_value = simulate(new)
+        for key, new_net in new_roots.items():
+            net = result_roots.get(key)
+            if net is None or result_value.get(net) != new_value[new_net]:
+                mismatches.add(key)
+    mismatches = sorted(mismatches)
     clock_roots = {name: clock_root(new, name) for name in builder.new_registers}
     write_tcl(args.tcl, patch, builder, connect, removed, clock_roots)
 

@@ -121,7 +121,7 @@ b0_slice_pnr        = @mkdir -p $(B0_SLICE_DIR)/logs $(B0_SLICE_DIR)/reports; \
   grep -h "^FIGURE" $(B0_SLICE_DIR)/logs/$(notdir $(basename $(1))).log || true
 
 .PHONY: b0-slice synth-b0-slice patch-b0-slice eco-b0-slice finish-b0-slice gds-b0-slice abstract-b0-slice
-b0-slice: gds-b0-slice abstract-b0-slice
+b0-slice: gds-b0-slice abstract-b0-slice $(B0_SLICE_START)/6_final.def
 synth-b0-slice: $(B0_SLICE_NETLIST)
 patch-b0-slice: $(B0_SLICE_PATCH)
 eco-b0-slice: $(B0_SLICE_DIR)/5_eco.odb
@@ -173,3 +173,100 @@ $(B0_SLICE_ABSTRACT)/pktbuf_slice_%.lib: $(B0_SLICE_FINAL_DEF) $(SLICE_FLOW)/tim
 	@CORNER=$* SDC_NO_DRIVERS=1 $(b0_slice_env) $(PNR_RUN) -log $(B0_SLICE_DIR)/logs/timing_view_$*.log \
 	  $(SLICE_FLOW)/timing_view.tcl > /dev/null || { tail -20 $(B0_SLICE_DIR)/logs/timing_view_$*.log; exit 1; }
 	@grep -h "^FIGURE" $(B0_SLICE_DIR)/logs/timing_view_$*.log || true
+
+# ECO BUDGET
+# Cells added plus cells resized, at most 400, and cells moved, at most 2,000, from the frozen check of a B0 level's
+# sign-off run. ECO_BUDGET_REPORT names the run's report.
+ECO_BUDGET_SLICE ?= $(BUILD)/signoff/pktbuf_slice_b0.frozen/report.json
+ECO_BUDGET_TOP   ?= $(BUILD)/signoff/pktbuf_b0.frozen/report.json
+
+.PHONY: eco-budget-slice eco-budget-top eco-budget-bad
+eco-budget-slice:
+	python3 checks/eco_budget.py $(ECO_BUDGET_SLICE)
+
+eco-budget-top:
+	python3 checks/eco_budget.py $(ECO_BUDGET_TOP)
+
+# 390 added and 20 resized, each under the bound alone, must fail on their sum.
+eco-budget-bad:
+	@mkdir -p $(BUILD)
+	@if python3 checks/eco_budget.py tests/cases/eco_budget_bad/report.json > $(BUILD)/eco_budget_bad.log 2>&1; then \
+	  echo "GATE FAIL eco_budget_bad: 410 changed cells passed"; exit 1; fi
+	@grep -q "= 410 (at most 400)" $(BUILD)/eco_budget_bad.log
+	@echo "eco_budget_bad: 390 added and 20 resized fail the budget, as they should"
+
+# B0 TOP LAYOUT
+# The same steps on a copy of the routed A0 top, which holds the four slices through the B0 slice's views: its
+# Liberty for timing, its GDS for the merge and its abstract, with the pins opened as for A0, for extraction.
+A0_TOP_DIR       ?= $(TOP_DIR)
+B0_TOP_DIR       := $(B0_DIR)/top
+B0_TOP_START     := $(B0_TOP_DIR)/start
+B0_TOP_NETLIST   := $(B0_TOP_DIR)/synth.v
+B0_TOP_PATCH     := $(B0_TOP_DIR)/patch.tcl
+B0_TOP_SLICE_LEF := $(B0_TOP_DIR)/pktbuf_slice.lef
+B0_TOP_FINAL_DEF := $(B0_TOP_DIR)/6_final.def
+B0_TOP_GDS       := $(B0_TOP_DIR)/pktbuf.gds
+B0_SLICE_LIBS    := $(B0_SLICE_ABSTRACT)/pktbuf_slice_slow.lib $(B0_SLICE_ABSTRACT)/pktbuf_slice_fast.lib
+b0_top_env       := SIGNOFF_MODE=layout TOP_DIR=$(B0_TOP_DIR) TOP_SDC=$(TOP_SDC) SLICE_LEF=$(B0_TOP_SLICE_LEF) \
+  SLICE_LIB_SLOW=$(B0_SLICE_ABSTRACT)/pktbuf_slice_slow.lib SLICE_LIB_FAST=$(B0_SLICE_ABSTRACT)/pktbuf_slice_fast.lib
+# The A0 top's finish and report stages set eight threads of their own, so they are held to THREADS cores here.
+b0_top_pnr        = @mkdir -p $(B0_TOP_DIR)/logs $(B0_TOP_DIR)/reports; \
+  $(b0_top_env) $(2) taskset -c 0-$$(($(THREADS) - 1)) $(PNR_RUN) -log $(B0_TOP_DIR)/logs/$(notdir $(basename $(1))).log $(1) \
+  > /dev/null || { tail -20 $(B0_TOP_DIR)/logs/$(notdir $(basename $(1))).log; exit 1; }; \
+  grep -h "^FIGURE" $(B0_TOP_DIR)/logs/$(notdir $(basename $(1))).log || true
+
+.PHONY: b0-top synth-b0-top patch-b0-top eco-b0-top finish-b0-top report-b0-top gds-b0-top
+b0-top: gds-b0-top report-b0-top $(B0_TOP_START)/6_final.def
+synth-b0-top: $(B0_TOP_NETLIST)
+patch-b0-top: $(B0_TOP_PATCH)
+eco-b0-top: $(B0_TOP_DIR)/5_eco2.odb
+finish-b0-top: $(B0_TOP_DIR)/6_final.odb
+report-b0-top: $(B0_TOP_DIR)/reports/final_setup_slow.rpt
+gds-b0-top: $(B0_TOP_GDS)
+
+$(B0_TOP_START)/6_final.%: $(A0_TOP_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(B0_TOP_SLICE_LEF): $(B0_SLICE_ABSTRACT)/pktbuf_slice.lef $(B0_SLICE_FINAL_DEF) $(TOP_FLOW)/open_pins.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(TOP_FLOW)/open_pins.py --lef $< --def $(B0_SLICE_FINAL_DEF) --out $@
+
+# Synthesis of the B0 RTL with the A0 top's script and settings, the slices as black boxes.
+$(eval $(call stage_sum,$(B0_TOP_DIR)/synth.sum,$(B0_DIR)/rtl.f $(TOP_SDC) $(SYNTH_SCRIPT) $(B0_SLICE_ABSTRACT)/pktbuf_slice.lef $(B0_SLICE_ABSTRACT)/pktbuf_slice_slow.lib,$(LIBS_SLOW) $(DONT_USE)))
+$(B0_TOP_NETLIST): $(B0_TOP_DIR)/synth.sum $(B0_DIR)/rtl/.patched
+	@mkdir -p $(B0_TOP_DIR)/reports/synth $(B0_TOP_DIR)/logs
+	SIGNOFF_MODE=layout $(SYNTH_RUN) top=pktbuf files=$(B0_DIR)/rtl.f sdc=$(TOP_SDC) \
+	  lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(B0_SLICE_ABSTRACT)/pktbuf_slice.lef" \
+	  libs="$(LIBS_SLOW) $(B0_SLICE_ABSTRACT)/pktbuf_slice_slow.lib" dont_use="$(DONT_USE)" threads=$(THREADS) \
+	  out=$@ reports=$(B0_TOP_DIR)/reports/synth > $(B0_TOP_DIR)/logs/synth.log 2>&1
+	grep -E "^cells|^registers" $(B0_TOP_DIR)/reports/synth/results.rpt
+
+$(B0_TOP_PATCH): $(B0_TOP_START)/6_final.v $(B0_TOP_NETLIST) eco/cone_patch.py
+	@mkdir -p $(B0_TOP_DIR)/reports
+	python3 eco/cone_patch.py --old $(B0_TOP_START)/6_final.v --new $(B0_TOP_NETLIST) --prefix eco_b0 \
+	  --lefs $(MACRO_LEFS) $(B0_SLICE_ABSTRACT)/pktbuf_slice.lef --tcl $@ --report $(B0_TOP_DIR)/reports/patch.json
+
+$(eval $(call stage_sum,$(B0_TOP_DIR)/eco.sum,$(B0_TOP_PATCH) $(B0_TOP_START)/6_final.odb $(B0_TOP_START)/6_final.spef $(B0_SLICE_LIBS) $(TOP_SDC) eco/top_b0.tcl $(ECO_TCL) $(PNR_OPTIONS) $(TOP_FLOW)/libraries.tcl $(COMMON_TCL)))
+$(B0_TOP_DIR)/5_eco2.odb $(B0_TOP_DIR)/5_eco2.def &: $(B0_TOP_DIR)/eco.sum
+	$(call b0_top_pnr,eco/top_b0.tcl,ECO_START=$(B0_TOP_START)/6_final.odb ECO_START_SPEF=$(B0_TOP_START)/6_final.spef ECO_PATCH=$(B0_TOP_PATCH))
+
+$(eval $(call stage_sum,$(B0_TOP_DIR)/finish.sum,$(B0_TOP_DIR)/5_eco2.def $(TOP_SDC) $(TOP_FLOW)/finish.tcl checks/flow_figures.tcl $(B0_SLICE_LIBS)))
+$(B0_TOP_DIR)/6_final.odb $(B0_TOP_FINAL_DEF) $(B0_TOP_DIR)/6_final.v &: $(B0_TOP_DIR)/finish.sum
+	$(call b0_top_pnr,$(TOP_FLOW)/finish.tcl)
+
+# Parasitics extracted apart, as sign-off extracts them, then the A0 top's report on them.
+$(B0_TOP_DIR)/6_final.spef: $(B0_TOP_FINAL_DEF) $(B0_TOP_SLICE_LEF) $(EXTRACT_TCL)
+	@mkdir -p $(B0_TOP_DIR)/logs
+	EXTRACT_DEF=$(B0_TOP_FINAL_DEF) EXTRACT_SPEF=$@ EXTRACT_LEFS=$(B0_TOP_SLICE_LEF) $(OPENROAD_RUN) \
+	  -log $(B0_TOP_DIR)/logs/extract.log $(EXTRACT_TCL) > /dev/null || { tail -20 $(B0_TOP_DIR)/logs/extract.log; exit 1; }
+
+$(B0_TOP_DIR)/reports/final_setup_slow.rpt: $(B0_TOP_DIR)/6_final.odb $(B0_TOP_DIR)/6_final.spef $(TOP_FLOW)/report.tcl
+	$(call b0_top_pnr,$(TOP_FLOW)/report.tcl)
+
+$(B0_TOP_GDS): $(B0_TOP_FINAL_DEF) $(B0_SLICE_GDS) $(B0_TOP_SLICE_LEF) flow/common/merge_gds.py
+	$(PYTHON_EXE) flow/common/merge_gds.py --def $< --top pktbuf --out $@ \
+	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(B0_TOP_SLICE_LEF) \
+	  --gds $(B0_SLICE_GDS) $(CELL_GDS) --empty fake > $(B0_TOP_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(B0_TOP_DIR)/logs/gds.log; exit 1; }
+	tail -3 $(B0_TOP_DIR)/logs/gds.log

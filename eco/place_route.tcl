@@ -146,9 +146,27 @@ proc eco_nearest_clock_leaf {block register root} {
 }
 
 # SCAN STITCHING
-# The new registers go into the chain of the nearest stitched register P, between P and its successor S, in
-# the order of a walk from P to the nearest next one. S may read P through buffers, so its SI net is moved to
-# the first new register as it is.
+# Chains keep to one clock port, so a new register joins the chain of the nearest stitched register P of its own
+# clock port, between P and its successor S, in the order of a walk from P to the nearest next one. S may read P
+# through buffers, so its SI net is moved to the first new register as it is.
+proc eco_clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
 proc eco_scan_source {net} {
     for {set depth 0} {$depth < 16} {incr depth} {
         set driver ""
@@ -162,65 +180,79 @@ proc eco_scan_source {net} {
     return ""
 }
 
-proc eco_stitch_registers {block registers scan_enable} {
+proc eco_stitch_registers {block registers} {
     set successor [dict create]
+    set ports [dict create]
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $registers $inst] >= 0} continue
         set net [[$inst findITerm SI] getNet]
         if {$net eq "NULL"} continue
         set source [eco_scan_source $net]
-        if {$source ne ""} { dict set successor [$source getName] $inst }
+        if {$source eq ""} continue
+        dict set successor [$source getName] $inst
+        set clock [[$source findITerm CLK] getNet]
+        if {![dict exists $ports [$clock getName]]} { dict set ports [$clock getName] [eco_clock_port $clock] }
     }
 
-    set xs [lmap register $registers { lindex [$register getLocation] 0 }]
-    set ys [lmap register $registers { lindex [$register getLocation] 1 }]
-    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set previous ""
-    set best_distance inf
-    dict for {name next} $successor {
-        lassign [[$block findInst $name] getLocation] x y
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$distance < $best_distance} {
-            set previous [$block findInst $name]
-            set best_distance $distance
-        }
-    }
-    set next [dict get $successor [$previous getName]]
-
-    set order {}
-    set left $registers
-    set here $previous
-    while {[llength $left] > 0} {
-        lassign [$here getLocation] hx hy
-        set nearest [lindex $left 0]
-        set nearest_distance inf
-        foreach register $left {
-            lassign [$register getLocation] x y
-            set distance [expr {abs($x - $hx) + abs($y - $hy)}]
-            if {$distance < $nearest_distance} {
-                set nearest $register
-                set nearest_distance $distance
-            }
-        }
-        lappend order $nearest
-        set left [lsearch -all -inline -exact -not $left $nearest]
-        set here $nearest
+    set groups [dict create]
+    foreach register $registers {
+        dict lappend groups [eco_clock_port [[$register findITerm CLK] getNet]] $register
     }
 
     set touched {}
-    set enable [[$previous findITerm SE] getNet]
-    set chain_net [[$next findITerm SI] getNet]
-    lappend touched $enable $chain_net
-    foreach register $order {
-        [$register findITerm SE] connect $enable
-        [$register findITerm SI] connect $chain_net
-        set chain_net [[$register findITerm QN] getNet]
-        lappend touched $chain_net
+    dict for {port group} $groups {
+        set xs [lmap register $group { lindex [$register getLocation] 0 }]
+        set ys [lmap register $group { lindex [$register getLocation] 1 }]
+        set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set previous ""
+        set best_distance inf
+        dict for {name next} $successor {
+            set inst [$block findInst $name]
+            if {[dict get $ports [[[$inst findITerm CLK] getNet] getName]] ne $port} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$distance < $best_distance} {
+                set previous $inst
+                set best_distance $distance
+            }
+        }
+        if {$previous eq ""} { error "no stitched register of clock $port" }
+        set next [dict get $successor [$previous getName]]
+
+        set order {}
+        set left $group
+        set here $previous
+        while {[llength $left] > 0} {
+            lassign [$here getLocation] hx hy
+            set nearest [lindex $left 0]
+            set nearest_distance inf
+            foreach register $left {
+                lassign [$register getLocation] x y
+                set distance [expr {abs($x - $hx) + abs($y - $hy)}]
+                if {$distance < $nearest_distance} {
+                    set nearest $register
+                    set nearest_distance $distance
+                }
+            }
+            lappend order $nearest
+            set left [lsearch -all -inline -exact -not $left $nearest]
+            set here $nearest
+        }
+
+        set enable [[$previous findITerm SE] getNet]
+        set chain_net [[$next findITerm SI] getNet]
+        lappend touched $enable $chain_net
+        foreach register $order {
+            [$register findITerm SE] connect $enable
+            [$register findITerm SI] connect $chain_net
+            set chain_net [[$register findITerm QN] getNet]
+            lappend touched $chain_net
+        }
+        [$next findITerm SI] disconnect
+        [$next findITerm SI] connect $chain_net
+        puts "eco scan: [llength $order] registers of $port between [$previous getName] and [$next getName]"
     }
-    [$next findITerm SI] disconnect
-    [$next findITerm SI] connect $chain_net
-    puts "eco scan: [llength $order] registers between [$previous getName] and [$next getName]"
     return $touched
 }
 
@@ -228,7 +260,7 @@ proc eco_stitch_registers {block registers scan_enable} {
 # Nets that lost every pin go. The wires of every net whose pins changed or moved are destroyed, and the router
 # takes them again. If the router stops at a pin without access (DRT-1231) on a net that was not touched, that
 # net's wires are destroyed too and it runs once more.
-proc eco_route {block nets insts reports tag} {
+proc eco_route {block nets insts reports tag top_layer} {
     set seen [dict create]
     set routed 0
     foreach inst $insts {
@@ -248,7 +280,7 @@ proc eco_route {block nets insts reports tag} {
     puts "FIGURE eco_${tag}_nets_rerouted $routed"
     global_route -end_incremental -congestion_report_file $reports/congestion_$tag.rpt
 
-    set options [list -output_drc $reports/${tag}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1]
+    set options [list -output_drc $reports/${tag}_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1]
     if {[catch {detailed_route {*}$options} message]} {
         if {![string match *DRT-1231* $message]} { error $message }
         puts "eco route: $message"

@@ -41,10 +41,10 @@ foreach entry $eco_registers {
     lappend eco_nets $leaf
     puts "eco register [$register getName] on clock leaf [$leaf getName]"
 }
-lappend eco_nets {*}[eco_stitch_registers $block [lmap entry $eco_registers { lindex $entry 0 }] [get_nets scan_en]]
+lappend eco_nets {*}[eco_stitch_registers $block [lmap entry $eco_registers { lindex $entry 0 }]]
 
 # ROUTE
-eco_route $block $eco_nets $new_insts $reports eco
+eco_route $block $eco_nets $new_insts $reports eco M6
 
 # SLACK AFTER, REPAIR OF THE TOUCHED PATHS
 # A repair round runs only where the patch left a miss. Setup is repaired first by sizing the new cells alone,
@@ -57,18 +57,18 @@ eco_slack_figures patched $reports
 if {[sta::worst_slack -max -corner slow] < 0 || [sta::worst_slack -min -corner fast] < 0} {
     global_route -start_incremental
     set before_repair [eco_masters $block]
+    set_opt_config {*}$eco_opt_config
     eco_hold_cells $block $new_insts 1
     repair_timing -setup -skip_buffering -skip_gate_cloning {*}$eco_repair_options
     puts "FIGURE eco_sized_setup_wns_slow_ps [format %.1f [sta::worst_slack -max -corner slow]]"
     if {[sta::worst_slack -max -corner slow] < 0} {
-        set free [concat $new_insts [eco_path_insts $block slow]]
-        eco_hold_cells $block $free 1
-        repair_timing -setup -skip_buffering -skip_gate_cloning {*}$eco_repair_options
-        puts "FIGURE eco_path_sized_setup_wns_slow_ps [format %.1f [sta::worst_slack -max -corner slow]]"
+        repair_timing -setup {*}$eco_repair_options
+        puts "FIGURE eco_buffered_setup_wns_slow_ps [format %.1f [sta::worst_slack -max -corner slow]]"
     }
     if {[sta::worst_slack -max -corner slow] < 0} {
-        repair_timing -setup -skip_gate_cloning {*}$eco_repair_options
-        puts "FIGURE eco_buffered_setup_wns_slow_ps [format %.1f [sta::worst_slack -max -corner slow]]"
+        eco_hold_cells $block [concat $new_insts [eco_path_insts $block slow]] 1
+        repair_timing -setup {*}$eco_repair_options
+        puts "FIGURE eco_path_repaired_setup_wns_slow_ps [format %.1f [sta::worst_slack -max -corner slow]]"
     }
     eco_hold_cells $block $new_insts 0
     unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
@@ -83,7 +83,7 @@ if {[sta::worst_slack -max -corner slow] < 0 || [sta::worst_slack -min -corner f
             if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [$iterm getNet] }
         }
     }
-    eco_route $block $touched $changed $reports repair
+    eco_route $block $touched $changed $reports repair M6
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $::env(RESULTS)/5_eco_patch.spef
     read_spef $::env(RESULTS)/5_eco_patch.spef

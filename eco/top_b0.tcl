@@ -1,0 +1,99 @@
+# DESIGN
+source flow/top/libraries.tcl
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+source flow/common/rc.tcl
+set_dont_use $::env(DONT_USE)
+source $::env(PNR_OPTIONS)
+source eco/place_route.tcl
+set block [ord::get_db_block]
+set reports $::env(TOP_DIR)/reports
+file mkdir $reports
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# SLACK BEFORE
+# The A0 top's parasitics as its report read them, with the B0 slice's views. The constraints follow the wires,
+# as in the A0 report, because the port budgets count from the register nearest the mean clock arrival.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_START_SPEF)
+}
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+eco_slack_figures start $reports
+
+# FUNCTIONAL PATCH
+remove_fillers
+set masters_before [eco_masters $block]
+global_route -start_incremental
+source $::env(ECO_PATCH)
+global_connect
+puts "FIGURE eco_new_cells [llength $eco_cells]"
+puts "FIGURE eco_new_registers [llength $eco_registers]"
+puts "FIGURE eco_removed_cells [llength $eco_removed]"
+
+# PLACEMENT OF THE NEW CELLS
+set new_insts [concat $eco_cells [lmap entry $eco_registers { lindex $entry 0 }]]
+eco_seed_locations $new_insts
+eco_legalize $block $new_insts
+
+# CLOCK AND SCAN OF THE NEW REGISTERS
+foreach entry $eco_registers {
+    lassign $entry register root
+    set leaf [eco_nearest_clock_leaf $block $register $root]
+    [$register findITerm CLK] connect $leaf
+    lappend eco_nets $leaf
+    puts "eco register [$register getName] on clock leaf [$leaf getName]"
+}
+lappend eco_nets {*}[eco_stitch_registers $block [lmap entry $eco_registers { lindex $entry 0 }]]
+
+# ROUTE
+eco_route $block $eco_nets $new_insts $reports eco M7
+
+# SLACK AFTER, REPAIR OF THE TOUCHED PATHS
+# As in the slice: the new cells are sized first with every other cell held, then the cells of the failing
+# paths are freed, and buffers come last.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(TOP_DIR)/5_eco_patch.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(TOP_DIR)/5_eco_patch.spef
+}
+eco_slack_figures patched $reports
+if {[sta::worst_slack -max -corner slow] < 0 || [sta::worst_slack -min -corner fast] < 0} {
+    global_route -start_incremental
+    set before_repair [eco_masters $block]
+    set_opt_config {*}$eco_opt_config
+    eco_hold_cells $block $new_insts 1
+    repair_timing -setup -skip_buffering -skip_gate_cloning {*}$eco_repair_options
+    puts "FIGURE eco_sized_setup_wns_slow_ps [format %.1f [sta::worst_slack -max -corner slow]]"
+    if {[sta::worst_slack -max -corner slow] < 0} {
+        eco_hold_cells $block [concat $new_insts [eco_path_insts $block slow]] 1
+        repair_timing -setup -skip_buffering -skip_gate_cloning {*}$eco_repair_options
+        puts "FIGURE eco_path_sized_setup_wns_slow_ps [format %.1f [sta::worst_slack -max -corner slow]]"
+    }
+    if {[sta::worst_slack -max -corner slow] < 0} {
+        repair_timing -setup {*}$eco_repair_options
+        puts "FIGURE eco_buffered_setup_wns_slow_ps [format %.1f [sta::worst_slack -max -corner slow]]"
+    }
+    eco_hold_cells $block $new_insts 0
+    unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+    repair_timing -hold -hold_margin 5 {*}$hold_repair_options
+    set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+    set changed [eco_changed_insts $block $before_repair]
+    puts "FIGURE eco_repair_cells [llength $changed]"
+    eco_legalize $block $changed
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [$iterm getNet] }
+        }
+    }
+    eco_route $block $touched $changed $reports repair M7
+}
+
+# CELL COUNTS
+eco_count_figures $block $masters_before
+
+# SAVE
+# Named as the A0 top's last repair round, so that the A0 finish and report stages read it.
+write_db $::env(TOP_DIR)/5_eco2.odb
+write_def $::env(TOP_DIR)/5_eco2.def
