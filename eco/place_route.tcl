@@ -68,10 +68,10 @@ proc eco_hold_cells {block insts hold} {
     }
 }
 
-# Cells on the worst path to each endpoint that misses setup at CORNER.
-proc eco_path_insts {block corner} {
+# Cells on the worst path to each endpoint whose setup slack at CORNER is under MARGIN.
+proc eco_path_insts {block corner {margin 0}} {
     set names [dict create]
-    foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
         foreach point [get_property $path points] {
             set cell [get_cells -quiet -of_objects [get_property $point pin]]
             if {$cell ne ""} { dict set names [get_property $cell full_name] 1 }
