@@ -499,9 +499,9 @@ such cycle no read asks for the bank, so no aged write takes a bank from a read 
 the new rule. The run ``core_reset`` releases a count of 0 once, with the release it holds across the
 reset, which B0 drops, and in the run ``multicast`` a raise and a release of one handle wait together in
 nine cycles. Neither run reads the count or ``STATUS`` bit 4 afterwards, so both pass on either
-revision, and the new rules are left to the B0 bench. The two B0 configurations hold what the function
-checks need, and the layout's files, the slice's views, the supply feed and the ``[frozen]`` tables come
-with the B0 layouts.
+revision, and the new rules are left to the B0 bench. The two B0 configurations also name the B0
+layouts, the slice's views, the supply feed and the ``[frozen]`` tables, with goals on the cells that
+each ECO changes and moves.
 
 Protocol models
 ---------------
