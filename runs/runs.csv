@@ -42,3 +42,6 @@ top_layout_a_wire_length,top,finish,16.0,0.0,2.1,,0,,,2026-12-21
 top_layout_b_north_strip,top,finish,9.5,0.0,4.2,,0,,,2026-12-21
 top_layout_c_north_strip_no_eco3,top,finish,18.3,0.0,5.1,,0,,,2026-12-21
 top_layout_c_signoff_timing,top,signoff,17.7,0.0,5.0,,,,,2026-12-21
+b0_slice_eco,slice,finish,18.0,0.0,6.5,,0,,,2026-12-21
+b0_slice_eco_signoff_timing,slice,signoff,27.6,,6.4,,,,,2026-12-21
+b0_top_eco,top,finish,3.9,0.0,5.2,,0,,,2026-12-21
