@@ -88,9 +88,13 @@ groups                       verdict     lines
 frozen                       PASS        pins, outline, clock tree: 0 changes; 8 listed new sinks
 equiv                        ERROR       4 of 14945 registers undecided, all ``check_syndrome`` bits of the
                                          ECC trees, which the ECO does not touch; no register differs
-routing                      see below
-slack, corners, electrical   see below
+routing                      PASS        6 of 6 items, wire length 596,970 um
+slack, corners, electrical   PASS        setup +27.6 ps, hold +6.4 ps; 36, 11 and 13 items
 ===========================  ==========  ====================================================================
+
+``make equiv-b0-slice`` proves the final netlist equal to the B0 RTL (eqcheck, exit 0, 73 s), and
+``make check-scan-slice SLICE_SCAN_DEF=build/b0/slice/6_final.def`` shifts through all eight chains with no
+wrong bit, chain 3 now 1,875 registers long.
 
 The frozen check gives ``cells_added 541``, ``cells_resized 0``, ``cells_moved 3``, ``cells_removed 187`` and
 ``nets_rerouted 1437``. ``make eco-budget-slice`` fails on it (541 against 400) and the miss stands in
@@ -100,4 +104,4 @@ The B0 slice's timing view asks 57 to 122 ps of setup at ``rd1_index[3]`` where 
 so the top reads the slice inputs later. The top's ECO record gives what that costs there.
 
 Not run: the bench, gate-level simulation, mutants and coverage on the B0 layout, DRC, LVS, antennas, the grid,
-power and drop, the clock audits, crossings, and the scan shift of the new chain.
+placement, power and drop, the clock audits and crossings.

@@ -56,11 +56,27 @@ router violations                                      0             0
 The start and patched columns are the ECO stage's own reading (A0 parasitics, then the layout tool's
 extraction), the last the report's. The ECO added 104 cells and resized 15, within the budget of 400.
 
-Sign-off
---------
+Sign-off and own checks
+-----------------------
 
-Each group ran alone on the final layout, with ``--only`` and its own folder under ``build/signoff``. The
-results are in the table of ``runs/b0_slice_eco.rst``'s companion rows in ``runs/runs.csv`` and below.
+Each sign-off group ran alone on the final layout, with ``--only`` and its own folder under ``build/signoff``:
+
+===========================  ==========  ====================================================================
+groups                       verdict     lines
+===========================  ==========  ====================================================================
+frozen                       PASS        pins, outline, clock tree: 0 changes; 3 listed new sinks
+goals                        (partial)   ``eco_cells_changed`` 119 and ``cells_moved`` 5 pass; the
+                                         throughput and die area goals have no figure in such a run
+===========================  ==========  ====================================================================
+
+The frozen check gives ``cells_added 104``, ``cells_resized 15``, ``cells_moved 5``, ``cells_removed 64`` and
+``nets_rerouted 420``, and ``make eco-budget-top`` passes on it (119 against 400).
+
+Our flat timing of both B0 levels (``make flat-timing`` with the ``FLAT_*`` files of ``build/b0``) passes at
+both corners: setup +3.6 ps at SS on ``u_rd_engine1.slice_rd_index[6]`` into slice 1's read queue, hold +5.2 ps
+at FF, insertion 559.7 ps at most and 69.9 ps of skew across the hierarchy at SS. The scan shift through all 40
+chains of the B0 top and its slices passes with no wrong bit. Against A0, top chain 2 holds two registers more
+(3,291), the APB chain one more (58) and each slice chain 3 eight more (1,877 with the top's stage registers).
 
 Not run: the bench, gate-level simulation, mutants and coverage on the B0 layout, DRC, LVS, antennas, the grid,
-power and drop, the clock audits, crossings, flat timing of both B0 levels, and the scan shift of the new chains.
+placement, power and drop, the clock audits and crossings.
