@@ -101,7 +101,18 @@ The frozen check gives ``cells_added 541``, ``cells_resized 0``, ``cells_moved 3
 ``signoff/pending``.
 
 The B0 slice's timing view asks 57 to 122 ps of setup at ``rd1_index[3]`` where the A0 view asked -21 to 44 ps,
-so the top reads the slice inputs later. The top's ECO record gives what that costs there.
+so the top reads the slice inputs later. The patch takes an old net of the right function from a delay cell
+before a buffer, to keep the hold cells in front of its new loads, and here that puts five loads on one
+``HB2xp67`` (80.5 ps) ahead of the new slot multiplexer::
+
+    v input9268/Y (BUFx2_ASAP7_75t_R)           30.4
+    v hold19973/Y (HB2xp67_ASAP7_75t_R)         80.5   fanout 5
+    v eco_b0_cell_469/Y (AO332x1_ASAP7_75t_SL)  46.9
+    v _085823_/Y (AO21x1_ASAP7_75t_R)           35.1
+    v hold19215/Y (HB1xp67_ASAP7_75t_R)         31.6
+    146.7 slack (MET) in the slice
+
+The slice still meets its own budget, and the top's ECO record gives what it costs there.
 
 Not run: the bench, gate-level simulation, mutants and coverage on the B0 layout, DRC, LVS, antennas, the grid,
 placement, power and drop, the clock audits and crossings.

@@ -76,7 +76,7 @@ Our flat timing of both B0 levels (``make flat-timing`` with the ``FLAT_*`` file
 both corners: setup +3.6 ps at SS on ``u_rd_engine1.slice_rd_index[6]`` into slice 1's read queue, hold +5.2 ps
 at FF, insertion 559.7 ps at most and 69.9 ps of skew across the hierarchy at SS. The scan shift through all 40
 chains of the B0 top and its slices passes with no wrong bit. Against A0, top chain 2 holds two registers more
-(3,291), the APB chain one more (58) and each slice chain 3 eight more (1,877 with the top's stage registers).
+(3,291), the APB chain one more (58) and each slice's chain 3 eight more (1,877 with the top's stage registers).
 
 Not run: the bench, gate-level simulation, mutants and coverage on the B0 layout, DRC, LVS, antennas, the grid,
 placement, power and drop, the clock audits and crossings.
