@@ -614,7 +614,6 @@ def tcl_word(text):
 
 
 def write_tcl(path, patch, builder, connect, removed, clock_roots):
-    old = patch.old
     lines = ["set block [ord::get_db_block]", "set db [ord::get_db]", "set eco_cells {}", "set eco_registers {}",
              "set eco_nets {}", "set eco_removed {}", ""]
     new_nets = sorted({net for cell, pins in builder.created.values() for net in pins.values()
@@ -643,14 +642,13 @@ def write_tcl(path, patch, builder, connect, removed, clock_roots):
         if name == "port":
             raise ValueError(f"output port {pin} would need a new driver")
         lines.append(f"set iterm [[$block findInst {tcl_word(name)}] findITerm {tcl_word(pin)}]")
-        lines.append(f"lappend eco_nets [$iterm getNet]")
-        lines.append(f"$iterm disconnect")
+        lines.append("lappend eco_nets [$iterm getNet]")
+        lines.append("$iterm disconnect")
         lines.append(f"$iterm connect [$block findNet {tcl_word(net)}]")
         lines.append(f"lappend eco_nets [$block findNet {tcl_word(net)}]")
     lines.append("")
     lines.append("# DEAD CELLS")
     for name in sorted(removed):
-        cell, pins = old.cells[name]
         lines.append(f"set inst [$block findInst {tcl_word(name)}]")
         lines.append("foreach iterm [$inst getITerms] { if {[$iterm getNet] ne \"NULL\"} { lappend eco_nets [$iterm getNet] } }")
         lines.append(f"lappend eco_removed {tcl_word(name)}")
@@ -676,7 +674,6 @@ def main():
     parser.add_argument("--new", required=True, help="netlist synthesized from the new RTL")
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--tcl", required=True)
-    parser.add_argument("--netlist", help="patched netlist, for the simulation check and equivalence")
     parser.add_argument("--report", required=True)
     parser.add_argument("--lefs", nargs="*", default=[], help="LEF views of the macros and blocks")
     args = parser.parse_args()
