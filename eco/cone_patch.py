@@ -613,6 +613,12 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+def database_name(name):
+    # The database keeps the brackets of a flattened name escaped, as the netlist reader stored the A0 registers,
+    # so that a new register is written to DEF, Verilog and SPEF under one name.
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
 def write_tcl(path, patch, builder, connect, removed, clock_roots):
     lines = ["set block [ord::get_db_block]", "set db [ord::get_db]", "set eco_cells {}", "set eco_registers {}",
              "set eco_nets {}", "set eco_removed {}", ""]
@@ -627,7 +633,7 @@ def write_tcl(path, patch, builder, connect, removed, clock_roots):
         master = cell
         if name in builder.new_registers:
             master = re.sub(r"^DFFHQN", "SDFH", cell)
-        lines.append(f"set inst [odb::dbInst_create $block [$db findMaster {master}] {tcl_word(name)}]")
+        lines.append(f"set inst [odb::dbInst_create $block [$db findMaster {master}] {tcl_word(database_name(name))}]")
         for pin, net in sorted(pins.items()):
             if pin == "CLK":
                 continue
