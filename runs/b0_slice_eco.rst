@@ -38,6 +38,12 @@ patterns showed the same three. Two different functions had agreed on all 2,048 
 over 16,384 patterns and checks the result from two fresh draws; it found one more changed root (206 for 205)
 and sign-off finds no differing register.
 
+The new registers first took their names from the B0 netlist as they stand there (``u_arbiter.bank_age[0]...``),
+while the database holds the A0 registers with their brackets escaped. The top's sign-off timing then found the
+parasitics of such names missing (``STA-1650 ... net u_apb_core.status_seen\[4\]$_DFF_P_ not found``). The
+patch now gives new registers the escaped form, both levels were built again with the same figures, and every
+check below ran on those builds.
+
 Timing and the repair
 ---------------------
 
