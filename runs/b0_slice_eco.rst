@@ -92,10 +92,12 @@ Each group ran alone on the final layout, with ``--only`` and its own folder und
 groups                       verdict     lines
 ===========================  ==========  ====================================================================
 frozen                       PASS        pins, outline, clock tree: 0 changes; 8 listed new sinks
-equiv                        ERROR       4 of 14945 registers undecided, all ``check_syndrome`` bits of the
+goals                        FAIL        ``eco_cells_changed`` 541 against 400, listed open
+equiv                        OPEN        4 of 14945 registers undecided, all ``check_syndrome`` bits of the
                                          ECC trees, which the ECO does not touch; no register differs
 routing                      PASS        6 of 6 items, wire length 596,970 um
-slack, corners, electrical   PASS        setup +27.6 ps, hold +6.4 ps; 36, 11 and 13 items
+slack, corners, electrical,  PASS        setup +27.6 ps, hold +6.4 ps; 36, 11, 13 and 3 items
+parasitics
 ===========================  ==========  ====================================================================
 
 ``make equiv-b0-slice`` proves the final netlist equal to the B0 RTL (eqcheck, exit 0, 73 s), and
