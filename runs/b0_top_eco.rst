@@ -68,6 +68,7 @@ frozen                       PASS        pins, outline, clock tree: 0 changes; 3
 goals                        (partial)   ``eco_cells_changed`` 119 and ``cells_moved`` 5 pass; the
                                          throughput and die area goals have no figure in such a run
 equiv                        PASS        6 of 6 items, the final netlist against the B0 synthesis
+routing                      PASS        6 of 6 items, wire length 3,019,700 um, 25 minutes
 slack, corners, electrical,  PASS        setup +3.8 ps (func, SS), hold +5.2 ps (func, FF); 36, 11, 13 and
 parasitics                               3 items, 44 minutes with one timing session at a time
 ===========================  ==========  ====================================================================
