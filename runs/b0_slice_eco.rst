@@ -100,7 +100,7 @@ slack, corners, electrical,  PASS        setup +27.6 ps, hold +6.4 ps; 36, 11, 1
 parasitics
 ===========================  ==========  ====================================================================
 
-``make equiv-b0-slice`` proves the final netlist equal to the B0 RTL (eqcheck, exit 0, 73 s), and
+``make equiv-b0-slice`` proves the final netlist equal to the B0 RTL (the equivalence checker, exit 0, 62 s), and
 ``make check-scan-slice SLICE_SCAN_DEF=build/b0/slice/6_final.def`` shifts through all eight chains with no
 wrong bit, chain 3 now 1,875 registers long.
 
