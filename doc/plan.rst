@@ -501,8 +501,8 @@ the new rule. The run ``core_reset`` releases a count of 0 once, with the releas
 reset, which B0 drops, but reads neither the count nor ``STATUS`` bit 4 afterwards. In the run
 ``multicast`` a raise and a release of one handle wait together only on counts of 1 or more, which both
 revisions treat alike. Both runs therefore pass on either revision, and the new rules are left to the B0
-bench. The two B0 configurations hold what the function checks need, and the layout's files, the slice's
-views, the supply feed and the ``[frozen]`` tables come with the B0 layouts.
+bench. The two B0 configurations also name the B0 layouts, the slice's views, the supply feed and the
+``[frozen]`` tables, with goals on the cells that each ECO changes and moves.
 
 Protocol models
 ---------------
