@@ -11,6 +11,8 @@ PNR     := laypnr
 PNR_RUN := $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 PNR_OPTIONS := tools/pnr_options.tcl
 export PNR_OPTIONS
+ECO_OPTIONS := tools/eco_options.tcl
+export ECO_OPTIONS
 
 # SIMULATION
 SIM     := poppy
