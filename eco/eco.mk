@@ -148,7 +148,7 @@ $(B0_SLICE_PATCH): $(B0_SLICE_START)/6_final.v $(B0_SLICE_NETLIST) eco/cone_patc
 	  --tcl $@ --report $(B0_SLICE_DIR)/reports/patch.json
 
 # Layout stages: the patch placed and routed, then the A0 slice's finish, GDS merge, abstract and views.
-$(eval $(call stage_sum,$(B0_SLICE_DIR)/eco.sum,$(B0_SLICE_PATCH) $(B0_SLICE_START)/6_final.odb $(B0_SLICE_START)/6_final.spef $(SLICE_SDC) eco/slice_b0.tcl $(ECO_TCL) $(SLICE_STAGE_TCL) $(COMMON_TCL)))
+$(eval $(call stage_sum,$(B0_SLICE_DIR)/eco.sum,$(B0_SLICE_PATCH) $(B0_SLICE_START)/6_final.odb $(B0_SLICE_START)/6_final.spef $(SLICE_SDC) eco/slice_b0.tcl $(ECO_TCL) $(ECO_OPTIONS) $(SLICE_STAGE_TCL) $(COMMON_TCL)))
 $(B0_SLICE_DIR)/5_eco.odb $(B0_SLICE_DIR)/5_eco.def &: $(B0_SLICE_DIR)/eco.sum
 	$(call b0_slice_pnr,eco/slice_b0.tcl,ECO_START=$(B0_SLICE_START)/6_final.odb ECO_START_SPEF=$(B0_SLICE_START)/6_final.spef ECO_PATCH=$(B0_SLICE_PATCH))
 
@@ -247,7 +247,7 @@ $(B0_TOP_PATCH): $(B0_TOP_START)/6_final.v $(B0_TOP_NETLIST) eco/cone_patch.py
 	python3 eco/cone_patch.py --old $(B0_TOP_START)/6_final.v --new $(B0_TOP_NETLIST) --prefix eco_b0 \
 	  --lefs $(MACRO_LEFS) $(B0_SLICE_ABSTRACT)/pktbuf_slice.lef --tcl $@ --report $(B0_TOP_DIR)/reports/patch.json
 
-$(eval $(call stage_sum,$(B0_TOP_DIR)/eco.sum,$(B0_TOP_PATCH) $(B0_TOP_START)/6_final.odb $(B0_TOP_START)/6_final.spef $(B0_SLICE_LIBS) $(TOP_SDC) eco/top_b0.tcl $(ECO_TCL) $(PNR_OPTIONS) $(TOP_FLOW)/libraries.tcl $(COMMON_TCL)))
+$(eval $(call stage_sum,$(B0_TOP_DIR)/eco.sum,$(B0_TOP_PATCH) $(B0_TOP_START)/6_final.odb $(B0_TOP_START)/6_final.spef $(B0_SLICE_LIBS) $(TOP_SDC) eco/top_b0.tcl $(ECO_TCL) $(PNR_OPTIONS) $(ECO_OPTIONS) $(TOP_FLOW)/libraries.tcl $(COMMON_TCL)))
 $(B0_TOP_DIR)/5_eco2.odb $(B0_TOP_DIR)/5_eco2.def &: $(B0_TOP_DIR)/eco.sum
 	$(call b0_top_pnr,eco/top_b0.tcl,ECO_START=$(B0_TOP_START)/6_final.odb ECO_START_SPEF=$(B0_TOP_START)/6_final.spef ECO_PATCH=$(B0_TOP_PATCH))
 

@@ -7,6 +7,7 @@ set_propagated_clock [all_clocks]
 source flow/common/rc.tcl
 set_dont_use $::env(DONT_USE)
 source $::env(PNR_OPTIONS)
+source $::env(ECO_OPTIONS)
 source eco/place_route.tcl
 set block [ord::get_db_block]
 set reports $::env(RESULTS)/reports

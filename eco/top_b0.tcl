@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source flow/common/rc.tcl
 set_dont_use $::env(DONT_USE)
 source $::env(PNR_OPTIONS)
+source $::env(ECO_OPTIONS)
 source eco/place_route.tcl
 set block [ord::get_db_block]
 set reports $::env(TOP_DIR)/reports
