@@ -47,3 +47,5 @@ b0_slice_eco_signoff_timing,slice,signoff,27.6,,6.4,,,,,2026-12-21
 b0_top_eco,top,finish,3.9,0.0,5.2,,0,,,2026-12-21
 b0_flat_timing,both,signoff,3.6,0.0,5.2,,,,,2026-12-21
 b0_top_eco_signoff_timing,top,signoff,3.8,,5.2,,,,,2026-12-21
+top_layout_d_refcount_fix,top,finish,24.4,0.0,5.2,,0,,,2026-12-21
+top_layout_d_signoff_timing,top,signoff,24.9,0.0,5.2,,,,,2026-12-21

@@ -53,6 +53,70 @@ reads of one port and full write queues in slice 0 (run record *Slice mutants: t
 mutants to the bar. Its drc sample is the whole run's default draw, 94 of 468 windows; no other draw ran on this
 layout.
 
+Layouts of commit 4de1a52
+-------------------------
+
+The RTL of commit 4de1a52 gives raises priority over releases in the refcount unit. The flow of commit c5830bc
+built both levels on it; the slice's synthesis gave the same netlist, so its layout is the one before, byte for
+byte.
+
+Slice
+~~~~~
+
+The bench and the refcount unit that the slice's function checks read changed, so the slice ran whole again with
+``--record`` at commit 9b15f5c on 7 cores, in 18 minutes, and gave SIGNOFF PASS with the same figures::
+
+    PASS  lvs          7 of 7 items passed, 165 s
+    PASS  slack        36 of 36 items passed, 207 s
+    PASS  bench        15 of 15 items passed, 423 s
+    PASS  routing      6 of 6 items passed, 606 s
+    PASS  ir           2 of 2 items passed, 862 s
+    PASS  drc          3 of 3 items passed, 910 s
+    PASS  mutants      2 of 2 items passed, 1052 s
+    PASS  sdc          20 of 20 items passed, 1098 s
+    SIGNOFF PASS pktbuf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top
+~~~
+
+The top's whole run started at commit ded9b8e on 12 cores with ``--record``. Its checks reported in this order
+before the kernel ended the sign-off process for memory at about 156 minutes, while our own ``--only
+power,ir,macros`` run and a B0 timing run shared the machine (the process held 19.3 GB; the three timing sessions
+beside it about 30 GB)::
+
+    PASS  bench        16 of 16 items passed, 167 s
+    PASS  coverage     3 of 3 items passed, 242 s
+    PASS  equiv        6 of 6 items passed, 268 s
+    PASS  rtl          6 of 6 items passed, 356 s
+    PASS  placement    4 of 4 items passed, 427 s
+    PASS  gatesim      24 of 24 items passed, 612 s
+    PASS  mutants      2 of 2 items passed, 828 s
+    PASS  crossings    7 of 7 items passed, 1076 s
+    PASS  lvs          7 of 7 items passed, 2560 s
+    PASS  drc          3 of 3 items passed, 3335 s
+    PASS  grid         7 of 7 items passed, 4360 s
+    PASS  electrical   13 of 13 items passed, 6007 s
+    PASS  parasitics   3 of 3 items passed, 6010 s
+    PASS  slack        36 of 36 items passed, 6013 s
+    PASS  corners      11 of 11 items passed, 6013 s
+    PASS  power        4 of 4 items passed, 8785 s
+
+Size, structure, design and lock passed as well. Its worst slacks, read from its reports: setup +24.9 ps at SS
+and hold +5.2 ps at FF in the func mode, and hold +5.2 ps at FF in the shift mode. The mutants: 28 of 30 caught,
+17 of 20 in control logic. The run had written no report when it was ended, so nothing was recorded.
+
+The checks that it had not reported ran afterwards with ``--only``, each in its own folder, at commit a40252e:
+
+==============================================  ================================================================
+run                                             result
+==============================================  ================================================================
+``--only power,ir,macros``                      power PASS (657.8 mW), macros PASS, ir OPEN at 4.08% (VDD) and
+                                                6.58% (VSS), the ``pktbuf:ir`` row
+``--only clocks,sdc,constrained,``              LATE_RESULT
+``exceptions,routing,levels``
+``--only lock,design,bench,coverage``           PASS, lines 99.6%, branches 98.7%
+==============================================  ================================================================
+
 Top of commit c5830bc
 ---------------------
 

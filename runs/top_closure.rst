@@ -196,7 +196,24 @@ flat timing, both levels            +24.2, +5.2        hierarchy skew 69.0 ps, i
 ==================================  =================  ==============================================
 
 Equivalence of the routed netlist to the RTL (both steps), scan shift through all 40 chains, the floorplan
-check and the targets pass on it.
+check and the targets pass on it. In sign-off (run record *Whole sign-off of both levels*) setup at SS reads
++24.9 ps and hold at FF +5.2 ps, within 0.5 ps of the final report, and every check passes except the drop:
+
+==========================================  ================  ===============================================
+drop, layout D                              VDD / VSS         where
+==========================================  ================  ===============================================
+sign-off, ``--only ir``, all nodes          4.08 / 6.58%      the slices' nodes, as on layout C
+sign-off, the top's own cells               2.05 / 1.81%      ``clock_u_slice0_3`` beside slice 0's node (VDD)
+stand-in ``make top-drop``, all nodes       2.02 / 1.77%      ``clkbuf_leaf_36_clock_cluster_0_4`` (25.488,
+                                                              120.690), a clock leaf at the spine's west end
+stand-in, slice nodes with the slice's own  1.96 / 1.80%      u_slice0
+==========================================  ================  ===============================================
+
+The stand-in's VDD miss is new on this layout (1.72% on layout C). On a 10 um grid of bins over the spine's west
+end, the cells at x = 20 to 30 um read 0.95 to 2.02%, against 0.2 to 0.6% at x = 10 to 20 um and 0.4 to 1.4% at
+x = 30 to 40 um, all along y = 114 to 150 um. So the band draws from rails whose stacks are farther apart than
+elsewhere, and the clock leaf buffer that this layout placed there (34 uW) lifts it over 2%. Sign-off reads the
+same cell at 1.995%. We have not yet traced which stacks are missing there, and the grid is unchanged.
 
 Where the solver draws the slices' current
 ------------------------------------------
@@ -234,7 +251,8 @@ VSS          1.78%           0.89 to 1.09%                    1.59 to 1.80% (sli
 ===========  ==============  ===============================  ===============================
 
 ``make top-drop-bad`` raises u_slice3's VSS node by 20 mV in a copy of the study and fails on it (3.75% and
-4.45%). The grid was not changed for this: the figures are of the same layout.
+4.45%). The grid was not changed for this: the figures are of the same layout. On layout D the run's current
+file reads the same (104.1 mA into the middle nodes, 73.9 mA into the ends, at most 0.77 mA elsewhere).
 
 Not checked
 -----------
