@@ -211,9 +211,13 @@ stand-in, slice nodes with the slice's own  1.96 / 1.80%      u_slice0
 
 The stand-in's VDD miss is new on this layout (1.72% on layout C). On a 10 um grid of bins over the spine's west
 end, the cells at x = 20 to 30 um read 0.95 to 2.02%, against 0.2 to 0.6% at x = 10 to 20 um and 0.4 to 1.4% at
-x = 30 to 40 um, all along y = 114 to 150 um. So the band draws from rails whose stacks are farther apart than
-elsewhere, and the clock leaf buffer that this layout placed there (34 uW) lifts it over 2%. Sign-off reads the
-same cell at 1.995%. We have not yet traced which stacks are missing there, and the grid is unchanged.
+x = 30 to 40 um, all along y = 114 to 150 um. The rails' stacks there stand 4.4 and 6.4 um apart, as over the
+rest of the spine (62 VDD stacks in each 1 um column of stacks from y = 114 to 150 um). What differs is the load:
+the cells in the 10 x 36 um band draw 1.42 mW by the run's power list, against 0.44 and 0.57 mW in the bands
+beside it. They are the write ports' input path by the west pin edge: 253 ingress registers of both write
+engines (0.49 mW), eight clock leaf buffers (0.27 mW), 221 input buffers and 221 hold buffers. A third set of M7
+straps over that end of the spine, or a wider spread of the ingress registers, would take the band under 2%; the
+grid is unchanged on this layout. Sign-off reads the same cell at 1.995%.
 
 Where the solver draws the slices' current
 ------------------------------------------
