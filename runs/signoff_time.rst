@@ -157,6 +157,27 @@ lvs about 16 GB, so four runs at once overran the 47 GB and the kernel stopped t
 Run this way, all but the clock audits ran in about 3 hours, against 6 hours 26 minutes for one whole run, but
 the runs give no verdict together.
 
+The whole run on the layout of commit 4de1a52
+---------------------------------------------
+
+The top's whole run at commit ded9b8e (``-j 12``) went faster than that of commit 085aff8. Its timing sessions
+started while drc still ran, and its checks reported at these times (minutes from its start):
+
+========================================  =========  ===========
+check                                     this run   085aff8
+========================================  =========  ===========
+mutants                                   13.8       21.8
+lvs                                       42.7       64.4
+drc                                       55.6       81.1
+slack, corners, electrical                100.2      158.2
+power                                     146.4      279.1
+========================================  =========  ===========
+
+At about 156 minutes the kernel ended the sign-off process (19.3 GB) for memory, while the shift mode's clock
+audit ran and our own ``--only power,ir,macros`` run and a B0 timing run shared the machine. So the top's whole
+run needs the machine to itself: with nothing beside it, its remaining checks (the two clock audits, about 40
+minutes each in the ``--only`` run that followed, then ir, routing and levels) put its end near 4 hours.
+
 What was run and what was not
 -----------------------------
 
