@@ -112,8 +112,8 @@ run                                             result
 ==============================================  ================================================================
 ``--only power,ir,macros``                      power PASS (657.8 mW), macros PASS, ir OPEN at 4.08% (VDD) and
                                                 6.58% (VSS), the ``pktbuf:ir`` row
-``--only clocks,sdc,constrained,``              LATE_RESULT
-``exceptions,routing,levels``
+``--only clocks,sdc,constrained,``              PASS, all six; the two clock audits took 42 and 45 minutes, one after
+``exceptions,routing,levels``                    the other, and routing ended at 145 minutes
 ``--only lock,design,bench,coverage``           PASS, lines 99.6%, branches 98.7%
 ==============================================  ================================================================
 
