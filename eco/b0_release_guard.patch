@@ -1,6 +1,6 @@
 --- a/rtl/pktbuf.sv
 +++ b/rtl/pktbuf.sv
-@@ -594,6 +594,7 @@
+@@ -611,6 +611,7 @@
    logic       zero_valid;
    logic       zero_ready;
    logic [8:0] zero_handle;
@@ -8,7 +8,7 @@
  
    pktbuf_refcount u_refcount (
      .clk            (clk),
-@@ -614,7 +615,8 @@
+@@ -631,7 +632,8 @@
      .release_handle (qm_release_handle),
      .zero_valid     (zero_valid),
      .zero_ready     (zero_ready),
@@ -18,7 +18,7 @@
    );
  
    // FREE ENGINE
-@@ -799,7 +801,7 @@
+@@ -818,7 +820,7 @@
    logic        apb_request;
    logic [2:0]  apb_request_register;
    logic        apb_request_write;
@@ -27,7 +27,7 @@
    logic        apb_acknowledge;
    logic [31:0] apb_response_data;
  
-@@ -840,6 +842,7 @@
+@@ -859,6 +861,7 @@
      .line_uncorrectable (line_uncorrectable),
      .oversize_drop      (oversize_drop),
      .framing_drop       (framing_drop),
@@ -95,7 +95,7 @@
    input  logic        acknowledge,          // clk domain
    input  logic [31:0] response_data         // clk domain, stable while acknowledge is high
  );
-@@ -123,7 +123,7 @@
+@@ -133,7 +133,7 @@
      if (start && is_core) begin
        request_register <= core_register;
        request_write <= apb_pwrite;
@@ -126,19 +126,19 @@
 -  // release guard of revision B0.
 +  // the macro output back to its write pins has no nibble select. A release holds a count of 0, which puts
 +  // a zero test and one gate more on that path.
+   // Bits 16 to 19 of a row mark the handles published since the reset. A raise or release of an unmarked
+   // handle, which the queue manager can hold across a reset, leaves its count at 0.
    logic [63:0] row_data;
-   logic [3:0]  last_count;   // result of the update ahead
-   logic [3:0]  nibble_next [4];
-@@ -176,7 +179,7 @@
-   function automatic logic [3:0] step(input logic [3:0] count, input logic [1:0] op);
+@@ -179,7 +182,7 @@
+   function automatic logic [3:0] step(input logic [3:0] count, input logic published, input logic [1:0] op);
      case (op)
-       OP_RAISE: return count + 4'd1;
--      OP_RELEASE: return count - 4'd1;
-+      OP_RELEASE: return (count == 4'd0) ? count : count - 4'd1;
+       OP_RAISE: return published ? count + 4'd1 : count;
+-      OP_RELEASE: return published ? count - 4'd1 : count;
++      OP_RELEASE: return (published && (count != 4'd0)) ? count - 4'd1 : count;
        default: return 4'd1;
      endcase
    endfunction
-@@ -228,15 +231,21 @@
+@@ -234,15 +237,21 @@
  
    // ZERO TEST
    // A release reaches zero exactly when the old count is one, which is tested ahead of the subtraction.

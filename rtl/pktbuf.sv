@@ -94,20 +94,37 @@ module pktbuf #(
   end
 
   // APB RESETS
-  logic apb_reset_n;
+  // The pin is sampled on apb_pclk alone, so one decision resets both sides. The core side follows through a
+  // synchronizer, and the APB side stays in reset until the core side is out, so that no request of the APB
+  // side can reach a core side that is still in reset.
+  logic apb_pin_reset_n;
   logic apb_core_reset_n;
+  logic apb_core_active;
+  logic apb_reset_n;
 
   pktbuf_reset_sync u_apb_reset (
     .clk         (apb_pclk),
     .pin_reset_n (apb_presetn),
-    .reset_n     (apb_reset_n)
+    .reset_n     (apb_pin_reset_n)
   );
 
-  pktbuf_reset_sync u_apb_core_reset (
-    .clk         (clk),
-    .pin_reset_n (apb_presetn),
-    .reset_n     (apb_core_reset_n)
+  pktbuf_sync #(
+    .WIDTH (1)
+  ) u_apb_core_reset (
+    .clk (clk),
+    .d   (apb_pin_reset_n),
+    .q   (apb_core_reset_n)
   );
+
+  pktbuf_sync #(
+    .WIDTH (1)
+  ) u_apb_core_active (
+    .clk (apb_pclk),
+    .d   (apb_core_reset_n),
+    .q   (apb_core_active)
+  );
+
+  assign apb_reset_n = apb_pin_reset_n && apb_core_active;
 
   // CORE READY
   logic init_done;
@@ -658,11 +675,13 @@ module pktbuf #(
   logic [1:0]      line_corrected;
   logic [1:0]      line_uncorrectable;
 
+  // A credit counts only if the edge that samples it also sees credit_ready high, so the pin register takes
+  // the qualified credit and the engine counts it as it stands.
   always_ff @(posedge clk) begin
     if (!top_reset_n) begin
       credit_q <= '0;
     end else begin
-      credit_q <= {rd1_credit, rd0_credit};
+      credit_q <= {rd1_credit && rd1_credit_ready, rd0_credit && rd0_credit_ready};
     end
   end
 

@@ -2,7 +2,7 @@
 module pktbuf_apb_core (
   input  logic        clk,
   input  logic        core_reset_n,
-  input  logic        apb_reset_n,          // APB reset pin, synchronized to clk
+  input  logic        apb_reset_n,          // APB side's reset, synchronized to clk
   input  logic        core_ready,
 
   // REQUEST FROM APB SIDE

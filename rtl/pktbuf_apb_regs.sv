@@ -3,7 +3,7 @@ module pktbuf_apb_regs #(
   parameter int BANKS = 4
 ) (
   input  logic        apb_pclk,
-  input  logic        apb_reset_n,          // synchronized to apb_pclk
+  input  logic        apb_reset_n,          // synchronized to apb_pclk, released after the core side's
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -28,7 +28,8 @@ module pktbuf_apb_regs #(
   typedef enum logic [1:0] {
     IDLE,
     WAIT_ACKNOWLEDGE,
-    WAIT_RELEASE
+    WAIT_RELEASE,
+    WAIT_DISCARD
   } state_t;
 
   // SYNCHRONIZERS
@@ -99,12 +100,22 @@ module pktbuf_apb_regs #(
             end
           end
         end
+        // The requester drops psel only to abandon an access, at the fall of apb_presetn. The handshake then
+        // runs to its end without a response, so that its acknowledge cannot complete a later access.
         WAIT_ACKNOWLEDGE: begin
-          if (acknowledge_sync || !core_active_sync) begin
+          if (!apb_psel) begin
+            state <= WAIT_DISCARD;
+          end else if (acknowledge_sync || !core_active_sync) begin
             request <= 1'b0;
             apb_pready <= 1'b1;
             apb_pslverr <= !acknowledge_sync;
             apb_prdata <= (acknowledge_sync && !request_write) ? response_data : '0;
+            state <= WAIT_RELEASE;
+          end
+        end
+        WAIT_DISCARD: begin
+          if (acknowledge_sync || !core_active_sync) begin
+            request <= 1'b0;
             state <= WAIT_RELEASE;
           end
         end
@@ -113,7 +124,6 @@ module pktbuf_apb_regs #(
             state <= IDLE;
           end
         end
-        default: state <= IDLE;
       endcase
     end
   end

@@ -36,24 +36,40 @@ module pktbuf_free_engine (
 );
 
   // INPUT SELECTION
-  logic       wait_valid;
-  logic [8:0] wait_handle;
-  logic       wait_clear;
-  logic [2:0] grant;
-  logic [8:0] grant_handle;
+  // A handle still being read waits in a slot of its own while the handles behind it go on. At most six
+  // handles are busy in the read engines, so with seven slots one is always free for the others.
+  localparam int SLOTS = 7;
+
+  logic [SLOTS-1:0]      slot_valid;
+  logic [SLOTS-1:0]      slot_clear;         // no read engine held the handle at the last edge
+  logic [SLOTS-1:0][8:0] slot_handle;
+  logic [SLOTS-1:0]      slot_open;
+  logic [SLOTS-1:0]      slot_fill;
+  logic [SLOTS-1:0]      slot_pick;
+  logic [SLOTS-1:0]      slot_take;
+  logic [2:0]            grant;
+  logic [8:0]            grant_handle;
+
+  pktbuf_first_one #(
+    .WIDTH (SLOTS)
+  ) u_open_slot (
+    .bits  (~slot_valid),
+    .first (slot_open)
+  );
 
   pktbuf_round_robin #(
     .WIDTH (3)
   ) u_input_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request ({drop1_valid, drop0_valid, zero_valid} & {3{!wait_valid}}),
+    .request ({drop1_valid, drop0_valid, zero_valid} & {3{!(&slot_valid)}}),
     .grant   (grant)
   );
 
   assign zero_ready = grant[0];
   assign drop0_ready = grant[1];
   assign drop1_ready = grant[2];
+  assign slot_fill = slot_open & {SLOTS{|grant}};
 
   always_comb begin
     grant_handle = zero_handle;
@@ -66,47 +82,91 @@ module pktbuf_free_engine (
   end
 
   // BUSY CHECK
-  // The slot compare is registered, so a handle waits at least one cycle. A slot never takes up a handle
-  // whose count has reached zero, so a clear result cannot go stale.
-  logic [5:0]  busy_valid;
-  logic [53:0] busy_handle;
-  logic [5:0]  busy_hit;
+  // The slot compare is registered, so a handle waits at least one cycle. A read engine never takes up a
+  // handle whose count has reached zero, so a clear result cannot go stale.
+  logic [5:0]       busy_valid;
+  logic [53:0]      busy_handle;
+  logic [SLOTS-1:0] slot_busy;
 
   assign busy_valid = {rd1_busy_valid, rd0_busy_valid};
   assign busy_handle = {rd1_busy_handle, rd0_busy_handle};
 
   always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      busy_hit[i] = busy_valid[i] && (busy_handle[9*i +: 9] == wait_handle);
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_busy[s] = 1'b0;
+      for (int i = 0; i < 6; i++) begin
+        slot_busy[s] |= busy_valid[i] && (busy_handle[9*i +: 9] == slot_handle[s]);
+      end
     end
   end
 
-  logic row_request;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      slot_clear <= '0;
+    end else begin
+      slot_valid <= slot_fill | (slot_valid & ~slot_take);
+      slot_clear <= slot_valid & ~slot_take & ~slot_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_fill[s]) begin
+        slot_handle[s] <= grant_handle;
+      end
+    end
+  end
+
+  // READ SELECTION
+  // A clear handle moves to the row read register, which drives the handle table from a flop.
+  logic       read_valid;
+  logic [8:0] read_handle;
+  logic       read_open;
+  logic [8:0] pick_handle;
+  logic       row_request;
   logic [1:0] row_inflight;
   logic [1:0] row_buffered;
 
   assign row_request = row_req_valid && row_req_ready;
+  assign read_open = !read_valid || row_request;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wait_valid <= 1'b0;
-      wait_clear <= 1'b0;
-    end else begin
-      wait_valid <= (|grant) || (wait_valid && !row_request);
-      wait_clear <= wait_valid && !row_request && !(|busy_hit);
+  pktbuf_round_robin #(
+    .WIDTH (SLOTS)
+  ) u_read_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (slot_valid & slot_clear),
+    .grant   (slot_pick)
+  );
+
+  assign slot_take = slot_pick & {SLOTS{read_open}};
+
+  always_comb begin
+    pick_handle = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      pick_handle |= slot_handle[s] & {9{slot_pick[s]}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|grant) begin
-      wait_handle <= grant_handle;
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= (|slot_take) || (read_valid && !row_request);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|slot_take) begin
+      read_handle <= pick_handle;
     end
   end
 
   // ROW READ
   // Reads are limited to what the two-entry row buffer can still take when they return.
-  assign row_req_valid = wait_valid && wait_clear && ({1'b0, row_inflight} + {1'b0, row_buffered} < 3'd2);
-  assign row_req_handle = wait_handle;
+  assign row_req_valid = read_valid && ({1'b0, row_inflight} + {1'b0, row_buffered} < 3'd2);
+  assign row_req_handle = read_handle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -11,7 +11,7 @@ module pktbuf_rd_engine (
   input  logic [8:0]   qm_req_handle,
 
   // EGRESS CREDITS
-  input  logic         egress_credit,       // pin register output
+  input  logic         egress_credit,       // pin register output, qualified with credit_ready
   output logic         credit_ready,
 
   // HANDLE TABLE ROW READ
@@ -248,7 +248,7 @@ module pktbuf_rd_engine (
   logic [4:0]             in_flight_held;
   logic [4:0]             in_flight_grown;
 
-  assign egress_held = egress_count + EGRESS_BITS'(egress_credit && credit_ready);
+  assign egress_held = egress_count + EGRESS_BITS'(egress_credit);
   assign egress_spent = egress_held - 1'b1;
   assign in_flight_held = in_flight - 5'(line_delivered);
   assign in_flight_grown = in_flight_held + 1'b1;
@@ -294,7 +294,7 @@ module pktbuf_rd_engine (
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(egress_credit && credit_ready && (egress_count == '1)))
+      assert (!(egress_credit && (egress_count == '1)))
         else $error("egress credit counter overflow");
       assert (!(row_resp_valid && (!next_valid || next_loaded)))
         else $error("row response without an outstanding request");

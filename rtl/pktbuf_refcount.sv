@@ -163,8 +163,11 @@ module pktbuf_refcount (
   // Every nibble of the row is stepped at once and the write mask picks the one that lands, so the path from
   // the macro output back to its write pins has no nibble select. Keep 80 ps of setup slack on it for the
   // release guard of revision B0.
+  // Bits 16 to 19 of a row mark the handles published since the reset. A raise or release of an unmarked
+  // handle, which the queue manager can hold across a reset, leaves its count at 0.
   logic [63:0] row_data;
   logic [3:0]  last_count;   // result of the update ahead
+  logic        last_published;
   logic [3:0]  nibble_next [4];
   logic [3:0]  forward_next;
   logic [3:0]  new_count;
@@ -173,26 +176,27 @@ module pktbuf_refcount (
   logic        write_enable;
   logic [6:0]  write_row;
 
-  function automatic logic [3:0] step(input logic [3:0] count, input logic [1:0] op);
+  function automatic logic [3:0] step(input logic [3:0] count, input logic published, input logic [1:0] op);
     case (op)
-      OP_RAISE: return count + 4'd1;
-      OP_RELEASE: return count - 4'd1;
+      OP_RAISE: return published ? count + 4'd1 : count;
+      OP_RELEASE: return published ? count - 4'd1 : count;
       default: return 4'd1;
     endcase
   endfunction
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      nibble_next[n] = step(row_data[4*n +: 4], update_op);
+      nibble_next[n] = step(row_data[4*n +: 4], row_data[16 + n], update_op);
     end
   end
 
-  assign forward_next = step(last_count, update_op);
+  assign forward_next = step(last_count, last_published, update_op);
   assign new_count = update_bypass ? forward_next : nibble_next[update_handle[1:0]];
 
   always_ff @(posedge clk) begin
     if (update_valid) begin
       last_count <= new_count;
+      last_published <= (update_op == OP_INIT) || (update_bypass ? last_published : row_data[16 + update_handle[1:0]]);
     end
   end
 
@@ -205,7 +209,9 @@ module pktbuf_refcount (
     write_mask = '0;
     for (int n = 0; n < 4; n++) begin
       write_data[4*n +: 4] = update_bypass ? forward_next : nibble_next[n];
+      write_data[16 + n] = (update_op == OP_INIT) || (update_bypass ? last_published : row_data[16 + n]);
       write_mask[4*n +: 4] = {4{update_handle[1:0] == 2'(n)}};
+      write_mask[16 + n] = (update_handle[1:0] == 2'(n));
     end
     if (clearing) begin
       write_enable = 1'b1;
