@@ -113,16 +113,22 @@ Two framing faults drop a packet whole:
 - A line with ``tuser`` high that arrives while a packet is open ends the open packet, which is
   dropped and counted as a framing drop (``FRAMING_COUNT``, ``STATUS`` bit 3). The flagged line
   starts a new packet.
-- A packet that reaches a 145th line without ``tlast`` is dropped and counted as an oversize drop
-  (``OVERSIZE_COUNT``, ``STATUS`` bit 2). Its 145th line and the lines after it are discarded until
-  a line with ``tuser`` high, which starts a new packet. A packet of exactly 144 lines is stored.
+- A packet that reaches a 145th line is dropped and counted as an oversize drop (``OVERSIZE_COUNT``,
+  ``STATUS`` bit 2), whether or not that line has ``tlast``. The 145th line and the lines after it
+  are discarded until a line with ``tuser`` high, which starts a new packet. A packet of exactly 144
+  lines is stored. A 145th line with ``tuser`` high is instead a framing drop of the 144 lines before
+  it and starts a new packet.
 
 A dropped packet is never published, and its pages return to the allocator once every line already
 written for it has reached its bank. ``FREE_PAGES`` then shows them again.
 
-A write port stalls (``tready`` low) while it has no free page for the next line, while it waits for
-room in the slice that the next line goes to, and while its queue of packets waiting on
-``qm_hnd*`` is full. A packet is never dropped because the buffer is full. It waits for pages.
+Each write port takes lines into a two-line input buffer behind its registered ``tready``, which falls
+when that buffer is full. The line at the head waits while the port has no free page for it and while
+the slice that it goes to has no room for it, so a port can hold two lines that it has no page for
+yet. They are written once a page comes back. The line that ends a packet (its last line, a line
+with ``tuser`` high inside it, or its 145th line) also waits while the port is still writing the
+handle row or the count of the packet before, and while its publish queue has no room for it
+(Publishing handles). A packet is never dropped because the buffer is full. It waits for pages.
 
 Publishing handles
 ------------------
@@ -135,8 +141,15 @@ handle seen on ``qm_hnd*`` can therefore be read, raised and released at once.
 Packets of one write port are published on that port's link in the order in which their last lines
 were accepted. The two links are independent. The time from the last line to publication is not
 fixed. For a port that is not busy it is 9 or 10 cycles without contention (see Bank arbitration),
-and it grows with back-to-back packets, with bank contention and with ``qm_hnd*_ready`` held low. While a handle waits for ``qm_hnd*_ready`` the write port goes on taking
-lines of later packets until its publish queue is full.
+and it grows with back-to-back packets, with bank contention and with ``qm_hnd*_ready`` held low.
+
+The publish queue of a write port holds seven packets, the one offered on ``qm_hnd*`` included. A
+packet enters it when it ends and waits in one of its four newest places until its lines have been
+written, its row and count are set and the packets before it have gone on. A dropped packet waits
+there in the same way and then leaves the queue without being published. The line that ends a packet
+waits while these four places are taken. While a handle waits for ``qm_hnd*_ready`` the port
+therefore goes on taking lines until the queue is full and the line that ends the next packet waits
+at the head of its input buffer with one more line behind it.
 
 The queue manager owns one reference to every handle that it has taken from ``qm_hnd*``. A handle
 number is used again only after the pages of the earlier packet with that handle have been freed.
@@ -146,8 +159,13 @@ Read ports
 
 A read request (``qm_req0`` or ``qm_req1``) names a handle, and the packet is sent whole on the read
 port of the same number. Requests on one link are served in the order of their transfers. A read
-engine holds the packet it is sending and one more accepted request, and ``qm_req*_ready`` is low
-while both are held. The two read ports are independent.
+engine holds the packet it is sending and one more accepted request. The request becomes the packet
+being sent once the packet before has stopped counting and its own page list has been read from the
+handle table, which is at the fourth edge after its transfer at the earliest. A packet stops counting
+once its last line has been issued, 10 cycles before that line is on the read port, or up to 12 (A0)
+or 13 (B0) under bank contention. ``qm_req*_ready`` is low from every transfer until the edge at which
+that request becomes the packet being sent, so even an idle engine takes at most one request every
+five cycles. The two read ports are independent.
 
 Every line is sent once, in order, with ``tvalid`` high for one cycle. There is no ready. Lines of
 one packet, and the last line of a packet and the first of the next, can follow in consecutive
@@ -214,6 +232,11 @@ Under bank contention a line can reach the read port up to two cycles later than
 design is sized for three). In revision B0 the bound is three cycles (Bank arbitration, "Revision
 B0"). Lines never leave out of order, so a late line delays the lines behind it and leaves a gap of
 the same length in the port's stream.
+
+For an engine that is still sending, the next packet's first line is on the port no later than the
+latest of 32 cycles after its ``qm_req*`` transfer, the cycle after the previous packet's last line
+(four cycles more for a one-line packet) and 12 cycles after the credit that releases it. Under bank
+contention each of these can be later by the delay given above.
 
 To read at full line rate the egress must keep at least 14 credits in circulation. The testbench
 egress uses 32 line slots.
@@ -389,11 +412,19 @@ Revision B0 guards the counts against a release of a count of 0.
 Page allocator
 --------------
 
-Write port 0 takes the lowest free page and write port 1 the highest. When exactly one page is free
-and both ports want one, it goes to one port and the next such case goes to the other, starting with
-port 0 after reset. Each write port keeps two pages taken ahead of need, and the allocator holds one
-more page ready for each port, so an idle buffer shows ``FREE_PAGES`` = 506 (128 x ``BANKS`` - 6), and
-at most 506 pages can hold packets while both write ports are idle.
+Write port 0 takes the lowest free page and write port 1 the highest. A port wants a page whenever
+the allocator holds none ready for it, whether or not a line waits for it. When exactly one page is
+free and both ports want one, it goes to one port and the next such case goes to the other, starting
+with port 0 after reset. Each write port keeps two pages taken ahead of need, and the allocator holds
+one more page ready for each port, so an idle buffer shows ``FREE_PAGES`` = 506 (128 x ``BANKS`` - 6),
+and at most 506 pages can hold packets while both write ports are idle.
+
+A write port uses its pages in the order in which it took them. The allocator picks the page that it
+holds ready for a port, the lowest (port 0) or highest (port 1) page free at that time, in the cycle
+in which the port takes the page before, or up to two cycles later while it is still picking a page
+for the other port. A page freed in that cycle is picked only if the page it displaces lies in the
+same group of 32 pages (page / 32). The new page is ready within four cycles after the take. While no
+page is free, the pick waits for one.
 
 ECC
 ---
@@ -416,10 +447,11 @@ bit 1               bits 0 and 1 of lane 0's codeword flipped   ``tuser`` high, 
 both                as for bit 1                                as for bit 1
 ==================  ==========================================  ==========================================
 
-The injection applies to every line that is written while the bit is set. The counters and status
-bits count lines as they leave the read port, so a packet read twice counts twice. To know which
-lines are affected, change ``CONTROL`` only while the write ports are idle. The change then applies
-to every line accepted after the APB write has completed, and to none accepted before it.
+The injection applies to every line that reaches its slice while the bit is set. The counters and
+status bits count lines as they leave the read port, so a packet read twice counts twice. To know
+which lines are affected, change ``CONTROL`` only while no packet is open on either write port and
+every packet accepted on them has been published or dropped. The change then applies to every line
+accepted after the APB write has completed, and to none accepted before it.
 
 APB registers
 -------------
@@ -446,6 +478,11 @@ address    name                     access    content
 - ``STATUS`` bits 0 to 3 are sticky. They are set by the event and cleared by writing 1 to them.
   Writing 0 leaves them as they are. Bit 8 is live and shows that the core is out of reset and its
   initialization has finished.
+- ``STATUS`` bits 0 and 1 and their counters count a line by the second ``clk`` edge after the edge at
+  which it is on the read port. Bits 2 and 3 and their counters count a drop by the third ``clk`` edge
+  after the edge that accepted the line that ends the packet (the line with ``tuser`` high, or the
+  145th line), plus one edge for every cycle in which that line waits in the input buffer (Write
+  ports).
 - The four counters are 32 bits and saturate at 0xFFFF_FFFF. They are cleared only by a core reset.
 - A write to a read-only register has no effect and completes without error.
 - An address that is not in the table, including every address with ``paddr[1:0]`` nonzero,
@@ -455,10 +492,12 @@ address    name                     access    content
   are reached as usual, and ``STATUS`` bit 8 reads 0.
 
 ``pready`` is high in the first cycle of the access phase for ``ID`` and for the error responses that
-the APB side decides alone (unknown address), unless the handshake of an earlier core-register access
-is still returning to idle, which takes up to 3 more ``apb_pclk`` cycles. For the core registers
-``pready`` stays low while the handshake crosses the clocks. Every access completes within 8
-``apb_pclk`` cycles of the start of its access phase. ``pslverr`` is valid in the cycle in which ``pready`` is high.
+the APB side decides alone (unknown address). An access to ``ID`` or to an unknown address whose
+setup phase starts at the ``apb_pclk`` edge that completes a core-register access takes up to 2 more
+cycles, and one whose setup phase starts at the next edge up to 1 more, because the handshake of the
+earlier access is still returning to idle. For the core registers ``pready`` stays low while the
+handshake crosses the clocks. Every access completes within 8 ``apb_pclk`` cycles of the start of its
+access phase. ``pslverr`` is valid in the cycle in which ``pready`` is high.
 
 Revision B0
 ~~~~~~~~~~~
@@ -493,7 +532,8 @@ The reset has these effects:
 - Every stored packet is discarded, handles published before the reset included, and the allocator
   returns to all pages free. The queue manager must drop every handle that it holds. A read request
   or reference update that it was offering when the reset began may stay valid, as the link rule
-  requires, and is accepted once the readies rise. Because every count was cleared, such a release
+  requires, and is accepted once the readies rise. One first offered while the readies are low after
+  ``rst_n`` falls is accepted in the same way. Because every count was cleared, such a release
   wraps the count to 15 in revision A0 and frees nothing, and such a raise gives a count of 1 that
   the next publication of that handle overwrites. A held read request reads whatever the handle's row
   then holds, so the queue manager must discard the lines it returns.
@@ -512,11 +552,16 @@ is high is accepted.
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-An APB reset leaves traffic running. It returns ``CONTROL`` to 0, in the core as well, so error
-injection stops. ``STATUS`` and the counters keep their values. An access in progress when
-``apb_presetn`` falls is abandoned. An access started while the APB side is still in reset waits with
-``pready`` low and completes normally once the APB side has left reset, which is at most 20
-``apb_pclk`` cycles after ``apb_presetn`` rises.
+An APB reset leaves traffic running. It returns ``CONTROL`` to 0, in the core as well, within
+FIGURE-TBD of the fall of ``apb_presetn``, so error injection stops. ``STATUS`` and the counters keep
+their values.
+
+An access in progress when ``apb_presetn`` falls is abandoned. The requester drops ``apb_psel``, and
+the buffer gives that access no response. An abandoned write to ``STATUS`` may have taken effect. A
+new access may start at the fourth ``apb_pclk`` edge after the fall or at any later edge. One that
+starts earlier can complete at once with the response of the abandoned access. An access started
+while the APB side is still in reset waits with ``pready`` low and completes normally once the APB
+side has left reset, which is at most 20 ``apb_pclk`` cycles after ``apb_presetn`` rises.
 
 An APB access that starts within 4 ``apb_pclk`` cycles of the core entering or leaving reset can
 complete either way, with ``pslverr`` and no effect or normally.
@@ -558,7 +603,8 @@ cycle
 one free page, both write ports waiting        one port gets the page, the other waits for the next free page.
                                                Such ties alternate, port 0 first after reset. No page is granted
                                                twice.
-no free page                                   both write ports stall until pages are freed. Nothing is dropped.
+no free page                                   both write ports stall, each after taking up to two more lines,
+                                               until pages are freed. Nothing is dropped.
 two read ports, or a read and a write, on      each bank serves one access per cycle, as given under Bank
 one bank                                       arbitration. Reads go before writes, older reads before newer.
                                                Only the latency changes, by at most two cycles for a read.
