@@ -292,6 +292,7 @@ module pktbuf_tb;
   int seed;
   int sram_mode;                // +sram_faults: read errors from the slice SRAM models
   int watchdog_cycles;
+  int run_start;                // first edge of the run that is going
   int next_id;
   pktbuf_random size_random[2];
 
@@ -304,6 +305,7 @@ module pktbuf_tb;
     next_id = 1;
     seed = 1;
     watchdog_cycles = 20000;
+    run_start = 0;
     size_random[0] = new(64'd2);
     size_random[1] = new(64'd3);
   end
@@ -767,7 +769,7 @@ module pktbuf_tb;
   endtask
 
   always @(posedge clk) begin
-    if (cycle > watchdog_cycles)
+    if (cycle - run_start > watchdog_cycles)
       fail_now($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
     if (board.errors >= 50)
       fail_now("too many errors");
@@ -3157,6 +3159,62 @@ module pktbuf_tb;
     held = {held, spare, tie_packet, first[0], second[0], first[1], second[1], crossing, after_crossing, turn_packet};
   endtask
 
+  // FOLLOW-ON RUNS
+  // +then=NAME[,NAME] runs the named runs after the one that +test selects, in one simulation and each from
+  // a fresh core reset. It serves the runs that have no entry of their own in the run list.
+  task automatic run_extra(input string name);
+    case (name)
+      default: fail_now($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
+  task automatic fresh_start();
+    int start;
+
+    // traffic of the run before stopped
+    feeding[0] = 1'b0;
+    feeding[1] = 1'b0;
+    feed_unread = 1'b0;
+    auto_read = 1'b0;
+    u_source0.queue.delete();
+    u_source1.queue.delete();
+    u_source0.pause = 1'b0;
+    u_source1.pause = 1'b0;
+    continue_burst(1'b1, 1'b1, 0);
+    normal_settings();
+    board.check_request_latency = 1'b0;
+    core_reset(period_ns * 20.0);
+    wait_core_ready();
+
+    // a packet that the reset cut is sent to its end, and the buffer discards it
+    start = cycle;
+    while (!sources_idle() && cycle - start < 2000)
+      @(posedge clk);
+    read_port_policy = PORT_SAME;
+    release_policy = RELEASE_AFTER_READ;
+    size_mode = SIZES_WORKLOAD;
+    run_start = cycle;
+  endtask
+
+  task automatic run_follow_on();
+    string list;
+    string name;
+    if (!$value$plusargs("then=%s", list))
+      return;
+    name = "";
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index < list.len() && list.substr(index, index) != ",") begin
+        name = {name, list.substr(index, index)};
+      end
+      else if (name != "") begin
+        $display("run %s follows, from cycle %0d", name, cycle);
+        fresh_start();
+        run_extra(name);
+        name = "";
+      end
+    end
+  endtask
+
 
   // MAIN
   // The design's own assertions hold only once a reset has acted, so they are off from time 0
@@ -3205,8 +3263,9 @@ module pktbuf_tb;
       "apb_reset": run_apb_reset();
       "exhaustion": run_exhaustion();
       "contention": run_contention();
-      default: fail_now($sformatf("unknown run %s", test_name));
+      default: run_extra(test_name);
     endcase
+    run_follow_on();
     finish_run();
   end
 
