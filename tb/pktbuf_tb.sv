@@ -3159,11 +3159,290 @@ module pktbuf_tb;
     held = {held, spare, tie_packet, first[0], second[0], first[1], second[1], crossing, after_crossing, turn_packet};
   endtask
 
+  // CREDIT AT THE RISE OF CREDIT_READY
+  // Only an edge that samples rd0_credit_ready high counts a credit, and the edge at which the ready rises
+  // samples it low. The pulses are placed on edges counted from the rise of rst_n, with the delay to the
+  // rise of rd0_credit_ready taken from a first reset of the same timing, and each trial checks that the
+  // ready rose on the edge predicted.
+  localparam int CREDIT_RESET_CYCLES = 8;
+
+  task automatic credit_reset(input int rise_delay, input int offsets[$], output int rise);
+    int first_high;
+    egress_hold(0, 1'b1);
+    u_egress0.sampled_edges.delete();
+    u_egress0.ready_rise = -1;
+    core_reset(period_ns * CREDIT_RESET_CYCLES);
+    wait_cycles(2);
+    first_high = reset_rise_edge;
+    foreach (offsets[index])
+      u_egress0.script_edges.push_back(first_high + rise_delay + offsets[index]);
+    wait_core_ready();
+    while (u_egress0.script_edges.size() > 0)
+      @(posedge clk);
+    wait_cycles(2);
+    rise = u_egress0.ready_rise;
+    if (offsets.size() > 0 && rise != first_high + rise_delay)
+      board.error(cycle, $sformatf("credit_edge: rd0_credit_ready rose at edge %0d, not at edge %0d as after the first reset, so the credit pulses missed their edges",
+                                   rise, first_high + rise_delay));
+  endtask
+
+  // A single pulse at an offset from the rise, then a 20-line packet requested on rd0. No line may leave
+  // before the egress gives credits, and then the whole packet.
+  task automatic credit_pulse_trial(input int rise_delay, input int offset);
+    pktbuf_packet packets[$];
+    int lengths[$];
+    int offsets[$];
+    int expected[$];
+    int rise;
+    int lines;
+    int start;
+    string where;
+    offsets.push_back(offset);
+    credit_reset(rise_delay, offsets, rise);
+    where = offset == 0 ? "at the edge at which rd0_credit_ready rose" : $sformatf("%0d edges before rd0_credit_ready rose", -offset);
+    expected.push_back(rise + offset);
+    if (!same_numbers(u_egress0.sampled_edges, expected))
+      board.error(cycle, $sformatf("credit_edge: rd0_credit sampled high at edges %s, expected %0d only",
+                                   number_list(u_egress0.sampled_edges), rise + offset));
+
+    lines = board.lines_read[0];
+    lengths = '{20 * LINE_BYTES};
+    write_and_take(0, lengths, packets);
+    u_qm.request(0, packets[0].handle);
+    start = cycle;
+    while (board.reads[0].size() == 0 && cycle - start < 100)
+      @(posedge clk);
+    wait_cycles(REQUEST_TO_FIRST_LINE + CREDIT_TO_DATA + 40);
+    if (board.lines_read[0] != lines)
+      board.error(cycle, $sformatf("credit_edge: rd0 sent %0d line(s) of handle %0d for one credit pulse sampled %s; a credit sampled while rd0_credit_ready is low must be ignored",
+                                   board.lines_read[0] - lines, packets[0].handle, where));
+
+    // credits from the egress release the whole packet
+    egress_hold(0, 1'b0);
+    wait_reads_done(500);
+    release_all(packets);
+    quiesce(1000);
+  endtask
+
+  // An egress with 63 free slots holds rd0_credit high from two edges before the rise until 63 edges have
+  // sampled rd0_credit_ready high. Exactly 63 lines may leave for them, and the packet goes on once the
+  // egress gives more.
+  task automatic credit_fill_trial(input int rise_delay);
+    localparam int LINES = 100;
+    pktbuf_packet packets[$];
+    int lengths[$];
+    int offsets[$];
+    int rise;
+    int lines;
+    int start;
+    for (int offset = -2; offset <= MAX_OUTSTANDING; offset++)
+      offsets.push_back(offset);
+    credit_reset(rise_delay, offsets, rise);
+    if (u_egress0.outstanding != MAX_OUTSTANDING)
+      board.error(cycle, $sformatf("credit_edge: the egress counted %0d credits, expected %0d", u_egress0.outstanding, MAX_OUTSTANDING));
+
+    lines = board.lines_read[0];
+    lengths = '{LINES * LINE_BYTES};
+    write_and_take(0, lengths, packets);
+    u_qm.request(0, packets[0].handle);
+    start = cycle;
+    while (board.lines_read[0] - lines < MAX_OUTSTANDING && cycle - start < 400)
+      @(posedge clk);
+    wait_cycles(CREDIT_TO_DATA + 40);
+    if (board.lines_read[0] - lines != MAX_OUTSTANDING)
+      board.error(cycle, $sformatf("credit_edge: rd0 sent %0d lines of handle %0d for the %0d credits of an egress that held rd0_credit high from before rd0_credit_ready rose, expected exactly %0d",
+                                   board.lines_read[0] - lines, packets[0].handle, MAX_OUTSTANDING, MAX_OUTSTANDING));
+
+    egress_hold(0, 1'b0);
+    wait_reads_done(1000);
+    release_all(packets);
+    quiesce(1000);
+  endtask
+
+  task automatic run_credit_edge();
+    int none[$];
+    int rise;
+    int rise_delay;
+    watchdog_cycles = 8000;
+    normal_settings();
+    auto_read = 1'b0;
+    release_policy = RELEASE_NONE;
+
+    credit_reset(0, none, rise);
+    rise_delay = rise - reset_rise_edge;
+    $display("credit_edge: rd0_credit_ready rises %0d edges after the first edge that samples rst_n high", rise_delay);
+    for (int offset = -4; offset <= 0; offset++)
+      credit_pulse_trial(rise_delay, offset);
+    credit_fill_trial(rise_delay);
+    check_free_pages("after the credit_edge run");
+  endtask
+
+  // UPDATES HELD THROUGH A RESET
+  // Handle 0 holds two references when the core is reset, and a raise and a release of it wait on their
+  // links through the reset. No packet has been published as handle 0 since the reset, so they free
+  // nothing, and the pages that write port 0 has taken ahead again are granted once.
+  task automatic run_reset_held_updates();
+    pktbuf_packet packets[$];
+    int lengths[$];
+    int start;
+    watchdog_cycles = 8000;
+    normal_settings();
+    auto_read = 1'b0;
+    release_policy = RELEASE_NONE;
+    lengths = '{24 * LINE_BYTES};
+    write_and_take(0, lengths, packets);
+    if (packets[0].handle != 0)
+      board.error(cycle, $sformatf("reset_held_updates: the first packet of write port 0 got handle %0d, expected 0", packets[0].handle));
+    u_qm.raise(packets[0].handle);
+    wait_updates();
+    check_free_pages("reset_held_updates: with handle 0 raised");
+    packets.delete();
+
+    // reset, with both updates offered once the readies are low
+    @(posedge clk);
+    #(period_ns * 0.3ns);
+    rst_n = 1'b0;
+    check_publish = 1'b0;
+    board.core_reset(cycle);
+    u_qm.drop_all();
+    wait_cycles(RESET_REACTION + 2);
+    #(period_ns * 0.3ns);
+    u_qm.hold_raise(0);
+    u_qm.hold_release(0);
+    wait_cycles(4);
+    #(period_ns * 0.3ns);
+    rst_n = 1'b1;
+    wait_core_ready();
+    start = cycle;
+    while ((u_qm.stale_raise || u_qm.stale) && cycle - start < 20)
+      @(posedge clk);
+    if (u_qm.stale_raise || u_qm.stale)
+      board.error(cycle, "reset_held_updates: the raise and release of handle 0 held through the reset were not both taken 20 cycles after the core became ready");
+    $display("reset_held_updates: held raise taken at edge %0d, held release at edge %0d, readies first sampled high at edge %0d",
+             u_qm.stale_edges[0], u_qm.stale_edges[1], ready_edge);
+    wait_cycles(40);
+    check_free_pages("reset_held_updates: updates of a handle not published since the reset must free nothing");
+
+    // Write port 0 starts again from page 0. The packets are held until all are read, so a page granted
+    // twice shows as a handle published twice or as a line overwritten.
+    lengths = '{64, 24 * LINE_BYTES, 512, 1000, 64, 4096, 300, MAX_BYTES};
+    write_and_take(0, lengths, packets);
+    if (packets[0].handle != 0)
+      board.error(cycle, $sformatf("reset_held_updates: the first packet after the reset got handle %0d, expected 0", packets[0].handle));
+    foreach (packets[index])
+      u_qm.request(index % 2, packets[index].handle);
+    wait_reads_done(3000);
+    check_free_pages("reset_held_updates: with the packets written after the reset held");
+    release_all(packets);
+    quiesce(2000);
+    check_free_pages("after the reset_held_updates run");
+  endtask
+
+  // FREEING BEHIND A STALLED READ
+  // Read port 0 gets no credit, so its engine holds handle A, which the queue manager has already released.
+  // Handles that reach 0 after it must not wait for it: a one-page handle released later returns its page
+  // at once, and write port 1 with read port 1, and write port 0 with packets released unread, run on for
+  // more than one pool of pages.
+  task automatic run_free_behind_read();
+    localparam int WINDOW = 6000;
+    localparam int LEAST_PACKETS = 80;          // a pool of 512 pages holds 64 of them
+    localparam int PACKET_LINES = 64;
+    pktbuf_packet stalled[$];
+    pktbuf_packet single[$];
+    pktbuf_packet packet;
+    int lengths[$];
+    int start;
+    int expected;
+    int lines_before;
+    int packets_before;
+    int accepted[2];
+    int delivered;
+    logic [31:0] free_pages;
+    logic [31:0] later;
+    watchdog_cycles = 12000;
+    normal_settings();
+    auto_read = 1'b0;
+    release_policy = RELEASE_NONE;
+    egress_hold(0, 1'b1);
+    lengths = '{40 * LINE_BYTES};
+    write_and_take(0, lengths, stalled);
+    lengths = '{PAGE_LINES * LINE_BYTES};
+    write_and_take(0, lengths, single);
+    check_free_pages("free_behind_read: with both handles written");
+    lines_before = board.lines_read[0];
+
+    // the stalled handle released once its request has transferred, the one-page handle twenty cycles later
+    u_qm.request(0, stalled[0].handle);
+    start = cycle;
+    while (board.reads[0].size() == 0 && cycle - start < 100)
+      @(posedge clk);
+    u_qm.release_reference(stalled[0].handle);
+    while (!u_qm.idle())
+      @(posedge clk);
+    wait_cycles(20);
+    u_qm.release_reference(single[0].handle);
+    while (!u_qm.idle())
+      @(posedge clk);
+    wait_cycles(30);
+    expected = IDLE_FREE_PAGES - stalled[0].pages();
+    read_register(ADDR_FREE_PAGES, free_pages);
+    if (free_pages !== 32'(expected)) begin
+      wait_cycles(100);
+      read_register(ADDR_FREE_PAGES, later);
+      board.error(cycle, $sformatf("free_behind_read: FREE_PAGES reads %0d 30 cycles after the release of handle %0d (one page, never read) and %0d 100 cycles later, expected %0d; its page must not wait for handle %0d, whose read on rd0 waits for credit",
+                                   free_pages, single[0].handle, later, expected, stalled[0].handle));
+    end
+
+    // traffic on the other ports while rd0 waits
+    size_mode = SIZES_FIXED;
+    fixed_length = PACKET_LINES * LINE_BYTES;
+    read_port_policy = PORT_SAME;
+    release_policy = RELEASE_AT_REQUEST;
+    auto_read = 1'b1;
+    feeding[1] = 1'b1;
+    accepted = '{u_source0.total_lines, u_source1.total_lines};
+    packets_before = board.packets_read[1];
+    start = cycle;
+    while (cycle - start < WINDOW) begin
+      if (queued(0) < 3) begin
+        packet = new_packet(0, fixed_length);
+        packet.release_unread = 1'b1;
+        send(0, packet);
+      end
+      @(posedge clk);
+    end
+    feeding[1] = 1'b0;
+    delivered = board.packets_read[1] - packets_before;
+    accepted[0] = u_source0.total_lines - accepted[0];
+    accepted[1] = u_source1.total_lines - accepted[1];
+    $display("free_behind_read: in %0d cycles with rd0 waiting, rd1 delivered %0d packets of %0d lines, wr0 took %0d lines and wr1 %0d",
+             WINDOW, delivered, PACKET_LINES, accepted[0], accepted[1]);
+    if (delivered < LEAST_PACKETS || accepted[0] < LEAST_PACKETS * PACKET_LINES || accepted[1] < LEAST_PACKETS * PACKET_LINES)
+      board.error(cycle, $sformatf("free_behind_read: in %0d cycles with rd0 waiting on handle %0d, rd1 delivered %0d packets and the write ports took %0d and %0d lines, expected at least %0d packets and %0d lines each; freeing must not wait behind a handle whose read is stalled",
+                                   WINDOW, stalled[0].handle, delivered, accepted[0], accepted[1], LEAST_PACKETS, LEAST_PACKETS * PACKET_LINES));
+    if (board.lines_read[0] != lines_before)
+      board.error(cycle, "free_behind_read: rd0 sent lines while its egress gave no credit");
+
+    // credits for rd0 at last, and the stalled handle whole
+    egress_hold(0, 1'b0);
+    start = cycle;
+    while (board.reads[0].size() > 0 && cycle - start < 1000)
+      @(posedge clk);
+    if (board.reads[0].size() > 0)
+      board.error(cycle, $sformatf("free_behind_read: rd0 sent %0d of the %0d lines of handle %0d within 1000 cycles of its egress giving credits",
+                                   board.lines_read[0] - lines_before, stalled[0].lines, stalled[0].handle));
+    quiesce(4000);
+    check_free_pages("after the free_behind_read run");
+  endtask
+
   // FOLLOW-ON RUNS
   // +then=NAME[,NAME] runs the named runs after the one that +test selects, in one simulation and each from
   // a fresh core reset. It serves the runs that have no entry of their own in the run list.
   task automatic run_extra(input string name);
     case (name)
+      "credit_edge": run_credit_edge();
+      "reset_held_updates": run_reset_held_updates();
+      "free_behind_read": run_free_behind_read();
       default: fail_now($sformatf("unknown run %s", name));
     endcase
   endtask

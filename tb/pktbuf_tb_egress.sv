@@ -45,6 +45,11 @@ module pktbuf_tb_egress #(
   int burst_edges[$];
   int burst_latencies[$];
 
+  // scripted credit: high at exactly the listed edges, whatever credit_ready shows
+  int script_edges[$];
+  int sampled_edges[$];          // edges that sampled credit high, while the script runs
+  int ready_rise;                // edge at which credit_ready last rose
+
   // throughput window
   bit measuring;
   int window_lines;
@@ -70,6 +75,7 @@ module pktbuf_tb_egress #(
     probe_max = 0;
     burst_left = 0;
     burst_tracking = 1'b0;
+    ready_rise = -1;
     measuring = 1'b0;
     window_lines = 0;
     window_busy = 0;
@@ -123,6 +129,13 @@ module pktbuf_tb_egress #(
       end
     end
 
+    if (credit && script_edges.size() > 0)
+      sampled_edges.push_back(cycle);
+
+    // The register rose at the edge before the one that first samples it high.
+    if (!ready_before && ready)
+      ready_rise = cycle - 1;
+
     // a fall of credit_ready loses every credit and the packet being received
     if (ready_before && !ready) begin
       outstanding = 0;
@@ -139,7 +152,8 @@ module pktbuf_tb_egress #(
       if (!ready)
         board.error(cycle, $sformatf("rd%0d line while rd%0d_credit_ready is low", PORT, PORT));
       if (outstanding == 0)
-        board.error(cycle, $sformatf("rd%0d line sent without an egress credit", PORT));
+        board.error(cycle, $sformatf("rd%0d line sent without an egress credit (a credit counts only at an edge that samples rd%0d_credit high while rd%0d_credit_ready is high)",
+                                     PORT, PORT, PORT));
       if (outstanding > 0)
         outstanding--;
       if ($isunknown({tkeep, tlast, tuser}))
@@ -185,7 +199,12 @@ module pktbuf_tb_egress #(
     // next credit
     burst_tracking = burst_left > 0;
     probe_credit = 1'b0;
-    if (ready && burst_left > 0 && outstanding < MAX_OUTSTANDING) begin
+    while (script_edges.size() > 0 && script_edges[0] <= cycle)
+      void'(script_edges.pop_front());
+    if (script_edges.size() > 0) begin
+      credit <= script_edges[0] == cycle + 1;
+    end
+    else if (ready && burst_left > 0 && outstanding < MAX_OUTSTANDING) begin
       credit <= 1'b1;
       burst_left--;
     end

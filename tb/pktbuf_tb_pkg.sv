@@ -722,6 +722,17 @@ package pktbuf_tb_pkg;
       return references[handle];
     endfunction
 
+    // A raise held across a core reset names a handle that no packet has been published under since the
+    // reset, so it takes no effect. It must transfer before the handle is published again.
+    function void stale_raise(int handle, int cycle);
+      if (in_reset) begin
+        error(cycle, $sformatf("stale raise of handle %0d transferred while the core was in reset", handle));
+        return;
+      end
+      if (live.exists(handle))
+        error(cycle, $sformatf("stale raise of handle %0d transferred after the handle was published again", handle));
+    endfunction
+
     // The queue manager calls this ahead of the two updates, which it then passes on raise first, as the
     // buffer takes them whatever update came at the edge before. A count of 1 therefore stays live.
     function void raise_meets_release(int handle, int cycle, bit after_raise);

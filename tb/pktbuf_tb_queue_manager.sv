@@ -26,6 +26,8 @@ module pktbuf_tb_queue_manager (
   int gap_percent;
   bit dropped;
   bit stale;                     // the release on the link was offered before a core reset
+  bit stale_raise;               // the same for the raise
+  int stale_edges[2];            // transfer edges of the held raise and release
   pktbuf_random random;
   int together[$];               // handles whose raise and release are offered in one cycle
   int last_raise = -1;           // edge of the latest raise transfer
@@ -42,6 +44,8 @@ module pktbuf_tb_queue_manager (
     gap_percent = 0;
     dropped = 1'b0;
     stale = 1'b0;
+    stale_raise = 1'b0;
+    stale_edges = '{-1, -1};
     random = new(64'd0);
   end
 
@@ -73,7 +77,7 @@ module pktbuf_tb_queue_manager (
     for (int link = 0; link < 4; link++)
       if (queue[link].size() > 0)
         return 1'b0;
-    return !req0_valid && !req1_valid && !raise_valid && !release_valid && !stale;
+    return !req0_valid && !req1_valid && !raise_valid && !release_valid && !stale && !stale_raise;
   endfunction
 
   function int pending(int link);
@@ -89,11 +93,19 @@ module pktbuf_tb_queue_manager (
     dropped = 1'b1;
   endfunction
 
-  // A release offered while the core is in reset stays on the link until the buffer takes it.
+  // An update offered while the core is in reset stays on its link until the buffer takes it.
   function void hold_release(int handle);
     release_valid <= 1'b1;
     release_handle <= 9'(handle);
     stale = 1'b1;
+    stale_edges[1] = -1;
+  endfunction
+
+  function void hold_raise(int handle);
+    raise_valid <= 1'b1;
+    raise_handle <= 9'(handle);
+    stale_raise = 1'b1;
+    stale_edges[0] = -1;
   endfunction
 
   task automatic step();
@@ -115,19 +127,27 @@ module pktbuf_tb_queue_manager (
       board.request(0, int'(req0_handle), cycle);
     if (valid[REQUEST1] && ready[REQUEST1])
       board.request(1, int'(req1_handle), cycle);
-    if (valid[RAISE] && ready[RAISE] && valid[RELEASE] && ready[RELEASE] && !stale && raise_handle == release_handle)
+    if (valid[RAISE] && ready[RAISE] && valid[RELEASE] && ready[RELEASE] && !stale && !stale_raise && raise_handle == release_handle)
       board.raise_meets_release(int'(raise_handle), cycle, last_raise == cycle - 1);
-    if (valid[RAISE] && ready[RAISE]) begin
+    if (valid[RAISE] && ready[RAISE] && stale_raise) begin
+      board.stale_raise(int'(raise_handle), cycle);
+      stale_edges[0] = cycle;
+    end
+    else if (valid[RAISE] && ready[RAISE]) begin
       board.raise(int'(raise_handle), cycle);
       last_raise = cycle;
     end
-    if (valid[RELEASE] && ready[RELEASE] && stale)
+    if (valid[RELEASE] && ready[RELEASE] && stale) begin
       board.stale_release(int'(release_handle), cycle);
+      stale_edges[1] = cycle;
+    end
     else if (valid[RELEASE] && ready[RELEASE])
       board.release_reference(int'(release_handle), cycle);
     for (int link = 0; link < 4; link++)
-      if (valid[link] && ready[link] && !(link == RELEASE && stale))
+      if (valid[link] && ready[link] && !(link == RELEASE && stale) && !(link == RAISE && stale_raise))
         void'(queue[link].pop_front());
+    if (valid[RAISE] && ready[RAISE])
+      stale_raise = 1'b0;
     if (valid[RELEASE] && ready[RELEASE])
       stale = 1'b0;
 
