@@ -1,8 +1,8 @@
 diff --git a/tb/pktbuf_tb.sv b/tb/pktbuf_tb.sv
-index 9b8ff99..1e1ee0b 100644
+index dc43bc7..3061fcc 100644
 --- a/tb/pktbuf_tb.sv
 +++ b/tb/pktbuf_tb.sv
-@@ -2228,9 +2228,9 @@ module pktbuf_tb;
+@@ -2230,9 +2230,9 @@ module pktbuf_tb;
    endtask
  
    // Reset with the release of a handle offered on its link and not taken. The link rule keeps it there,
@@ -15,7 +15,7 @@ index 9b8ff99..1e1ee0b 100644
    task automatic check_stale_release();
      pktbuf_packet packets[$];
      int lengths[$];
-@@ -2265,6 +2265,8 @@ module pktbuf_tb;
+@@ -2267,6 +2267,8 @@ module pktbuf_tb;
        board.error(cycle, $sformatf("release of handle %0d held through the reset not taken 20 cycles after the core became ready", handle));
      wait_cycles(40);
      check_free_pages("after a release held through a reset");
@@ -24,7 +24,7 @@ index 9b8ff99..1e1ee0b 100644
  
      // Write port 0 starts again from page 0, so one of these packets takes the page of the handle.
      lengths.delete();
-@@ -3391,6 +3393,386 @@ module pktbuf_tb;
+@@ -3728,6 +3730,386 @@ module pktbuf_tb;
      check_free_pages("after the write age run");
    endtask
  
@@ -411,16 +411,16 @@ index 9b8ff99..1e1ee0b 100644
  
    // MAIN
    // The design's own assertions hold only once a reset has acted, so they are off from time 0
-@@ -3440,6 +3822,7 @@ module pktbuf_tb;
+@@ -3777,6 +4159,7 @@ module pktbuf_tb;
        "exhaustion": run_exhaustion();
        "contention": run_contention();
        "write_age": run_write_age();
 +      "release_guard": run_release_guard();
-       default: fail_now($sformatf("unknown run %s", test_name));
+       default: run_extra(test_name);
      endcase
-     finish_run();
+     run_follow_on();
 diff --git a/tb/pktbuf_tb_pkg.sv b/tb/pktbuf_tb_pkg.sv
-index f3f7875..eed4cde 100644
+index e9525c4..b715428 100644
 --- a/tb/pktbuf_tb_pkg.sv
 +++ b/tb/pktbuf_tb_pkg.sv
 @@ -587,6 +587,8 @@ package pktbuf_tb_pkg;
@@ -480,7 +480,7 @@ index f3f7875..eed4cde 100644
  
      function int reference_count(int handle);
 diff --git a/tb/pktbuf_tb_queue_manager.sv b/tb/pktbuf_tb_queue_manager.sv
-index 161fb3c..4fa500c 100644
+index d05e2b3..1fde5f0 100644
 --- a/tb/pktbuf_tb_queue_manager.sv
 +++ b/tb/pktbuf_tb_queue_manager.sv
 @@ -23,6 +23,7 @@ module pktbuf_tb_queue_manager (
@@ -491,9 +491,9 @@ index 161fb3c..4fa500c 100644
    int gap_percent;
    bit dropped;
    bit stale;                     // the release on the link was offered before a core reset
-@@ -43,8 +44,56 @@ module pktbuf_tb_queue_manager (
-     dropped = 1'b0;
-     stale = 1'b0;
+@@ -47,8 +48,56 @@ module pktbuf_tb_queue_manager (
+     stale_raise = 1'b0;
+     stale_edges = '{-1, -1};
      random = new(64'd0);
 +    for (int link = 0; link < 4; link++)
 +      last_transfer[link] = -1;
@@ -548,16 +548,16 @@ index 161fb3c..4fa500c 100644
    function void seed(int value);
      random = new(64'(value) * 64'd1000 + 64'd31);
    endfunction
-@@ -73,6 +122,8 @@ module pktbuf_tb_queue_manager (
+@@ -77,6 +126,8 @@ module pktbuf_tb_queue_manager (
      for (int link = 0; link < 4; link++)
        if (queue[link].size() > 0)
          return 1'b0;
 +    if (script_link.size() > 0 || script_busy())
 +      return 1'b0;
-     return !req0_valid && !req1_valid && !raise_valid && !release_valid && !stale;
+     return !req0_valid && !req1_valid && !raise_valid && !release_valid && !stale && !stale_raise;
    endfunction
  
-@@ -86,6 +137,9 @@ module pktbuf_tb_queue_manager (
+@@ -90,6 +141,9 @@ module pktbuf_tb_queue_manager (
      together.delete();
      for (int link = 0; link < 4; link++)
        queue[link].delete();
@@ -567,8 +567,8 @@ index 161fb3c..4fa500c 100644
      dropped = 1'b1;
    endfunction
  
-@@ -130,6 +184,26 @@ module pktbuf_tb_queue_manager (
-         void'(queue[link].pop_front());
+@@ -150,6 +204,26 @@ module pktbuf_tb_queue_manager (
+       stale_raise = 1'b0;
      if (valid[RELEASE] && ready[RELEASE])
        stale = 1'b0;
 +    for (int link = 0; link < 4; link++)

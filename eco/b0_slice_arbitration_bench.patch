@@ -1,8 +1,8 @@
 diff --git a/tb/pktbuf_tb.sv b/tb/pktbuf_tb.sv
-index 830747e..9b8ff99 100644
+index 372b711..dc43bc7 100644
 --- a/tb/pktbuf_tb.sv
 +++ b/tb/pktbuf_tb.sv
-@@ -1834,7 +1834,7 @@ module pktbuf_tb;
+@@ -1836,7 +1836,7 @@ module pktbuf_tb;
        end
      wait_reads_done(6000);
  
@@ -11,7 +11,7 @@ index 830747e..9b8ff99 100644
      release_policy = RELEASE_NONE;
      u_egress0.clear_probe();
      starve_engine(0, 0, held);
-@@ -1843,7 +1843,7 @@ module pktbuf_tb;
+@@ -1845,7 +1845,7 @@ module pktbuf_tb;
      for (int index = 0; index < 12; index++)
        u_qm.request(0, single[(index * 4) % 24].handle);
      wait_cycles(REQUEST_TO_FIRST_LINE + 10);
@@ -20,7 +20,7 @@ index 830747e..9b8ff99 100644
      egress_hold(0, 1'b0);
      wait_reads_done(4000);
      egress_probe(0, 1'b0, 0);
-@@ -3158,6 +3158,240 @@ module pktbuf_tb;
+@@ -3495,6 +3495,240 @@ module pktbuf_tb;
    endtask
  
  
@@ -261,7 +261,7 @@ index 830747e..9b8ff99 100644
    // MAIN
    // The design's own assertions hold only once a reset has acted, so they are off from time 0
    // until the first reset has been applied and released.
-@@ -3187,7 +3421,7 @@ module pktbuf_tb;
+@@ -3524,7 +3758,7 @@ module pktbuf_tb;
      #(period_ns * 0.3ns);
      rst_n = 1'b1;
      $asserton;
@@ -270,16 +270,16 @@ index 830747e..9b8ff99 100644
        egress_hold(0, 1'b1);
        egress_hold(1, 1'b1);
      end
-@@ -3205,6 +3439,7 @@ module pktbuf_tb;
+@@ -3542,6 +3776,7 @@ module pktbuf_tb;
        "apb_reset": run_apb_reset();
        "exhaustion": run_exhaustion();
        "contention": run_contention();
 +      "write_age": run_write_age();
-       default: fail_now($sformatf("unknown run %s", test_name));
+       default: run_extra(test_name);
      endcase
-     finish_run();
+     run_follow_on();
 diff --git a/tb/pktbuf_tb_pkg.sv b/tb/pktbuf_tb_pkg.sv
-index fb330e4..f3f7875 100644
+index 62d5531..e9525c4 100644
 --- a/tb/pktbuf_tb_pkg.sv
 +++ b/tb/pktbuf_tb_pkg.sv
 @@ -29,7 +29,9 @@ package pktbuf_tb_pkg;
