@@ -72,9 +72,9 @@
     "plusargs": [
       "+test=workload",
       "+test=mixed_sizes",
-      "+test=backpressure",
-      "+test=multicast",
-      "+test=read_race",
+      "+test=backpressure +then=credit_edge",
+      "+test=multicast +then=reset_held_updates",
+      "+test=read_race +then=free_behind_read",
       "+test=bank_conflict",
       "+test=ecc",
       "+test=core_reset",
