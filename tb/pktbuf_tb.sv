@@ -2389,6 +2389,348 @@ module pktbuf_tb;
     $display("apb reset: %0d uncorrectable lines read, %0d of them around the changes", board.uncorrectable_seen, board.uncorrectable_unsure);
   endtask
 
+  // APB RESET TIMING
+  localparam int APB_RESET_HOLD = 16;          // apb_pclk cycles in reset after apb_presetn rises, at least
+  localparam int APB_RESET_EXIT = 20;          // and at most
+  localparam realtime EDGE_GUARD = 0.02ns;     // pulse edges keep this far from every clock edge
+
+  realtime clk_rise_time;
+  realtime clk_period_time;
+
+  initial begin
+    clk_rise_time = 0.0;
+    clk_period_time = 0.0;
+  end
+
+  always @(posedge clk) begin
+    clk_period_time = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+  end
+
+  // Number of clk rising edges from `from` to `to`, both ahead of now, so that a pulse can be placed
+  // before it is driven.
+  function automatic int clk_rises_between(realtime from, realtime to);
+    int first;
+    int last;
+    first = int'($ceil((from - clk_rise_time) / clk_period_time));
+    last = int'($floor((to - clk_rise_time) / clk_period_time));
+    return last < first ? 0 : last - first + 1;
+  endfunction
+
+  function automatic string register_name(logic [11:0] address);
+    case (address)
+      ADDR_ID: return "ID";
+      ADDR_CONTROL: return "CONTROL";
+      ADDR_STATUS: return "STATUS";
+      ADDR_CORRECTED: return "CORRECTED_COUNT";
+      ADDR_UNCORRECTABLE: return "UNCORRECTABLE_COUNT";
+      ADDR_OVERSIZE: return "OVERSIZE_COUNT";
+      ADDR_FRAMING: return "FRAMING_COUNT";
+      ADDR_FREE_PAGES: return "FREE_PAGES";
+      default: return $sformatf("0x%03h", address);
+    endcase
+  endfunction
+
+  // APB RESET ABANDON
+  // A read of CORRECTED_COUNT waits on the handshake when apb_presetn falls for 10 apb_pclk cycles.
+  // The requester drops it at the fall and starts a read whose setup phase is sampled on edge
+  // `start_edge` after the fall. That read must wait until the APB side has left reset.
+  task automatic abandon_trial(input int abandon_cycle, input real offset_ns, input int start_edge, input logic [11:0] address);
+    logic [31:0] data;
+    logic error;
+    logic [31:0] unused;
+    logic unused_error;
+    bit abandoned;
+    int fall_edge;
+    int rise_edge;
+    int after_rise;
+    string name;
+    name = $sformatf("read of %s set up on edge %0d after the fall of apb_presetn, with the abandoned read %0.1f ns into access cycle %0d",
+                     register_name(address), start_edge, offset_ns, abandon_cycle);
+
+    @(posedge apb_pclk);
+    fork
+      begin
+        u_apb.access(1'b0, ADDR_CORRECTED, 32'd0, unused, unused_error);
+        abandoned = u_apb.abandoned;
+      end
+      begin
+        repeat (2) @(posedge apb_pclk);
+        #((abandon_cycle - 1) * 5ns + offset_ns * 1ns);
+        fall_edge = u_apb.edge_count;
+        apb_presetn = 1'b0;
+        #50ns;
+        rise_edge = u_apb.edge_count;
+        apb_presetn = 1'b1;
+      end
+      begin
+        @(negedge apb_presetn);
+        repeat (start_edge - 1) @(posedge apb_pclk);
+        #1ns;
+        u_apb.access_held(1'b0, address, 32'd0, data, error);
+      end
+    join
+    after_rise = u_apb.end_edge - rise_edge + 1;
+    $display("apb reset abandon: %s: setup on edge %0d and pready on edge %0d after the fall, apb_presetn rose before edge %0d, prdata 0x%08h, pslverr %b",
+             name, u_apb.setup_edge - fall_edge + 1, u_apb.end_edge - fall_edge + 1, rise_edge - fall_edge + 1, data, error);
+
+    // the new read
+    if (!abandoned)
+      board.error(cycle, $sformatf("%s: the read of CORRECTED_COUNT completed before apb_presetn fell, so nothing was abandoned", name));
+    if (u_apb.setup_edge - fall_edge + 1 != start_edge)
+      board.error(cycle, $sformatf("%s: setup phase sampled on edge %0d after the fall instead", name, u_apb.setup_edge - fall_edge + 1));
+    if (u_apb.timed_out) begin
+      board.error(cycle, $sformatf("APB reset alone: %s got no pready in %0d apb_pclk cycles", name, u_apb.wait_cycles));
+    end
+    else if (u_apb.end_edge < rise_edge) begin
+      board.error(cycle, $sformatf("APB reset alone: %s got pready in access cycle %0d, with apb_presetn low (prdata 0x%08h, pslverr %b); an access started in reset must wait with pready low until the APB side has left reset",
+                                   name, u_apb.wait_cycles, data, error));
+    end
+    else if (after_rise < APB_RESET_HOLD + 1) begin
+      board.error(cycle, $sformatf("APB reset alone: %s got pready %0d apb_pclk cycles after apb_presetn rose, while the APB side is still held in reset (%0d cycles at least)",
+                                   name, after_rise, APB_RESET_HOLD));
+    end
+    else if (after_rise > APB_RESET_EXIT + APB_ACCESS_MAX) begin
+      board.error(cycle, $sformatf("APB reset alone: %s got pready %0d apb_pclk cycles after apb_presetn rose, limit %0d (%0d to leave reset and %0d for the access)",
+                                   name, after_rise, APB_RESET_EXIT + APB_ACCESS_MAX, APB_RESET_EXIT, APB_ACCESS_MAX));
+    end
+    if (!u_apb.timed_out) begin
+      if (address == ADDR_ID && (error !== 1'b0 || data !== ID_VALUE))
+        board.error(cycle, $sformatf("APB registers: %s returned 0x%08h with pslverr %b, expected 0x%08h without", name, data, error, ID_VALUE));
+      if (address != ADDR_ID && (error !== 1'b1 || data !== 32'd0))
+        board.error(cycle, $sformatf("APB registers: %s returned 0x%08h with pslverr %b, expected 0 with pslverr for an unknown address", name, data, error));
+    end
+
+    // the next access, within the bound after the APB side leaves reset
+    u_apb.access(1'b0, ADDR_ID, 32'd0, data, error);
+    after_rise = u_apb.end_edge - rise_edge + 1;
+    if (u_apb.timed_out || after_rise > APB_RESET_EXIT + APB_ACCESS_MAX)
+      board.error(cycle, $sformatf("APB reset alone: read of ID after the %s got pready %0d apb_pclk cycles after apb_presetn rose, limit %0d",
+                                   name, after_rise, APB_RESET_EXIT + APB_ACCESS_MAX));
+    else if (error !== 1'b0 || data !== ID_VALUE)
+      board.error(cycle, $sformatf("APB registers: read of ID after the %s returned 0x%08h with pslverr %b", name, data, error));
+    expect_register(ADDR_CONTROL, 32'd0, {"CONTROL after the ", name});
+    repeat (4) @(posedge apb_pclk);
+  endtask
+
+  task automatic run_apb_reset_abandon();
+    real offsets[2] = '{1.2, 3.4};
+    logic [31:0] status;
+    watchdog_cycles = cycle + 20000;
+    normal_settings();
+    auto_read = 1'b0;
+    release_policy = RELEASE_NONE;
+    read_register(ADDR_STATUS, status);
+    u_apb.drop_at_reset = 1'b1;
+
+    // edges 2 and 3 after the fall
+    for (int abandon_cycle = 1; abandon_cycle <= 2; abandon_cycle++)
+      foreach (offsets[index])
+        for (int start_edge = 2; start_edge <= 3; start_edge++) begin
+          abandon_trial(abandon_cycle, offsets[index], start_edge, ADDR_ID);
+          abandon_trial(abandon_cycle, offsets[index], start_edge, 12'h00C);
+        end
+
+    // later starts
+    abandon_trial(1, 1.4, 4, ADDR_ID);
+    abandon_trial(2, 1.4, 4, 12'h00C);
+    abandon_trial(1, 1.4, 6, 12'h00C);
+    abandon_trial(2, 1.4, 5, ADDR_ID);
+
+    u_apb.drop_at_reset = 1'b0;
+    expect_register(ADDR_STATUS, status, "STATUS after the APB resets");
+    check_free_pages("after the APB resets");
+  endtask
+
+  // APB RESET SHORT PULSE
+  logic [31:0] kept_values[5];               // read before the pulses, and kept by any APB reset
+  localparam logic [11:0] KEPT_ADDRESSES[5] = '{ADDR_STATUS, ADDR_CORRECTED, ADDR_UNCORRECTABLE, ADDR_OVERSIZE, ADDR_FRAMING};
+
+  // A pulse on apb_presetn that falls `offset_ns` after the edge that samples the setup phase of a
+  // read, which the requester drops at the fall. The read starts at a later edge when a clk edge
+  // would come too close to the pulse edges, or would fall inside a pulse that must hold none.
+  task automatic short_pulse(input real offset_ns, input real width_ns, input bit clk_inside, input bit with_read,
+                             input logic [11:0] address, output int rise_edge, output string name);
+    logic [31:0] unused;
+    logic unused_error;
+    realtime fall_time;
+    realtime rise_time;
+    int fall_cycle;
+    int fall_edge;
+    int clk_rises;
+    int pclk_rises;
+    bit placed;
+    placed = 1'b0;
+    for (int attempt = 0; attempt < 16 && !placed; attempt++) begin
+      @(posedge apb_pclk);
+      fall_time = $realtime + 10ns + offset_ns * 1ns;
+      rise_time = fall_time + width_ns * 1ns;
+      if (clk_inside)
+        placed = clk_rises_between(fall_time - EDGE_GUARD, fall_time + EDGE_GUARD) == 0
+                 && clk_rises_between(rise_time - EDGE_GUARD, rise_time + EDGE_GUARD) == 0;
+      else
+        placed = clk_rises_between(fall_time - EDGE_GUARD, rise_time + EDGE_GUARD) == 0;
+    end
+    if (!placed)
+      fail_now($sformatf("no place found for an apb_presetn pulse of %0.2f ns", width_ns));
+
+    fork
+      begin
+        if (with_read)
+          u_apb.access(1'b0, address, 32'd0, unused, unused_error);
+      end
+      begin
+        #(fall_time - $realtime);
+        fall_cycle = cycle;
+        fall_edge = u_apb.edge_count;
+        apb_presetn = 1'b0;
+        #(rise_time - $realtime);
+        clk_rises = cycle - fall_cycle;
+        pclk_rises = u_apb.edge_count - fall_edge;
+        rise_edge = u_apb.edge_count;
+        apb_presetn = 1'b1;
+      end
+    join
+    name = $sformatf("apb_presetn pulse %0.3f to %0.3f ns after %s (%0d clk and %0d apb_pclk rising edges inside)",
+                     offset_ns, offset_ns + width_ns, with_read ? {"the edge that sampled the setup phase of a read of ", register_name(address)}
+                                                                : "an apb_pclk edge, the APB side idle", clk_rises, pclk_rises);
+    $display("apb reset short pulse: %0.3f to %0.3f ns, last clk edge at %0.3f ns, %s", fall_time, rise_time, clk_rise_time, name);
+    if (with_read && !u_apb.abandoned)
+      board.error(cycle, $sformatf("%s: the read completed before the pulse", name));
+    if (clk_inside ? clk_rises == 0 || pclk_rises != 0 : clk_rises != 0 || pclk_rises != 1)
+      board.error(cycle, $sformatf("%s: the pulse was not placed as planned", name));
+  endtask
+
+  // After a pulse the APB side has reset in full (the read of ID waits until it leaves reset, and
+  // CONTROL reads 0) or nothing happened (ID answers at once and CONTROL keeps its value). STATUS
+  // and the counters keep their values either way.
+  task automatic check_after_pulse(input int rise_edge, input logic [31:0] control_before, input string name, output bit hung);
+    logic [31:0] data;
+    logic error;
+    int after_rise;
+    int limit;
+    bit reset_seen;
+    wait_cycles(40);
+    u_apb.access(1'b0, ADDR_ID, 32'd0, data, error);
+    after_rise = u_apb.end_edge - rise_edge + 1;
+    limit = u_apb.setup_edge - rise_edge + 1 > APB_RESET_EXIT ? u_apb.setup_edge - rise_edge + 1 + APB_ACCESS_MAX
+                                                              : APB_RESET_EXIT + APB_ACCESS_MAX;
+    hung = u_apb.timed_out || after_rise > limit;
+    if (hung) begin
+      board.error(cycle, $sformatf("Resets: following an %s, the read of ID 40 clk cycles later got %s; the pulse must give a full APB reset or nothing, and the access must complete within %0d apb_pclk cycles (%0d cycles after apb_presetn rises if the APB side reset)",
+                                   name, u_apb.timed_out ? $sformatf("no pready in %0d apb_pclk cycles", u_apb.wait_cycles)
+                                                         : $sformatf("pready %0d apb_pclk cycles after apb_presetn rose", after_rise),
+                                   APB_ACCESS_MAX, limit));
+      return;
+    end
+    if (error !== 1'b0 || data !== ID_VALUE)
+      board.error(cycle, $sformatf("APB registers: read of ID following an %s returned 0x%08h with pslverr %b", name, data, error));
+
+    // full reset or nothing
+    reset_seen = after_rise > APB_RESET_HOLD;
+    if (!reset_seen && u_apb.wait_cycles > 1 + APB_IDLE_RETURN)
+      board.error(cycle, $sformatf("Resets: following an %s, the read of ID took %0d cycles of access phase and ended %0d apb_pclk cycles after apb_presetn rose, which is neither an answer at once nor the end of an APB reset",
+                                   name, u_apb.wait_cycles, after_rise));
+    read_register(ADDR_CONTROL, data);
+    if (reset_seen && data !== 32'd0)
+      board.error(cycle, $sformatf("APB reset alone: an %s reset the APB side (ID waited until %0d apb_pclk cycles after the rise) but CONTROL reads 0x%08h; an APB reset returns CONTROL to 0 in the core as well, so the pulse gave neither a full reset nor nothing",
+                                   name, after_rise, data));
+    if (!reset_seen && data !== control_before)
+      board.error(cycle, $sformatf("Resets: an %s was missed by the APB side (ID answered in %0d cycles) but CONTROL reads 0x%08h, not 0x%08h; a missed pulse must leave everything as it was, and a full reset would have reset the APB side too",
+                                   name, u_apb.wait_cycles, data, control_before));
+    if (reset_seen)
+      $display("apb reset short pulse: full APB reset, CONTROL 0x%08h before and 0x%08h after", control_before, data);
+    else
+      $display("apb reset short pulse: APB side untouched, CONTROL 0x%08h before and 0x%08h after", control_before, data);
+    foreach (KEPT_ADDRESSES[index]) begin
+      read_register(KEPT_ADDRESSES[index], data);
+      if (data !== kept_values[index])
+        board.error(cycle, $sformatf("APB reset alone: %s reads 0x%08h following an %s, expected 0x%08h as before", register_name(KEPT_ADDRESSES[index]), data, name, kept_values[index]));
+    end
+  endtask
+
+  // A full APB reset ends a hang, so the sweep can go on.
+  task automatic recover_apb();
+    logic [31:0] data;
+    logic error;
+    apb_reset(3);
+    u_apb.access(1'b0, ADDR_ID, 32'd0, data, error);
+    if (u_apb.timed_out || data !== ID_VALUE)
+      fail_now("the APB side did not recover after a full APB reset");
+  endtask
+
+  task automatic run_apb_reset_short_pulse();
+    pktbuf_packet packets[$];
+    int lengths[$];
+    real main_pulses[8][2];
+    real mirror_pulses[3][2];
+    logic [31:0] control;
+    logic [11:0] address;
+    int rise_edge;
+    string name;
+    bit hung;
+    int hangs;
+    watchdog_cycles = cycle + 30000;
+    normal_settings();
+    auto_read = 1'b0;
+    release_policy = RELEASE_NONE;
+
+    // corrected lines, so that STATUS and a counter are not 0
+    write_register(ADDR_STATUS, 32'h0000_000F);
+    set_control(32'd1);
+    lengths = '{192, 64};
+    write_and_take(0, lengths, packets);
+    set_control(32'd0);
+    foreach (packets[index])
+      u_qm.request(index % 2, packets[index].handle);
+    wait_reads_done(2000);
+    release_all(packets);
+    quiesce(2000);
+    check_counters("before the pulses");
+    foreach (KEPT_ADDRESSES[index])
+      read_register(KEPT_ADDRESSES[index], kept_values[index]);
+    if (kept_values[0] !== 32'h0000_0101)
+      board.error(cycle, $sformatf("STATUS reads 0x%08h after corrected lines, expected 0x00000101", kept_values[0]));
+
+    // pulses that hold a clk edge and no apb_pclk edge
+    main_pulses = '{'{0.1, 1.6}, '{0.1, 4.4}, '{0.5, 3.0}, '{1.0, 2.2}, '{1.6, 3.3}, '{2.2, 1.6}, '{2.6, 2.3}, '{3.3, 1.6}};
+    u_apb.drop_at_reset = 1'b1;
+    hangs = 0;
+    foreach (main_pulses[index]) begin
+      control = 32'(1 + index % 3);
+      set_control(control);
+      address = index % 2 == 0 ? ADDR_OVERSIZE : ADDR_FREE_PAGES;
+      short_pulse(main_pulses[index][0], main_pulses[index][1], 1'b1, 1'b1, address, rise_edge, name);
+      check_after_pulse(rise_edge, control, name, hung);
+      if (hung) begin
+        hangs++;
+        recover_apb();
+      end
+    end
+
+    // pulses of 250 ps around an apb_pclk edge, between two clk edges, in the first access cycle of a
+    // read and with the APB side idle
+    mirror_pulses = '{'{4.875, 0.25}, '{4.9, 0.2}, '{4.85, 0.25}};
+    foreach (mirror_pulses[index]) begin
+      control = 32'(3 - index % 3);
+      set_control(control);
+      short_pulse(mirror_pulses[index][0], mirror_pulses[index][1], 1'b0, index != 1, ADDR_FREE_PAGES, rise_edge, name);
+      check_after_pulse(rise_edge, control, name, hung);
+      if (hung) begin
+        hangs++;
+        recover_apb();
+      end
+    end
+    u_apb.drop_at_reset = 1'b0;
+    $display("apb reset short pulse: %0d of %0d pulses hung the APB side", hangs, $size(main_pulses) + $size(mirror_pulses));
+
+    // back to normal
+    set_control(32'd0);
+    expect_register(ADDR_CONTROL, 32'd0, "CONTROL after the pulses");
+    check_counters("after the pulses");
+    check_free_pages("after the pulses");
+  endtask
+
   // EXHAUSTION
   task automatic run_exhaustion();
     pktbuf_packet held[$];
@@ -3203,6 +3545,8 @@ module pktbuf_tb;
       "ecc": run_ecc();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
+      "apb_reset_abandon": run_apb_reset_abandon();
+      "apb_reset_short_pulse": run_apb_reset_short_pulse();
       "exhaustion": run_exhaustion();
       "contention": run_contention();
       default: fail_now($sformatf("unknown run %s", test_name));
