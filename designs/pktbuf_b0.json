@@ -77,8 +77,8 @@
       "+test=read_race +then=free_behind_read",
       "+test=bank_conflict",
       "+test=ecc",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset +then=apb_reset_short_pulse",
+      "+test=apb_reset +then=apb_reset_abandon",
       "+test=exhaustion",
       "+test=contention",
       "+test=backpressure +seed=3 +sram_faults=1"

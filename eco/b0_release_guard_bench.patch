@@ -1,8 +1,6 @@
-diff --git a/tb/pktbuf_tb.sv b/tb/pktbuf_tb.sv
-index dc43bc7..3061fcc 100644
 --- a/tb/pktbuf_tb.sv
 +++ b/tb/pktbuf_tb.sv
-@@ -2230,9 +2230,9 @@ module pktbuf_tb;
+@@ -2230,9 +2230,9 @@
    endtask
  
    // Reset with the release of a handle offered on its link and not taken. The link rule keeps it there,
@@ -15,7 +13,7 @@ index dc43bc7..3061fcc 100644
    task automatic check_stale_release();
      pktbuf_packet packets[$];
      int lengths[$];
-@@ -2267,6 +2267,8 @@ module pktbuf_tb;
+@@ -2267,6 +2267,8 @@
        board.error(cycle, $sformatf("release of handle %0d held through the reset not taken 20 cycles after the core became ready", handle));
      wait_cycles(40);
      check_free_pages("after a release held through a reset");
@@ -24,7 +22,7 @@ index dc43bc7..3061fcc 100644
  
      // Write port 0 starts again from page 0, so one of these packets takes the page of the handle.
      lengths.delete();
-@@ -3728,6 +3730,386 @@ module pktbuf_tb;
+@@ -4072,6 +4074,386 @@
      check_free_pages("after the write age run");
    endtask
  
@@ -411,7 +409,7 @@ index dc43bc7..3061fcc 100644
  
    // MAIN
    // The design's own assertions hold only once a reset has acted, so they are off from time 0
-@@ -3777,6 +4159,7 @@ module pktbuf_tb;
+@@ -4121,6 +4503,7 @@
        "exhaustion": run_exhaustion();
        "contention": run_contention();
        "write_age": run_write_age();
@@ -419,11 +417,9 @@ index dc43bc7..3061fcc 100644
        default: run_extra(test_name);
      endcase
      run_follow_on();
-diff --git a/tb/pktbuf_tb_pkg.sv b/tb/pktbuf_tb_pkg.sv
-index e9525c4..b715428 100644
 --- a/tb/pktbuf_tb_pkg.sv
 +++ b/tb/pktbuf_tb_pkg.sv
-@@ -587,6 +587,8 @@ package pktbuf_tb_pkg;
+@@ -587,6 +587,8 @@
      int references[int];
      int live_pages;
      int freed_handles;
@@ -432,7 +428,7 @@ index e9525c4..b715428 100644
  
      // read side
      pktbuf_read reads[2][$];
-@@ -625,6 +627,8 @@ package pktbuf_tb_pkg;
+@@ -625,6 +627,8 @@
        in_reset = 1'b1;
        live_pages = 0;
        freed_handles = 0;
@@ -441,7 +437,7 @@ index e9525c4..b715428 100644
        check_request_latency = 1'b0;
        inject = ECC_NONE;
        sram_faults = 1'b0;
-@@ -752,13 +756,19 @@ package pktbuf_tb_pkg;
+@@ -752,13 +756,19 @@
        references[handle] = (references[handle] + 1) % (MAX_REFERENCES + 1);
      endfunction
  
@@ -462,7 +458,7 @@ index e9525c4..b715428 100644
        references[handle]--;
        if (references[handle] == 0) begin
          for (int port = 0; port < 2; port++)
-@@ -772,7 +782,7 @@ package pktbuf_tb_pkg;
+@@ -772,7 +782,7 @@
        end
      endfunction
  
@@ -471,7 +467,7 @@ index e9525c4..b715428 100644
      // nothing. It must transfer before the handle is published again.
      function void stale_release(int handle, int cycle);
        if (in_reset) begin
-@@ -781,6 +791,7 @@ package pktbuf_tb_pkg;
+@@ -781,6 +791,7 @@
        end
        if (live.exists(handle))
          error(cycle, $sformatf("stale release of handle %0d transferred after the handle was published again", handle));
@@ -479,11 +475,9 @@ index e9525c4..b715428 100644
      endfunction
  
      function int reference_count(int handle);
-diff --git a/tb/pktbuf_tb_queue_manager.sv b/tb/pktbuf_tb_queue_manager.sv
-index d05e2b3..1fde5f0 100644
 --- a/tb/pktbuf_tb_queue_manager.sv
 +++ b/tb/pktbuf_tb_queue_manager.sv
-@@ -23,6 +23,7 @@ module pktbuf_tb_queue_manager (
+@@ -23,6 +23,7 @@
    localparam int RELEASE = 3;
  
    int queue[4][$];
@@ -491,7 +485,7 @@ index d05e2b3..1fde5f0 100644
    int gap_percent;
    bit dropped;
    bit stale;                     // the release on the link was offered before a core reset
-@@ -47,8 +48,56 @@ module pktbuf_tb_queue_manager (
+@@ -47,8 +48,56 @@
      stale_raise = 1'b0;
      stale_edges = '{-1, -1};
      random = new(64'd0);
@@ -548,7 +542,7 @@ index d05e2b3..1fde5f0 100644
    function void seed(int value);
      random = new(64'(value) * 64'd1000 + 64'd31);
    endfunction
-@@ -77,6 +126,8 @@ module pktbuf_tb_queue_manager (
+@@ -77,6 +126,8 @@
      for (int link = 0; link < 4; link++)
        if (queue[link].size() > 0)
          return 1'b0;
@@ -557,7 +551,7 @@ index d05e2b3..1fde5f0 100644
      return !req0_valid && !req1_valid && !raise_valid && !release_valid && !stale && !stale_raise;
    endfunction
  
-@@ -90,6 +141,9 @@ module pktbuf_tb_queue_manager (
+@@ -90,6 +141,9 @@
      together.delete();
      for (int link = 0; link < 4; link++)
        queue[link].delete();
@@ -567,7 +561,7 @@ index d05e2b3..1fde5f0 100644
      dropped = 1'b1;
    endfunction
  
-@@ -150,6 +204,26 @@ module pktbuf_tb_queue_manager (
+@@ -150,6 +204,26 @@
        stale_raise = 1'b0;
      if (valid[RELEASE] && ready[RELEASE])
        stale = 1'b0;

@@ -1,8 +1,6 @@
-diff --git a/tb/pktbuf_tb.sv b/tb/pktbuf_tb.sv
-index 372b711..dc43bc7 100644
 --- a/tb/pktbuf_tb.sv
 +++ b/tb/pktbuf_tb.sv
-@@ -1836,7 +1836,7 @@ module pktbuf_tb;
+@@ -1836,7 +1836,7 @@
        end
      wait_reads_done(6000);
  
@@ -11,7 +9,7 @@ index 372b711..dc43bc7 100644
      release_policy = RELEASE_NONE;
      u_egress0.clear_probe();
      starve_engine(0, 0, held);
-@@ -1845,7 +1845,7 @@ module pktbuf_tb;
+@@ -1845,7 +1845,7 @@
      for (int index = 0; index < 12; index++)
        u_qm.request(0, single[(index * 4) % 24].handle);
      wait_cycles(REQUEST_TO_FIRST_LINE + 10);
@@ -20,7 +18,7 @@ index 372b711..dc43bc7 100644
      egress_hold(0, 1'b0);
      wait_reads_done(4000);
      egress_probe(0, 1'b0, 0);
-@@ -3495,6 +3495,240 @@ module pktbuf_tb;
+@@ -3839,6 +3839,240 @@
    endtask
  
  
@@ -261,7 +259,7 @@ index 372b711..dc43bc7 100644
    // MAIN
    // The design's own assertions hold only once a reset has acted, so they are off from time 0
    // until the first reset has been applied and released.
-@@ -3524,7 +3758,7 @@ module pktbuf_tb;
+@@ -3868,7 +4102,7 @@
      #(period_ns * 0.3ns);
      rst_n = 1'b1;
      $asserton;
@@ -270,7 +268,7 @@ index 372b711..dc43bc7 100644
        egress_hold(0, 1'b1);
        egress_hold(1, 1'b1);
      end
-@@ -3542,6 +3776,7 @@ module pktbuf_tb;
+@@ -3886,6 +4120,7 @@
        "apb_reset": run_apb_reset();
        "exhaustion": run_exhaustion();
        "contention": run_contention();
@@ -278,11 +276,9 @@ index 372b711..dc43bc7 100644
        default: run_extra(test_name);
      endcase
      run_follow_on();
-diff --git a/tb/pktbuf_tb_pkg.sv b/tb/pktbuf_tb_pkg.sv
-index 62d5531..e9525c4 100644
 --- a/tb/pktbuf_tb_pkg.sv
 +++ b/tb/pktbuf_tb_pkg.sv
-@@ -29,7 +29,9 @@ package pktbuf_tb_pkg;
+@@ -29,7 +29,9 @@
    localparam int CREDIT_TO_DATA = 12;
    localparam int FULL_RATE_CREDITS = CREDIT_TO_DATA + 2;  // credits in circulation for a line every cycle
    localparam int MAX_OUTSTANDING = 63;
@@ -293,7 +289,7 @@ index 62d5531..e9525c4 100644
    localparam int REQUEST_TO_FIRST_LINE = 32;
    localparam int SHORT_PACKET_LINES = 4;      // a packet this short may start late after another
    localparam int SHORT_PACKET_DELAY = 4;
-@@ -346,10 +348,15 @@ package pktbuf_tb_pkg;
+@@ -346,10 +348,15 @@
    // ONE CYCLE OF EVERY BANK
    // Reads and writes of both ports at their slices, in the cycles in which they first compete. Each read
    // port and each write port has its own queue per slice, and only its oldest access competes. A read takes
@@ -313,7 +309,7 @@ index 62d5531..e9525c4 100644
    typedef struct {
      bit write;
      int port;
-@@ -366,6 +373,10 @@ package pktbuf_tb_pkg;
+@@ -366,6 +373,10 @@
      int older_over_turn;          // write pairs that age decided against the turn
      int blocked_writes;           // cycles that writes lost to reads
      int deepest_write;            // most lines of one port queued in one slice
@@ -324,7 +320,7 @@ index 62d5531..e9525c4 100644
  
      function new();
        foreach (read_turn[slice]) begin
-@@ -376,6 +387,10 @@ package pktbuf_tb_pkg;
+@@ -376,6 +387,10 @@
        older_over_turn = 0;
        blocked_writes = 0;
        deepest_write = 0;
@@ -335,7 +331,7 @@ index 62d5531..e9525c4 100644
      endfunction
  
      function void run(ref bank_access_t access[$]);
-@@ -388,11 +403,19 @@ package pktbuf_tb_pkg;
+@@ -388,11 +403,19 @@
        int left;
        int start;
        bit read_taken[4];
@@ -355,7 +351,7 @@ index 62d5531..e9525c4 100644
        start = access[0].arrival;
        foreach (access[index]) begin
          access[index].grant = -1;
-@@ -411,8 +434,15 @@ package pktbuf_tb_pkg;
+@@ -411,8 +434,15 @@
            end
  
          for (int slice = 0; slice < SLICES; slice++) begin
@@ -372,7 +368,7 @@ index 62d5531..e9525c4 100644
  
            // reads
            for (int port = 0; port < 2; port++) begin
-@@ -421,7 +451,36 @@ package pktbuf_tb_pkg;
+@@ -421,7 +451,36 @@
              age[port] = present[port] ? (now - access[head[port]].arrival > 3 ? 3 : now - access[head[port]].arrival) : 0;
              granted[port] = present[port];
            end
@@ -410,7 +406,7 @@ index 62d5531..e9525c4 100644
              if (age[0] != age[1]) begin
                winner = age[0] > age[1] ? 0 : 1;
              end
-@@ -474,9 +533,17 @@ package pktbuf_tb_pkg;
+@@ -474,9 +533,17 @@
            for (int port = 0; port < 2; port++)
              if (granted[port]) begin
                access[head[port]].grant = now;

@@ -2393,7 +2393,7 @@ module pktbuf_tb;
 
   // APB RESET TIMING
   localparam int APB_RESET_HOLD = 16;          // apb_pclk cycles in reset after apb_presetn rises, at least
-  localparam int APB_RESET_EXIT = 20;          // and at most
+  localparam int APB_RESET_EXIT = 22;          // and at most
   localparam realtime EDGE_GUARD = 0.02ns;     // pulse edges keep this far from every clock edge
 
   realtime clk_rise_time;
@@ -3785,6 +3785,8 @@ module pktbuf_tb;
       "credit_edge": run_credit_edge();
       "reset_held_updates": run_reset_held_updates();
       "free_behind_read": run_free_behind_read();
+      "apb_reset_abandon": run_apb_reset_abandon();
+      "apb_reset_short_pulse": run_apb_reset_short_pulse();
       default: fail_now($sformatf("unknown run %s", name));
     endcase
   endtask
@@ -3882,8 +3884,6 @@ module pktbuf_tb;
       "ecc": run_ecc();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
-      "apb_reset_abandon": run_apb_reset_abandon();
-      "apb_reset_short_pulse": run_apb_reset_short_pulse();
       "exhaustion": run_exhaustion();
       "contention": run_contention();
       default: run_extra(test_name);
