@@ -314,6 +314,36 @@ bench-old-refcount: $(OLD_REFCOUNT_PATCH)
 	  || { echo "BENCH CHECK FAIL bench_old_refcount: multicast failed first on something else"; exit 1; }
 	@echo "bench_old_refcount: multicast fails on the old reference count unit, first on the one-cycle raises and releases, as it should"
 
+# Each run added for a fault at the top's pins must fail on the RTL with that fault's mend alone taken back
+# (tests/cases/port_faults), and first on the rule that the fault breaks.
+PORT_FAULTS_DIR := $(BUILD)/port_faults
+PORT_FAULTS     := credit_edge reset_held_updates free_behind_read apb_reset_abandon apb_reset_short_pulse
+
+.PHONY: bench-before-mends
+bench-before-mends: $(foreach fault,$(PORT_FAULTS),tests/cases/port_faults/$(fault).patch)
+	@status=0; for fault in $(PORT_FAULTS); do \
+	  dir=$(PORT_FAULTS_DIR)/$$fault; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -r - -d $$dir -i $(CURDIR)/tests/cases/port_faults/$$fault.patch \
+	    > $$dir/patch.log 2>&1 && ! grep -qiE 'offset|fuzz' $$dir/patch.log \
+	    || { cat $$dir/patch.log; echo "BENCH CHECK FAIL bench_before_mends: $$fault.patch does not apply exactly to rtl/"; exit 1; }; \
+	  { printf '%s\n' $(patsubst rtl/%,$$dir/rtl/%,$(RTL_FILES) $(wildcard rtl/models/*.sv)); cat tb/bench.f; } > $$dir/bench.f; \
+	  case $$fault in \
+	    credit_edge) rule="rd0 line sent without an egress credit";; \
+	    reset_held_updates) rule="reset_held_updates: updates of a handle not published since the reset must free nothing";; \
+	    free_behind_read) rule="free_behind_read: FREE_PAGES reads";; \
+	    apb_reset_abandon) rule="APB reset alone: read of";; \
+	    apb_reset_short_pulse) rule="Resets: following an apb_presetn pulse";; \
+	  esac; \
+	  if $(call bench_runs,$$dir/bench.f,$$dir/runs,+test=$$fault) > /dev/null; then \
+	    echo "BENCH CHECK FAIL bench_before_mends: $$fault passed without its mend"; status=1; \
+	  elif grep -q "^BENCH FAIL .*first at cycle [0-9]*: $$rule" $$dir/runs/test-$$fault.log; then \
+	    echo "bench_before_mends: $$fault fails without its mend, first on: $$rule"; \
+	  else \
+	    echo "BENCH CHECK FAIL bench_before_mends: $$fault failed first on something else"; \
+	    grep -h "^BENCH FAIL" $$dir/runs/test-$$fault.log; status=1; \
+	  fi; \
+	done; exit $$status
+
 # A copy of the routed slice with a port left without its delay, an exception on a port that does not exist, a
 # net without wires, a tap cell without its ground and two overlapping macros must fail the gate on each.
 FIGURES_BAD_DIR := $(BUILD)/checks/flow_figures_bad/slice

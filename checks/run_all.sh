@@ -20,6 +20,7 @@ function_steps=(
   check-xprop-bad
   flow-gate-bad
   bench-old-refcount
+  bench-before-mends
 )
 layout_steps=(
   flow-slice
