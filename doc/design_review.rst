@@ -69,7 +69,7 @@ shows the case.
      - Error injection armed and then an APB reset alone leaves the core copy set, so every later
        line is written with an error.
      - medium
-     - ``apb_presetn`` also reaches the core-side control registers through a reset synchronizer on
+     - The APB side's reset also reaches the core-side control registers, through a synchronizer on
        ``clk``.
      - apb_reset
    * - R9

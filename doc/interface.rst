@@ -397,7 +397,8 @@ Revision B0 guards the counts against a release of a count of 0.
   the third ``clk`` edge after the edge at which the release transferred, unless other updates
   delay it.
 - A raise of a count of 15 still wraps to 0 and frees nothing, and a raise of a count of 0 gives 1,
-  as in A0. The guard covers releases only.
+  as in A0, once a packet has been published under the handle since the reset. The guard covers
+  releases only.
 - Raises go before releases, as in A0.
 - A release and a raise of one handle that transfer in the same cycle on a count of 0 (with no other
   raise of that handle waiting) take effect raise first. The raise gives 1, and the release takes the
@@ -406,8 +407,9 @@ Revision B0 guards the counts against a release of a count of 0.
   queue-manager errors, since neither had a reference behind it.
 - Updates of one handle still take effect one per cycle back to back, a release of a count of 0
   included. Two releases of a count of 0 in consecutive cycles are both dropped.
-- A release held valid across a core reset finds its count cleared and is dropped, so ``STATUS``
-  bit 4 reads 1 after such a reset where A0 wraps the count to 15.
+- A release held valid across a core reset, alone or behind a held raise of the same handle, finds
+  the count of 0 that the reset left, since the raise takes no effect (Core reset alone). It is
+  dropped, and ``STATUS`` bit 4 reads 1 after such a reset. In A0 the pair takes no effect at all.
 
 Page allocator
 --------------
@@ -533,10 +535,10 @@ The reset has these effects:
   returns to all pages free. The queue manager must drop every handle that it holds. A read request
   or reference update that it was offering when the reset began may stay valid, as the link rule
   requires, and is accepted once the readies rise. One first offered while the readies are low after
-  ``rst_n`` falls is accepted in the same way. Because every count was cleared, such a release
-  wraps the count to 15 in revision A0 and frees nothing, and such a raise gives a count of 1 that
-  the next publication of that handle overwrites. A held read request reads whatever the handle's row
-  then holds, so the queue manager must discard the lines it returns.
+  ``rst_n`` falls is accepted in the same way. A raise or release of a handle under which no packet
+  has been published since the reset takes no effect, so such updates free nothing, alone or
+  together, and the handle's count stays 0 until its next publication. A held read request reads
+  whatever the handle's row then holds, so the queue manager must discard the lines it returns.
 - A packet being written is lost. Its remaining lines are discarded after the reset until a line
   with ``tuser`` high.
 - A packet being read stops. The egress drops it on the fall of ``rd*_credit_ready``.
@@ -552,16 +554,17 @@ is high is accepted.
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-An APB reset leaves traffic running. It returns ``CONTROL`` to 0, in the core as well, within
-FIGURE-TBD of the fall of ``apb_presetn``, so error injection stops. ``STATUS`` and the counters keep
-their values.
+An APB reset leaves traffic running. It returns ``CONTROL`` to 0, in the core as well, within 3
+``apb_pclk`` cycles and 3 ``clk`` cycles of the fall of ``apb_presetn``, so error injection stops.
+``STATUS`` and the counters keep their values.
 
 An access in progress when ``apb_presetn`` falls is abandoned. The requester drops ``apb_psel``, and
-the buffer gives that access no response. An abandoned write to ``STATUS`` may have taken effect. A
-new access may start at the fourth ``apb_pclk`` edge after the fall or at any later edge. One that
-starts earlier can complete at once with the response of the abandoned access. An access started
-while the APB side is still in reset waits with ``pready`` low and completes normally once the APB
-side has left reset, which is at most 20 ``apb_pclk`` cycles after ``apb_presetn`` rises.
+the buffer gives that access no response. An abandoned write to ``STATUS`` may have taken effect,
+and so may one to ``CONTROL`` if the APB side missed the pulse. A new access may start at any later
+``apb_pclk`` edge. An access started while the APB side is still in reset waits with ``pready`` low
+and completes normally once the APB side has left reset, which is at most 22 ``apb_pclk`` cycles
+after ``apb_presetn`` rises. The APB side and the core side take the pin from one synchronizer on
+``apb_pclk``, so a pulse is either a full APB reset of both sides or nothing.
 
 An APB access that starts within 4 ``apb_pclk`` cycles of the core entering or leaving reset can
 complete either way, with ``pslverr`` and no effect or normally.

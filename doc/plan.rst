@@ -267,10 +267,13 @@ registers its reset pin once. Top and slice control logic therefore leave reset 
 and datapath registers have no reset.
 
 After the core reset the refcount unit writes zero to all 128 rows, one per cycle. Only then does
-``core_ready`` rise, and with it every ready and ``rd*_credit_ready``. A second
-``pktbuf_reset_sync`` on ``clk`` takes ``apb_presetn`` to the core-side control registers, so an APB
-reset alone returns ``CONTROL`` to 0. The crossings are the APB handshake, the status
-synchronizers and these resets, each behind ``pktbuf_sync`` or ``pktbuf_reset_sync``.
+``core_ready`` rise, and with it every ready and ``rd*_credit_ready``. The APB side's reset, which
+alone samples ``apb_presetn``, reaches the core-side control registers through a ``pktbuf_sync`` on
+``clk``, so an APB reset alone returns ``CONTROL`` to 0 and a pulse is a reset of both sides or of
+neither. That copy returns to the APB side through one more ``pktbuf_sync``, and the APB side leaves
+reset only when it sees the core side out, so its first request always finds the core side ready.
+The crossings are the APB handshake, the status synchronizers and these resets, each behind
+``pktbuf_sync`` or ``pktbuf_reset_sync``.
 
 Timing budgets
 --------------
@@ -610,30 +613,54 @@ and south rows, which keeps the worst handle-table cut at 46.5% of the tracks.
 
 RTL changes after the freeze:
 
-=====================  ==========================================  ==========================================
-unit                   change                                      reason
-=====================  ==========================================  ==========================================
-``pktbuf_skid``        the free entry loads whenever ``in_ready``  flat timing at SS missed setup by up to
-                       is high, not only on a beat                 9.1 ps on ``wr*_tvalid`` into the write
-                                                                   engines' skid entries (1,156 load enables
-                                                                   behind each port, with hold buffers)
-``pktbuf``             a repeater register on every read lane      the top's final timing at SS missed setup
-                       (issue-to-data 10 cycles, credit-to-data    by 18.9 ps from slice 0's read lanes into
-                       12)                                         the east read returns
-``pktbuf_wr_engine``   the record queue's room flag is a register  the top's final timing at SS of the
-                       of its own, loaded with the next count's    layout with the repeater register missed
-                       compare                                     setup by 27.3 ps from the record count
-                                                                   through the close decision into the
-                                                                   record wait counters
-``pktbuf_refcount``    a waiting release is not taken while a      design review D3: a raise and a release
-                       raise waits (raises before releases)        of one handle in one cycle, after a raise,
-                                                                   took effect release first, and a count
-                                                                   of 1 freed a live handle; the revision
-                                                                   B0 bench's release-guard run failed on
-                                                                   the A0 RTL (``FREE_PAGES`` 505, 504 due)
-=====================  ==========================================  ==========================================
+======================  ==========================================  ==========================================
+unit                    change                                      reason
+======================  ==========================================  ==========================================
+``pktbuf_skid``         the free entry loads whenever ``in_ready``  flat timing at SS missed setup by up to
+                        is high, not only on a beat                 9.1 ps on ``wr*_tvalid`` into the write
+                                                                    engines' skid entries (1,156 load enables
+                                                                    behind each port, with hold buffers)
+``pktbuf``              a repeater register on every read lane      the top's final timing at SS missed setup
+                        (issue-to-data 10 cycles, credit-to-data    by 18.9 ps from slice 0's read lanes into
+                        12)                                         the east read returns
+``pktbuf_wr_engine``    the record queue's room flag is a register  the top's final timing at SS of the layout
+                        of its own, loaded with the next count's    with the repeater register missed setup by
+                        compare                                     27.3 ps from the record count through the
+                                                                    close decision into the record wait
+                                                                    counters
+``pktbuf_refcount``     a waiting release is not taken while a      design review D3: a raise and a release of
+                        raise waits (raises before releases)        one handle in one cycle, after a raise,
+                                                                    took effect release first, and a count of
+                                                                    1 freed a live handle; the revision B0
+                                                                    bench's release-guard run failed on the A0
+                                                                    RTL (``FREE_PAGES`` 505, 504 due)
+``pktbuf``,             the credit pin register takes               the bench run ``credit_edge``: a credit
+``pktbuf_rd_engine``    ``rd*_credit`` qualified with the           sampled at the edge at which
+                        ``rd*_credit_ready`` of the same edge       ``rd*_credit_ready`` rises was counted,
+                                                                    and an egress with 63 free slots got 64
+                                                                    lines
+``pktbuf_refcount``     count rows mark the handles published       the bench run ``reset_held_updates``: a
+                        since the reset, and an update of an        raise and a release of handle 0 held over
+                        unmarked handle leaves its count at 0       a core reset freed its old pages again
+                                                                    (``FREE_PAGES`` 509, 506 due)
+``pktbuf_free_engine``  seven wait slots, so a handle still being   the bench run ``free_behind_read``: a
+                        read waits while the others are freed       handle waiting on a paused egress held up
+                                                                    every free, then releases and both write
+                                                                    ports
+``pktbuf_apb_regs``     an access whose ``psel`` falls during the   the bench run ``apb_reset_abandon``: an
+                        handshake ends without a response           access set up 2 or 3 edges after the fall
+                                                                    of ``apb_presetn`` took the abandoned
+                                                                    access's response
+``pktbuf``              ``apb_presetn`` is sampled on ``apb_pclk``  the bench run ``apb_reset_short_pulse``: a
+                        alone, the core side follows through a      pulse that only the core side saw hung the
+                        synchronizer, and the APB side leaves       APB slave, and one that only the APB side
+                        reset after the core side                   saw left ``CONTROL`` set
+======================  ==========================================  ==========================================
 
 The run ``multicast`` makes the D3 case in A0. A raise and a release of one handle transfer at one edge on
 a count of 1, with no update or with a raise at the edge before, and ``FREE_PAGES``, reads of the handle
 and its later releases show that it stays live and is freed once. ``make bench-old-refcount`` runs it on
 the unit as it was before the change, where it must fail.
+
+``make bench-before-mends`` takes back one of the last five changes at a time, on a copy of the RTL
+(``tests/cases/port_faults``), and requires the run made for it to fail first on its own rule.

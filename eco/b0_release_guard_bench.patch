@@ -458,15 +458,17 @@
        references[handle]--;
        if (references[handle] == 0) begin
          for (int port = 0; port < 2; port++)
-@@ -772,7 +782,7 @@
+@@ -772,8 +782,8 @@
        end
      endfunction
  
--    // A release held across a core reset reaches a count that the reset cleared, so it wraps and frees
-+    // A release held across a core reset reaches a count that the reset cleared, so it is dropped and frees
-     // nothing. It must transfer before the handle is published again.
+-    // A release held across a core reset names a handle that no packet has been published under since the
+-    // reset, so it takes no effect. It must transfer before the handle is published again.
++    // A release held across a core reset finds the count of 0 that the reset left, so it is dropped and
++    // frees nothing. It must transfer before the handle is published again.
      function void stale_release(int handle, int cycle);
        if (in_reset) begin
+         error(cycle, $sformatf("stale release of handle %0d transferred while the core was in reset", handle));
 @@ -781,6 +791,7 @@
        end
        if (live.exists(handle))

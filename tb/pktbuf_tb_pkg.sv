@@ -705,8 +705,8 @@ package pktbuf_tb_pkg;
       end
     endfunction
 
-    // A release held across a core reset reaches a count that the reset cleared, so it wraps and frees
-    // nothing. It must transfer before the handle is published again.
+    // A release held across a core reset names a handle that no packet has been published under since the
+    // reset, so it takes no effect. It must transfer before the handle is published again.
     function void stale_release(int handle, int cycle);
       if (in_reset) begin
         error(cycle, $sformatf("stale release of handle %0d transferred while the core was in reset", handle));
