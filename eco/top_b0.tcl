@@ -52,34 +52,35 @@ eco_route $block $eco_nets $new_insts $reports eco M7
 
 # SLACK AFTER, REPAIR OF THE TOUCHED PATHS
 # As in the slice: the new cells are sized first with every other cell held, then the cells of the failing
-# paths are freed, and buffers come next. The layout tool's own extraction read the slice inputs 4 ps better than
-# the top's report, so setup aims at 10 ps, as the A0 top's last repair does, and the cells of the paths under
-# that margin are sized up last.
+# paths are freed, and buffers come next. The top's report, after the repaired nets are routed again, read the
+# slice inputs up to 12 ps worse than the layout tool's own extraction before routing (-1.4 ps against 10.7 on
+# u_slice1/rd1_index), so setup aims at 20 ps, and the cells of the paths under that margin are sized up last.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(TOP_DIR)/5_eco_patch.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(TOP_DIR)/5_eco_patch.spef
 }
 eco_slack_figures patched $reports
-if {[sta::worst_slack -max -corner slow] < 10 || [sta::worst_slack -min -corner fast] < 0} {
+set setup_target 20
+if {[sta::worst_slack -max -corner slow] < $setup_target || [sta::worst_slack -min -corner fast] < 0} {
     global_route -start_incremental
     set before_repair [eco_masters $block]
     set_opt_config {*}$eco_opt_config
     eco_hold_cells $block $new_insts 1
-    repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning {*}$eco_repair_options
+    repair_timing -setup -setup_margin $setup_target -skip_buffering -skip_gate_cloning {*}$eco_repair_options
     puts "FIGURE eco_sized_setup_wns_slow_ps [format %.1f [sta::worst_slack -max -corner slow]]"
-    if {[sta::worst_slack -max -corner slow] < 10} {
+    if {[sta::worst_slack -max -corner slow] < $setup_target} {
         eco_hold_cells $block [concat $new_insts [eco_path_insts $block slow]] 1
-        repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning {*}$eco_repair_options
+        repair_timing -setup -setup_margin $setup_target -skip_buffering -skip_gate_cloning {*}$eco_repair_options
         puts "FIGURE eco_path_sized_setup_wns_slow_ps [format %.1f [sta::worst_slack -max -corner slow]]"
     }
-    if {[sta::worst_slack -max -corner slow] < 10} {
-        repair_timing -setup -setup_margin 10 {*}$eco_repair_options
+    if {[sta::worst_slack -max -corner slow] < $setup_target} {
+        repair_timing -setup -setup_margin $setup_target {*}$eco_repair_options
         puts "FIGURE eco_buffered_setup_wns_slow_ps [format %.1f [sta::worst_slack -max -corner slow]]"
     }
-    if {[sta::worst_slack -max -corner slow] < 10} {
-        eco_hold_cells $block [concat $new_insts [eco_path_insts $block slow 10]] 1
-        repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_size_down {*}$eco_repair_options
+    if {[sta::worst_slack -max -corner slow] < $setup_target} {
+        eco_hold_cells $block [concat $new_insts [eco_path_insts $block slow $setup_target]] 1
+        repair_timing -setup -setup_margin $setup_target -skip_buffering -skip_gate_cloning -skip_size_down {*}$eco_repair_options
         puts "FIGURE eco_margin_sized_setup_wns_slow_ps [format %.1f [sta::worst_slack -max -corner slow]]"
     }
     eco_hold_cells $block $new_insts 0
