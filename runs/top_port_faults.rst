@@ -1,0 +1,99 @@
+Top: five faults at the pins, layout E
+======================================
+
+Five faults of the top's RTL showed at the pins of ``pktbuf``, in both revisions. Each now has a bench run that
+fails on the RTL before its mend and passes after it, and the top was laid out once more on the mended RTL
+(layout E). The slice is not involved and keeps its layout.
+
+Faults and mends
+----------------
+
+- Credit at the rising edge of ``rd*_credit_ready``. The pin register took ``rd*_credit`` alone, and the read
+  engine qualified it one cycle later with ``credit_ready`` as it then stood, so the credit sampled at the edge at
+  which the ready rises (which samples the ready low) counted. An egress with 63 free slots got 64 lines and the
+  engine's own assertion "egress credit counter overflow" fired. The pin register now takes the credit qualified
+  with the ready of the same edge.
+- Raise and release held over a core reset. The reset clears the counts, and the held raise took handle 0 from 0
+  to 1, the held release back to 0, and the free engine returned the pages of the row written before the reset,
+  which write port 0 held again (``FREE_PAGES`` 509 against 506, then one handle published twice). Each count row
+  now marks the handles published since the reset, and a raise or release of an unmarked handle leaves its count
+  at 0. In B0 such a release is dropped as one on a count of 0.
+- Freeing behind a stalled read. The free engine held one handle at a time and granted nothing else while a read
+  engine still read it, so one paused egress stopped every free, then the zero queue, the releases and both write
+  ports. It now has seven wait slots (at most six handles are busy in the read engines) and a row read register
+  that takes any clear slot.
+- Access started after an abandoned one. The APB side enters reset on the third ``apb_pclk`` edge after the fall
+  of ``apb_presetn``, and until then the abandoned access's acknowledge completed the next access with its
+  response. A ``psel`` that falls during the handshake now marks the access abandoned, and its acknowledge ends
+  the handshake without ``pready``.
+- Short ``apb_presetn`` pulse. Two synchronizers, one a clock, each decided alone whether they saw the pulse: a
+  pulse seen only on ``clk`` hung the APB slave, one seen only on ``apb_pclk`` left ``CONTROL`` set. The pin is
+  now sampled on ``apb_pclk`` alone, the core side follows through a ``pktbuf_sync``, and the APB side leaves
+  reset only after the core side (at most 22 ``apb_pclk`` cycles after the pin rises, 20 before).
+
+Runs
+----
+
+The five runs follow existing entries of the run list with ``+then=`` (sign-off takes twelve entries at most).
+``make bench-before-mends`` takes back one mend at a time on a copy of the RTL and requires its run to fail
+first on its own rule. It passes; the first failures are:
+
+=========================  ==============================================  ===========================================
+run (follows)              first failure without the mend                  with the mend
+=========================  ==============================================  ===========================================
+``credit_edge``            rd0 line sent without an egress credit          no line for the pulse at the rising edge,
+(``backpressure``)                                                         63 lines for 63 credits
+``reset_held_updates``     updates of a handle not published since the     ``FREE_PAGES`` 506, later packets correct
+(``multicast``)            reset must free nothing: ``FREE_PAGES`` 509
+``free_behind_read``       ``FREE_PAGES`` reads 500 30 cycles after the    rd1 delivered 92 packets of 64 lines in
+(``read_race``)            release of the one-page handle, expected 501    6,000 cycles, each write port 5,999 lines
+``apb_reset_abandon``      read of ``ID`` set up on edge 2 after the fall  16 trials: each waits and gets ``ID``
+(``apb_reset``)            got ``pready`` with 0 while in reset            or ``pslverr`` for 0x00C, 22 cycles after
+                                                                           the rise
+``apb_reset_short_pulse``  the read of ``ID`` 40 ``clk`` cycles after a    8 pulses change nothing, the pulses
+(``core_reset``)           pulse got no ``pready`` in 64 cycles            around an ``apb_pclk`` edge reset both
+                                                                           sides (``CONTROL`` 0)
+=========================  ==============================================  ===========================================
+
+Each run alone takes 0.03 to 0.12 s in Verilator, and the twelve entries 2.2 s together. The twelve entries pass
+in the simulator on the mended A0 RTL, and the B0 bench (``make b0-bench-all``, 14 runs) passes on the B0 RTL,
+with the release guard patch rebased on the mended reference count unit.
+
+Layout E
+--------
+
+The flow is layout D's, unchanged, on the RTL of commit 8e442b2 (69,961 cells after synthesis, 23,220
+registers). It took 13 minutes from synthesis to GDS on 8 threads.
+
+==================================  =================  ==============================================
+stage                               setup SS, hold FF  note
+==================================  =================  ==============================================
+tree, after repair                  -113.9, +5.1       estimate
+global route, after repair          +10.9
+final report                        +10.8, +5.2        no net over the slew limit, hierarchy skew
+                                                       61.0 ps, insertion 556.9 ps (SS)
+flat timing, both levels            +10.9, +5.2        hierarchy skew 46.2 ps at FF
+==================================  =================  ==============================================
+
+The worst setup path is the output port ``qm_hnd0_length[0]`` from its publish register (+10.8 ps against
++24.4 on layout D), a port path that the mends do not touch. The twenty worst paths of ``clk`` in flat timing
+at SS are all ``qm_hnd*`` and scan outputs (+10.9 to +33.8 ps), so the paths through the new logic have more
+than 33.8 ps. Equivalence of the routed netlist to the RTL (both steps), scan shift through all 40 chains and the
+floorplan check, which now lists the two new synchronizers' first stages, pass.
+
+B0 top on layout E
+------------------
+
+``make b0-top`` runs the B0 patch and repair on a copy of layout E. With the ECO's old setup aim of 10 ps the
+report read -1.4 ps at ``u_rd_engine1.slice_rd_index[9]`` into ``u_slice1`` (the B0 slice's read index inputs
+ask more setup), where the ECO's own extraction before the repaired nets were routed again had read +10.7 ps. The
+ECO now aims at 20 ps:
+
+=======================================  ============  ============  ============
+B0 top                                   start         patched       final report
+=======================================  ============  ============  ============
+setup WNS at SS                          -9.8 ps       -104.7 ps     +5.5 ps
+hold WNS at FF                           +5.2 ps       +4.7 ps       +5.2 ps
+cells added, resized                                                 124, 12
+router violations                                                    0
+=======================================  ============  ============  ============
