@@ -32,6 +32,41 @@ foreach corner {slow fast} {
 # only the route after the repair: 10 ps of setup, against the 8.3 ps by which a routed layout read worse than
 # the repair's own estimate, and 5 ps of hold.
 global_route -start_incremental
+
+# PORT BUFFERS
+# The placement's setup repair can take out the buffer of an input port whose one sink stands beside it (rst_n
+# and apb_presetn on the layout of commit 8e442b2). Sign-off wants a buffer between every port and its logic, so
+# such a port gets one again, beside its pin.
+set port_buffers 0
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    # A slice's pin counts as buffered, since the slice buffers its own ports. A standard cell counts only as a
+    # buffer, hold buffers included.
+    set loads [$net getITerms]
+    set buffered 1
+    foreach load $loads {
+        set master [[$load getInst] getMaster]
+        if {![$master isBlock] && ![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
+            set buffered 0
+        }
+    }
+    if {$buffered} continue
+    if {[llength [get_clocks -quiet [$port getName]]] > 0} continue
+    # The buffer stands 2 um inside the core edge nearest to the pin.
+    lassign [$port getFirstPinLocation] found x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max($x, [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
+    set y [expr {min(max($y, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
+    set pins [lmap load $loads { get_pins [[$load getInst] getName]/[[$load getMTerm] getName] }]
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
+        -buffer_name port_buffer_[$port getName] -net_name port_buffer_[$port getName]
+    puts "port buffer restored at [$port getName]"
+    incr port_buffers
+}
+puts "FIGURE port_buffers_restored $port_buffers"
+
 # USEFUL SKEW
 # The release port's ready register took qm_release_valid 6.9 ps late at SS on the layout of commit 085aff8,
 # where its own paths had 72 ps to spare (to qm_release_ready), its data hold 83 ps at FF and its scan hold
