@@ -19,7 +19,7 @@ pktbuf,timed_endpoints,88100
 pktbuf,wire_length_um,3.10573e+06
 pktbuf_slice,bench_credit_to_data_cycles,12
 pktbuf_slice,bench_cycles,4019
-pktbuf_slice,bench_throughput_pct,99.9
+pktbuf_slice,bench_throughput_pct,99.8
 pktbuf_slice,bench_window_end_ns,2241
 pktbuf_slice,bench_window_start_ns,761
 pktbuf_slice,cell_area_um2,10169.5
@@ -29,7 +29,7 @@ pktbuf_slice,excepted_endpoints,0
 pktbuf_slice,exceptions,2
 pktbuf_slice,hold_slack_ns,0.006695
 pktbuf_slice,period_ns,0.7407
-pktbuf_slice,power_mw,124.598
+pktbuf_slice,power_mw,124.978
 pktbuf_slice,setup_slack_ns,0.083348
 pktbuf_slice,synth_cells,51497
 pktbuf_slice,timed_endpoints,66844

@@ -4,6 +4,23 @@ Whole sign-off of both levels
 ``runs/signoff.csv`` holds the figures of the last recorded run of each level. The lines below are excerpts of
 each run's summary, as printed.
 
+Layouts of commit 63cae38
+-------------------------
+
+The slice's RTL and flow have not changed since commit 4de1a52, and its layout was rebuilt from them. The
+bench has five more runs (run record *Top: five faults at the pins*), so the slice ran whole again with
+``--record`` at commit 63cae38 on 7 cores, in 18 minutes, and gave SIGNOFF PASS. The bench's workload now reads
+99.8% throughput and 124.98 mW, against 99.9% and 124.6 mW before, and the other 15 recorded figures are
+unchanged::
+
+    PASS  slack        36 of 36 items passed, 253 s
+    PASS  bench        15 of 15 items passed, 542 s
+    PASS  power        3 of 3 items passed, 639 s
+    PASS  ir           2 of 2 items passed, 848 s
+    PASS  drc          3 of 3 items passed, 997 s
+    PASS  mutants      2 of 2 items passed, 1089 s
+    SIGNOFF PASS pktbuf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Slice of the 114.48 um outline
 ------------------------------
 
