@@ -51,6 +51,39 @@ clock-crossing bounds between ``clk`` and ``pclk``, so a port path across the cr
 2 minutes 34 seconds. Every sum matched A0's except those of the slice's SPEF, whose header holds the date of its
 extraction.
 
+Layout F
+--------
+
+``make handoff`` ran again in the main checkout on ``build/slice`` and ``build/top`` as the flow of commit 63cae38
+builds them (the top with the five port-fault mends and its input ports' buffers, run record *Top: five faults
+at the pins*). It wrote the 22 views and the manifest in about 2 minutes::
+
+    pktbuf_slice slow: 0.63 V, mean clock-to-output 427.2 ps
+    pktbuf_slice typical: 0.70 V, mean clock-to-output 305.0 ps
+    pktbuf_slice fast: 0.77 V, mean clock-to-output 236.5 ps
+    pktbuf slow: 0.63 V, mean clock-to-output 777.0 ps
+    pktbuf typical: 0.70 V, mean clock-to-output 593.9 ps
+    pktbuf fast: 0.77 V, mean clock-to-output 498.0 ps
+    22 views checked and listed in build/handoff/A0/MANIFEST.tsv
+
+===========  ======================  =====================  ==============  =================
+corner       top registers, mean     slice 0 clock pin      insertion       skew, both levels
+===========  ======================  =====================  ==============  =================
+slow         497.1 ps                310.9 ps               541.3 ps        61.0 ps
+typical      402.3 ps                259.1 ps               438.7 ps        52.6 ps
+fast         352.4 ps                232.1 ps               384.7 ps        49.5 ps
+===========  ======================  =====================  ==============  =================
+
+``make handoff-b0`` on the B0 ECOs of this layout (``build/b0``) wrote the B0 set in the same way::
+
+    pktbuf_slice slow: 0.63 V, mean clock-to-output 427.8 ps
+    pktbuf_slice fast: 0.77 V, mean clock-to-output 237.0 ps
+    pktbuf slow: 0.63 V, mean clock-to-output 777.0 ps
+    pktbuf fast: 0.77 V, mean clock-to-output 498.0 ps
+    22 views checked and listed in build/handoff/B0/MANIFEST.tsv
+
+Neither set was read back into a timing session on this layout.
+
 Bad inputs
 ----------
 
@@ -74,8 +107,5 @@ step and names each of its 16 inputs as missing.
 Not checked
 -----------
 
-- ``make handoff`` in the main checkout on ``build/slice`` and ``build/top`` themselves. Only ``make -n`` showed that
-  it takes those files.
-- Revision B0 on its own results, which do not exist yet.
 - The abstracts in a router of the chip, and the GDS against the abstracts.
 - The top's models against flat timing, and the models at typical against any other run.

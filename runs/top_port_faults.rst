@@ -1,9 +1,10 @@
-Top: five faults at the pins, layout E
-======================================
+Top: five faults at the pins
+============================
 
 Five faults of the top's RTL showed at the pins of ``pktbuf``, in both revisions. Each now has a bench run that
 fails on the RTL before its mend and passes after it, and the top was laid out once more on the mended RTL
-(layout E). The slice is not involved and keeps its layout.
+(layout E), then with its input ports' buffers put back (layout F, the current one). The slice is not involved
+and keeps its layout.
 
 Faults and mends
 ----------------
@@ -97,3 +98,54 @@ hold WNS at FF                           +5.2 ps       +4.7 ps       +5.2 ps
 cells added, resized                                                 124, 12
 router violations                                                    0
 =======================================  ============  ============  ============
+
+Layout F: port buffers
+----------------------
+
+The whole sign-off of layout E failed its electrical check on two ports::
+
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 2 ports meet logic with no buffer: apb_presetn, rst_n
+
+Each pin drives the first stage of its reset synchronizer. The placement's setup repair had removed the buffer
+that the placement put at each input port, since the sink stands beside the pin. The second ECO stage of the
+top (``flow/top/eco2.tcl``) now puts a BUFx3 back, 2 um inside the core edge at the pin, on every input port
+that meets a standard cell other than a buffer (hold buffers count as buffers, a slice's pin as buffered). The
+first version of that filter took the hold buffers for logic and marked 1,126 ports, which the stage's log
+showed before routing, so that run was stopped. On the rebuilt layout it marks exactly the two ports::
+
+    port buffer restored at apb_presetn
+    port buffer restored at rst_n
+    FIGURE port_buffers_restored 2
+
+The rest of the flow is layout E's, and so are its figures:
+
+==================================  =================  ==============================================
+layout F                            setup SS, hold FF  note
+==================================  =================  ==============================================
+second ECO, extracted first round  +10.8, +0.6        before that stage's repair
+final report                        +10.8, +5.2        no net over the slew limit, 0 router violations
+flat timing, both levels            +10.9, +5.2        hierarchy skew 55.3 ps at SS, 46.2 ps at FF,
+                                                       insertion 551.2 ps at most (SS)
+==================================  =================  ==============================================
+
+Equivalence of the routed netlist to the RTL (both steps, 7 s and 23 s), scan shift through all 40 chains with
+no wrong bit, and the floorplan check pass on layout F.
+
+B0 top on layout F
+------------------
+
+``make b0-top`` on a copy of layout F, with the ECO aiming at 20 ps of setup:
+
+=======================================  ============  ============  ============
+B0 top                                   start         patched       final report
+=======================================  ============  ============  ============
+setup WNS at SS                          -9.8 ps       -106.6 ps     +5.5 ps
+hold WNS at FF                           +5.2 ps       +4.7 ps       +5.2 ps
+cells added, resized                                                 135, 14
+router violations                                                    0
+=======================================  ============  ============  ============
+
+The flat timing of both B0 levels passes at +5.2 ps setup (SS) and +5.3 ps hold (FF), with 56.1 ps of skew
+across the hierarchy at SS, and the scan shift through all 40 chains of the B0 top and its slices passes with
+no wrong bit.
