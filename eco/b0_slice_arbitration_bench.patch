@@ -18,7 +18,7 @@
      egress_hold(0, 1'b0);
      wait_reads_done(4000);
      egress_probe(0, 1'b0, 0);
-@@ -3839,6 +3839,240 @@
+@@ -3964,6 +3964,240 @@
    endtask
  
  
@@ -259,7 +259,7 @@
    // MAIN
    // The design's own assertions hold only once a reset has acted, so they are off from time 0
    // until the first reset has been applied and released.
-@@ -3868,7 +4102,7 @@
+@@ -3993,7 +4227,7 @@
      #(period_ns * 0.3ns);
      rst_n = 1'b1;
      $asserton;
@@ -268,7 +268,7 @@
        egress_hold(0, 1'b1);
        egress_hold(1, 1'b1);
      end
-@@ -3886,6 +4120,7 @@
+@@ -4011,6 +4245,7 @@
        "apb_reset": run_apb_reset();
        "exhaustion": run_exhaustion();
        "contention": run_contention();

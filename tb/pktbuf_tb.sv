@@ -3065,6 +3065,7 @@ module pktbuf_tb;
     check_free_pages("after the contention run");
 
     check_full_write_queue();
+    check_slice_room();
   endtask
 
   // Write a packet until one lands on a page of the given residue modulo 4 (any for -1). The packets
@@ -3381,6 +3382,130 @@ module pktbuf_tb;
     release_all(kept);
     quiesce(2000);
     check_free_pages("after the full write queue");
+  endtask
+
+  // ROOM OF ONE SLICE
+  // A write port waits only for room in the slice that its head line goes to. Write port 0 sends a 6-line
+  // packet on a page of residue 3 and a 4-line packet on the next page, so that lines 1 and 5 of the first and
+  // line 0 of the second take all three of its places in slice 0, and line 1 of the second goes to slice 1.
+  // Both read ports read a 4-line packet on a page of residue 1 and then a packet on a page of residue 3. Their
+  // lines 3 and 1 take bank 2 of slice 0 for four cycles, and line 1 of the first packet reaches that bank in
+  // the second of them, so slice 0 has no room for write port 0 when the second packet's line 1 comes up. No
+  // line waits for room in its own slice or for a page, so the port takes all ten lines in ten cycles. Send
+  // steps 2, 3 and 4 hold that line for 4, 3 and 2 cycles, and the middle one leaves a cycle either way.
+  localparam int ROOM_SEND_STEP = 3;
+  localparam int ROOM_MIN_WAIT = 2;          // cycles that line must wait for slice 0 to be full at line 1
+
+  task automatic check_slice_room();
+    pktbuf_bank_model model;
+    pktbuf_packet kept[$];
+    pktbuf_packet reads[$];
+    pktbuf_packet writes[$];
+    pktbuf_packet packet;
+    bank_access_t access[$];
+    bank_access_t entry;
+    int lengths[$];
+    int burst;
+    int start;
+    int page;
+    int held_line;
+    int waited;
+    model = new();
+    normal_settings();
+
+    // reads waiting for their credits
+    write_on_residue(1, 4 * LINE_BYTES, 1, packet, kept);
+    reads.push_back(packet);
+    write_on_residue(1, PAGE_LINES * LINE_BYTES, 3, packet, kept);
+    reads.push_back(packet);
+    starve_engine(0, 0, kept);
+    starve_engine(1, 0, kept);
+    for (int port = 0; port < 2; port++)
+      foreach (reads[index])
+        u_qm.request(port, reads[index].handle);
+    wait_cycles(REQUEST_TO_FIRST_LINE + 20);
+
+    // one-line packets until the next page of write port 0 has residue 3
+    lengths = '{LINE_BYTES};
+    for (int attempt = 0; attempt < SLICES; attempt++) begin
+      write_and_take(0, lengths, kept);
+      if (kept[$].handle % SLICES == 2)
+        break;
+    end
+    wait_cycles(16);
+
+    writes.push_back(new_packet(0, 6 * LINE_BYTES));
+    writes.push_back(new_packet(0, 4 * LINE_BYTES));
+    burst = cycle;
+    start_burst(1'b1, 1'b1, reads[0].lines + reads[1].lines);
+    wait_cycles(ROOM_SEND_STEP);
+    foreach (writes[index])
+      send(0, writes[index]);
+    start = cycle;
+    while (!sources_idle() || board.awaiting_total() > 0) begin
+      @(posedge clk);
+      if (cycle - start > 400) begin
+        board.error(cycle, "room of one slice: packets not published");
+        break;
+      end
+    end
+
+    // pages, waits from the bank model on the measured arrivals, and the lines taken
+    if (writes[0].handle % SLICES != 3 || writes[1].handle != writes[0].handle + 1)
+      board.error(cycle, $sformatf("room of one slice: wr0 packets got pages %0d and %0d, expected 4n + 3 and the page after it",
+                                   writes[0].handle, writes[1].handle));
+    for (int port = 0; port < 2; port++)
+      foreach (reads[index])
+        for (int position = 0; position < reads[index].lines; position++) begin
+          entry.write = 1'b0;
+          entry.port = port;
+          entry.slice = line_slice(reads[index].handle, position);
+          entry.bank = line_bank(reads[index].handle, position);
+          entry.arrival = burst + CREDIT_TO_MEETING + (index == 0 ? 0 : reads[0].lines) + position;
+          access.push_back(entry);
+        end
+    held_line = access.size() + 1;
+    foreach (writes[index])
+      for (int position = 0; position < writes[index].lines; position++) begin
+        page = writes[index].handle + position / PAGE_LINES;
+        entry.write = 1'b1;
+        entry.port = 0;
+        entry.slice = line_slice(page, position);
+        entry.bank = line_bank(page, position);
+        entry.arrival = writes[index].first_cycle + position
+                      + (entry.slice % 2 == 1 ? WRITE_TO_PUBLISH_EAST : WRITE_TO_PUBLISH_WEST);
+        access.push_back(entry);
+      end
+    model.run(access);
+    waited = access[held_line].grant - access[held_line].arrival;
+    $display("room of one slice: wr0 took %0d lines in %0d cycles, line 1 of the first packet waited %0d cycles at its bank",
+             writes[0].lines + writes[1].lines, writes[1].last_cycle - writes[0].first_cycle + 1, waited);
+    if (waited < ROOM_MIN_WAIT)
+      board.error(cycle, $sformatf("room of one slice: line 1 of handle %0d waited %0d cycles at its bank, fewer than %0d",
+                                   writes[0].handle, waited, ROOM_MIN_WAIT));
+    if (writes[0].last_cycle - writes[0].first_cycle != writes[0].lines - 1 || writes[1].first_cycle != writes[0].last_cycle + 1
+        || writes[1].last_cycle - writes[1].first_cycle != writes[1].lines - 1)
+      board.error(cycle, $sformatf("room of one slice: wr0 took the lines of handles %0d and %0d in cycles %0d to %0d and %0d to %0d, expected one line per cycle",
+                                   writes[0].handle, writes[1].handle, writes[0].first_cycle, writes[0].last_cycle,
+                                   writes[1].first_cycle, writes[1].last_cycle));
+
+    // every line as written
+    wait_reads_done(1000);
+    normal_settings();
+    foreach (writes[index]) begin
+      foreach (board.published[position])
+        if (board.published[position] == writes[index]) begin
+          board.published.delete(position);
+          break;
+        end
+      u_qm.request(0, writes[index].handle);
+    end
+    wait_reads_done(1000);
+    release_all(reads);
+    release_all(writes);
+    release_all(kept);
+    quiesce(2000);
+    check_free_pages("after the room of one slice");
   endtask
 
   // READ ORDER
