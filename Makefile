@@ -344,6 +344,33 @@ bench-before-mends: $(foreach fault,$(PORT_FAULTS),tests/cases/port_faults/$(fau
 	  fi; \
 	done; exit $$status
 
+# Each surviving mutant of the top's sign-off that the bench now catches must fail its run on a copy of the RTL
+# with that mutation alone, and first on the check written for it. The other patches in tests/cases/mutants are
+# survivors that the pins cannot show (runs/top_mutants.rst).
+MUTANTS_DIR    := $(BUILD)/mutants
+CAUGHT_MUTANTS := wr_engine0_credit_slice
+
+.PHONY: bench-mutants
+bench-mutants: $(foreach mutant,$(CAUGHT_MUTANTS),tests/cases/mutants/$(mutant).patch)
+	@status=0; for mutant in $(CAUGHT_MUTANTS); do \
+	  dir=$(MUTANTS_DIR)/$$mutant; rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	  patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch -r - -d $$dir -i $(CURDIR)/tests/cases/mutants/$$mutant.patch \
+	    > $$dir/patch.log 2>&1 && ! grep -qiE 'offset|fuzz' $$dir/patch.log \
+	    || { cat $$dir/patch.log; echo "BENCH CHECK FAIL bench_mutants: $$mutant.patch does not apply exactly to rtl/"; exit 1; }; \
+	  { printf '%s\n' $(patsubst rtl/%,$$dir/rtl/%,$(RTL_FILES) $(wildcard rtl/models/*.sv)); cat tb/bench.f; } > $$dir/bench.f; \
+	  case $$mutant in \
+	    wr_engine0_credit_slice) run=contention; rule="room of one slice: wr0 took the lines";; \
+	  esac; \
+	  if $(call bench_runs,$$dir/bench.f,$$dir/runs,+test=$$run) > /dev/null; then \
+	    echo "BENCH CHECK FAIL bench_mutants: $$run passed with $$mutant"; status=1; \
+	  elif grep -q "^BENCH FAIL .*first at cycle [0-9]*: $$rule" $$dir/runs/test-$$run.log; then \
+	    echo "bench_mutants: $$run fails with $$mutant, first on: $$rule"; \
+	  else \
+	    echo "BENCH CHECK FAIL bench_mutants: $$run failed with $$mutant first on something else"; \
+	    grep -h "^BENCH FAIL" $$dir/runs/test-$$run.log; status=1; \
+	  fi; \
+	done; exit $$status
+
 # A copy of the routed slice with a port left without its delay, an exception on a port that does not exist, a
 # net without wires, a tap cell without its ground and two overlapping macros must fail the gate on each.
 FIGURES_BAD_DIR := $(BUILD)/checks/flow_figures_bad/slice

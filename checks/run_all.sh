@@ -21,6 +21,7 @@ function_steps=(
   flow-gate-bad
   bench-old-refcount
   bench-before-mends
+  bench-mutants
 )
 layout_steps=(
   flow-slice
