@@ -664,3 +664,6 @@ the unit as it was before the change, where it must fail.
 
 ``make bench-before-mends`` takes back one of the last five changes at a time, on a copy of the RTL
 (``tests/cases/port_faults``), and requires the run made for it to fail first on its own rule.
+``make bench-mutants`` puts each surviving mutant of the top's sign-off that the bench now catches into a copy
+of the RTL (``tests/cases/mutants``) and requires its run to fail first on the check written for it. The
+survivors that no input can show at the pins are argued in ``runs/top_mutants.rst``.
