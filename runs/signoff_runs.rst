@@ -7,6 +7,9 @@ each run's summary, as printed.
 Layouts of commit 63cae38
 -------------------------
 
+Slice
+~~~~~
+
 The slice's RTL and flow have not changed since commit 4de1a52, and its layout was rebuilt from them. The
 bench has five more runs (run record *Top: five faults at the pins*), so the slice ran whole again with
 ``--record`` at commit 63cae38 on 7 cores, in 18 minutes, and gave SIGNOFF PASS. The bench's workload now reads
@@ -20,6 +23,58 @@ unchanged::
     PASS  drc          3 of 3 items passed, 997 s
     PASS  mutants      2 of 2 items passed, 1089 s
     SIGNOFF PASS pktbuf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top
+~~~
+
+The top ran whole with ``--record`` on 15 cores at commit 42332d9, on the layout that the flow of commit 63cae38
+builds (the five port-fault mends and the input ports' buffers, run record *Top: five faults at the pins*). It
+ended in 3 hours 8 minutes and gave SIGNOFF OPEN, with only the static drop open, as the ``pktbuf:ir`` row
+lists. Our handoff views, drop stand-in and the B0 ECO checks ran beside it in its first hour, and a clone's CI
+run in its third. Excerpts, as printed::
+
+    PASS  bench        16 of 16 items passed, 132 s
+    PASS  gatesim      24 of 24 items passed, 416 s
+    PASS  crossings    9 of 9 items passed, 758 s
+    PASS  mutants      2 of 2 items passed, 783 s
+    PASS  drc          3 of 3 items passed, 1883 s
+    PASS  power        4 of 4 items passed, 2663 s
+    PASS  lvs          7 of 7 items passed, 4137 s
+    PASS  electrical   13 of 13 items passed, 4586 s
+    PASS  slack        36 of 36 items passed, 4599 s
+    PASS  grid         7 of 7 items passed, 7459 s
+    PASS  clocks       16 of 16 items passed, 9854 s
+    PASS  sdc          21 of 21 items passed, 9857 s
+    OPEN  ir           0 of 2 items passed, 10682 s
+            fail drop/VDD: 4.096 % (at most 2), 28.7 mV at u_slice3 (595.026, 93.007)
+            fail drop/VSS: 6.5964 % (at most 2), 46.2 mV at u_slice0 (194.994, 290.651)
+    PASS  macros       15 of 15 items passed, 10759 s
+    PASS  routing      6 of 6 items passed, 11276 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN pktbuf (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults,
+    record
+
+Items from its report::
+
+    setup/func/SS         0.036582 ns (at least 0), rd0_credit to credit_q[0]$_DFF_P_/D
+    output_setup/func/SS  0.053224 ns (at least 0), publish_length[0]$_DFFE_PP_/QN to qm_hnd0_length[0]
+    hold/func/FF          0.005193 ns (at least 0)
+    slew/func/SS          0 pins over; worst _080694_/A 0.285 ns (at most 0.32)
+    total                 659.9 mW on the run test=workload, mode func, corner TT
+    all                   93.333 % (at least 85), 28 of 30 caught
+    control               90 % (at least 70), 18 of 20 caught (2 others proved equivalent, 1 set aside)
+    lines                 99.702 % (at least 90), 1004 of 1007 covered
+    branches              98.995 % (at least 90), 394 of 398 covered
+
+The electrical check, which failed layout E on the two unbuffered reset pins, passes. The drop at the top's own
+cells, read from the run's voltage files, is at most 2.01% on VDD (``clock_u_slice0_3``, 23 um from slice 0's
+node) and 1.79% on VSS. ``make top-drop`` on the same layout and power reads the top's cells at 1.68% (VDD) and
+1.64% (VSS) and passes, and ``make summed-drop`` with sign-off's figures at the slices' nodes fails at up to
+4.72% (VDD) and 7.30% (VSS), as the ``summed-drop`` row lists.
+
+Both whole runs read the bench before the room-of-one-slice case of the contention run (run record *Top mutants:
+the four survivors of the draw*). On the bench with it, CI's function runs of both levels (bench, mutants,
+coverage) pass, the top's mutants at 29 of 30 and 18 of 20 in control.
 
 Slice of the 114.48 um outline
 ------------------------------

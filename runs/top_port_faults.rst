@@ -149,3 +149,17 @@ router violations                                                    0
 The flat timing of both B0 levels passes at +5.2 ps setup (SS) and +5.3 ps hold (FF), with 56.1 ps of skew
 across the hierarchy at SS, and the scan shift through all 40 chains of the B0 top and its slices passes with
 no wrong bit.
+
+Sign-off
+--------
+
+The top's whole run with ``--record`` on layout F (run record *Whole sign-off of both levels*) gave SIGNOFF OPEN
+in 3 hours 8 minutes: 28 checks pass, electrical among them, and only the static drop stays open at the slices'
+nodes (4.10% VDD, 6.60% VSS), as before the mends. Its worst setup path at SS is now the new credit
+qualification, ``rd0_credit`` to ``credit_q[0]``, at +36.6 ps, and hold is +5.2 ps at FF. The slice's whole run
+on the same bench gave SIGNOFF PASS. Its crossings check accepts the two new synchronizers of the APB reset.
+
+For B0 on layout F, sign-off's frozen check (pins, outline and clock tree unchanged, 149 cells changed against
+400) and equivalence pass on the top, and ``make eco-budget-top`` passes. On the B0 slice, whose layout is the
+one before, the equivalence still leaves the four ECC registers undecided and our own proof passes. Neither B0
+level has had a whole run.
