@@ -167,5 +167,8 @@ they vary with the load. The contention run grows by 662 cycles (4%).
 The B0 bench (``make b0-bench-all``, 14 runs) passes with both bench patches rebased on the new testbench, where
 only their hunk positions moved, and ``make b0-bench-on-a0`` still fails each B0 run on the A0 RTL.
 
-Not run: the rest of the sign-off, coverage and gate-level simulation among it. The slice's mutants are drawn in
-``u_slice0``, and the new case adds traffic there but was not run against them.
+Afterwards, at commit 69c271c, CI's function runs of both levels (bench, mutants and coverage with ``--only``)
+passed on this bench, the top's mutants at 29 of 30 and 18 of 20 as above and its coverage at 99.7% of lines
+and 99.0% of branches, and ``--only gatesim,bench`` passed at each level (24 of 24 gate-level runs each). The
+slice's mutants in CI's run were caught at 27 of 30 and 14 of 20, as in its whole run. No other sign-off check
+ran on this bench.
