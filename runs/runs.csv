@@ -56,3 +56,4 @@ top_layout_f_flat_timing,both,signoff,10.9,0.0,5.2,,,,,2026-12-22
 b0_top_eco_layout_f,top,finish,5.5,0.0,5.2,,0,,,2026-12-22
 b0_flat_timing_layout_f,both,signoff,5.2,0.0,5.3,,,,,2026-12-22
 top_layout_f_signoff_timing,top,signoff,36.6,0.0,5.2,,,,,2026-12-22
+b0_top_eco_layout_f_signoff_timing,top,signoff,5.4,,5.2,,,,,2026-12-22
