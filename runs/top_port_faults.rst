@@ -160,8 +160,8 @@ qualification, ``rd0_credit`` to ``credit_q[0]``, at +36.6 ps, and hold is +5.2 
 on the same bench gave SIGNOFF PASS. Its crossings check accepts the two new synchronizers of the APB reset.
 
 For B0 on layout F, sign-off's frozen check (pins, outline and clock tree unchanged, 149 cells changed against
-400), equivalence, slack, corners, electrical and parasitics pass on the top, and ``make eco-budget-top``
-passes. The timing group ran alone with ``--only`` in 44 minutes::
+400), equivalence, slack, corners, electrical, parasitics and routing (6 of 6 items, wire length 3,025,800 um,
+24 minutes) pass on the top, and ``make eco-budget-top`` passes. The timing group ran alone with ``--only`` in 44 minutes::
 
     setup/func/SS   0.005361 ns (at least 0), u_rd_engine1.slice_rd_index[9]$_DFFE_PP_/QN to u_slice1/rd1_index[9]
     hold/func/FF    0.005193 ns (at least 0), u_rd_return0.entry_data[48]$_DFFE_PP_/QN to
