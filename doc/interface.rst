@@ -562,7 +562,7 @@ An access in progress when ``apb_presetn`` falls is abandoned. The requester dro
 the buffer gives that access no response. An abandoned write to ``STATUS`` may have taken effect,
 and so may one to ``CONTROL`` if the APB side missed the pulse. A new access may start at any later
 ``apb_pclk`` edge. An access started while the APB side is still in reset waits with ``pready`` low
-and completes normally once the APB side has left reset, which is at most 22 ``apb_pclk`` cycles
+and completes normally once the APB side has left reset, which is at most 20 ``apb_pclk`` cycles
 after ``apb_presetn`` rises. The APB side and the core side take the pin from one synchronizer on
 ``apb_pclk``, so a pulse is either a full APB reset of both sides or nothing.
 

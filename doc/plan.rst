@@ -270,8 +270,11 @@ After the core reset the refcount unit writes zero to all 128 rows, one per cycl
 ``core_ready`` rise, and with it every ready and ``rd*_credit_ready``. The APB side's reset, which
 alone samples ``apb_presetn``, reaches the core-side control registers through a ``pktbuf_sync`` on
 ``clk``, so an APB reset alone returns ``CONTROL`` to 0 and a pulse is a reset of both sides or of
-neither. That copy returns to the APB side through one more ``pktbuf_sync``, and the APB side leaves
-reset only when it sees the core side out, so its first request always finds the core side ready.
+neither. That copy is taken from a second output of the APB side's stretcher, which is released four
+``apb_pclk`` cycles ahead of the first, and it returns to the APB side through one more
+``pktbuf_sync``. The APB side leaves reset only when it sees the core side out, so its first request
+always finds the core side ready. With the 200 MHz and 1.35 GHz clocks the core side is seen out at
+least one cycle before the APB side's own release, so the return path adds no delay.
 The crossings are the APB handshake, the status synchronizers and these resets, each behind
 ``pktbuf_sync`` or ``pktbuf_reset_sync``.
 

@@ -83,9 +83,10 @@ module pktbuf #(
   logic top_reset_n;
 
   pktbuf_reset_sync u_core_reset (
-    .clk         (clk),
-    .pin_reset_n (rst_n),
-    .reset_n     (core_reset_sync_n)
+    .clk          (clk),
+    .pin_reset_n  (rst_n),
+    .reset_n      (core_reset_sync_n),
+    .lead_reset_n ()
   );
 
   always_ff @(posedge clk) begin
@@ -94,25 +95,27 @@ module pktbuf #(
   end
 
   // APB RESETS
-  // The pin is sampled on apb_pclk alone, so one decision resets both sides. The core side follows through a
-  // synchronizer, and the APB side stays in reset until the core side is out, so that no request of the APB
-  // side can reach a core side that is still in reset.
+  // The pin is sampled on apb_pclk alone, so one decision resets both sides. The core side's copy is released
+  // four apb_pclk cycles ahead of the APB side and crosses back to it in time. The APB side still waits for it,
+  // so that no request of the APB side can reach a core side that is still in reset.
   logic apb_pin_reset_n;
+  logic apb_lead_reset_n;
   logic apb_core_reset_n;
   logic apb_core_active;
   logic apb_reset_n;
 
   pktbuf_reset_sync u_apb_reset (
-    .clk         (apb_pclk),
-    .pin_reset_n (apb_presetn),
-    .reset_n     (apb_pin_reset_n)
+    .clk          (apb_pclk),
+    .pin_reset_n  (apb_presetn),
+    .reset_n      (apb_pin_reset_n),
+    .lead_reset_n (apb_lead_reset_n)
   );
 
   pktbuf_sync #(
     .WIDTH (1)
   ) u_apb_core_reset (
     .clk (clk),
-    .d   (apb_pin_reset_n),
+    .d   (apb_lead_reset_n),
     .q   (apb_core_reset_n)
   );
 

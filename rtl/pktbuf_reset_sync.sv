@@ -1,10 +1,12 @@
 // Reset synchronizer that stretches every sampled reset pin assertion to a full reset.
 module pktbuf_reset_sync #(
-  parameter int HOLD_CYCLES = 16
+  parameter int HOLD_CYCLES = 16,
+  parameter int LEAD_CYCLES = 4
 ) (
   input  logic clk,
   input  logic pin_reset_n,     // asynchronous, active low
-  output logic reset_n          // synchronous, active low
+  output logic reset_n,         // synchronous, active low
+  output logic lead_reset_n     // asserted with reset_n, released LEAD_CYCLES earlier
 );
 
   localparam int COUNT_BITS = $clog2(HOLD_CYCLES + 1);
@@ -31,9 +33,10 @@ module pktbuf_reset_sync #(
     end
   end
 
-  // OUTPUT REGISTER
+  // OUTPUT REGISTERS
   always_ff @(posedge clk) begin
     reset_n <= pin_sampled_n && (hold_count == COUNT_BITS'(HOLD_CYCLES));
+    lead_reset_n <= pin_sampled_n && (hold_count >= COUNT_BITS'(HOLD_CYCLES - LEAD_CYCLES));
   end
 
 endmodule
