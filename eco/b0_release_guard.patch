@@ -1,6 +1,6 @@
 --- a/rtl/pktbuf.sv
 +++ b/rtl/pktbuf.sv
-@@ -611,6 +611,7 @@
+@@ -614,6 +614,7 @@
    logic       zero_valid;
    logic       zero_ready;
    logic [8:0] zero_handle;
@@ -8,7 +8,7 @@
  
    pktbuf_refcount u_refcount (
      .clk            (clk),
-@@ -631,7 +632,8 @@
+@@ -634,7 +635,8 @@
      .release_handle (qm_release_handle),
      .zero_valid     (zero_valid),
      .zero_ready     (zero_ready),
@@ -18,7 +18,7 @@
    );
  
    // FREE ENGINE
-@@ -818,7 +820,7 @@
+@@ -821,7 +823,7 @@
    logic        apb_request;
    logic [2:0]  apb_request_register;
    logic        apb_request_write;
@@ -27,7 +27,7 @@
    logic        apb_acknowledge;
    logic [31:0] apb_response_data;
  
-@@ -859,6 +861,7 @@
+@@ -862,6 +864,7 @@
      .line_uncorrectable (line_uncorrectable),
      .oversize_drop      (oversize_drop),
      .framing_drop       (framing_drop),
