@@ -493,13 +493,14 @@ address    name                     access    content
   has no effect and reads 0. During the initialization that follows a core reset the core registers
   are reached as usual, and ``STATUS`` bit 8 reads 0.
 
-``pready`` is high in the first cycle of the access phase for ``ID`` and for the error responses that
-the APB side decides alone (unknown address). An access to ``ID`` or to an unknown address whose
-setup phase starts at the ``apb_pclk`` edge that completes a core-register access takes up to 2 more
-cycles, and one whose setup phase starts at the next edge up to 1 more, because the handshake of the
-earlier access is still returning to idle. For the core registers ``pready`` stays low while the
-handshake crosses the clocks. Every access completes within 8 ``apb_pclk`` cycles of the start of its
-access phase. ``pslverr`` is valid in the cycle in which ``pready`` is high.
+``pready`` is high in the first cycle of the access phase for ``ID`` and for the error responses
+that the APB side decides alone (unknown address). An access to ``ID`` or to an unknown address
+whose setup phase starts at the ``apb_pclk`` edge that completes a core-register access takes up to
+2 more cycles, and one whose setup phase starts at the next edge up to 1 more, because the handshake
+of the earlier access is still returning to idle. For the core registers ``pready`` stays low while
+the handshake crosses the clocks. Every access completes within 8 ``apb_pclk`` cycles of the start
+of its access phase, except just after an abandoned access (APB reset alone). ``pslverr`` is valid
+in the cycle in which ``pready`` is high.
 
 Revision B0
 ~~~~~~~~~~~
@@ -561,10 +562,13 @@ An APB reset leaves traffic running. It returns ``CONTROL`` to 0, in the core as
 An access in progress when ``apb_presetn`` falls is abandoned. The requester drops ``apb_psel``, and
 the buffer gives that access no response. An abandoned write to ``STATUS`` may have taken effect,
 and so may one to ``CONTROL`` if the APB side missed the pulse. A new access may start at any later
-``apb_pclk`` edge. An access started while the APB side is still in reset waits with ``pready`` low
-and completes normally once the APB side has left reset, which is at most 20 ``apb_pclk`` cycles
-after ``apb_presetn`` rises. The APB side and the core side take the pin from one synchronizer on
-``apb_pclk``, so a pulse is either a full APB reset of both sides or nothing.
+``apb_pclk`` edge. If the APB side misses the pulse, the handshake of an abandoned core-register
+access still runs to its end, and an access started before then waits for it: ``ID`` and unknown
+addresses can then take up to 6 access cycles, and the core registers up to 9. An access started
+while the APB side is still in reset waits with ``pready`` low and completes normally once the APB
+side has left reset, which is at most 20 ``apb_pclk`` cycles after ``apb_presetn`` rises. The APB
+side and the core side take the pin from one synchronizer on ``apb_pclk``, so a pulse is either a
+full APB reset of both sides or nothing.
 
 An APB access that starts within 4 ``apb_pclk`` cycles of the core entering or leaving reset can
 complete either way, with ``pslverr`` and no effect or normally.
