@@ -22,7 +22,7 @@
  
      // Write port 0 starts again from page 0, so one of these packets takes the page of the handle.
      lengths.delete();
-@@ -4197,6 +4199,386 @@
+@@ -4300,6 +4302,386 @@
      check_free_pages("after the write age run");
    endtask
  
@@ -409,7 +409,7 @@
  
    // MAIN
    // The design's own assertions hold only once a reset has acted, so they are off from time 0
-@@ -4246,6 +4628,7 @@
+@@ -4349,6 +4731,7 @@
        "exhaustion": run_exhaustion();
        "contention": run_contention();
        "write_age": run_write_age();

@@ -18,7 +18,7 @@
      egress_hold(0, 1'b0);
      wait_reads_done(4000);
      egress_probe(0, 1'b0, 0);
-@@ -3964,6 +3964,240 @@
+@@ -4067,6 +4067,240 @@
    endtask
  
  
@@ -259,7 +259,7 @@
    // MAIN
    // The design's own assertions hold only once a reset has acted, so they are off from time 0
    // until the first reset has been applied and released.
-@@ -3993,7 +4227,7 @@
+@@ -4096,7 +4330,7 @@
      #(period_ns * 0.3ns);
      rst_n = 1'b1;
      $asserton;
@@ -268,7 +268,7 @@
        egress_hold(0, 1'b1);
        egress_hold(1, 1'b1);
      end
-@@ -4011,6 +4245,7 @@
+@@ -4114,6 +4348,7 @@
        "apb_reset": run_apb_reset();
        "exhaustion": run_exhaustion();
        "contention": run_contention();

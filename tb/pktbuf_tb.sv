@@ -2393,7 +2393,7 @@ module pktbuf_tb;
 
   // APB RESET TIMING
   localparam int APB_RESET_HOLD = 16;          // apb_pclk cycles in reset after apb_presetn rises, at least
-  localparam int APB_RESET_EXIT = 22;          // and at most
+  localparam int APB_RESET_EXIT = 20;          // and at most
   localparam realtime EDGE_GUARD = 0.02ns;     // pulse edges keep this far from every clock edge
 
   realtime clk_rise_time;
@@ -2417,6 +2417,13 @@ module pktbuf_tb;
     first = int'($ceil((from - clk_rise_time) / clk_period_time));
     last = int'($floor((to - clk_rise_time) / clk_period_time));
     return last < first ? 0 : last - first + 1;
+  endfunction
+
+  // Last apb_pclk edge after the rise of apb_presetn at which an access to ID or to an unused address,
+  // set up on edge `setup_after_rise`, may get pready. The APB side answers these in the first cycle of
+  // the access phase once it has left reset.
+  function automatic int at_once_limit(int setup_after_rise);
+    return (setup_after_rise > APB_RESET_EXIT ? setup_after_rise : APB_RESET_EXIT) + 1;
   endfunction
 
   function automatic string register_name(logic [11:0] address);
@@ -2492,9 +2499,9 @@ module pktbuf_tb;
       board.error(cycle, $sformatf("APB reset alone: %s got pready %0d apb_pclk cycles after apb_presetn rose, while the APB side is still held in reset (%0d cycles at least)",
                                    name, after_rise, APB_RESET_HOLD));
     end
-    else if (after_rise > APB_RESET_EXIT + APB_ACCESS_MAX) begin
-      board.error(cycle, $sformatf("APB reset alone: %s got pready %0d apb_pclk cycles after apb_presetn rose, limit %0d (%0d to leave reset and %0d for the access)",
-                                   name, after_rise, APB_RESET_EXIT + APB_ACCESS_MAX, APB_RESET_EXIT, APB_ACCESS_MAX));
+    else if (after_rise > at_once_limit(u_apb.setup_edge - rise_edge + 1)) begin
+      board.error(cycle, $sformatf("APB reset alone: %s got pready %0d apb_pclk cycles after apb_presetn rose, limit %0d (%0d to leave reset and the first access cycle)",
+                                   name, after_rise, at_once_limit(u_apb.setup_edge - rise_edge + 1), APB_RESET_EXIT));
     end
     if (!u_apb.timed_out) begin
       if (address == ADDR_ID && (error !== 1'b0 || data !== ID_VALUE))
@@ -2506,9 +2513,9 @@ module pktbuf_tb;
     // the next access, within the bound after the APB side leaves reset
     u_apb.access(1'b0, ADDR_ID, 32'd0, data, error);
     after_rise = u_apb.end_edge - rise_edge + 1;
-    if (u_apb.timed_out || after_rise > APB_RESET_EXIT + APB_ACCESS_MAX)
+    if (u_apb.timed_out || after_rise > at_once_limit(u_apb.setup_edge - rise_edge + 1))
       board.error(cycle, $sformatf("APB reset alone: read of ID after the %s got pready %0d apb_pclk cycles after apb_presetn rose, limit %0d",
-                                   name, after_rise, APB_RESET_EXIT + APB_ACCESS_MAX));
+                                   name, after_rise, at_once_limit(u_apb.setup_edge - rise_edge + 1)));
     else if (error !== 1'b0 || data !== ID_VALUE)
       board.error(cycle, $sformatf("APB registers: read of ID after the %s returned 0x%08h with pslverr %b", name, data, error));
     expect_register(ADDR_CONTROL, 32'd0, {"CONTROL after the ", name});
@@ -2542,6 +2549,102 @@ module pktbuf_tb;
     u_apb.drop_at_reset = 1'b0;
     expect_register(ADDR_STATUS, status, "STATUS after the APB resets");
     check_free_pages("after the APB resets");
+  endtask
+
+  // APB RESET RELEASE
+  // With no access in progress, apb_presetn falls `fall_ns` after an apb_pclk edge, stays low over
+  // `low_edges` edges and rises `rise_ns` after the last of them. A read of ID set up on the fourth edge
+  // after the fall waits in its access phase. Returns the edge after the rise at which pready was sampled.
+  localparam int RELEASE_SETUP_EDGE = 4;
+
+  task automatic release_trial(input int low_edges, input real fall_ns, input real rise_ns, output int after_rise);
+    logic [31:0] data;
+    logic error;
+    int fall_edge;
+    int rise_edge;
+    int setup_after_fall;
+    string name;
+    name = $sformatf("read of ID set up on edge %0d after the fall of apb_presetn, which stayed low over %0d edges, falling %0.1f ns and rising %0.1f ns after an edge",
+                     RELEASE_SETUP_EDGE, low_edges, fall_ns, rise_ns);
+
+    @(posedge apb_pclk);
+    fork
+      begin
+        #(fall_ns * 1ns);
+        fall_edge = u_apb.edge_count;
+        apb_presetn = 1'b0;
+        repeat (low_edges) @(posedge apb_pclk);
+        #(rise_ns * 1ns);
+        rise_edge = u_apb.edge_count;
+        apb_presetn = 1'b1;
+      end
+      begin
+        @(negedge apb_presetn);
+        repeat (RELEASE_SETUP_EDGE - 1) @(posedge apb_pclk);
+        #1ns;
+        u_apb.access_held(1'b0, ADDR_ID, 32'd0, data, error);
+      end
+    join
+    setup_after_fall = u_apb.setup_edge - fall_edge + 1;
+    after_rise = u_apb.end_edge - rise_edge + 1;
+    $display("apb reset release: %s: pready on edge %0d after the rise, prdata 0x%08h, pslverr %b",
+             name, after_rise, data, error);
+
+    if (setup_after_fall != RELEASE_SETUP_EDGE)
+      board.error(cycle, $sformatf("%s: setup phase sampled on edge %0d after the fall instead", name, setup_after_fall));
+    if (u_apb.timed_out)
+      board.error(cycle, $sformatf("APB reset alone: the read of ID waiting in reset got no pready in %0d apb_pclk cycles; %s",
+                                   u_apb.wait_cycles, name));
+    else if (u_apb.end_edge < rise_edge)
+      board.error(cycle, $sformatf("APB reset alone: the read of ID waiting in reset got pready with apb_presetn low, in access cycle %0d; %s",
+                                   u_apb.wait_cycles, name));
+    else if (after_rise < APB_RESET_HOLD + 1)
+      board.error(cycle, $sformatf("APB reset alone: the read of ID waiting in reset got pready on edge %0d after apb_presetn rose, while the APB side is still held in reset (%0d cycles at least); %s",
+                                   after_rise, APB_RESET_HOLD, name));
+    else if (after_rise > at_once_limit(u_apb.setup_edge - rise_edge + 1))
+      board.error(cycle, $sformatf("APB reset alone: the read of ID waiting in reset must get pready by edge %0d after apb_presetn rises (%0d cycles to leave reset), and got it on edge %0d; %s",
+                                   at_once_limit(u_apb.setup_edge - rise_edge + 1), APB_RESET_EXIT, after_rise, name));
+    if (!u_apb.timed_out && (error !== 1'b0 || data !== ID_VALUE))
+      board.error(cycle, $sformatf("APB reset alone: the read of ID waiting in reset returned 0x%08h with pslverr %b, expected 0x%08h without; %s",
+                                   data, error, ID_VALUE, name));
+    repeat (4) @(posedge apb_pclk);
+  endtask
+
+  task automatic run_apb_reset_release();
+    real fall_offsets[4] = '{0.2, 1.6, 3.1, 4.8};
+    real rise_offsets[3] = '{0.3, 2.4, 4.7};
+    int after_rise;
+    int edges[$];
+    int earliest;
+    int latest;
+    watchdog_cycles = cycle + 20000;
+    normal_settings();
+    auto_read = 1'b0;
+    release_policy = RELEASE_NONE;
+
+    // eight edges low, every pair of offsets
+    foreach (fall_offsets[fall])
+      foreach (rise_offsets[rise]) begin
+        release_trial(8, fall_offsets[fall], rise_offsets[rise], after_rise);
+        edges.push_back(after_rise);
+      end
+
+    // shorter and longer pulses
+    foreach (rise_offsets[rise]) begin
+      release_trial(4, fall_offsets[rise], rise_offsets[rise], after_rise);
+      edges.push_back(after_rise);
+      release_trial(17, fall_offsets[rise + 1], rise_offsets[rise], after_rise);
+      edges.push_back(after_rise);
+    end
+
+    earliest = edges[0];
+    latest = edges[0];
+    foreach (edges[index]) begin
+      earliest = edges[index] < earliest ? edges[index] : earliest;
+      latest = edges[index] > latest ? edges[index] : latest;
+    end
+    $display("apb reset release: %0d trials, pready on edges %0d to %0d after the rise of apb_presetn, limit %0d",
+             edges.size(), earliest, latest, APB_RESET_EXIT + 1);
   endtask
 
   // APB RESET SHORT PULSE
@@ -2615,8 +2718,7 @@ module pktbuf_tb;
     wait_cycles(40);
     u_apb.access(1'b0, ADDR_ID, 32'd0, data, error);
     after_rise = u_apb.end_edge - rise_edge + 1;
-    limit = u_apb.setup_edge - rise_edge + 1 > APB_RESET_EXIT ? u_apb.setup_edge - rise_edge + 1 + APB_ACCESS_MAX
-                                                              : APB_RESET_EXIT + APB_ACCESS_MAX;
+    limit = at_once_limit(u_apb.setup_edge - rise_edge + 1);
     hung = u_apb.timed_out || after_rise > limit;
     if (hung) begin
       board.error(cycle, $sformatf("Resets: following an %s, the read of ID 40 clk cycles later got %s; the pulse must give a full APB reset or nothing, and the access must complete within %0d apb_pclk cycles (%0d cycles after apb_presetn rises if the APB side reset)",
@@ -3912,6 +4014,7 @@ module pktbuf_tb;
       "free_behind_read": run_free_behind_read();
       "apb_reset_abandon": run_apb_reset_abandon();
       "apb_reset_short_pulse": run_apb_reset_short_pulse();
+      "apb_reset_release": run_apb_reset_release();
       default: fail_now($sformatf("unknown run %s", name));
     endcase
   endtask
