@@ -317,7 +317,8 @@ bench-old-refcount: $(OLD_REFCOUNT_PATCH)
 # Each run added for a fault at the top's pins must fail on the RTL with that fault's mend alone taken back
 # (tests/cases/port_faults), and first on the rule that the fault breaks.
 PORT_FAULTS_DIR := $(BUILD)/port_faults
-PORT_FAULTS     := credit_edge reset_held_updates free_behind_read apb_reset_abandon apb_reset_short_pulse
+PORT_FAULTS     := credit_edge reset_held_updates free_behind_read apb_reset_abandon apb_reset_short_pulse \
+  apb_reset_release
 
 .PHONY: bench-before-mends
 bench-before-mends: $(foreach fault,$(PORT_FAULTS),tests/cases/port_faults/$(fault).patch)
@@ -333,6 +334,7 @@ bench-before-mends: $(foreach fault,$(PORT_FAULTS),tests/cases/port_faults/$(fau
 	    free_behind_read) rule="free_behind_read: FREE_PAGES reads";; \
 	    apb_reset_abandon) rule="APB reset alone: read of";; \
 	    apb_reset_short_pulse) rule="Resets: following an apb_presetn pulse";; \
+	    apb_reset_release) rule="APB reset alone: the read of ID waiting in reset must get pready by edge 21 after apb_presetn rises";; \
 	  esac; \
 	  if $(call bench_runs,$$dir/bench.f,$$dir/runs,+test=$$fault) > /dev/null; then \
 	    echo "BENCH CHECK FAIL bench_before_mends: $$fault passed without its mend"; status=1; \

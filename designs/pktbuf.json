@@ -76,7 +76,7 @@
       "+test=multicast +then=reset_held_updates",
       "+test=read_race +then=free_behind_read",
       "+test=bank_conflict",
-      "+test=ecc",
+      "+test=ecc +then=apb_reset_release",
       "+test=core_reset +then=apb_reset_short_pulse",
       "+test=apb_reset +then=apb_reset_abandon",
       "+test=exhaustion",
