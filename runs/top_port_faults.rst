@@ -35,7 +35,7 @@ Faults and mends
 Runs
 ----
 
-The five runs follow existing entries of the run list with ``+then=`` (sign-off takes twelve entries at most).
+The six runs follow existing entries of the run list with ``+then=`` (sign-off takes twelve entries at most).
 ``make bench-before-mends`` takes back one mend at a time on a copy of the RTL and requires its run to fail
 first on its own rule. It passes; the first failures are:
 
@@ -54,6 +54,9 @@ run (follows)              first failure without the mend                  with 
 ``apb_reset_short_pulse``  the read of ``ID`` 40 ``clk`` cycles after a    8 pulses change nothing, the pulses
 (``core_reset``)           pulse got no ``pready`` in 64 cycles            around an ``apb_pclk`` edge reset both
                                                                            sides (``CONTROL`` 0)
+``apb_reset_release``      read of ``ID`` waiting over an 8-cycle pulse    18 trials (pulses of 4, 8 and 17 cycles):
+(``ecc``)                  got ``pready`` on edge 23 after the rise,       each gets ``ID`` on edge 21 after the rise
+                           limit 21
 =========================  ==============================================  ===========================================
 
 Each run alone takes 0.03 to 0.12 s in Verilator, and the twelve entries 2.2 s together. The twelve entries pass
