@@ -4,6 +4,57 @@ Whole sign-off of both levels
 ``runs/signoff.csv`` holds the figures of the last recorded run of each level. The lines below are excerpts of
 each run's summary, as printed.
 
+Layouts of commit 7b8eca9
+-------------------------
+
+The top's RTL changed for the APB side's release from reset (run record *Top: the APB side's release from
+reset*), and the top was laid out again (layout G). The slice keeps its layout, and its bench is the top's.
+
+Slice
+~~~~~
+
+The slice ran whole with ``--record`` at commit 7b8eca9 on 7 cores, in 18 minutes, and gave SIGNOFF PASS with
+all 17 recorded figures unchanged (setup +83.3 ps, hold +6.7 ps, 124.98 mW, mutants 27/30 and 14/20)::
+
+    PASS  slack        36 of 36 items passed, 333 s
+    PASS  bench        15 of 15 items passed, 467 s
+    PASS  ir           2 of 2 items passed, 842 s
+    PASS  drc          3 of 3 items passed, 1079 s
+    PASS  mutants      2 of 2 items passed, 1232 s
+    SIGNOFF PASS pktbuf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top
+~~~
+
+The top ran whole with ``--record`` on 12 cores at commit 7b8eca9, after the slice, and gave SIGNOFF OPEN in
+3 hours 3 minutes with only the static drop open. A B0 timing run beside it was stopped when the free memory
+fell under 6 GB, and ran again afterwards. Excerpts, as printed::
+
+    PASS  gatesim      24 of 24 items passed, 448 s
+    PASS  mutants      2 of 2 items passed, 684 s
+    PASS  electrical   13 of 13 items passed, 3658 s
+    PASS  slack        36 of 36 items passed, 3674 s
+    PASS  lvs          7 of 7 items passed, 3866 s
+    PASS  drc          3 of 3 items passed, 4334 s
+    PASS  clocks       16 of 16 items passed, 8621 s
+    PASS  power        4 of 4 items passed, 9027 s
+    OPEN  ir           0 of 2 items passed, 9900 s
+            fail drop/VDD: 4.0946 % (at most 2), 28.7 mV at u_slice3 (595.026, 93.007)
+            fail drop/VSS: 6.5971 % (at most 2), 46.2 mV at u_slice0 (194.994, 290.651)
+    PASS  routing      6 of 6 items passed, 10819 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN pktbuf (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults,
+    record
+
+Items from its timing reports: setup +20.4 ps at SS (``u_wr_engine1.current_page[0]`` to
+``u_wr_engine1.u_ingress.count[1]``), hold +4.8 ps at FF (``wr1_tdata[262]`` to
+``u_wr_engine1.u_ingress.entry[1][262]``). The top's own cells read 1.99% on VDD and 2.14% on VSS in the
+run's voltage files, at four clock leaf buffers near the spine's east end (``signoff/pending``, rows
+``pktbuf:ir`` and ``top-drop``).
+
+The pending rows of the top were brought to this run's figures after it ended, so ``make signoff`` takes the
+top's inputs as changed and would run the top again.
+
 Layouts of commit 63cae38
 -------------------------
 
