@@ -7,9 +7,9 @@ spine with the control logic and five SRAMs. Write ports are on the west edge, r
 queue-manager links on the north edge, and APB, scan and reset on the south edge, with ``clk`` at the south-west
 corner. Port behaviour is specified in the interface document (*Interface of pktbuf*).
 
-Revision A0 is not signed off. The slice passed its whole sign-off. The top's layout was rebuilt for the
-reference-count fix of commit 4de1a52, and that layout has only the flow's own timing report so far (see Open
-items).
+Revision A0 is not signed off. The slice passed its whole sign-off, and the top's whole sign-off passes every
+check but the static drop (see Open items). The figures below are of the layouts that the flow of commit 7b8eca9
+builds.
 
 Hand-off views
 --------------
@@ -146,16 +146,19 @@ the drops add:
 =====================================  ==============  ==============  ==============================================
 figure                                 VDD             VSS             run
 =====================================  ==============  ==============  ==============================================
-slice, own drop (limit 1.0%)           0.62%           0.70%           slice sign-off, layout of commit c5830bc
-top, layout tool's solver (limit 2%)   1.72%           1.78%           ``make top-drop``, layout of commit c5830bc
-top and slice summed (limit 3%)        at most 1.96%   at most 1.80%   ``make top-drop``, layout of commit c5830bc
-top, sign-off's solver                 4.08%           6.58%           top ``--only ir``, layout of commit c5830bc
-power, whole block, TT, workload       658.9 mW                        top ``--only power``, layout of commit c5830bc
-power, one slice, TT, workload         124.6 mW                        slice sign-off, layout of commit c5830bc
+slice, own drop (limit 1.0%)           0.62%           0.70%           slice sign-off, commit 7b8eca9
+top, layout tool's solver (limit 2%)   1.71%           2.07%           ``make top-drop``, commit 7b8eca9
+top and slice summed (limit 3%)        at most 1.96%   at most 1.81%   ``make top-drop``, commit 7b8eca9
+top, sign-off's solver                 4.09%           6.60%           top whole sign-off, commit 7b8eca9
+top's own cells, sign-off's solver     1.99%           2.14%           top whole sign-off, commit 7b8eca9
+power, whole block, TT, workload       659.3 mW                        top whole sign-off, commit 7b8eca9
+power, one slice, TT, workload         125.0 mW                        slice sign-off, commit 7b8eca9
 =====================================  ==============  ==============  ==============================================
 
 Sign-off's solver puts each slice's whole current on a few points of its supply stripes, and we list its figure
-as a fault of the command (run record *Top closure on the 790.02 x 384.21 um outline*). The chip's grid must hold
+at the slices' nodes as a fault of the command (run record *Top closure on the 790.02 x 384.21 um outline*). The
+top's own cells miss 2% on VSS at four clock leaf buffers that stand in two abutting pairs near the spine's east
+end (run record *Top: the APB side's release from reset*). The chip's grid must hold
 its own drop to the bumps within the chip's budget, which these figures leave out.
 
 Clock
@@ -190,13 +193,12 @@ fast         352.0 ps (336 to 379)   236.4 to 243.7 ps      391.5 ps        55.1
 Revision B0's models and sessions give every figure of both tables within 1 ps of these.
 
 With the specification's BUFx8 driver on the pin, the top flow's final report on the same layout reads a mean
-of 511.7 ps and an insertion of 564.4 ps at slow, where the specification allows 650 ps, and a mean of 357.8 ps at
-fast. Flat timing of both levels on the layout of commit c5830bc read 557.4 ps of insertion and 66.9 ps of skew
-at slow.
+of 511.3 ps and an insertion of 564.5 ps at slow, where the specification allows 650 ps, and a mean of 358.6 ps at
+fast. Flat timing of both levels on the same layout read 558.8 ps of insertion and 61.8 ps of skew at slow.
 
 The port budgets count from the mean clock arrival at the block's registers. The neighbouring blocks' registers
 that launch into these ports or capture from them must therefore be clocked with that latency from the end of
-the chip's clock spine (about 496 ps at slow and 352 ps at fast with an ideal edge, 512 ps and 358 ps behind a
+the chip's clock spine (about 496 ps at slow and 352 ps at fast with an ideal edge, 511 ps and 359 ps behind a
 BUFx8), within the chip's skew budget. A neighbour clocked d ps earlier leaves its paths into the block d ps more
 for setup and d ps less for hold, and its paths out of the block d ps less for setup. The hand-off SDC names the
 registers that stand for the mean, ``u_wr_engine0.u_ingress.entry[1][221]`` on ``clk`` and
@@ -290,14 +292,12 @@ Neighbouring blocks
 Open items
 ----------
 
-- Revision A0 is not signed off. The top's whole sign-off has not run. Its checks ran one group at a time on the
-  layout of commit c5830bc. All that ran passed except the static drop, which is listed as a fault of the command,
-  and the clock audits, the constraint checks and the levels check did not run.
-- The current top layout, rebuilt for the reference-count fix, has the flow's final report alone: setup +24.4 ps at
-  slow and hold +5.2 ps at fast, with the slices as their models. Sign-off, flat timing, scan shift and equivalence
-  have not run on it.
-- The static drop in sign-off's solver, 4.08% and 6.58% against 2% (``signoff/pending``). Our stand-in
-  ``make top-drop`` passes.
+- Revision A0 is not signed off. The top's whole sign-off passes every check but the static drop: setup +20.4 ps
+  at slow and hold +4.8 ps at fast, with the slices as their models. Flat timing, scan shift and equivalence
+  pass on the same layout.
+- The static drop in sign-off's solver, 4.09% and 6.60% against 2% at the slices' nodes (``signoff/pending``),
+  which we list as a fault of the command, and 2.14% on VSS at four of the top's clock leaf buffers, which our
+  stand-in ``make top-drop`` confirms (2.07%) and which the next top layout must mend.
 - Every figure that involves an SRAM is an estimate. The kit's SRAM views are typical only, so the timer derates
   them by 10% at every corner, and their power comes from the same views. This covers the slack of every path into
   or out of an SRAM, the top's and the slices' power and so the static drop.

@@ -123,14 +123,14 @@ showed before routing, so that run was stopped. On the rebuilt layout it marks e
 
 The rest of the flow is layout E's, and so are its figures:
 
-==================================  =================  ==============================================
-layout F                            setup SS, hold FF  note
-==================================  =================  ==============================================
-second ECO, extracted first round  +10.8, +0.6        before that stage's repair
-final report                        +10.8, +5.2        no net over the slew limit, 0 router violations
-flat timing, both levels            +10.9, +5.2        hierarchy skew 55.3 ps at SS, 46.2 ps at FF,
-                                                       insertion 551.2 ps at most (SS)
-==================================  =================  ==============================================
+====================================  =================  ==============================================
+layout F                              setup SS, hold FF  note
+====================================  =================  ==============================================
+second ECO, extracted first round     +10.8, +0.6        before that stage's repair
+final report                          +10.8, +5.2        no net over the slew limit, 0 router violations
+flat timing, both levels              +10.9, +5.2        hierarchy skew 55.3 ps at SS, 46.2 ps at FF,
+                                                         insertion 551.2 ps at most (SS)
+====================================  =================  ==============================================
 
 Equivalence of the routed netlist to the RTL (both steps, 7 s and 23 s), scan shift through all 40 chains with
 no wrong bit, and the floorplan check pass on layout F.
@@ -169,6 +169,6 @@ For B0 on layout F, sign-off's frozen check (pins, outline and clock tree unchan
     setup/func/SS   0.005361 ns (at least 0), u_rd_engine1.slice_rd_index[9]$_DFFE_PP_/QN to u_slice1/rd1_index[9]
     hold/func/FF    0.005193 ns (at least 0), u_rd_return0.entry_data[48]$_DFFE_PP_/QN to
                     u_rd_return0.entry_data[1595]$_DFFE_PP_/SI
- On the B0 slice, whose layout is the
-one before, the equivalence still leaves the four ECC registers undecided and our own proof passes. Neither B0
+
+On the B0 slice, whose layout is the one before, the equivalence still leaves the four ECC registers undecided and our own proof passes. Neither B0
 level has had a whole run.
