@@ -62,3 +62,4 @@ top_layout_g_flat_timing,both,signoff,17.0,0.0,4.5,,,,,2026-12-22
 b0_top_eco_layout_g,top,finish,17.8,0.0,4.8,,0,,,2026-12-22
 b0_flat_timing_layout_g,both,signoff,17.2,0.0,4.5,,,,,2026-12-22
 top_layout_g_signoff_timing,top,signoff,20.4,0.0,4.8,,,,,2026-12-23
+b0_top_eco_layout_g_signoff_timing,top,signoff,18.4,,4.8,,,,,2026-12-23
