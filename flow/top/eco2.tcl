@@ -68,18 +68,35 @@ foreach port [[ord::get_db_block] getBTerms] {
 puts "FIGURE port_buffers_restored $port_buffers"
 
 # USEFUL SKEW
-# The release port's ready register took qm_release_valid 6.9 ps late at SS on the layout of commit 085aff8,
-# where its own paths had 72 ps to spare (to qm_release_ready), its data hold 83 ps at FF and its scan hold
-# 29 ps. While its input misses and its outputs keep that margin, a buffer on its clock pin moves its capture
-# about 15 ps later; hold repair below sees the result.
-set skew_register {u_refcount.u_release_skid.in_ready$_DFF_P_}
-if {[get_property [get_pins $skew_register/D] slack_max] < 0 && [get_property [get_pins $skew_register/QN] slack_max] > 40} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $skew_register/CLK] \
-        -buffer_name skew_release_ready -net_name skew_release_ready
-    puts "FIGURE useful_skew_buffers 1"
-} else {
-    puts "FIGURE useful_skew_buffers 0"
+# A register whose input misses at SS, while its output and its inputs' hold keep a wide margin, takes its
+# clock through one to three buffers (about 15 ps each at SS), which moves its capture later. Hold repair
+# below sees the result.
+proc register_pin {inst port} {
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin lib_pin_name] eq $port} { return $pin }
+    }
+    return ""
 }
+set skew_buffers 0
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
+    set inst [get_property [get_property $path endpoint] instance]
+    if {![regexp {^(SDF|DFF)} [get_property $inst ref_name]]} continue
+    set count [expr {int(ceil((8.0 - [get_property $path slack]) / 15.0))}]
+    set output [register_pin $inst QN]
+    if {$output eq ""} { set output [register_pin $inst Q] }
+    set hold [tcl::mathfunc::min {*}[lmap port {D SI} {
+        set pin [register_pin $inst $port]
+        expr {$pin eq "" ? 1e6 : [get_property $pin slack_min]}
+    }]]
+    if {$count > 3 || [get_property $output slack_max] < 25 + 15 * $count || $hold < 15 * $count} continue
+    for {set k 0} {$k < $count} {incr k} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [register_pin $inst CLK] \
+            -buffer_name skew_${skew_buffers} -net_name skew_${skew_buffers}
+        incr skew_buffers
+    }
+    puts "useful skew: $count buffers on the clock of [get_full_name $inst]"
+}
+puts "FIGURE useful_skew_buffers $skew_buffers"
 repair_timing -setup -skip_size_down -setup_margin 10
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 {*}$hold_repair_options
