@@ -70,12 +70,16 @@ puts "FIGURE port_buffers_restored $port_buffers"
 # USEFUL SKEW
 # A register whose input misses at SS, while its output and its inputs' hold keep a wide margin, takes its
 # clock through one to three buffers (about 15 ps each at SS), which moves its capture later. Hold repair
-# below sees the result.
+# below sees the result. The buffers stand on supply points, as every clock buffer of the top does.
 proc register_pin {inst port} {
     foreach pin [get_pins -of_objects $inst] {
         if {[get_property $pin lib_pin_name] eq $port} { return $pin }
     }
     return ""
+}
+source flow/top/supply_points.tcl
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] && [regexp {^(clkbuf_|clock_|skew_)} [$inst getName]]} { supply_claim $inst }
 }
 set skew_buffers 0
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -slack_max 0] {
@@ -92,11 +96,17 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
     for {set k 0} {$k < $count} {incr k} {
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [register_pin $inst CLK] \
             -buffer_name skew_${skew_buffers} -net_name skew_${skew_buffers}
+        set clock_net [[[sta::sta_to_db_inst $inst] findITerm CLK] getNet]
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+        }
+        lassign [$buffer getLocation] x y
+        supply_place $buffer $x $y
         incr skew_buffers
     }
     puts "useful skew: $count buffers on the clock of [get_full_name $inst]"
 }
-puts "FIGURE useful_skew_buffers $skew_buffers"
+puts "FIGURE useful_skew_buffers $skew_buffers missed_supply_points [llength $supply_misses]"
 repair_timing -setup -skip_size_down -setup_margin 10
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 5 {*}$hold_repair_options

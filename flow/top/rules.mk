@@ -64,7 +64,7 @@ $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(TOP_DIR)/place.sum
 # TOP CLOCK TREE
 cts-top: $(TOP_DIR)/4_cts.odb
 
-$(eval $(call stage_sum,$(TOP_DIR)/cts.sum,$(TOP_DIR)/3_place.def $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_report.tcl $(PNR_OPTIONS) $(TOP_TCL)))
+$(eval $(call stage_sum,$(TOP_DIR)/cts.sum,$(TOP_DIR)/3_place.def $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/supply_points.tcl $(TOP_FLOW)/clock_report.tcl $(PNR_OPTIONS) $(TOP_TCL)))
 $(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def &: $(TOP_DIR)/cts.sum
 	$(call top_pnr,cts)
 
@@ -89,7 +89,7 @@ $(eval $(call stage_sum,$(TOP_DIR)/eco_extract.sum,$(TOP_DIR)/5_eco.def $(TOP_SL
 $(TOP_DIR)/5_eco.spef: $(TOP_DIR)/eco_extract.sum
 	$(call top_extract,$(TOP_DIR)/5_eco.def,$@,eco_extract)
 
-$(eval $(call stage_sum,$(TOP_DIR)/eco2.sum,$(TOP_DIR)/5_eco.def $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_FLOW)/eco2.tcl $(EXTRACT_TCL) $(PNR_OPTIONS) $(TOP_TCL)))
+$(eval $(call stage_sum,$(TOP_DIR)/eco2.sum,$(TOP_DIR)/5_eco.def $(TOP_SDC) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(TOP_FLOW)/eco2.tcl $(TOP_FLOW)/supply_points.tcl $(EXTRACT_TCL) $(PNR_OPTIONS) $(TOP_TCL)))
 $(TOP_DIR)/5_eco2.odb $(TOP_DIR)/5_eco2.def &: $(TOP_DIR)/eco2.sum $(TOP_DIR)/5_eco.spef
 	$(call top_pnr,eco2)
 
