@@ -378,34 +378,42 @@ Trunk and branches take a rule of double width and spacing, on M5 to M7. The SRA
 builder, which would clock them well before the registers around them. Each SRAM gets a leaf buffer of its
 own beside its clock pins, fed from the net that feeds the leaf buffer of the nearest register.
 
+Every clock buffer of the top stands on a supply point, the trunk's and the tree builder's alike. A supply point
+lies midway between a VDD and a VSS strap on M7 that stand 1.1 um apart or less, which the spine's two M7 sets
+give every 5.4 um, so that each of the buffer's rails has a via stack of its net within 0.55 um. A buffer takes
+both rails of its row at its point, and the next buffer at that point stands two rows away, so no two clock
+buffers share a rail between two stacks. The script moves each buffer to the nearest free point (1.6 um on
+average and 9.9 um at most) and locks it there, so that the legalization of every later stage moves other cells
+around it. The clock buffers that the second ECO round adds (see Timing) take free points as well.
+
 The slices are balanced against their own insertion delay, which their timing view gives as clock tree
 paths: 181 to 224 ps at the slow corner and 121 to 151 ps at the fast one, at the slew of the pin. Each
 branch is then padded at the hub with SLVT ``BUFx4`` until its registers are clocked with the latest branch,
-the slices' registers counted at their pin plus the view's insertion. One round of 22 pads brought the
-branches within 20 ps of each other. At the tree stage (estimated wires):
+the slices' registers counted at their pin plus the view's insertion. One round of 21 pads brought the
+branches within 16 ps of each other. At the tree stage (estimated wires):
 
 =========================================  ==================  ==================
 figure                                     slow                fast
 =========================================  ==================  ==================
-slice clock pins                           309 to 310 ps       215 to 216 ps
-slice registers (pin plus view)            490 to 534 ps       334 to 366 ps
-top registers (mean, min to max)           498, 490 to 513 ps  338, 330 to 349 ps
-SRAM clock pins                            505 to 513 ps       342 to 347 ps
-skew across both levels                    44 ps               36 ps
-longest insertion                          534 ps              366 ps
-clock slew at the top's registers          53 ps
+slice clock pins                           305 to 306 ps       210 to 211 ps
+slice registers (pin plus view)            487 to 530 ps       331 to 359 ps
+top registers (mean, min to max)           500, 486 to 522 ps  337, 328 to 349 ps
+SRAM clock pins                            501 to 522 ps       342 to 349 ps
+skew across both levels                    44 ps               31 ps
+longest insertion                          530 ps              359 ps
+clock slew at the top's registers          60 ps
 =========================================  ==================  ==================
 
-The trunk to a slice pin takes 310 ps against the plan's 330 ps, and the longest insertion 534 ps against the
+The trunk to a slice pin takes 305 ps against the plan's 330 ps, and the longest insertion 530 ps against the
 limit of 650 ps. The top's registers wait about 200 ps for the slices, so that both levels are clocked
-together. After routing, 14.9% of the top's 95,429 cells are SLVT, under the 35% limit.
+together. After routing, 14.3% of the top's 105,053 cells are SLVT, under the 35% limit.
 
 Scan
 ~~~~
 
-The top's own 18,930 flip-flops are swapped for scan flip-flops after the floorplan, and stitched by place
+The top's own 23,157 flip-flops are swapped for scan flip-flops after the floorplan, and stitched by place
 after global placement into eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, one clock a chain. The
-core clock's 18,873 flops form chains 0 to 6 (2,696 or 2,697 each), and the APB clock's 57 form chain 7, whose
+core clock's 23,097 flops form chains 0 to 6 (3,299 or 3,300 each), and the APB clock's 60 form chain 7, whose
 ports the SDC times on ``pclk``. Each chain takes a strip of the spine by x and runs through it as a U, out
 along the south half and back along the north half, and it is opened beside the flop nearest the scan pins in
 the south seam channel, so that both of its ends stand near them. No chain ends on a synchronizer's first stage.
@@ -457,9 +465,8 @@ fifth of the spine's M7, of which signals use about 6% at global routing.
   bare V1 cuts (V1.S.3, 30 nm) does not bind them. The router does not know that rule.
 - Regfile. The reference-count regfile is 8.36 um wide, and at the SRAMs' M5 pitch it held one strap of VDD and
   two of VSS. Its M5 straps are five times as wide as the SRAMs' and stand at 3.6 um, two of each net.
-- Clock buffers. The clock tree script sets each of its own buffers (trunk, branch heads and their balance pads)
-  midway between two straps of different nets, a row each, so that the buffers that start at the hub do not
-  share one rail.
+- Clock buffers. Every clock buffer of the top stands on a supply point, midway between a VDD and a VSS strap
+  1 um apart, and no two share a rail there (see Clock tree).
 
 The spine's grid builds its horizontal M8 straps over its own core only, so the slices' grid adds M8 straps of
 the same width and pitch over each slice. Without them the slices' current ran along the M7 straps from the
@@ -497,8 +504,11 @@ Timing
 
 Timing is taken at the slow corner for setup and at the fast one for hold, with 5% derates, 10% on the SRAMs
 and 22 ps of setup uncertainty, in the functional mode with the scan ports. After placement (ideal clocks) the
-worst setup slack is +17.2 ps. With the tree and estimated wires it is -1.1 ps, and hold is +5.4 ps at the fast
-corner after repair with a 5 ps margin. On global routes setup reads -17.3 ps after repair, and on the extracted
-layout -7.1 ps. The ECO stage repairs on the extracted wires in two rounds (20 ps and then 10 ps in hand), and
-the final layout reads +10.0 ps of setup at SS and +5.2 ps of hold at FF. Flat timing across both levels reads
--2.7 ps on the write ports' tvalid enables, which stands open (``runs/flat_timing.rst``).
+worst setup slack is -83.0 ps. With the tree and estimated wires it is -176.1 ps after the tree stage's repair,
+and hold is +5.2 ps at the fast corner after repair with a 5 ps margin. On global routes setup reads -47.5 ps
+after repair, and after detailed routing +1.0 ps. The ECO stage repairs on the extracted wires in two rounds
+(20 ps and then 10 ps in hand). The second round also delays the clock of a register that still misses by one
+to three buffers, where its output and its inputs' hold have the margin; on this layout the first flop of scan
+chain 0, 450 um from ``scan_in[0]``, and a register of the release port's skid buffer took one each. The final
+layout reads +10.0 ps of setup at SS and +5.1 ps of hold at FF, and flat timing across both levels +9.4 ps and
++5.1 ps.
