@@ -35,7 +35,42 @@ puts "FIGURE eco_removed_cells [llength $eco_removed]"
 # PLACEMENT OF THE NEW CELLS
 set new_insts [concat $eco_cells [lmap entry $eco_registers { lindex $entry 0 }]]
 eco_seed_locations $new_insts
-eco_legalize $block $new_insts
+
+# PORT BUFFERS
+# Sign-off wants a buffer between every port and its logic. An input that the patch connects straight to new logic
+# (apb_pwdata[4], which A0 leaves unread) gets one beside its pin, 2 um inside the core edge, as in the A0 top's
+# second ECO round.
+set port_buffers {}
+set core [$block getCoreArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [get_clocks -quiet [$port getName]]] > 0} continue
+    set loads [$net getITerms]
+    set buffered 1
+    foreach load $loads {
+        set master [[$load getInst] getMaster]
+        if {![$master isBlock] && ![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
+            set buffered 0
+        }
+    }
+    if {$buffered} continue
+    lassign [$port getFirstPinLocation] found x y
+    set x [expr {min(max($x, [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
+    set y [expr {min(max($y, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
+    set name port_buffer_[regsub -all {[^A-Za-z0-9]} [$port getName] _]
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -load_pins [lmap load $loads {sta::db_to_sta_pin $load}] \
+        -location [list $x $y] -buffer_name $name -net_name $name
+    foreach iterm [[[lindex $loads 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    lappend port_buffers $buffer
+    lappend eco_nets $net [[lindex $loads 0] getNet]
+    puts "port buffer at [$port getName]: [$buffer getName]"
+}
+puts "FIGURE eco_port_buffers [llength $port_buffers]"
+eco_legalize $block [concat $new_insts $port_buffers]
 
 # CLOCK AND SCAN OF THE NEW REGISTERS
 foreach entry $eco_registers {
@@ -48,7 +83,7 @@ foreach entry $eco_registers {
 lappend eco_nets {*}[eco_stitch_registers $block [lmap entry $eco_registers { lindex $entry 0 }]]
 
 # ROUTE
-eco_route $block $eco_nets $new_insts $reports eco M7
+eco_route $block $eco_nets [concat $new_insts $port_buffers] $reports eco M7
 
 # SLACK AFTER, REPAIR OF THE TOUCHED PATHS
 # As in the slice: the new cells are sized first with every other cell held, then the cells of the failing
