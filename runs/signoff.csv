@@ -4,19 +4,19 @@ pktbuf,bench_cycles,4019
 pktbuf,bench_throughput_pct,99.8
 pktbuf,bench_window_end_ns,2241
 pktbuf,bench_window_start_ns,761
-pktbuf,cell_area_um2,17996.4
+pktbuf,cell_area_um2,17959
 pktbuf,core_area_um2,122651
 pktbuf,die_area_um2,303534
 pktbuf,excepted_endpoints,308
 pktbuf,exceptions,10
-pktbuf,hold_slack_ns,0.004774
+pktbuf,hold_slack_ns,0.005151
 pktbuf,max_delays_ns,10.7407
 pktbuf,period_ns,0.7407
-pktbuf,power_mw,659.289
-pktbuf,setup_slack_ns,0.020363
+pktbuf,power_mw,659.969
+pktbuf,setup_slack_ns,0.010506
 pktbuf,synth_cells,69775
 pktbuf,timed_endpoints,105016
-pktbuf,wire_length_um,3.02776e+06
+pktbuf,wire_length_um,3.03418e+06
 pktbuf_slice,bench_credit_to_data_cycles,12
 pktbuf_slice,bench_cycles,4019
 pktbuf_slice,bench_throughput_pct,99.8
