@@ -63,3 +63,10 @@ b0_top_eco_layout_g,top,finish,17.8,0.0,4.8,,0,,,2026-12-22
 b0_flat_timing_layout_g,both,signoff,17.2,0.0,4.5,,,,,2026-12-22
 top_layout_g_signoff_timing,top,signoff,20.4,0.0,4.8,,,,,2026-12-23
 b0_top_eco_layout_g_signoff_timing,top,signoff,18.4,,4.8,,,,,2026-12-23
+top_supply_points_first_finish,top,finish,-12.1,-12.1,5.2,,0,,,2026-12-23
+top_supply_points_skew_finish,top,finish,10.2,0.0,5.2,,0,,,2026-12-23
+top_layout_h_finish,top,finish,10.0,0.0,5.1,,0,,,2026-12-23
+top_layout_h_flat_timing,both,signoff,9.4,0.0,5.1,,,,,2026-12-23
+b0_top_eco_layout_h,top,finish,10.8,0.0,5.1,,0,,,2026-12-23
+b0_flat_timing_layout_h,both,signoff,10.2,0.0,5.1,,,,,2026-12-23
+top_layout_h_signoff_timing,top,signoff,10.5,0.0,5.2,,,,,2026-12-23

@@ -4,6 +4,41 @@ Whole sign-off of both levels
 ``runs/signoff.csv`` holds the figures of the last recorded run of each level. The lines below are excerpts of
 each run's summary, as printed.
 
+Layouts of commit f5f437b
+-------------------------
+
+The top was laid out again from its tree stage with every clock buffer on a supply point (layout H, run record
+*Top: clock buffers on supply points*). The slice keeps its layout and its run at commit 7b8eca9 stands, since
+nothing that it reads has changed.
+
+Top
+~~~
+
+The top ran whole with ``--record`` on 11 cores at commit f5f437b and gave SIGNOFF OPEN in 3 hours 31 minutes
+with only the static drop open. Three B0 runs beside it were stopped when the free memory fell under 6 GB (the
+sign-off's own process held 19.5 GB in its last hour) and ran again afterwards. Excerpts, as printed::
+
+    PASS  mutants      2 of 2 items passed, 807 s
+    PASS  lvs          7 of 7 items passed, 1642 s
+    PASS  drc          3 of 3 items passed, 2204 s
+    PASS  power        4 of 4 items passed, 3732 s
+    OPEN  ir           0 of 2 items passed, 5440 s
+            fail drop/VDD: 4.0947 % (at most 2), 28.7 mV at u_slice3 (595.026, 93.007)
+            fail drop/VSS: 6.5969 % (at most 2), 46.2 mV at u_slice0 (194.994, 290.651)
+    PASS  electrical   13 of 13 items passed, 6679 s
+    PASS  slack        36 of 36 items passed, 6683 s
+    PASS  clocks       16 of 16 items passed, 12394 s
+    PASS  routing      6 of 6 items passed, 12672 s
+    SIGNOFF OPEN pktbuf (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults,
+    record
+
+Items from its reports: setup +10.5 ps at SS (``credit_q[0]`` to ``u_rd_engine0.egress_count[5]``), hold
++5.2 ps at FF (``lane_data[191]`` to ``u_rd_return0.return_data[191]``), worst slew 292 ps at SS
+(``rebuffer6102/A``), 660.0 mW, mutants 29/30 and 18/20 with the same three survivors, coverage 99.7% of lines
+and 99.0% of branches. The drop at the slices' nodes reads as on layout G, and the pending row's figures stand.
+Read from the run's voltage files, the top's own cells reach 1.87% on VDD (``clock_u_slice0_3``, the last
+buffer of slice 0's branch, beside that slice's node) and 1.60% on VSS, and no top cell is over 2%.
+
 Layouts of commit 7b8eca9
 -------------------------
 
