@@ -8,8 +8,8 @@ queue-manager links on the north edge, and APB, scan and reset on the south edge
 corner. Port behaviour is specified in the interface document (*Interface of pktbuf*).
 
 Revision A0 is not signed off. The slice passed its whole sign-off, and the top's whole sign-off passes every
-check but the static drop (see Open items). The figures below are of the layouts that the flow of commit 7b8eca9
-builds.
+check but the static drop at the slices' nodes (see Open items). The figures below are of the slice's layout of
+commit 7b8eca9 and the top's layout H, which the flow of commit f5f437b builds.
 
 Hand-off views
 --------------
@@ -147,18 +147,18 @@ the drops add:
 figure                                 VDD             VSS             run
 =====================================  ==============  ==============  ==============================================
 slice, own drop (limit 1.0%)           0.62%           0.70%           slice sign-off, commit 7b8eca9
-top, layout tool's solver (limit 2%)   1.71%           2.07%           ``make top-drop``, commit 7b8eca9
-top and slice summed (limit 3%)        at most 1.96%   at most 1.81%   ``make top-drop``, commit 7b8eca9
-top, sign-off's solver                 4.09%           6.60%           top whole sign-off, commit 7b8eca9
-top's own cells, sign-off's solver     1.99%           2.14%           top whole sign-off, commit 7b8eca9
-power, whole block, TT, workload       659.3 mW                        top whole sign-off, commit 7b8eca9
+top, layout tool's solver (limit 2%)   1.41%           1.43%           ``make top-drop``, layout H
+top and slice summed (limit 3%)        at most 1.96%   at most 1.81%   ``make top-drop``, layout H
+top, sign-off's solver                 4.09%           6.60%           top whole sign-off, commit f5f437b
+top's own cells, sign-off's solver     1.87%           1.60%           top whole sign-off, commit f5f437b
+power, whole block, TT, workload       660.0 mW                        top whole sign-off, commit f5f437b
 power, one slice, TT, workload         125.0 mW                        slice sign-off, commit 7b8eca9
 =====================================  ==============  ==============  ==============================================
 
 Sign-off's solver puts each slice's whole current on a few points of its supply stripes, and we list its figure
 at the slices' nodes as a fault of the command (run record *Top closure on the 790.02 x 384.21 um outline*). The
-top's own cells miss 2% on VSS at four clock leaf buffers that stand in two abutting pairs near the spine's east
-end (run record *Top: the APB side's release from reset*). The chip's grid must hold
+top's own cells stay within 2% in both solvers. Every clock buffer of the top stands midway between a VDD and a
+VSS strap 1 um apart (run record *Top: clock buffers on supply points*). The chip's grid must hold
 its own drop to the bumps within the chip's budget, which these figures leave out.
 
 Clock
@@ -169,14 +169,14 @@ takes it to the spine's registers and to the four slice clock pins, and each sli
 ``apb_pclk`` is asynchronous to ``clk`` and has a short tree of its own.
 
 The top's timing models, written by ``make handoff`` on the current layout, give the insertion delay from each
-clock pin as clock tree path tables. At an input slew of 20 ps:
+clock pin as clock tree path tables. At an input slew of 20 ps, for the rising edge:
 
 ===========  =====================  =====================  ===============================
 corner       ``clk``, shortest      ``clk``, longest       ``apb_pclk``, shortest, longest
 ===========  =====================  =====================  ===============================
-slow         474.1 ps               555.8 ps               70.2 ps, 78.1 ps
-typical      381.3 ps               451.5 ps               59.8 ps, 66.7 ps
-fast         332.0 ps               396.4 ps               54.1 ps, 60.7 ps
+slow         481.1 ps               555.7 ps               61.2 ps, 68.0 ps
+typical      384.6 ps               450.8 ps               51.4 ps, 57.2 ps
+fast         332.9 ps               395.6 ps               46.2 ps, 51.6 ps
 ===========  =====================  =====================  ===============================
 
 The sessions that wrote them give the arrivals at the registers of both levels from an ideal edge at the pin, the
@@ -185,16 +185,16 @@ slices' registers taken from the slices' own models:
 ===========  ======================  =====================  ==============  =================
 corner       top registers, mean     slice clock pins       insertion       skew, both levels
 ===========  ======================  =====================  ==============  =================
-slow         495.6 ps (481 to 534)   314.8 to 324.2 ps      548.7 ps        67.5 ps
-typical      401.6 ps (387 to 433)   263.3 to 271.4 ps      445.8 ps        59.2 ps
-fast         352.0 ps (336 to 379)   236.4 to 243.7 ps      391.5 ps        55.1 ps
+slow         496.7 ps (487 to 529)   312.3 to 323.6 ps      547.9 ps        60.5 ps
+typical      402.3 ps (389 to 426)   260.2 to 270.5 ps      444.7 ps        55.4 ps
+fast         352.7 ps (337 to 373)   233.1 to 242.8 ps      390.5 ps        53.4 ps
 ===========  ======================  =====================  ==============  =================
 
 Revision B0's models and sessions give every figure of both tables within 1 ps of these.
 
 With the specification's BUFx8 driver on the pin, the top flow's final report on the same layout reads a mean
-of 511.3 ps and an insertion of 564.5 ps at slow, where the specification allows 650 ps, and a mean of 358.6 ps at
-fast. Flat timing of both levels on the same layout read 558.8 ps of insertion and 61.8 ps of skew at slow.
+of 511.7 ps and an insertion of 563.0 ps at slow, where the specification allows 650 ps, and a mean of 358.9 ps at
+fast. Flat timing of both levels on the same layout read 557.2 ps of insertion and 54.8 ps of skew at slow.
 
 The port budgets count from the mean clock arrival at the block's registers. The neighbouring blocks' registers
 that launch into these ports or capture from them must therefore be clocked with that latency from the end of
@@ -292,12 +292,12 @@ Neighbouring blocks
 Open items
 ----------
 
-- Revision A0 is not signed off. The top's whole sign-off passes every check but the static drop: setup +20.4 ps
-  at slow and hold +4.8 ps at fast, with the slices as their models. Flat timing, scan shift and equivalence
-  pass on the same layout.
+- Revision A0 is not signed off. The top's whole sign-off passes every check but the static drop at the slices'
+  nodes: setup +10.5 ps at slow and hold +5.2 ps at fast, with the slices as their models. Flat timing, scan
+  shift and equivalence pass on the same layout.
 - The static drop in sign-off's solver, 4.09% and 6.60% against 2% at the slices' nodes (``signoff/pending``),
-  which we list as a fault of the command, and 2.14% on VSS at four of the top's clock leaf buffers, which our
-  stand-in ``make top-drop`` confirms (2.07%) and which the next top layout must mend.
+  which we list as a fault of the command. The top's own cells read at most 1.87% there, and our stand-in
+  ``make top-drop`` reads 1.41% and 1.43% and passes.
 - Every figure that involves an SRAM is an estimate. The kit's SRAM views are typical only, so the timer derates
   them by 10% at every corner, and their power comes from the same views. This covers the slack of every path into
   or out of an SRAM, the top's and the slices' power and so the static drop.

@@ -67,6 +67,8 @@ top_supply_points_first_finish,top,finish,-12.1,-12.1,5.2,,0,,,2026-12-23
 top_supply_points_skew_finish,top,finish,10.2,0.0,5.2,,0,,,2026-12-23
 top_layout_h_finish,top,finish,10.0,0.0,5.1,,0,,,2026-12-23
 top_layout_h_flat_timing,both,signoff,9.4,0.0,5.1,,,,,2026-12-23
-b0_top_eco_layout_h,top,finish,10.8,0.0,5.1,,0,,,2026-12-23
-b0_flat_timing_layout_h,both,signoff,10.2,0.0,5.1,,,,,2026-12-23
+b0_top_eco_layout_h_first,top,finish,10.8,0.0,5.1,,0,,,2026-12-23
+b0_top_eco_layout_h,top,finish,11.0,0.0,5.1,,0,,,2026-12-23
+b0_flat_timing_layout_h_first,both,signoff,10.2,0.0,5.1,,,,,2026-12-23
+b0_flat_timing_layout_h,both,signoff,11.0,0.0,5.1,,,,,2026-12-23
 top_layout_h_signoff_timing,top,signoff,10.5,0.0,5.2,,,,,2026-12-23

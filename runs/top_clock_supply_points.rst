@@ -61,17 +61,24 @@ slice nodes, summed, at most         1.96%, 1.81%        1.96%, 1.81%        VDD
 SLVT share of the top's cells        11.8%               14.3%               limit 35%
 scan shift, 40 chains                pass                pass                no wrong bit
 equivalence, both steps              pass                pass                9 s and 29 s on layout H
-B0 top ECO, cells changed            162                 211                 109 added, 102 resized; limit 400
-B0 top ECO, flow's report SS / FF    +17.8, +4.8 ps      +10.8, +5.1 ps
-B0 flat timing, SS / FF              +17.2, +4.5 ps      +10.2, +5.1 ps      B0 scan shift passes, 40 chains
+B0 top ECO, cells changed            162                 210                 110 added, 100 resized; limit 400
+B0 top ECO, flow's report SS / FF    +17.8, +4.8 ps      +11.0, +5.1 ps
+B0 flat timing, SS / FF              +17.2, +4.5 ps      +11.0, +5.1 ps      B0 scan shift passes, 40 chains
 ===================================  ==================  ==================  ==================================
 
 Each stand-in figure takes the cells' power from its own layout's whole sign-off run. On layout H the worst top
 cells are repair buffers in the north half of the spine (``rebuffer44605`` at (413.5, 244.4) on VDD,
 ``rebuffer12548`` at (364.9, 243.5) on VSS), and the worst clock buffer is ``clkbuf_3_7__f_clock_cluster_1_3``
-(1.26% on VSS). The B0 ECO's cell counts are the flow's own; sign-off's frozen check counts the same 109 added and
-102 resized cells, with 39 moved, and ``make eco-budget-top`` passes. The floorplan check
-and the flow gate pass. No ECO or metal-change script was written for layout G alone, so none is left over.
+(1.26% on VSS).
+
+On the first B0 top ECO of layout H, sign-off's electrical check failed on ``apb_pwdata[4]``, which A0 leaves
+unread and which the patch's new AO32 took straight from the port. The B0 ECO now puts a buffer beside the pin
+of every input that the patch connects straight to new logic, as the A0 top's second ECO round does. Sign-off's
+frozen check and equivalence pass on the mended ECO, with 110 cells added, 100 resized and 39 moved, and
+``make eco-budget-top`` passes.
+
+The floorplan check and the flow gate pass. No ECO or metal-change script was written for layout G alone, so
+none is left over.
 
 Sign-off
 --------
