@@ -72,3 +72,4 @@ b0_top_eco_layout_h,top,finish,11.0,0.0,5.1,,0,,,2026-12-23
 b0_flat_timing_layout_h_first,both,signoff,10.2,0.0,5.1,,,,,2026-12-23
 b0_flat_timing_layout_h,both,signoff,11.0,0.0,5.1,,,,,2026-12-23
 top_layout_h_signoff_timing,top,signoff,10.5,0.0,5.2,,,,,2026-12-23
+b0_top_eco_layout_h_signoff_timing,top,signoff,15.4,,5.2,,,,,2026-12-23

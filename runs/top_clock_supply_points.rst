@@ -75,7 +75,9 @@ On the first B0 top ECO of layout H, sign-off's electrical check failed on ``apb
 unread and which the patch's new AO32 took straight from the port. The B0 ECO now puts a buffer beside the pin
 of every input that the patch connects straight to new logic, as the A0 top's second ECO round does. Sign-off's
 frozen check and equivalence pass on the mended ECO, with 110 cells added, 100 resized and 39 moved, and
-``make eco-budget-top`` passes.
+``make eco-budget-top`` passes. Its slack, corners, electrical and parasitics, run alone at commit 7ef08e9, pass:
+setup +15.4 ps at SS (``scan_in[0]`` into the same scan flop), hold +5.2 ps at FF. Its routing check was not run
+on layout H.
 
 The floorplan check and the flow gate pass. No ECO or metal-change script was written for layout G alone, so
 none is left over.
